@@ -1,0 +1,409 @@
+IJsselmeer-ROC interface
+========================
+
+This document says what is seen at the pads and in the registers of ``ijroc``. It is
+written so that a testbench can be built from it alone. Timing figures and the reasons
+behind the numbers are in the specification.
+
+Pads
+----
+
+Every signal goes through an IHP I/O cell. Inputs use ``sg13g2_IOPadIn`` and outputs
+``sg13g2_IOPadOut16mA``. Pads are listed counter-clockwise from the southwest corner
+along each edge.
+
+.. list-table:: Signal pads
+   :header-rows: 1
+
+   * - Pad
+     - Dir
+     - Clock
+     - Description
+   * - ``sensorK_frame`` (K = 0..3)
+     - in
+     - ``link_clk``
+     - frame strobe of sensor link K, high for every byte of a record
+   * - ``sensorK_data[7:0]``
+     - in
+     - ``link_clk``
+     - byte of sensor link K; in shift mode bits 3:0 are scan inputs
+   * - ``out_valid``
+     - out
+     - ``link_clk``
+     - high for each valid output beat
+   * - ``out_data[15:0]``
+     - out
+     - ``link_clk``
+     - output beat; in test mode bit c is scan chain c's output
+   * - ``core_clk``
+     - in
+     -
+     - 115 MHz core clock
+   * - ``link_clk``
+     - in
+     -
+     - 50 MHz clock of the sensor links and the output link
+   * - ``test_clk``
+     - in
+     -
+     - 80 MHz test clock, used only while ``test_mode`` is high
+   * - ``core_rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``link_rst_n``
+     - in
+     - async
+     - link reset, active low
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - ``spi_sclk``
+     - SPI slave, mode 0
+   * - ``spi_miso``
+     - out
+     - ``spi_sclk``
+     - SPI read data, launched on the rising edge of ``spi_sclk``
+   * - ``test_mode``
+     - in
+     - static
+     - selects the shift clocks, bypasses reset synchronizers, opens clock gates, turns
+       ``out_data`` into scan outputs
+   * - ``scan_en``
+     - in
+     - static
+     - scan shift enable
+   * - ``bist_start``
+     - in
+     - async
+     - a rising edge starts the memory self-test
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - ``core_clk``
+     - self-test finished, and failed
+
+In functional mode ``test_mode`` and ``scan_en`` are low. Scan chain c (0..15) shifts in
+from ``sensor(c/4)_data[c%4]`` and out on ``out_data[c]``.
+
+Pad order
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pads, from the southwest corner
+   * - west (south to north)
+     - sensor0_frame, sensor0_data[7:0], sensor1_frame, sensor1_data[7:0], VDD, VSS, VDD
+   * - north (west to east)
+     - sensor2_frame, sensor2_data[7:0], sensor3_frame, sensor3_data[7:0], VSS, VDD, VSS
+   * - east (south to north)
+     - out_valid, out_data[15:0], VDD, VSS, IOVDD, IOVSS
+   * - south (west to east)
+     - core_clk, link_clk, test_clk, VSS, VDD, core_rst_n, link_rst_n, spi_sclk, spi_cs_n,
+       spi_mosi, spi_miso, IOVDD, IOVSS, test_mode, scan_en, bist_start, bist_done,
+       bist_fail, VDD, VSS, IOVDD
+
+Sensor link
+-----------
+
+Each sensor link carries one byte per ``link_clk`` cycle, sampled on the rising edge.
+A record is a run of consecutive bytes with ``sensorK_frame`` high.
+
+* A region record is 33 bytes. Byte 0 is the region address. Bytes 1 to 32 are the
+  bitmap, two bytes per pixel row, row 0 first. Of row r, the first byte holds columns
+  0 to 7 and the second columns 8 to 15, with bit i of a byte being the lowest column
+  plus i.
+* A record of exactly one byte is a frame trailer, and the byte is the frame number.
+* When the strobe stays high after the 33rd byte of a region record, the next byte
+  starts a new record. A region record followed at once by a trailer is therefore 34
+  bytes with the strobe high, then at least one cycle low.
+* A record of any other length is a framing error. The record is dropped, the lane's
+  framing error counter is incremented, and the receiver ignores bytes until the strobe
+  has been low for one cycle.
+* After ``link_rst_n`` or ``core_rst_n`` is released, the receiver likewise ignores
+  bytes until the strobe has been low for one cycle, so it never starts inside a record.
+
+A lane whose enable bit is clear ignores its link.
+
+Region encodings
+----------------
+
+The chip encodes every accepted region in one of three forms. Each starts with a 16-bit
+header.
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:14
+     - kind: 0 address list, 1 run list, 2 raw bitmap
+   * - 13:6
+     - region address
+   * - 5:0
+     - hit count for an address list, run count for a run list, 0 for the raw form
+
+.. list-table:: Payload
+   :header-rows: 1
+
+   * - Kind
+     - Field per item
+     - Length in bits
+   * - address list
+     - 8 bits per hit: row[3:0], column[3:0]
+     - 16 + 8 h
+   * - run list
+     - 12 bits per run: row[3:0], first column[3:0], length minus one[3:0]
+     - 16 + 12 r
+   * - raw bitmap
+     - the 32 bitmap bytes in arrival order
+     - 272
+
+Hits are listed in pixel order, row 0 first and, within a row, the lowest column first.
+A run is a maximal set of adjacent hit pixels in one row; runs are listed in the same
+order. The chip picks the shortest form. On a tie the address list wins over the run
+list, and the run list over the raw bitmap. So the address list is chosen when h <= 32
+and 2h <= 3r, the run list when r <= 21 and 3r < 2h, and the raw bitmap otherwise. A
+region with no hit is an address list with a count of 0.
+
+Word packing
+------------
+
+Each lane packs its encoded regions into 56-bit data words. Fields are appended most
+significant bit first, starting at bit 55 of a word; a field that does not fit continues
+at bit 55 of the next word. A frame trailer flushes a partly filled word with zero bits,
+so every frame starts on a word boundary.
+
+Each data word gets 8 check bits of a Hsiao SEC-DED code before it is stored. The
+64-bit codeword is ``{check[7:0], data[55:0]}``. Data bit i belongs to check bit j when
+bit j of column i is set, where column i is the i-th 8-bit value of weight three in
+ascending order (column 0 is 0x07, column 1 is 0x0B, column 55 is 0xE0). Check bit j is
+the XOR of the data bits that belong to it. On read, the syndrome is the recomputed
+check XOR the stored check.
+
+.. list-table:: Syndrome
+   :header-rows: 1
+
+   * - Syndrome
+     - Outcome
+   * - zero
+     - no error
+   * - equal to column i
+     - data bit i is inverted, and the error is counted as corrected
+   * - weight one
+     - a check bit is wrong, the data is used as stored, counted as corrected
+   * - any other value
+     - uncorrectable; the data is sent as stored and counted
+
+Frame table entries use a Hsiao code with 24 data bits and 6 check bits. The columns are
+the 6-bit values of weight three in ascending order (20 values), then the first four
+values of weight five in ascending order. The stored 32-bit word is
+``{2'b00, check[5:0], data[23:0]}``.
+
+Frame buffer
+------------
+
+Lane k stores its words in banks 2k and 2k+1 as a circular buffer of 1,024 words. Word
+address w is row w[9:1] of bank 2k + w[0]. Frames are stored one after another. The frame
+table keeps, for frame F and lane k, at index ``{F[5:0], k[1:0]}``:
+
+.. list-table:: Frame table words (data bits before the check)
+   :header-rows: 1
+
+   * - Table
+     - Bits 23:0
+   * - pointer table
+     - valid[23], frame[7:6] at [22:21], word count[20:10], start pointer[9:0]
+   * - count table
+     - lost[19], truncated[18], dropped regions[17:9] (saturating), regions[8:0]
+
+Rules of the buffer:
+
+* A lane admits a region only while at least 6 words are free and its open frame G lies
+  in the window, that is ``(G - S) mod 256 < 64`` with S the next frame the output link
+  will send. Otherwise the region is dropped and counted, and the frame is marked
+  truncated (or lost, outside the window).
+* A trailer always finds room for its flush word, since the 6-word rule leaves it.
+* A trailer whose number T equals the lane's expected frame closes that frame: its
+  table entries are written and the expected frame becomes T + 1.
+* A trailer whose number differs from the expected frame E discards the words of the
+  open frame, and closes frames E to T for this lane as missing. The expected frame
+  becomes T + 1, and the mismatch is counted. After ``core_rst_n`` the expected frame is
+  0 and S is 0.
+* A trailer outside the window closes its frame without writing the table, and the frame
+  is counted as lost.
+* The words of frame F are freed only after the last beat of F has left ``out_data``.
+  The framer then clears the valid bit of F's pointer table entries, so a stale entry is
+  never taken for a later frame with the same index.
+
+Output link
+-----------
+
+The output link sends frames in frame-number order as beats of 16 bits, one per
+``link_clk`` cycle while ``out_valid`` is high. ``out_valid`` may drop inside a frame.
+Frame S is sent once every enabled lane has closed it. When any enabled lane has closed S
+or a later frame, a timeout starts; when it expires, S is sent with the lanes that have
+not closed it marked missing, even if that is every lane. Records that arrive later for a
+frame already sent are dropped and counted.
+
+.. list-table:: Output frame
+   :header-rows: 1
+
+   * - Beat
+     - Content
+   * - frame header
+     - 0xFA in bits 15:8, frame number in bits 7:0
+   * - lane header, lanes 0 to 3 in order
+     - lane[15:14], status[13:12], word count[10:0]; then a second beat of
+       dropped regions[15:9] (saturating at 127) and regions[8:0]
+   * - lane data
+     - the lane's corrected 56-bit data words as a bit stream, most significant bit first,
+       16 bits a beat; an odd word count pads the last beat's low 8 bits with zeros
+   * - frame trailer
+     - 0xFE in bits 15:8, frame number in bits 7:0, then one beat of corrected[15:8] and
+       uncorrectable[7:0] errors in this frame (saturating)
+
+Lane status is 0 complete, 1 truncated (regions dropped), 2 missing or lost (no data),
+3 disabled. Lane data follows its lane header, so the order of beats is header, lane 0
+header, lane 0 data, lane 1 header, and so on. A link reset in the middle of a frame
+clears the output link and the frame is sent again from its header.
+
+SPI
+---
+
+The SPI port is a mode 0 slave. ``spi_mosi`` is sampled on the rising edge of
+``spi_sclk``. ``spi_miso`` changes on the rising edge, one edge later than a standard
+mode 0 slave, so the host samples read bit b on rising edge 33 - b of the frame (edges
+counted from 1). The bit counter and shift register are cleared while ``spi_cs_n`` is
+high.
+
+.. list-table:: SPI frames
+   :header-rows: 1
+
+   * - Frame
+     - Bytes on spi_mosi
+     - Bytes on spi_miso
+   * - write
+     - {0, address[6:0]}, data[15:8], data[7:0]
+     - don't care
+   * - read
+     - {1, address[6:0]}, dummy, dummy, dummy
+     - don't care, don't care, data[15:8] from edge 17, data[7:0]
+
+A write takes effect in the core a few core cycles after the 24th rising edge. Writes to
+read-only addresses and to unused addresses are ignored, and reads of unused addresses
+return 0. There must be at least 1 us between the end of one frame and the start of the
+next, and between the release of ``core_rst_n`` and the first frame.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4A52
+     - chip identifier
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x000F
+     - bits 3:0 lane enable
+   * - 0x02
+     - ``TIMEOUT``
+     - RW
+     - 0x1000
+     - frame timeout in units of 16 core cycles (0 counts as 1)
+   * - 0x03
+     - ``ECC_INJECT``
+     - RW
+     - 0x0000
+     - bit 15 arm, bits 14:13 lane, bit 12 double error, bits 11:6 second bit, bits 5:0
+       first bit of the 64-bit codeword; inverts those bits in the next word the lane
+       writes, then bit 15 clears
+   * - 0x04
+     - ``VOTE_STATUS``
+     - RW1C
+     - 0
+     - one sticky bit per voter group that has seen the three copies disagree
+   * - 0x05
+     - ``BIST_STATUS``
+     - RO
+     - 0
+     - bit 0 done, bit 1 fail, bits 6:2 failing memory group
+   * - 0x10 + k
+     - ``REGIONS_k``
+     - RC
+     - 0
+     - regions accepted by lane k
+   * - 0x14 + k
+     - ``DROPPED_k``
+     - RC
+     - 0
+     - regions dropped by lane k
+   * - 0x18 + k
+     - ``FRAMING_k``
+     - RC
+     - 0
+     - framing errors of lane k
+   * - 0x1C + k
+     - ``LOST_k``
+     - RC
+     - 0
+     - frames of lane k that were lost, missing or mismatched
+   * - 0x20
+     - ``ECC_CORRECTED``
+     - RC
+     - 0
+     - words corrected on read
+   * - 0x21
+     - ``ECC_UNCORRECTABLE``
+     - RC
+     - 0
+     - words with an uncorrectable error
+   * - 0x22
+     - ``FRAMES_SENT``
+     - RC
+     - 0
+     - frames sent
+
+Counters are 16 bits and saturate. RC counters are cleared by a write of any value. The
+configuration registers (``CONTROL``, ``TIMEOUT``, ``ECC_INJECT``) are held in three
+copies, each with its own voter.
+
+Resets
+------
+
+``core_rst_n`` and ``link_rst_n`` are asserted asynchronously and released
+synchronously in their own domains. Each must be held low for at least 200 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - clears the whole core: lanes, buffers, frame table state, framer, configuration and
+       counters, the SPI write toggle and its held registers; also clears the link side
+       of every FIFO
+   * - ``link_rst_n``
+     - clears the receivers and the output link, and the core side of every FIFO; a
+       region cut by it is dropped and counted, and an output frame cut by it is sent
+       again from its start
+   * - ``spi_cs_n`` high
+     - clears the SPI bit counter and shift register
+
+Memory self-test
+----------------
+
+A rising edge on ``bist_start`` runs March C- on all ten memories through their BIST
+ports, one bank pair or the frame table pair at a time. ``bist_done`` goes high when it
+ends and ``bist_fail`` shows the result. Functional traffic must be stopped during the
+test; the memory contents are lost.

@@ -1,0 +1,16 @@
+// Glitch-free only when select is static, which holds for test_mode
+module clock_mux (
+    input  wire clk_0,
+    input  wire clk_1,
+    input  wire select,
+    output wire clk_out
+);
+
+    sg13g2_mux2_2 u_cell (
+        .A0 (clk_0),
+        .A1 (clk_1),
+        .S  (select),
+        .X  (clk_out)
+    );
+
+endmodule
