@@ -1,0 +1,120 @@
+// Asynchronous FIFO with Gray-coded pointers. The read side shows the oldest entry on
+// read_data while empty is low, and read_enable takes it. The oldest entry is moved from
+// the memory into an output register ahead of the read, so read_data and empty come
+// straight from flops. Each pointer crosses to the other clock in Gray code through a
+// synchronizer, so full and empty are pessimistic by the synchronizer delay and never
+// wrong.
+module async_fifo #(
+    parameter WIDTH = 10,
+    parameter DEPTH_LOG2 = 4
+) (
+    input  wire             write_clk,
+    input  wire             write_rst_n,
+    input  wire             write_enable,
+    input  wire [WIDTH-1:0] write_data,
+    output wire             full,
+    input  wire             read_clk,
+    input  wire             read_rst_n,
+    input  wire             read_enable,
+    output wire [WIDTH-1:0] read_data,
+    output wire             empty
+);
+
+    localparam DEPTH = 1 << DEPTH_LOG2;
+
+    reg  [WIDTH-1:0]    memory [0:DEPTH-1];
+    reg  [DEPTH_LOG2:0] write_binary;
+    reg  [DEPTH_LOG2:0] write_gray;
+    reg  [DEPTH_LOG2:0] read_binary;
+    reg  [DEPTH_LOG2:0] read_gray;
+    wire [DEPTH_LOG2:0] read_gray_synced;
+    wire [DEPTH_LOG2:0] write_gray_synced;
+    wire [DEPTH_LOG2:0] write_binary_next;
+    wire [DEPTH_LOG2:0] write_gray_next;
+    wire [DEPTH_LOG2:0] read_binary_next;
+    wire [DEPTH_LOG2:0] read_gray_next;
+    wire                write_take;
+    wire                memory_empty;
+    wire                refill;
+    reg                 head_valid;
+    reg  [WIDTH-1:0]    head_data;
+
+    // Write side
+    assign write_take = write_enable & ~full;
+    assign write_binary_next = write_binary + {{DEPTH_LOG2{1'b0}}, 1'b1};
+    assign write_gray_next = write_binary_next ^ (write_binary_next >> 1);
+
+    always @(posedge write_clk or negedge write_rst_n) begin
+        if (!write_rst_n) begin
+            write_binary <= {(DEPTH_LOG2 + 1){1'b0}};
+            write_gray <= {(DEPTH_LOG2 + 1){1'b0}};
+        end else if (write_take) begin
+            write_binary <= write_binary_next;
+            write_gray <= write_gray_next;
+        end
+    end
+
+    always @(posedge write_clk) begin
+        if (write_take) begin
+            memory[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+        end
+    end
+
+    synchronizer #(
+        .WIDTH (DEPTH_LOG2 + 1),
+        .STAGES (2),
+        .RESET_VALUE (0)
+    ) u_read_pointer_sync (
+        .clk   (write_clk),
+        .rst_n (write_rst_n),
+        .d     (read_gray),
+        .q     (read_gray_synced)
+    );
+
+    // Full when the write pointer is one lap ahead of the read pointer
+    assign full = (write_gray == {~read_gray_synced[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_synced[DEPTH_LOG2-2:0]});
+
+    // Read side
+    assign memory_empty = (read_gray == write_gray_synced);
+    assign refill = ~memory_empty & (~head_valid | read_enable);
+    assign read_binary_next = read_binary + {{DEPTH_LOG2{1'b0}}, 1'b1};
+    assign read_gray_next = read_binary_next ^ (read_binary_next >> 1);
+
+    always @(posedge read_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            read_binary <= {(DEPTH_LOG2 + 1){1'b0}};
+            read_gray <= {(DEPTH_LOG2 + 1){1'b0}};
+        end else if (refill) begin
+            read_binary <= read_binary_next;
+            read_gray <= read_gray_next;
+        end
+    end
+
+    // Output register
+    always @(posedge read_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            head_valid <= 1'b0;
+            head_data <= {WIDTH{1'b0}};
+        end else if (refill) begin
+            head_valid <= 1'b1;
+            head_data <= memory[read_binary[DEPTH_LOG2-1:0]];
+        end else if (read_enable) begin
+            head_valid <= 1'b0;
+        end
+    end
+
+    synchronizer #(
+        .WIDTH (DEPTH_LOG2 + 1),
+        .STAGES (2),
+        .RESET_VALUE (0)
+    ) u_write_pointer_sync (
+        .clk   (read_clk),
+        .rst_n (read_rst_n),
+        .d     (write_gray),
+        .q     (write_gray_synced)
+    );
+
+    assign empty = ~head_valid;
+    assign read_data = head_data;
+
+endmodule
