@@ -1,6 +1,6 @@
 // Input pad cell
 module pad_input (
-    inout  wire pad,
+    input  wire pad,
     output wire core
 );
 

@@ -1,6 +1,6 @@
 // 16 mA output pad cell
 module pad_output (
-    inout  wire pad,
+    output wire pad,
     input  wire core
 );
 

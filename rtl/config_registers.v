@@ -1,0 +1,277 @@
+// Register file behind the SPI slave, in the core domain.
+// A change of the synchronized request toggle captures the held command, and the next
+// cycle writes a register or loads the held read data for the SPI side. The edge detector
+// follows the toggle even in reset, so a reset neither creates nor replays a request.
+// CONTROL, TIMEOUT and ECC_INJECT are held in three copies, each refreshed from its own
+// voter; a disagreement sets a sticky bit in VOTE_STATUS.
+module config_registers (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        request_toggle,
+    input  wire        request_write,
+    input  wire [6:0]  request_address,
+    input  wire [15:0] request_data,
+    output reg  [15:0] read_data,
+    input  wire [3:0]  region_accepted,
+    input  wire [3:0]  region_dropped,
+    input  wire [3:0]  framing_error,
+    input  wire [3:0]  frame_lost,
+    input  wire        ecc_corrected,
+    input  wire        ecc_uncorrectable,
+    input  wire        frame_sent,
+    input  wire        framer_vote_disagree,
+    input  wire        bist_vote_disagree,
+    input  wire        bist_done,
+    input  wire        bist_fail,
+    input  wire [4:0]  bist_failing,
+    input  wire        ecc_inject_done,
+    output wire [3:0]  lane_enable,
+    output wire [15:0] timeout,
+    output wire [15:0] ecc_inject
+);
+
+    localparam COUNTERS = 19;
+
+    localparam [6:0] ADDRESS_ID = 7'h00;
+    localparam [6:0] ADDRESS_CONTROL = 7'h01;
+    localparam [6:0] ADDRESS_TIMEOUT = 7'h02;
+    localparam [6:0] ADDRESS_ECC_INJECT = 7'h03;
+    localparam [6:0] ADDRESS_VOTE_STATUS = 7'h04;
+    localparam [6:0] ADDRESS_BIST_STATUS = 7'h05;
+    localparam [6:0] ADDRESS_FIRST_COUNTER = 7'h10;
+    localparam [6:0] ADDRESS_LAST_COUNTER = 7'h22;
+
+    localparam [15:0] CHIP_ID = 16'h4A52;
+    localparam [3:0] CONTROL_RESET = 4'hF;
+    localparam [15:0] TIMEOUT_RESET = 16'h1000;
+    localparam [15:0] ECC_INJECT_RESET = 16'h0000;
+
+    wire                    toggle_sync;
+    reg                     toggle_seen;
+    wire                    request_change;
+    reg                     request_valid;
+    reg                     command_write;
+    reg  [6:0]              command_address;
+    reg  [15:0]             command_data;
+    wire                    write_strobe;
+    wire                    read_strobe;
+    wire                    counter_selected;
+    wire [6:0]              counter_offset;
+    reg  [COUNTERS-1:0]     event_pulse;
+    wire [16*COUNTERS-1:0]  counter_values;
+    wire [511:0]            counter_table;
+    reg  [4:0]              vote_flag;
+    reg  [4:0]              vote_status;
+    wire [4:0]              vote_clear;
+    reg  [15:0]             read_value;
+
+    wire [11:0] control_copies;
+    wire [47:0] timeout_copies;
+    wire [47:0] ecc_inject_copies;
+    wire [2:0]  control_disagree;
+    wire [2:0]  timeout_disagree;
+    wire [2:0]  ecc_inject_disagree;
+
+    // Request toggle. The synchronizer and the edge detector are not reset, so they keep
+    // following the toggle through a core reset and no edge is left over when it ends.
+    synchronizer #(
+        .WIDTH       (1),
+        .STAGES      (2),
+        .RESET_VALUE (0)
+    ) u_toggle_sync (
+        .clk   (clk),
+        .rst_n (1'b1),
+        .d     (request_toggle),
+        .q     (toggle_sync)
+    );
+
+    always @(posedge clk) begin
+        toggle_seen <= toggle_sync;
+    end
+
+    assign request_change = toggle_sync ^ toggle_seen;
+
+    // Held command, stable since before the toggle changed
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_valid <= 1'b0;
+            command_write <= 1'b0;
+            command_address <= 7'd0;
+            command_data <= 16'd0;
+        end else begin
+            request_valid <= request_change;
+            if (request_change) begin
+                command_write <= request_write;
+                command_address <= request_address;
+                command_data <= request_data;
+            end
+        end
+    end
+
+    assign write_strobe = request_valid & command_write;
+    assign read_strobe = request_valid & ~command_write;
+
+    // Triplicated configuration
+    genvar copy;
+    generate
+        for (copy = 0; copy < 3; copy = copy + 1) begin : g_copy
+            reg  [3:0]  control_copy;
+            reg  [15:0] timeout_copy;
+            reg  [15:0] ecc_inject_copy;
+            wire [3:0]  control_voted;
+            wire [15:0] timeout_voted;
+            wire [15:0] ecc_inject_voted;
+
+            assign control_copies[copy*4 +: 4] = control_copy;
+            assign timeout_copies[copy*16 +: 16] = timeout_copy;
+            assign ecc_inject_copies[copy*16 +: 16] = ecc_inject_copy;
+
+            tmr_voter #(
+                .WIDTH (4)
+            ) u_control_voter (
+                .copy_0   (control_copies[3:0]),
+                .copy_1   (control_copies[7:4]),
+                .copy_2   (control_copies[11:8]),
+                .voted    (control_voted),
+                .disagree (control_disagree[copy])
+            );
+
+            tmr_voter #(
+                .WIDTH (16)
+            ) u_timeout_voter (
+                .copy_0   (timeout_copies[15:0]),
+                .copy_1   (timeout_copies[31:16]),
+                .copy_2   (timeout_copies[47:32]),
+                .voted    (timeout_voted),
+                .disagree (timeout_disagree[copy])
+            );
+
+            tmr_voter #(
+                .WIDTH (16)
+            ) u_ecc_inject_voter (
+                .copy_0   (ecc_inject_copies[15:0]),
+                .copy_1   (ecc_inject_copies[31:16]),
+                .copy_2   (ecc_inject_copies[47:32]),
+                .voted    (ecc_inject_voted),
+                .disagree (ecc_inject_disagree[copy])
+            );
+
+            // Copy 0's voter drives the design
+            if (copy == 0) begin : g_output
+                assign lane_enable = control_voted;
+                assign timeout = timeout_voted;
+                assign ecc_inject = ecc_inject_voted;
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    control_copy <= CONTROL_RESET;
+                    timeout_copy <= TIMEOUT_RESET;
+                    ecc_inject_copy <= ECC_INJECT_RESET;
+                end else begin
+                    if (write_strobe && command_address == ADDRESS_CONTROL) begin
+                        control_copy <= command_data[3:0];
+                    end else begin
+                        control_copy <= control_voted;
+                    end
+
+                    if (write_strobe && command_address == ADDRESS_TIMEOUT) begin
+                        timeout_copy <= command_data;
+                    end else begin
+                        timeout_copy <= timeout_voted;
+                    end
+
+                    // The arm bit clears once the lane has used the injection
+                    if (write_strobe && command_address == ADDRESS_ECC_INJECT) begin
+                        ecc_inject_copy <= command_data;
+                    end else if (ecc_inject_done) begin
+                        ecc_inject_copy <= {1'b0, ecc_inject_voted[14:0]};
+                    end else begin
+                        ecc_inject_copy <= ecc_inject_voted;
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    // Vote status, a new flag wins over a clear in the same cycle
+    assign vote_clear = (write_strobe && command_address == ADDRESS_VOTE_STATUS) ? command_data[4:0]
+                                                                                 : 5'd0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            vote_flag <= 5'd0;
+            vote_status <= 5'd0;
+        end else begin
+            vote_flag[0] <= |control_disagree;
+            vote_flag[1] <= |timeout_disagree;
+            vote_flag[2] <= |ecc_inject_disagree;
+            vote_flag[3] <= framer_vote_disagree;
+            vote_flag[4] <= bist_vote_disagree;
+            vote_status <= (vote_status & ~vote_clear) | vote_flag;
+        end
+    end
+
+    // Event pulses, registered once near the counters
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_pulse <= {COUNTERS{1'b0}};
+        end else begin
+            event_pulse <= {frame_sent, ecc_uncorrectable, ecc_corrected, frame_lost,
+                            framing_error, region_dropped, region_accepted};
+        end
+    end
+
+    // Saturating counters, a clearing write wins over an event in the same cycle
+    assign counter_selected = (command_address >= ADDRESS_FIRST_COUNTER)
+                            && (command_address <= ADDRESS_LAST_COUNTER);
+    assign counter_offset = command_address - ADDRESS_FIRST_COUNTER;
+
+    genvar index;
+    generate
+        for (index = 0; index < COUNTERS; index = index + 1) begin : g_counter
+            reg [15:0] count;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    count <= 16'd0;
+                end else if (write_strobe && counter_selected && counter_offset == index) begin
+                    count <= 16'd0;
+                end else if (event_pulse[index] && count != 16'hFFFF) begin
+                    count <= count + 16'd1;
+                end
+            end
+
+            assign counter_values[index*16 +: 16] = count;
+        end
+    endgenerate
+
+    // Read multiplexer, with the unused counter addresses reading 0
+    assign counter_table = {{(32-COUNTERS)*16{1'b0}}, counter_values};
+
+    always @(*) begin
+        read_value = 16'd0;
+        case (command_address)
+            ADDRESS_ID: read_value = CHIP_ID;
+            ADDRESS_CONTROL: read_value = {12'd0, lane_enable};
+            ADDRESS_TIMEOUT: read_value = timeout;
+            ADDRESS_ECC_INJECT: read_value = ecc_inject;
+            ADDRESS_VOTE_STATUS: read_value = {11'd0, vote_status};
+            ADDRESS_BIST_STATUS: read_value = {9'd0, bist_failing, bist_fail, bist_done};
+            default: begin
+                if (counter_selected) begin
+                    read_value = counter_table[counter_offset[4:0]*16 +: 16];
+                end
+            end
+        endcase
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_data <= 16'd0;
+        end else if (read_strobe) begin
+            read_data <= read_value;
+        end
+    end
+
+endmodule
