@@ -122,8 +122,12 @@ A record is a run of consecutive bytes with ``sensorK_frame`` high.
   has been low for one cycle.
 * After ``link_rst_n`` or ``core_rst_n`` is released, the receiver likewise ignores
   bytes until the strobe has been low for one cycle, so it never starts inside a record.
+  The receiver runs from the fifth ``link_clk`` rising edge after the reset pad rises. A
+  record that starts at or before that edge is either taken whole or ignored whole.
 
-A lane whose enable bit is clear ignores its link.
+A lane whose enable bit is clear ignores its link. A region record cut by disabling its
+lane is dropped when the next record arrives, and after the lane is enabled again the
+receiver waits for the strobe to be low for one cycle.
 
 Region encodings
 ----------------
@@ -221,15 +225,17 @@ Rules of the buffer:
 
 * A lane admits a region only while at least 6 words are free and its open frame G lies
   in the window, that is ``(G - S) mod 256 < 64`` with S the next frame the output link
-  will send. Otherwise the region is dropped and counted, and the frame is marked
-  truncated (or lost, outside the window).
+  will send. Otherwise the region is dropped and counted in ``DROPPED_k``, and the frame is
+  marked truncated (or lost, outside the window). ``DROPPED_k`` also counts every region
+  record cut by a framing error, by a link reset or by a trailer mismatch.
 * A trailer always finds room for its flush word, since the 6-word rule leaves it.
 * A trailer whose number T equals the lane's expected frame closes that frame: its
   table entries are written and the expected frame becomes T + 1.
 * A trailer whose number differs from the expected frame E discards the words of the
-  open frame, and closes frames E to T for this lane as missing. The expected frame
-  becomes T + 1, and the mismatch is counted. After ``core_rst_n`` the expected frame is
-  0 and S is 0.
+  open frame, and closes frames E to T for this lane as missing, whatever the distance
+  from E to T. The expected frame becomes T + 1. After ``core_rst_n`` the expected frame
+  is 0, S is 0 and no frame table entry is valid (the valid flags are held in registers,
+  because the SRAM keeps its contents through a reset).
 * A trailer outside the window closes its frame without writing the table, and the frame
   is counted as lost.
 * The words of frame F are freed only after the last beat of F has left ``out_data``.
@@ -264,9 +270,11 @@ frame already sent are dropped and counted.
        uncorrectable[7:0] errors in this frame (saturating)
 
 Lane status is 0 complete, 1 truncated (regions dropped), 2 missing or lost (no data),
-3 disabled. Lane data follows its lane header, so the order of beats is header, lane 0
+3 disabled. ``LOST_k`` counts each frame sent with lane k missing or lost. Lane data follows its lane header, so the order of beats is header, lane 0
 header, lane 0 data, lane 1 header, and so on. A link reset in the middle of a frame
-clears the output link and the frame is sent again from its header.
+clears the output link and the frame is sent again from its header. A link reset that
+falls within four ``link_clk`` cycles after the last beat of a frame may also send that
+frame a second time.
 
 SPI
 ---
@@ -290,7 +298,8 @@ high.
      - {1, address[6:0]}, dummy, dummy, dummy
      - don't care, don't care, data[15:8] from edge 17, data[7:0]
 
-A write takes effect in the core a few core cycles after the 24th rising edge. Writes to
+A write takes effect in the core within eight core cycles after the 24th rising edge.
+A read while ``core_rst_n`` is low returns 0, and a write while it is low has no effect. Writes to
 read-only addresses and to unused addresses are ignored, and reads of unused addresses
 return 0. There must be at least 1 us between the end of one frame and the start of the
 next, and between the release of ``core_rst_n`` and the first frame.
@@ -374,7 +383,25 @@ Registers
      - 0
      - frames sent
 
-Counters are 16 bits and saturate. RC counters are cleared by a write of any value. The
+Counters are 16 bits and saturate. RC counters are cleared by a write of any value.
+When requests meet on one register in one core cycle, the outcome is fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests in the same cycle
+     - Outcome
+   * - clearing write and a counter event
+     - the counter reads 0 and the event is lost
+   * - write-one-to-clear of ``VOTE_STATUS`` and a new disagreement
+     - the flag stays set
+   * - write of ``ECC_INJECT`` and the injection being used
+     - the written value stands
+   * - a lane's word write and the framer's read of the same bank
+     - the write goes first and the read is retried in the next cycle
+   * - closing writes of several lanes to the frame table
+     - taken one at a time with the lanes in turn, ahead of the framer's table read, which
+       waits The
 configuration registers (``CONTROL``, ``TIMEOUT``, ``ECC_INJECT``) are held in three
 copies, each with its own voter.
 
@@ -403,7 +430,9 @@ synchronously in their own domains. Each must be held low for at least 200 ns.
 Memory self-test
 ----------------
 
-A rising edge on ``bist_start`` runs March C- on all ten memories through their BIST
+A rising edge on ``bist_start`` (or ``bist_start`` already high when ``core_rst_n``
+is released) runs March C- on all ten memories through their BIST
 ports, one bank pair or the frame table pair at a time. ``bist_done`` goes high when it
 ends and ``bist_fail`` shows the result. Functional traffic must be stopped during the
-test; the memory contents are lost.
+test; the memory contents are lost. While ``test_mode`` is high the SRAMs are not
+accessed.
