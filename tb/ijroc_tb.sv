@@ -1,0 +1,573 @@
+// Top-level testbench of ijroc, checked against the reference model
+`timescale 1ns/1ps
+
+module ijroc_tb;
+  import ijroc_model_pkg::*;
+  import ijroc_tb_pkg::*;
+
+  // Pads
+  bit core_clk;
+  bit link_clk;
+  bit test_clk;
+  logic core_rst_n;
+  logic link_rst_n;
+  logic [3:0] sensor_frame;
+  logic [7:0] sensor_data [4];
+  wire out_valid;
+  wire [15:0] out_data;
+  logic spi_sclk;
+  logic spi_cs_n;
+  logic spi_mosi;
+  wire spi_miso;
+  logic test_mode;
+  logic scan_en;
+  logic bist_start;
+  wire bist_done;
+  wire bist_fail;
+
+  ijroc dut (
+    .core_clk(core_clk),
+    .link_clk(link_clk),
+    .test_clk(test_clk),
+    .core_rst_n(core_rst_n),
+    .link_rst_n(link_rst_n),
+    .sensor0_frame(sensor_frame[0]),
+    .sensor0_data(sensor_data[0]),
+    .sensor1_frame(sensor_frame[1]),
+    .sensor1_data(sensor_data[1]),
+    .sensor2_frame(sensor_frame[2]),
+    .sensor2_data(sensor_data[2]),
+    .sensor3_frame(sensor_frame[3]),
+    .sensor3_data(sensor_data[3]),
+    .out_valid(out_valid),
+    .out_data(out_data),
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .bist_start(bist_start),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail)
+  );
+
+  // Run state
+  string test_name;
+  int error_count;
+  bit trace;
+  real core_period_ns;
+
+  task automatic fail(string message);
+    $display("BENCH FAIL at %0t ns: %s", $realtime, message);
+    error_count++;
+    $finish;
+  endtask
+
+  // Clocks
+
+  initial begin
+    core_period_ns = 8.695;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_clk = 1'b0;
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = !core_clk;
+    end
+  end
+
+  initial begin
+    link_clk = 1'b0;
+    #3.1;
+    forever begin
+      #10;
+      link_clk = !link_clk;
+    end
+  end
+
+  // The test clock toggles in every run, although only test mode uses it
+  initial begin
+    test_clk = 1'b0;
+    forever begin
+      #6.25;
+      test_clk = !test_clk;
+    end
+  end
+
+  // Sensor links
+
+  sensor_streams streams;
+  longint link_cycle;
+
+  initial begin
+    streams = new();
+    link_cycle = 0;
+    sensor_frame = '0;
+    for (int k = 0; k < 4; k++) begin
+      sensor_data[k] = 8'h00;
+    end
+    forever begin
+      @(posedge link_clk);
+      #4;
+      link_cycle++;
+      streams.cycle = link_cycle;
+      for (int k = 0; k < 4; k++) begin
+        bit [8:0] entry;
+        entry = streams.pop(k);
+        sensor_frame[k] = entry[8];
+        sensor_data[k] = entry[7:0];
+      end
+    end
+  end
+
+  task automatic wait_link_cycles(int cycles);
+    repeat (cycles) begin
+      @(posedge link_clk);
+    end
+  endtask
+
+  task automatic wait_streams_below(int size);
+    forever begin
+      bit done;
+      done = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        if (streams.size(k) > size) begin
+          done = 1'b0;
+        end
+      end
+      if (done) begin
+        break;
+      end
+      @(posedge link_clk);
+    end
+  endtask
+
+  task automatic wait_until_cycle(longint cycle);
+    while (link_cycle < cycle) begin
+      @(posedge link_clk);
+      #4.5;
+    end
+  endtask
+
+  // Expectations
+
+  frame_expect expected_frames [$];
+  region_record sent_records [4][$];
+  bit [3:0] lanes_enabled;
+  int counter_low [128];
+  int counter_high [128];
+
+  function automatic frame_expect expected(int number);
+    frame_expect frame;
+    foreach (expected_frames[i]) begin
+      if (expected_frames[i].number == 8'(number)) begin
+        return expected_frames[i];
+      end
+    end
+    frame = new(8'(number));
+    for (int k = 0; k < 4; k++) begin
+      if (!lanes_enabled[k]) begin
+        frame.lanes[k].set_status(STATUS_DISABLED);
+      end
+    end
+    expected_frames.push_back(frame);
+    return frame;
+  endfunction
+
+  function automatic void count(bit [6:0] address, int low, int high);
+    counter_low[address] += low;
+    counter_high[address] += high;
+  endfunction
+
+  function automatic void clear_counts();
+    for (int i = 0; i < 128; i++) begin
+      counter_low[i] = 0;
+      counter_high[i] = 0;
+    end
+  endfunction
+
+  task automatic send_region(int k, int frame_number, region_t region, fate_t fate);
+    longint start;
+    frame_expect frame;
+    start = streams.next_cycle(k);
+    streams.push_region(k, region);
+    frame = expected(frame_number);
+    frame.lanes[k].add(region, fate, start, streams.pushed_run_start[k]);
+    if (trace) begin
+      $display("lane %0d frame %0d region at cycle %0d, %0d bits, %s", k, frame_number, start,
+               encoded_length(region.bitmap), fate.name());
+    end
+    sent_records[k].push_back(frame.lanes[k].records[frame.lanes[k].records.size() - 1]);
+  endtask
+
+  // A record of the wrong length, counted as a framing error and perhaps as a dropped region
+  task automatic note_framing_error(int k, int frame_number);
+    frame_expect frame;
+    frame = expected(frame_number);
+    frame.lanes[k].framing_errors++;
+    count(7'(ADDRESS_FRAMING + k), 1, 1);
+  endtask
+
+  task automatic send_bad_record(int k, int frame_number, int length);
+    for (int i = 0; i < length; i++) begin
+      streams.push_byte(k, 1'b1, 8'($urandom));
+    end
+    streams.push_idle(k, 1);
+    note_framing_error(k, frame_number);
+  endtask
+
+  // A trailer is its own record unless it follows a region with the strobe still high
+  task automatic send_trailer(int k, int frame_number, bit appended);
+    void'(expected(frame_number));
+    if (!appended && streams.last_strobe(k)) begin
+      streams.push_idle(k, 1);
+    end
+    if (trace) begin
+      $display("lane %0d frame %0d trailer at cycle %0d", k, frame_number, streams.next_cycle(k));
+    end
+    streams.push_byte(k, 1'b1, 8'(frame_number));
+    streams.push_idle(k, 1);
+  endtask
+
+  // Output monitor and scoreboard
+
+  bit monitor_armed;
+  bit monitor_hold;
+  bit duplicate_window;
+  beat_queue_t current_beats;
+  beat_queue_t last_beats;
+  int frames_received;
+  int current_frame_number;
+  real last_beat_ns;
+  real first_beat_ns;
+
+  function automatic bit same_beats(beat_queue_t first, beat_queue_t second);
+    if (first.size() != second.size()) begin
+      return 1'b0;
+    end
+    foreach (first[i]) begin
+      if (first[i] != second[i]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic take_frame(beat_queue_t beats);
+    frame_image image;
+    string error;
+    image = new();
+    error = parse_frame(beats, image);
+    if (error != "") begin
+      fail(error);
+    end
+    if (duplicate_window && same_beats(beats, last_beats)) begin
+      $display("[%0t] frame %0d sent again after a link reset", $realtime, image.number);
+      duplicate_window = 1'b0;
+      return;
+    end
+    duplicate_window = 1'b0;
+    if (expected_frames.size() == 0) begin
+      fail($sformatf("frame %0d arrived with no frame expected", image.number));
+    end
+    error = check_frame(image, expected_frames[0]);
+    if (error != "") begin
+      fail(error);
+    end
+    for (int k = 0; k < 4; k++) begin
+      lane_expect lane;
+      lane = expected_frames[0].lanes[k];
+      count(7'(ADDRESS_REGIONS + k), lane.resolved_regions, lane.resolved_regions);
+      count(7'(ADDRESS_DROPPED + k), lane.resolved_dropped, lane.resolved_dropped);
+    end
+    count(ADDRESS_ECC_CORRECTED, image.corrected, image.corrected);
+    count(ADDRESS_ECC_UNCORRECTABLE, image.uncorrectable, image.uncorrectable);
+    count(ADDRESS_FRAMES_SENT, 1, 1);
+    void'(expected_frames.pop_front());
+    last_beats = beats;
+    frames_received++;
+  endtask
+
+  initial begin
+    monitor_armed = 1'b0;
+    monitor_hold = 1'b0;
+    duplicate_window = 1'b0;
+    frames_received = 0;
+    current_frame_number = -1;
+    last_beat_ns = 0.0;
+    first_beat_ns = 0.0;
+    forever begin
+      @(negedge link_clk);
+      if (!monitor_armed || monitor_hold || link_rst_n !== 1'b1) begin
+        current_beats.delete();
+        current_frame_number = -1;
+      end
+      else if (out_valid === 1'b1) begin
+        int length;
+        if ($isunknown(out_data)) begin
+          fail($sformatf("out_data is %04h with out_valid high", out_data));
+        end
+        if (first_beat_ns == 0.0) begin
+          first_beat_ns = $realtime;
+        end
+        last_beat_ns = $realtime;
+        current_beats.push_back(out_data);
+        if (current_beats.size() == 1) begin
+          if (out_data[15:8] != 8'hFA) begin
+            fail($sformatf("beat %04h where a frame header was expected", out_data));
+          end
+          current_frame_number = int'(out_data[7:0]);
+        end
+        length = frame_length(current_beats);
+        if (length > 0 && current_beats.size() == length) begin
+          take_frame(current_beats);
+          current_beats.delete();
+          current_frame_number = -1;
+        end
+      end
+      else if (out_valid !== 1'b0) begin
+        fail("out_valid is unknown after reset");
+      end
+    end
+  end
+
+  task automatic wait_frames_drained(real limit_ns);
+    real start;
+    start = $realtime;
+    while (expected_frames.size() > 0) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("frame %0d not received within %0.0f ns (%0d frames outstanding)",
+                       expected_frames[0].number, limit_ns, expected_frames.size()));
+      end
+      wait_link_cycles(10);
+    end
+  endtask
+
+  // SPI host, mode 0, 10 MHz
+
+  task automatic spi_frame(input bit [7:0] first, input bit [7:0] second, input bit [7:0] third,
+                           input int edges, output bit [15:0] data);
+    bit [31:0] sent;
+    logic sample [1:33];
+    sent = {first, second, third, 8'h00};
+    spi_cs_n = 1'b0;
+    #50;
+    for (int e = 1; e <= edges; e++) begin
+      spi_mosi = e <= 32 ? sent[32 - e] : 1'b0;
+      #50;
+      sample[e] = spi_miso;
+      spi_sclk = 1'b1;
+      #50;
+      spi_sclk = 1'b0;
+    end
+    #50;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    data = '0;
+    if (edges == 33) begin
+      for (int b = 0; b < 16; b++) begin
+        if (sample[33 - b] !== 1'b0 && sample[33 - b] !== 1'b1) begin
+          fail($sformatf("spi_miso unknown at read bit %0d", b));
+        end
+        data[b] = sample[33 - b];
+      end
+    end
+    #1000;
+  endtask
+
+  task automatic spi_write(bit [6:0] address, bit [15:0] value);
+    bit [15:0] unused;
+    spi_frame({1'b0, address}, value[15:8], value[7:0], 24, unused);
+  endtask
+
+  task automatic spi_read(bit [6:0] address, output bit [15:0] value);
+    spi_frame({1'b1, address}, 8'h00, 8'h00, 33, value);
+  endtask
+
+  task automatic expect_register(bit [6:0] address, bit [15:0] value);
+    bit [15:0] got;
+    bit [15:0] mask;
+    spi_read(address, got);
+    mask = register_mask(address);
+    if ((got & mask) != (value & mask)) begin
+      fail($sformatf("register %02h reads %04h, expected %04h (mask %04h)", address, got, value, mask));
+    end
+  endtask
+
+  task automatic set_control(bit [3:0] enables);
+    spi_write(ADDRESS_CONTROL, {12'h000, enables});
+    lanes_enabled = enables;
+  endtask
+
+  task automatic check_counters();
+    for (int address = 7'h10; address <= 7'h22; address++) begin
+      bit [15:0] got;
+      int low;
+      int high;
+      spi_read(7'(address), got);
+      low = saturate(counter_low[address], 65535);
+      high = saturate(counter_high[address], 65535);
+      if (int'(got) < low || int'(got) > high) begin
+        if (low == high) begin
+          fail($sformatf("counter %02h reads %0d, expected %0d", address, got, low));
+        end
+        else begin
+          fail($sformatf("counter %02h reads %0d, expected %0d to %0d", address, got, low, high));
+        end
+      end
+    end
+  endtask
+
+  // Resets
+
+  // Core reset clears the whole core: the bench forgets frames not yet received
+  task automatic core_reset_effects();
+    expected_frames.delete();
+    clear_counts();
+    lanes_enabled = 4'hF;
+  endtask
+
+  task automatic cut_streams();
+    for (int k = 0; k < 4; k++) begin
+      streams.cut(k);
+    end
+  endtask
+
+  // Records around a link reset: cut ones may be dropped, later ones of the same strobe run are ignored
+  function automatic void link_reset_effects(longint assert_cycle, longint release_cycle);
+    foreach (expected_frames[f]) begin
+      for (int k = 0; k < 4; k++) begin
+        lane_expect lane;
+        region_record kept [$];
+        lane = expected_frames[f].lanes[k];
+        foreach (lane.records[i]) begin
+          region_record record;
+          record = lane.records[i];
+          if (record.end_cycle < assert_cycle - 4) begin
+            kept.push_back(record);
+          end
+          else if (record.start_cycle <= assert_cycle - 5) begin
+            if (record.fate == FATE_REQUIRED) begin
+              record.fate = FATE_DROPPABLE;
+            end
+            kept.push_back(record);
+          end
+          else if (record.start_cycle <= assert_cycle) begin
+            record.fate = FATE_OPTIONAL;
+            kept.push_back(record);
+          end
+          else if (record.run_start > release_cycle + 4) begin
+            kept.push_back(record);
+          end
+          else if (record.run_start >= release_cycle - 1) begin
+            record.fate = FATE_OPTIONAL;
+            kept.push_back(record);
+          end
+        end
+        lane.records = kept;
+      end
+    end
+    counter_high[ADDRESS_FRAMES_SENT] += 1;
+    duplicate_window = 1'b1;
+  endfunction
+
+  longint reset_assert_cycle;
+  longint reset_release_cycle;
+
+  task automatic pulse_resets(bit core, bit link, real length_ns);
+    reset_assert_cycle = link_cycle;
+    if (core) begin
+      monitor_hold = 1'b1;
+      core_rst_n = 1'b0;
+    end
+    if (link) begin
+      link_rst_n = 1'b0;
+    end
+    if (core) begin
+      cut_streams();
+      core_reset_effects();
+    end
+    #(length_ns);
+    core_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+    reset_release_cycle = link_cycle;
+    $display("[%0t] reset core %0d link %0d from link cycle %0d to %0d", $realtime, core, link, reset_assert_cycle, reset_release_cycle);
+    if (link && !core) begin
+      link_reset_effects(reset_assert_cycle, reset_release_cycle);
+    end
+    if (core) begin
+      monitor_hold = 1'b0;
+    end
+  endtask
+
+  // Start from whatever state the chip powers up in
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    spi_sclk = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    bist_start = 1'b0;
+    lanes_enabled = 4'hF;
+    clear_counts();
+    #200;
+    core_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+    monitor_armed = 1'b1;
+    #1000;
+  endtask
+
+  task automatic finish_run(real drain_ns);
+    wait_frames_drained(drain_ns);
+    wait_link_cycles(200);
+    check_counters();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  `include "ijroc_tb_tests.svh"
+
+  // Watchdog and test selection
+
+  initial begin
+    real limit_ns;
+    limit_ns = 3000000.0;
+    void'($value$plusargs("watchdog_ns=%f", limit_ns));
+    #(limit_ns);
+    fail($sformatf("watchdog expired after %0.0f ns", limit_ns));
+  end
+
+  initial begin
+    int seed;
+    error_count = 0;
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("test %s, core clock period %0.3f ns", test_name, core_period_ns);
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "mixed": test_mixed();
+      "encoding": test_encoding();
+      "framing": test_framing();
+      "full_buffer": test_full_buffer();
+      "missing": test_missing();
+      "ecc": test_ecc();
+      "spi": test_spi();
+      "bist": test_bist();
+      "resets": test_resets();
+      "link_offsets": test_link_offsets();
+      "resend": test_resend();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,91 @@
+#!/bin/bash
+# Top-level testbench runs and the reference model's own check.
+# Usage: run_bench.sh [SEED] [TEST...]. Every run is built and run with Verilator; when SIMULATE
+# holds the project simulator's command (it takes -f LIST --top TOP --seed N), each run goes there too.
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${BENCH_BUILD_DIR:-$root/build/bench}
+seed=${1:-1}
+shift || true
+tests=${*:-"workload mixed encoding framing full_buffer missing ecc spi bist resets link_offsets resend"}
+kit=${PDK_ROOT:?PDK_ROOT must point to the process kits}/ihp-sg13g2/libs.ref
+mkdir -p "$build"
+
+passed=0
+failed=0
+
+# File list
+list=$build/bench.f
+{
+    echo "+define+FUNCTIONAL"
+    echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+    echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    echo "$kit/sg13g2_io/verilog/sg13g2_io.v"
+    echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+    echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+    ls "$root"/rtl/*.v
+    echo "$root/model/ijroc_model_pkg.sv"
+    echo "$root/tb/ijroc_tb_pkg.sv"
+    echo "+incdir+$root/tb"
+    echo "$root/tb/ijroc_tb.sv"
+} > "$list"
+
+record() {
+    local name=$1
+    local log=$2
+    local seconds=$3
+    if [ "$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+        echo "pass  $name  ${seconds} s"
+        passed=$((passed + 1))
+    else
+        echo "FAIL  $name  ${seconds} s: $(grep -m 1 'BENCH FAIL\|Error\|error' "$log")"
+        failed=$((failed + 1))
+    fi
+}
+
+# Model against hand-worked values
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module model_selftest \
+    "$root/model/ijroc_model_pkg.sv" "$root/tests/model_selftest.sv" \
+    -Mdir "$build/model_obj" -o model_selftest > "$build/model_build.log" 2>&1
+"$build/model_obj/model_selftest" > "$build/model.log" 2>&1
+if grep -q "MODEL PASS" "$build/model.log"; then
+    echo "pass  model"
+    passed=$((passed + 1))
+else
+    echo "FAIL  model: $(grep -m 1 'MODEL FAIL' "$build/model.log")"
+    failed=$((failed + 1))
+fi
+
+# Verilator build; the pad models drive their pad pins, which are top-level inputs here
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN --top-module ijroc_tb \
+        -f "$list" -Mdir "$build/obj" -j 4 --build-jobs 4 -o bench > "$build/build.log" 2>&1; then
+    echo "FAIL  build: $(grep -m 1 '%Error' "$build/build.log")"
+    exit 1
+fi
+
+total=0
+for test in $tests; do
+    log=$build/verilator_$test.log
+    start=$(date +%s.%N)
+    "$build/obj/bench" "+test=$test" "+seed=$seed" "+period_ns=8.695" > "$log" 2>&1
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    total=$(echo "$total + $seconds" | bc)
+    record "verilator $test" "$log" "$(printf '%.2f' "$seconds")"
+    grep "^FIGURE" "$log"
+done
+echo "Verilator runs took $(printf '%.1f' "$total") s together"
+
+if [ -n "${SIMULATE:-}" ]; then
+    for test in $tests; do
+        log=$build/four_state_$test.log
+        start=$(date +%s.%N)
+        $SIMULATE -f "$list" --top ijroc_tb --seed "$seed" "+test=$test" "+period_ns=8.695" > "$log" 2>&1
+        seconds=$(echo "$(date +%s.%N) - $start" | bc)
+        record "four-state $test" "$log" "$(printf '%.2f' "$seconds")"
+    done
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
