@@ -4,20 +4,17 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/ijroc/base/1_2_yosys.v"
-def = "build/flow/results/ihp-sg13g2/ijroc/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/ijroc/base/6_final.gds"
+def = "build/flow/ijroc_placed.def"
 
 # Modes
 
 [[mode]]
 name = "func"
 sdc = ["constraints/ijroc.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ijroc.sdc"]
-vars = { MODE = "shift" }
 
 # Corners, with the pads' Liberty beside the cells'
 
@@ -44,10 +41,37 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# Ports in shift mode
+# The tester drives each group's pins a quarter period after its edge and samples a
+# quarter period before the next.
+
+[[timing.port]]
+name = ["sensor*", "spi_mosi", "spi_cs_n"]
+modes = ["shift"]
+input_ns = [12.5, 12.5]
+
+[[timing.port]]
+name = ["out_*", "spi_miso", "bist_done", "bist_fail"]
+modes = ["shift"]
+output_ns = [37.5, 37.5]
+
+# Self-test status, read by the tester long after it settles
+
+[[timing.port]]
+name = ["bist_done", "bist_fail"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
+# Board drivers: an x8 buffer at every input, the strongest that the kit's rule allows
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_8"
+
 # Pads
 
 [[timing.macro_pin]]
-name = ["u_pad_out_*/u_cell/pad", "u_pad_spi_miso/u_cell/pad", "u_pad_bist_*/u_cell/pad"]
+name = ["u_pad_out_*.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "u_pad_bist_*.u_cell/pad"]
 reason = "the board load of 8 pF lies above the output pad's Liberty limit; its tables reach 10 pF"
 
 # Power from the supply pads

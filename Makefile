@@ -1,0 +1,15 @@
+# ijroc build
+
+.PHONY: all
+all: place
+
+# Synthesis and layout
+include tools/flow.mk
+
+# Floorplan targets on the placed design
+.PHONY: floorplan-check floorplan-check-test
+floorplan-check: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
+
+floorplan-check-test:
+	sh tests/floorplan/run_check_floorplan.sh

@@ -1,0 +1,71 @@
+# Layout settings of ijroc for OpenROAD-flow-scripts
+
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_SCRIPTS)/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME = ijroc
+export DESIGN_NICKNAME = ijroc
+export PLATFORM = ihp-sg13g2
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow/synth/ijroc.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/ijroc.sdc
+export IJROC_MODE = flow
+
+# Memories
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# Cells
+# Pads are kept out of every repair, since an input pad would otherwise serve as a buffer.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+    sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner
+export DONT_BUFFER_PORTS = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# A square die of 2,750 um. The pad ring and the core ring take 380 um on each side. The
+# core corners sit on the site and row grid (0.48 um by 3.78 um), so every track is on it.
+export DIE_AREA = 0 0 2750 2750
+export CORE_AREA = 380.16 381.78 2370.24 2366.28
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pad_ring.tcl
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/routing_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_PLACE_HALO = 5 5
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/placement_regions.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Placement
+# Timing-driven placement stays off, because the scan chains are stitched by location after
+# global placement.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+# The Liberty fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Repair
+# Hold into the SRAMs' inputs needs a margin of 0.1 ns.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing
+# Filler only, since decap cells break the Metal1 spacing rule (M1.b).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

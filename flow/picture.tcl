@@ -1,0 +1,13 @@
+# Picture of a placed design from its DEF
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+read_lef $sram_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $sram_dir/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+read_def $::env(PICTURE_DEF)
+
+save_image -resolution 2.0 $::env(PICTURE_PNG)
