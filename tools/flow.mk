@@ -1,7 +1,7 @@
 # Synthesis by gatesyn and layout by laypnr in OpenROAD-flow-scripts
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_BUILD := $(PROJECT_DIR)/build/flow
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 NUM_CORES ?= 4
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
