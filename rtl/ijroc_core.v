@@ -64,6 +64,7 @@ module ijroc_core (
     wire [31:0]  trailer_frame;
     wire [3:0]   framing_error;
     wire [3:0]   lane_past;
+    wire [3:0]   lane_holding;
     wire [3:0]   word_read_request;
     wire [3:0]   word_read_grant;
     wire [3:0]   word_read_valid;
@@ -214,6 +215,7 @@ module ijroc_core (
                 .release_frame      (release_frame),
                 .release_count      (release_count[11*group +: 11]),
                 .past               (lane_past[group]),
+                .holding            (lane_holding[group]),
                 .read_request       (word_read_request[group]),
                 .read_address       (word_read_address),
                 .read_grant         (word_read_grant[group]),
@@ -280,6 +282,7 @@ module ijroc_core (
         .lane_enable        (lane_enable),
         .timeout            (timeout),
         .lane_past          (lane_past),
+        .lane_holding       (lane_holding),
         .close_pending      (close_pending),
         .send_frame         (send_frame),
         .send_busy          (send_busy),

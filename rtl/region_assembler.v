@@ -58,7 +58,7 @@ module region_assembler (
     assign head_tag = fifo_data[9:8];
     assign head_byte = fifo_data[7:0];
     assign head_allowed = (head_tag == TAG_ADDRESS) ? ~buffer_busy[fill_select] :
-                          (head_tag == TAG_TRAILER) ? ~trailer_hold :
+                          (head_tag == TAG_TRAILER) ? ~(trailer_hold | trailer_read) :
                           1'b1;
     assign fifo_read = ~fifo_empty & head_allowed & ~link_reset_pulse;
 

@@ -1,0 +1,137 @@
+// Output beat FIFO into the link clock, with the frame-left report back to the core.
+// The core writes 16-bit beats with a last-of-frame flag into an 8-entry asynchronous FIFO.
+// The link side drains it into registered out_data and out_valid, and toggles a flag when
+// the last beat of a frame has been on the pins for its cycle. The core side turns that
+// toggle into a frame_left pulse, so a frame's words are released only after it has left.
+module output_link (
+    input  wire        core_clk,
+    input  wire        core_rst_n,
+    input  wire        fifo_write_rst_n,
+    input  wire        beat_valid,
+    input  wire [15:0] beat_data,
+    input  wire        beat_last,
+    output wire        beat_ready,
+    output wire        frame_left,
+    output wire        link_restart,
+    input  wire        link_clk,
+    input  wire        link_rst_n,
+    output reg         out_valid,
+    output reg  [15:0] out_data
+);
+
+    wire        write_up;
+    wire        write_enable;
+    wire        full;
+    wire        empty;
+    wire        read_enable;
+    wire [16:0] read_data;
+    wire        up_seen;
+    wire        toggle_seen;
+    reg         up_delayed;
+    reg         toggle_delayed;
+    reg         out_last;
+    reg         left_toggle;
+
+    // Write side
+    // write_up follows fifo_write_rst_n two cycles late, so no beat is written into a FIFO
+    // that has just left reset.
+    synchronizer #(
+        .WIDTH       (1),
+        .STAGES      (2),
+        .RESET_VALUE (0)
+    ) u_write_up (
+        .clk   (core_clk),
+        .rst_n (fifo_write_rst_n),
+        .d     (1'b1),
+        .q     (write_up)
+    );
+
+    // up_seen is the same flag once more synchronized, so no beat is taken after a link
+    // reset before the framer has had the restart pulse.
+    assign beat_ready = write_up & up_seen & ~full;
+    assign write_enable = beat_valid & beat_ready;
+
+    async_fifo #(
+        .WIDTH      (17),
+        .DEPTH_LOG2 (3)
+    ) u_fifo (
+        .write_clk    (core_clk),
+        .write_rst_n  (fifo_write_rst_n),
+        .write_enable (write_enable),
+        .write_data   ({beat_last, beat_data}),
+        .full         (full),
+        .read_clk     (link_clk),
+        .read_rst_n   (link_rst_n),
+        .read_enable  (read_enable),
+        .read_data    (read_data),
+        .empty        (empty)
+    );
+
+    // Restart after a link reset
+    // write_up drops asynchronously with the reset, so it is synchronized again here.
+    // The restart pulse comes from the core reset domain, which a link reset leaves alone.
+    synchronizer #(
+        .WIDTH       (1),
+        .STAGES      (2),
+        .RESET_VALUE (0)
+    ) u_up_seen (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (write_up),
+        .q     (up_seen)
+    );
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            up_delayed <= 1'b0;
+        end else begin
+            up_delayed <= up_seen;
+        end
+    end
+
+    assign link_restart = up_delayed & ~up_seen;
+
+    // Frame-left toggle into the core
+    synchronizer #(
+        .WIDTH       (1),
+        .STAGES      (2),
+        .RESET_VALUE (0)
+    ) u_toggle_seen (
+        .clk   (core_clk),
+        .rst_n (fifo_write_rst_n),
+        .d     (left_toggle),
+        .q     (toggle_seen)
+    );
+
+    always @(posedge core_clk or negedge fifo_write_rst_n) begin
+        if (!fifo_write_rst_n) begin
+            toggle_delayed <= 1'b0;
+        end else begin
+            toggle_delayed <= toggle_seen;
+        end
+    end
+
+    assign frame_left = toggle_seen ^ toggle_delayed;
+
+    // Link side
+    assign read_enable = ~empty;
+
+    always @(posedge link_clk or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+            out_valid <= 1'b0;
+            out_data <= 16'd0;
+            out_last <= 1'b0;
+            left_toggle <= 1'b0;
+        end else begin
+            out_valid <= read_enable;
+            out_last <= read_enable & read_data[16];
+            if (read_enable) begin
+                out_data <= read_data[15:0];
+            end
+            if (out_valid & out_last) begin
+                left_toggle <= ~left_toggle;
+            end
+        end
+    end
+
+endmodule
