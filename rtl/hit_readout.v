@@ -6,7 +6,7 @@
 // read is folded into one-hot row and word selects, so no single select fans out to the
 // whole buffer.
 module hit_readout #(
-    parameter HITS_PER_CYCLE = 2
+    parameter HITS_PER_CYCLE = 1
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -3,7 +3,7 @@
 // as 64-bit codewords and trailer tokens for the bank controller.
 module lane #(
     parameter LANE = 0,
-    parameter HITS_PER_CYCLE = 2
+    parameter HITS_PER_CYCLE = 1
 ) (
     input  wire        link_clk,
     input  wire        link_rst_n,
