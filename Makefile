@@ -13,3 +13,14 @@ floorplan-check: $(PLACED_DEF)
 
 floorplan-check-test:
 	sh tests/floorplan/run_check_floorplan.sh
+
+# Own checks of the targets beside the sign-off command
+include mk/own_checks.mk
+
+# Protocol models, outside CI
+.PHONY: model model-all
+model:
+	sh model/murphi/run.sh
+
+model-all:
+	sh model/murphi/run.sh all
