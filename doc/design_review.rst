@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and saw only
+the requirements and the plan. They worked concrete cases through it and reported the faults
+they could show. Rows R1 to R14 are their findings. Rows R15 to R19 were found afterwards by
+working further cases through the plan, and their fixes are part of the *IJsselmeer-ROC
+interface*. Runs are named by the testbench's ``+test`` argument. Later changes to the
+architecture are reviewed the same way and added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Shift phases rise 12.5 ns apart and stay high 25 ns. A lockup latch open while the
+       sender's clock is low opens at 25 ns, so a crossing from group 0 to group 3 (capture at
+       37.5 ns) takes the new bit and loses one. Crossings 0 to 2 and 1 to 3 race on one
+       edge. Static timing passes them.
+     - serious
+     - Forward crossings only to the next group, through a latch open while the sender's
+       clock is low. Backward crossings to any earlier group, through a latch open while the
+       sender's clock is high. Skips are not allowed.
+     - scan shift simulation (walking one, exact chain lengths), and the floorplan and scan
+       check, seen to fail on a stitched 0 to 3 crossing
+   * - R2
+     - Releasing ``link_rst_n`` at byte 13 of back-to-back regions starts a record there. It
+       is accepted 33 bytes later with a bitmap byte as address, and the rest of the frame
+       stays shifted.
+     - serious
+     - After a reset or framing error the receiver discards bytes until the strobe has been
+       low for a cycle. Trailer numbers are checked.
+     - ``reset_link`` (release at each byte offset 1 to 32), ``framing``
+   * - R3
+     - With 52 bits waiting and 5 free words, a raw region writes 5 words and leaves a
+       partial word. The trailer's flush has no room, so it overwrites unsent data, or no
+       lane closes the frame and the output stops.
+     - serious
+     - A region is admitted only with 6 free words, so a trailer always finds room.
+     - ``full_buffer`` (5 free words at offsets 24 and 52, raw region, trailer), the Murphi
+       buffer model with the partial word, and an assertion that the write pointer never
+       passes the release pointer
+   * - R4
+     - The output link (0.80 bit/ns) carries about half of four dense lanes (1.65 bit/ns).
+       A long dense run fills the banks, then drops about half its regions, and
+       ``region_cycles`` reads about 68. The power window mixes busy and dropping phases.
+     - serious
+     - The specification states the capacity. ``region_cycles`` is measured on back-to-back
+       runs inside frames on a burst that fits, and the power window covers that burst.
+     - ``workload`` (``FIGURE region_cycles`` = 33) and ``full_buffer`` (long dense run, first
+       drop at the specified figure, each drop counted)
+   * - R5
+     - Frames of two dense regions a lane use 10 words each. After 64 unsent frames only
+       640 words are used, and frame F + 64 overwrites the table entry of unsent frame F.
+     - serious
+     - At most 64 unsent frames a lane, with records outside that limit dropped and the frame
+       counted lost. Each entry stores its frame bits, checked on read. The limit is now a
+       window (R16).
+     - ``full_buffer`` (200 us of two-region frames) and an assertion that no entry of an
+       unsent frame is rewritten
+   * - R6
+     - After a link reset a frame is resent, but its sent words were already freed and
+       overwritten by a later frame, which goes out with valid check bits.
+     - serious
+     - A frame's words are freed only after its last beat has left ``out_data``.
+     - ``reset_link`` (reset in mid-frame after the buffer has wrapped)
+   * - R7
+     - A core reset clears the core-side edge detector of the SPI write toggle, which then
+       takes the old toggle for a new write and restores the value from before the reset.
+       Clearing the toggle with ``spi_cs_n`` makes a second write per frame.
+     - serious
+     - Toggle and held registers are reset by ``core_rst_n``. The core side follows the
+       synchronized toggle while in reset. ``spi_cs_n`` clears only the bit counter and
+       shift register.
+     - ``spi``, ``reset_core`` (write, reset, read the default, then a write during reset) and
+       an assertion of one core write strobe per SPI write
+   * - R8
+     - ``spi_miso`` launched on the falling edge through the central clock mux has 7.0 ns
+       for about 7.4 ns of pad, trunk, mux, tree, clock-to-output and 8 pF pad at the slow
+       corner.
+     - serious
+     - SPI block and its clock mux beside the south pads, ``spi_miso`` launched on the
+       rising edge.
+     - sign-off timing in func mode at the slow corner
+   * - R9
+     - A 70 um bank channel faces 696 SRAM pins, and about 294 signals must leave it, 142 of
+       them BIST ports driven from the central controller, against about 224 usable tracks.
+     - serious
+     - A BIST slice in each channel drives its pair's BIST ports and compares locally.
+       Channels widened to 85 um, gaps between pairs narrowed to 20 um.
+     - global route of the first placement, channel overflow read from the congestion map
+   * - R10
+     - The cell ceiling of 62,000 in the limits lets 93,000 cells pass against a plan of
+       about 31,000, and there are no goals on insertion delay, skew or utilization.
+     - serious (as raised)
+     - No change. The planned size is an estimate that synthesis settings alone move by
+       half. The ceiling catches gross errors, and the count is steered by the hits-per-cycle
+       parameter. Insertion delay, skew and utilization are measured by the project's
+       scripts, because the sign-off figures count the bounding box and only one level's
+       registers.
+     - cell count in the run table at each synthesis, with the clock tree measurement and the
+       floorplan check in ``make signoff``
+   * - R11
+     - The selector thresholds were stated two ways. At 32 isolated hits the tie rule picks
+       the address list but the other wording picks raw, and likewise at 21 runs.
+     - minor
+     - Stated once as address list at 32 hits or fewer, run list at 21 runs or fewer, ties to
+       the address list, then the run list.
+     - ``encodings`` (31, 32, 33 hits and 20, 21, 22 runs)
+   * - R12
+     - The die of 2,770 um assumed an unstated core-ring allowance of 70 um.
+     - minor
+     - 380 um a side (140 + 180 + 60), die near 2,750 um, outline fixed from the first full
+       pass.
+     - floorplan script, die area goal, floorplan and scan check
+   * - R13
+     - The output pads' Liberty capacitance limit (about 2.1 pF) is below the 8 pF board
+       load, so the electrical check fails.
+     - minor
+     - The pad output pins are listed in the sign-off configuration with the reason. The
+       pad's timing tables reach 10 pF.
+     - sign-off electrical check
+   * - R14
+     - March C- on all ten SRAMs at once draws about 70 to 80 mW, and the datasheet asks for
+       an idle cycle around each change of A_BIST_EN.
+     - minor
+     - One bank pair or the frame table at a time, with an idle cycle around A_BIST_EN
+       changes.
+     - ``bist`` and the netlist self-test
+   * - R15
+     - After a link reset all four trailers of a frame are lost. No lane closes the frame,
+       the timeout only started once some lane had closed it, and the output hangs.
+     - serious
+     - The timeout starts when any enabled lane has closed the frame or a later one. The
+       frame then goes out with each absent lane marked missing, even all four.
+     - ``missing_lane`` (all trailers of a frame lost) and ``reset_link``
+   * - R16
+     - The limit of 64 counted unsent frames, so frame 65 could overwrite the table entry of
+       unsent frame 1, which has the same index.
+     - serious
+     - Admission by a window, ``(G - S) mod 256 < 64``, with S the next frame to send.
+     - ``full_buffer`` (64-frame window), the Murphi buffer model and the assertion that no
+       entry of an unsent frame is rewritten
+   * - R17
+     - When a trailer is lost, the hits after it land in the wrong frame.
+     - serious
+     - A trailer mismatch discards the open frame's words, marks the lane missing from the
+       expected to the received frame, and expects the received number plus one.
+     - ``framing`` (lost and repeated trailers) and ``missing_lane``
+   * - R18
+     - Frame pointers and counts had no error correction, so one upset in a table word sends
+       the wrong words or a wrong count.
+     - serious
+     - SEC-DED with 6 check bits on both table words, corrected on read.
+     - unit test of the table code with all single and double errors (``ECC_INJECT`` reaches
+       only lane words, so ``ecc`` covers the lane code)
+   * - R19
+     - The stated capacity of 400 dense regions a lane was about twice what one frame holds.
+     - minor
+     - The specification gives 210 dense regions a lane for one frame and, separately, the
+       burst figure for short frames with its frame size.
+     - ``full_buffer`` (long dense run) and ``workload``

@@ -1,0 +1,672 @@
+IJsselmeer-ROC specification
+============================
+
+IJsselmeer-ROC is the readout chip at one end of a half-stave. It takes fired 16x16-pixel
+regions from four monolithic sensors over 8-bit, 50 MHz links, encodes each region in the
+shortest of three forms, adds an 8-bit SEC-DED check to each 56-bit word, stores the words
+by frame in eight 512x64 SRAMs and sends complete frames over a 16-bit, 50 MHz output link.
+The chip is built in IHP SG13G2 as one flat level, ``ijroc``, with its 84-pad ring, a core
+clock of 115 MHz and about 31,000 standard cells. We keep it flat because a design of this
+size places and routes quickly, and one clock tree is the simplest way to hold a single
+insertion-delay cap and skew limit over the whole die. The four lanes are kept apart by
+placement regions.
+
+What is seen at the pads and in the registers (bit formats, register map, output frame) is
+defined in the *IJsselmeer-ROC interface*. This document explains how the chip does it and
+derives the sizes and margins.
+
+Data path
+---------
+
+Each sensor link feeds its own lane, and lane k owns banks 2k and 2k+1.
+
+================== =========== =============================================================
+Unit               Clock       Function
+================== =========== =============================================================
+link receiver      link_clk    registers the sensor pins, finds records, writes bytes into a
+                               16-entry, 10-bit asynchronous FIFO with Gray pointers
+region assembler   core_clk    two 264-bit buffers (address and bitmap), one filling while
+                               the other is read out
+hit readout        core_clk    extracts N hit addresses a cycle with priority encoders, and
+                               one row run a cycle
+encoding selector  core_clk    compares the three lengths, commits the choice, forms the
+                               header
+word packer        core_clk    appends fields to a 56-bit word, adds the check byte
+bank controller    core_clk    one per lane in the channel between its two SRAMs, writes
+                               words, reads them for the framer, registers the read data
+frame table        core_clk    two 256x32 SRAMs with each frame's start pointer, word count
+                               and region counts
+output framer      core_clk    sends frames in order, corrects words on read, cuts them into
+                               16-bit beats
+output link        link_clk    8-entry asynchronous beat FIFO, registered ``out_data`` and
+                               ``out_valid``
+SPI and registers  spi_sclk,   mode 0 SPI, triplicated configuration registers, status
+                   core_clk    counters
+BIST controller    core_clk    March C- on the ten SRAMs, one group at a time
+clock and reset    all         reset synchronizers, clock gates, shift clock muxes, shift
+                               phase generator
+================== =========== =============================================================
+
+Region path
+~~~~~~~~~~~
+
+The receiver writes each byte of a record into its FIFO with two bits that mark the record
+boundaries. The core reads the FIFO 2.3 times faster than the link fills it, and the
+assembler always has a free buffer, so the FIFO only holds the few bytes in flight through
+the pointer synchronizers.
+
+The assembler counts the hits and the runs of each pixel row while the row's second byte is
+written. A run starts at each hit pixel whose lower-numbered neighbour is empty, so the run
+count of a row is the popcount of ``row & ~(row << 1)``. The three lengths are 16 + 8h,
+16 + 12r and 272 bits, and the selection rules reduce to comparisons of h against 32, r
+against 21 and 2h against 3r. A region costs at most 272 bits.
+
+The commit budget is 6 core cycles from the FIFO read of the last bitmap byte, and we plan
+4 of them:
+
+===== ==================================================
+Cycle Step
+===== ==================================================
+1     write the last byte, count its row's hits and runs
+2     add the row counts into the region totals
+3     compare the three lengths, form the header
+4     commit the encoding, decide admission
+===== ==================================================
+
+The two spare cycles are kept for timing repair. An assertion in the lane checks the limit
+of 6 cycles in all simulations.
+
+After the commit the readout extracts only the chosen form. The 256-bit search is split into
+a find-first within each row and a find-first across rows, registered between the two,
+because a 256-input priority encoder does not fit in one 8.7 ns cycle. With N = 2 an address
+list of 32 hits takes 16 cycles, a run list of 21 runs takes 21 cycles and the raw form takes
+8 fields of 32 bits. With the header and a few cycles of pipeline, the worst region is packed
+within about 30 core cycles. At the full input rate a new region arrives every 33 link
+cycles, which is 660 ns or 75.9 core cycles, so the second buffer is always free before the
+next region starts.
+
+N is the sizing parameter of the hit readout (1 to 3). We plan N = 2. The first synthesis may
+move it to bring the chip nearest 31,000 cells, and the value chosen is recorded here. Even
+N = 1 needs only 33 cycles for 32 hits.
+
+Packer loop
+~~~~~~~~~~~
+
+The packer takes one field of up to 32 bits a cycle. Its only recurrence is the 6-bit bit
+offset, which becomes ``offset + length``, or ``offset + length - 56`` when that reaches 56.
+Both sums are formed in parallel from the registered offset and a registered field length,
+and a 2-to-1 mux selects one, so the loop is about 10 gate levels against the 20 to 25 that
+fit in a core cycle. The barrel shift that places the field is driven from the registered
+offset and lies outside the loop. A word is emitted when the offset wraps. Since a field is
+at most 32 bits, at most two words come out in consecutive cycles (offset 52 plus 32 wraps
+to 28, and 28 plus 32 wraps to 4), and consecutive words go to different banks. So a bank
+never sees writes in two consecutive cycles.
+
+Field lengths are multiples of 4 bits, so a partial word holds at most 52 bits. A frame
+trailer flushes the partial word with zeros, so each frame starts on a word boundary.
+
+Buffer and output
+~~~~~~~~~~~~~~~~~
+
+The bank controller writes a lane's words alternately into its two banks by the word address
+LSB. A write and a framer read can meet on one bank in one cycle. The write wins, and the
+framer retries in the next cycle, when the packer cannot write that bank again.
+
+A 56-bit word takes 3.5 beats of 20 ns on the output link, 70 ns or 8.05 core cycles, so the
+framer reads about one word every 8 core cycles. Words are corrected on the way out, cut into
+beats in the framer, and cross to the link domain through the beat FIFO.
+
+Rates and capacity
+------------------
+
+A dense region of 272 bits every 660 ns is 0.412 bit/ns a lane, or 1.65 bit/ns for four
+lanes. The output link carries 16 bits every 20 ns, 0.80 bit/ns, less 11 beats of headers and
+trailer per frame. So the output link can carry four dense lanes at only about half the full
+region rate.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+Shared by four lanes, the output link gives each lane 0.20 bit/ns. A dense region then needs
+272 / 0.20 = 1,360 ns, which is 68 link cycles. Four lanes of dense regions can be sustained
+at one region a lane every 68 link cycles or more. A longer dense run at the full rate fills
+the banks and then drops about half its regions, each one whole and counted.
+
+Single frame
+~~~~~~~~~~~~
+
+A frame is sent only after every enabled lane has closed it, so all of a frame's words must
+fit in the lane's buffer at once. A lane holds 1,024 words of 56 bits, 57,344 bits. Admission
+keeps 6 words free, so regions are taken while at most 1,018 words are used. After 209 dense
+regions the lane has used 56,848 bits (1,016 words), the 210th region is admitted and fills
+1,020 words, and the 211th is dropped. One frame thus holds at most 210 dense regions a lane,
+less the words of earlier frames that are still unsent. At the full rate a frame of 210
+dense regions lasts 139 us.
+
+Bursts of short frames
+~~~~~~~~~~~~~~~~~~~~~~
+
+With short frames the output link drains earlier frames while later ones arrive, and a dense
+burst at the full rate lasts longer before its first drop. The figures below follow from the
+admission and window rules, with all four lanes sending dense regions back to back, a trailer
+after each frame and one idle link cycle after the trailer. They leave out the few cycles of
+latency in the framer and the synchronizers.
+
+====================== =============================== ========================
+Regions a lane a frame Regions a lane before 1st drop  Limit reached
+====================== =============================== ========================
+1                      about 109                       64-frame window
+4                      about 372                       buffer
+8                      about 385                       buffer
+16                     about 369                       buffer
+210 or more            210                             buffer, within one frame
+====================== =============================== ========================
+
+The workload run measures the region rate on a dense burst that stays below these figures.
+
+Frame buffer
+------------
+
+Each lane keeps a circular buffer of 1,024 words with a write pointer, the start pointer of
+its open frame and a release pointer. Closed frames are described in the frame table at index
+``{frame[5:0], lane[1:0]}``, and the framer keeps S, the next frame to send. The entry formats
+and the rules as seen at the pads are given in the *IJsselmeer-ROC interface*, section Frame
+buffer. The reasons and the internal side are given here.
+
+Admission
+~~~~~~~~~
+
+A region is committed only if at least 6 words are free and the open frame G lies in the
+window ``(G - S) mod 256 < 64``. The worst region of 272 bits after a partial word of 52 bits
+completes 5 words and leaves 44 bits, which the trailer must flush into a sixth word. With 6
+free words a trailer always finds room, so a lane can always close its frame. A dropped
+region is counted and marks the frame truncated.
+
+Window
+~~~~~~
+
+The table has 64 entries a lane, so a lane can hold at most 64 unsent frames. The window is
+measured from S rather than by counting frames, so that frame S + 64, which has the same
+index as S, is refused while S is unsent. A trailer outside the window closes its frame
+without writing the table, and the frame is counted lost. Each entry also stores frame bits
+7:6, which the framer checks on read.
+
+Trailer mismatch
+~~~~~~~~~~~~~~~~
+
+Each lane expects a frame number E. A trailer with T = E closes frame E, writes its two table
+words and sets E to T + 1. A trailer with another number means that trailers were lost, so
+the hits of the open frame may belong to several frames. The lane then moves its write
+pointer back to the open frame's start, marks itself missing in frames E to T, sets E to
+T + 1 and counts the mismatch. A framing error alone does not change E.
+
+Timeout
+~~~~~~~
+
+Frame S goes out once every enabled lane has closed it. A timer starts as soon as any enabled
+lane has closed S or a later frame, and when it expires S is sent with each lane that has not
+closed it marked missing, even if that is all four. This keeps the output moving when all the
+trailers of a frame were lost, for example around a link reset. The framer takes a lane as
+having closed S once the lane's expected frame has moved past S. Each bank controller keeps
+this as a flag, set when a trailer moves E past S and kept at release when E already lies
+beyond S + 1, so frame numbers that wrap at 256 cannot confuse the test. A record that
+arrives for a frame already sent lies outside the window and is dropped and counted.
+
+Release and resend
+~~~~~~~~~~~~~~~~~~
+
+The words of frame S are freed, by moving each lane's release pointer past them, only after
+the last beat of S has left ``out_data``. The framer learns this from the beat FIFO's read
+pointer, synchronized back into the core domain. It then clears the valid bit of the four
+table entries of S. Because nothing of S is freed earlier, a link reset in the middle of S
+simply makes the framer start S again from its header.
+
+A link reset that comes within 4 link cycles after the last beat of S can reach the framer
+before the news that S has left, so S may be sent a second time. The receiving end takes a
+repeated frame number as a repeat.
+
+The SRAMs keep their contents through a reset. So that a table entry written before a core
+reset is never taken for a frame after it, the frame table keeps a present bit for each of
+the 256 entries in flops. The bit is set when a lane writes the entry at a matching trailer,
+and cleared at release and by ``core_rst_n``. The framer reads an entry only when its present
+bit is set, and checks the stored frame bits. Otherwise it reports the lane missing without
+reading the data.
+
+Table load
+~~~~~~~~~~
+
+A lane closes at most one frame every 2 link cycles (a one-byte trailer and a low cycle),
+which is 4.6 core cycles. Each lane queues its close, the lanes take turns ahead of the
+framer's reads, and the two words of an entry go to the two SRAMs in the same cycle. Four
+simultaneous closes are therefore written within 4 cycles, before any lane can close its
+next frame.
+
+Error correction
+~~~~~~~~~~~~~~~~
+
+Each stored word carries the 8-bit Hsiao check, and each table word a 6-bit one. Both are
+decoded in the cycle after the read register, so decoding does not share a cycle with the SRAM
+access. The ``ECC_INJECT`` register reaches only lane words, so the table code is tested on
+its own.
+
+Memories and read timing
+------------------------
+
+=============================== ===== ================ ===============================
+Macro                           Count Size (um)        Use
+=============================== ===== ================ ===============================
+RM_IHPSG13_1P_512x64_c2_bm_bist 8     784.48 x 191.34  lane banks, two a lane
+RM_IHPSG13_1P_256x32_c2_bm_bist 2     416.64 x 118.78  frame table (pointers, counts)
+=============================== ===== ================ ===============================
+
+The wrappers tie A_DLY high and the bit masks to ones. Read data is registered at the macro
+pins with no logic in front. The SRAM timing figures below come from the kit's Liberty models
+of the macros and are estimates until the layout's extracted timing replaces them.
+
+The read margin of a lane bank at the slow corner (1.08 V, 125 C), with a clock slew of about
+0.19 ns at A_CLK and about 0.01 pF on each A_DOUT pin, is:
+
+================================================== ======
+Item                                               ns
+================================================== ======
+core_clk period                                     8.695
+setup uncertainty (3%)                             -0.261
+A_CLK to A_DOUT, 6.50 ns with 5% late derate       -6.82
+setup of the scan flop at the pins                 -0.40
+local skew between A_CLK and the register          -0.10
+slack                                               1.11
+================================================== ======
+
+At the worst point of the Liberty table (0.60 ns clock slew, 0.064 pF) the access grows to
+6.73 ns, 7.06 ns with derate. That is why A_DOUT drives one flop over a short wire and the
+tree keeps the clock slew at the macros under 0.2 ns. The frame-table macro needs 5.22 ns,
+which leaves 2.46 ns on the same terms.
+
+The macro inputs need more hold than a standard cell. At 0.1 ns slews the address and data
+pins need about 0.85 to 1.0 ns of hold at the slow corner and 0.34 to 0.37 ns at the fast
+corner, more than a flop's clock-to-output. Hold repair therefore adds delay cells on the
+roughly 700 functional and as many BIST input pins, and the cell budget of 0.8 mm2 includes
+them.
+
+While ``test_mode`` is high the enables of all ten SRAMs are held low, so scan shifting does not
+access a memory.
+
+Floorplan
+---------
+
+Die and core
+~~~~~~~~~~~~
+
+The eight lane banks cover 8 x 784.48 x 191.34 = 1.201 mm2 and the two table SRAMs
+2 x 416.64 x 118.78 = 0.099 mm2, 1.300 mm2 in all. The standard cells take about 0.8 mm2
+after scan insertion, clock tree and repair. At 53% utilization (cells and macros over the
+core area) the core is (0.8 + 1.300) / 0.53 = 3.96 mm2, a square of 1,990 um.
+
+The pad ring and core ring take 380 um on each side. That is 140 um from the die edge to the
+pad row, 180 um of pads and 60 um for the core ring and its clearance. The die is therefore
+1,990 + 2 x 380 = 2,750 um square, with seal ring and fill. Each edge holds 21 pads of 80 um,
+1,680 um, in the 2,110 um between the corner cells, with fillers between them. The outline is
+fixed from the first full pass.
+
+Placement
+~~~~~~~~~
+
+.. code-block:: text
+
+         north pads: sensor2, sensor3
+     +--------------------------------------------------+
+     | lane 2              lane 3      | bank 7  N      |
+     |                                 | channel 3      |
+     |                                 | bank 6  FS     |
+     | lane 1                          | bank 5  N      |
+     |            table 1 (N)          | channel 2      |   east pads:
+     |            framer   + root      | bank 4  FS     |   out_valid,
+     |            table 0 (FS)         | bank 3  N      |   out_data
+     | lane 0                          | channel 1      |
+     |                                 | bank 2  FS     |
+     |                                 | bank 1  N      |
+     | SPI, configuration, BIST        | channel 0      |
+     |                                 | bank 0  FS     |
+     +--------------------------------------------------+
+         south pads: clocks at the west end, resets, SPI, test
+
+The lane banks stand in one column along the east side of the core. The macros have all
+their pins on one long edge, on Metal2. Bank 2k+1 is placed N with its pins facing down, and
+bank 2k is flipped (FS) below it, so the two face an 85 um channel that holds lane k's bank
+controller, read registers and BIST slice. The pairs are 20 um apart, and these gaps carry
+the output link to the east pads. The column is 8 x 191.34 + 4 x 85 + 3 x 20 = 1,931 um
+tall, which leaves about 30 um at each end of the 1,990 um core.
+
+The two table SRAMs face each other across the framer, west of the column at mid-height.
+Lanes 0 and 1 sit along the west edge under their pads and lanes 2 and 3 along the north
+edge, each in a soft placement region on the straight path from its pads to its channel. The
+SPI block and its clock mux sit beside the south pads.
+
+Signals use Metal1 to Metal5. The macros block Metal1 to Metal4, so only Metal5 crosses them.
+A pair's channel faces 696 macro pins. The BIST controller sends only operations, addresses
+and the data background to each channel, and the slice there drives the BIST ports and
+compares the read data, so about 20 BIST wires enter a channel instead of about 140.
+
+Clocks and modes
+----------------
+
+========================= ======================== ====== ==================================
+Clock                     Source                   Period Sinks
+========================= ======================== ====== ==================================
+core_clk                  pad, southwest corner    8.695  lanes, bank controllers, frame
+                                                          table, framer, registers, BIST
+link_clk                  pad, southwest corner    20     receivers, output link
+spi_sclk                  pad, south edge          100    SPI shift register and toggles
+test_clk                  pad, southwest corner    12.5   shift phase generator
+shift_clk0 to shift_clk3  generated from test_clk  50     scan flops of groups 0 to 3,
+                                                          rising at 0, 12.5, 25 and 37.5 ns
+========================= ======================== ====== ==================================
+
+Periods are in ns. core_clk, link_clk and spi_sclk are asynchronous to each other. The modes
+are ``func`` and ``shift``. In shift, ``test_mode`` and ``scan_en`` are high, the reset
+synchronizers are bypassed to the reset pads, and each clock gate is opened by its test
+enable. In func, test_clk may run but the phase generator is held clear.
+
+Crossings
+~~~~~~~~~
+
+Each crossing goes through the synchronizer wrapper, either directly or as the pointer
+crossing of a Gray-coded FIFO.
+
+================ ================ ============================================================
+Crossing         Direction        Method
+================ ================ ============================================================
+lane FIFOs (4)   link to core     16 entries of 10 bits, Gray pointers
+beat FIFO        core to link     8 entries, Gray pointers, with the read pointer also telling
+                                  the framer which beats have left
+SPI write        spi_sclk to core toggle with held address and data
+SPI read         both ways        request toggle after the address byte and held read data,
+                                  the dummy byte giving the core 800 ns (92 core cycles)
+lane enables     core to link     two-flop synchronizer, quasi-static
+``bist_start``   pad to core      two-flop synchronizer, rising edge detected
+resets           pad to domains   asserted asynchronously, released through a two-flop
+                                  synchronizer
+================ ================ ============================================================
+
+The write toggle and its held registers are reset by ``core_rst_n``, and the core side
+follows the synchronized toggle while it is in reset. So a reset never creates or replays a
+write. ``spi_miso`` is launched on the rising edge of ``spi_sclk``, which gives it a whole
+period.
+
+Clock tree
+~~~~~~~~~~
+
+The clock root is at the centre of the core. core_clk, link_clk and the four shift phases run
+from the southwest corner to the root on a placed trunk. The core_clk and link_clk group
+muxes sit at the root, and the trees are built below them. Our estimate of the insertion
+delay at the slow corner, in ns, is:
+
+================================ ======== ======== ============
+Segment                          core_clk link_clk shift clocks
+================================ ======== ======== ============
+input pad                        0.3      0.3      0.3
+phase generator beside the pad                     0.5
+trunk to the root                0.5      0.5      0.5
+group mux                        0.2      0.2      0.2
+tree to the farthest sink        1.2      1.2      1.2
+clock gate                       0.2      0.2      0.2
+total                            2.4      2.4      2.9
+================================ ======== ======== ============
+
+The limit of 3.5 ns from the core_clk and test_clk pads, in both modes, leaves 1.1 ns and
+0.6 ns for the trunk's buffering and detours. Skew must stay within 0.6 ns inside a domain or
+a shift group. The tree is built to a 0.3 ns target, so that derate on the unshared branches
+(about 0.15 ns) and routing fit in the rest. The link_clk tree must also bring the sensor
+input registers on the west and north edges and the output registers on the east edge within
+0.4 ns of their mean arrival, which sign-off requires of port registers.
+
+Scan
+----
+
+The scan flops form four shift groups. Group g holds lane g's logic with its bank controller,
+plus a share of the common logic chosen to balance the groups within 5% of flops. Each group
+has one clock mux per functional clock domain it contains. A two-flop Johnson counter on
+test_clk makes the four phases. The counter and the lockup latches are the only storage
+outside the chains.
+
+There are 16 chains, four a group, balanced within one flop. Chain c belongs to group c / 4,
+shifts in from ``sensor(c/4)_data[c%4]`` and out on ``out_data[c]``. The shift period is
+50 ns (20 MHz).
+
+A chain stays within its group where the balance allows. Each crossing between groups has a
+lockup latch, and only two kinds of crossing are allowed:
+
+============================== ========================== ==============
+Crossing                       Latch open while           Cell
+============================== ========================== ==============
+forward, group g to g + 1      the sender's clock is low  sg13g2_dllrq_1
+backward, to any earlier group the sender's clock is high sg13g2_dlhq_1
+============================== ========================== ==============
+
+Each phase is high for 25 ns. A forward latch opens 25 ns after the sender's edge and so
+holds the old bit through the receiver's edge, which comes 12.5 ns after the sender's. Across
+two quarters the latch would open just as the receiver captures, and across three quarters
+before it, and the bit would be lost. That is why a forward crossing may skip no group. A
+backward crossing captures one or more quarters before the sender changes, which gives at
+least 12.5 ns of hold margin. Within a group, hold closes at the fast corner under the 0.6 ns
+skew limit like any functional path.
+
+Resets
+------
+
+``core_rst_n`` and ``link_rst_n`` are each asserted asynchronously and released through a
+two-flop synchronizer in their own domain. Where a reset acts in the other domain, it is also
+asserted there asynchronously, straight from its pad, and released through that domain's
+synchronizer. This matters for the lane FIFOs. A read side that kept running for a few cycles
+after its write side had cleared would see the Gray pointers differ and read stale bytes into
+the assembler.
+
+A reset of one domain alone does the following:
+
+================== ==========================================================================
+Reset              Effect
+================== ==========================================================================
+``core_rst_n``     Clears the lanes' core logic, the bank controllers, the frame table's flops
+                   and present bits, the framer, the configuration (to its defaults), the
+                   counters, the vote flags, the BIST controller, and the SPI toggles with
+                   their held registers. Also clears the receivers and the link side of every
+                   FIFO. Buffered frames are lost, E and S return to 0, and an output frame in
+                   progress is cut and not sent again.
+``link_rst_n``     Clears the receivers, the output link and the core side of every FIFO. The
+                   lanes drop and count a region in progress, and the framer starts the frame
+                   it was sending again. Configuration, counters, buffered frames, the frame
+                   table and each lane's E are kept. Trailers lost during the reset show up
+                   later as trailer mismatches or timeouts.
+``spi_cs_n`` high  Clears the SPI bit counter and shift register.
+================== ==========================================================================
+
+No port accepts a transfer while the logic behind it is in reset. The receivers ignore the
+sensor links during either reset, ``out_valid`` is low during either reset, and an SPI frame
+during ``core_rst_n`` has no effect (a read returns 0). core_clk and link_clk must run while a
+reset is held and for 3 cycles after it. spi_sclk need not run.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 200 ns. We size it so that a request and its answer
+can each cross between the two domains while the reset is held, which covers all the handshakes
+the resets must clear (the FIFO pointers, the SPI toggles and the lane enables). The longest
+chain is:
+
+==== ================================================================================
+ns   Step
+==== ================================================================================
+2    pad and reset tree
+60   a two-flop synchronizer in the link domain takes the new level, which can arrive
+     just after an edge (three link_clk edges)
+26   the core side takes the cleared link-side state through its synchronizer (three
+     core_clk edges)
+60   the link side takes the core's answer through its synchronizer (three link_clk
+     edges)
+148  total
+==== ================================================================================
+
+The remaining 52 ns (2.6 link cycles) are margin. The testbench applies both resets at
+200 ns.
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counting link_clk edges from the first one after a reset pad rises, a receiver is running
+from the fifth edge at the latest. A record that starts after the fifth edge and follows a
+cycle with the strobe low is accepted. A record that starts at or before the fifth edge is
+either accepted whole or ignored whole, without a count, and not taken up in its middle.
+The first SPI frame may start 1 us after ``core_rst_n`` rises.
+
+Power
+-----
+
+The grid has Metal1 followpins, Metal5 straps over the rows and across the SRAMs' Metal4
+supply pins, and straps on TopMetal1 and TopMetal2. The core ring is on TopMetal1 and
+TopMetal2 and joins the six VDD and six VSS pads. TopMetal2 lines wider than 5 um keep 5 um
+apart wherever they run side by side for more than 50 um, in straps and ring alike.
+
+The functional worst case is four lanes of dense regions at the full rate with the output
+link busy, which we estimate at 30 to 45 mW. Of this the SRAMs take about 3.5 mW (2.4 mW of
+writes at about 80 pJ each and 1.0 mW of reads at about 69 pJ). That share rests on the
+typical Liberty's access energies and is an estimate. The limit is a static drop of 2% at
+1.25 times the workload's power. Static drop is linear in current, so this equals 1.6% at the
+workload's own power, 19 mV of 1.2 V. The chip is one level, so the whole budget goes to its
+grid. At 45 mW the core draws 37.5 mA, about 6 mA a pad.
+
+In shift mode the activity comes from the shift simulation with alternating data into all
+chains, scaled by 1.25 and held to 2%. The SRAMs are idle in shift.
+
+Timing budgets
+--------------
+
+======================= =======================================================================
+Item                    Budget
+======================= =======================================================================
+setup uncertainty       3% of each period: 0.261 ns on core_clk, 0.6 ns on link_clk, 3 ns on
+                        spi_sclk, 0.375 ns on test_clk, 1.5 ns on the shift clocks
+hold uncertainty        50 ps
+derate                  5% early and late on cells and nets
+logic depth             about 20 to 25 gate levels between core_clk flops at the slow corner
+sensor inputs           11 ns maximum and 2 ns minimum input delay against the link_clk pin,
+                        with about 8 ns of setup room, so hold is closed with delay cells on
+                        the 36 input nets
+output link             valid 12 ns after link_clk, so 8 ns maximum and 0 minimum output delay
+                        into 8 pF, where the 16 mA pad takes about 4 ns of the 11.4 ns left
+SPI                     40 ns input and output delay against the spi_sclk pin, with delay
+                        cells closing hold on ``spi_mosi`` and ``spi_cs_n``
+SRAM read               A_DOUT registered at the pins, 1.11 ns slack (512x64) and 2.46 ns
+                        (256x32)
+insertion delay         at most 3.5 ns from the core_clk and test_clk pads, both modes
+skew                    at most 0.6 ns within a domain or shift group, both modes, and link
+                        port registers within 0.4 ns of their mean
+commit latency          6 core cycles from the last FIFO read, planned at 4
+======================= =======================================================================
+
+Setup closes at the slow corner. Hold closes at the slow and fast corners in both modes. Each
+timing exception in the constraints carries its reason.
+
+Triplication
+------------
+
+The configuration registers (``CONTROL``, ``TIMEOUT``, ``ECC_INJECT``) and the state machines
+of the framer and the BIST controller are held in three copies. Each copy has its own voter
+and reloads from it at every clock, so one upset is corrected at the next edge. The copies
+share no cell, which is the independence property of *Impeccable Circuits III*, Section III-B,
+so that one upset reaches one copy only. Synthesis keeps the copies and their registers apart.
+Each voter group sets a sticky bit in ``VOTE_STATUS`` when its copies disagree:
+
+=== ================
+Bit Voter group
+=== ================
+0   ``CONTROL``
+1   ``TIMEOUT``
+2   ``ECC_INJECT``
+3   framer state
+4   BIST state
+=== ================
+
+Counters and the data path are not triplicated. The stored words are protected by their ECC.
+
+Memory self-test
+----------------
+
+A rising edge on ``bist_start``, synchronized into the core domain, runs March C- (10
+operations a word, with a background of zeros and its complement) on five groups in turn:
+the four bank pairs, then the two table SRAMs. Both SRAMs of a group run the same operation.
+The controller sends operations, addresses and the data background to the BIST slices. Each
+slice drives its pair's BIST ports, compares the registered read data and keeps a sticky fail
+bit. An idle cycle surrounds each change of A_BIST_EN, as the macro's datasheet asks. Running
+one group at a time keeps the supply current near that of normal operation.
+
+A full run takes 4 x 5,120 + 2,560 = 23,040 operations, about 0.2 ms at 115 MHz. The test runs
+in func mode with functional traffic stopped, and leaves the memory contents undefined. It
+must pass on the final netlist. That run uses the macros' behavioural models, so it checks the
+controller, the slices and their wiring rather than the memory cells.
+
+Verification
+------------
+
+The reference model maps the four input link streams to the output link stream and the
+counters, following this document and the interface. The top-level testbench is written from
+the two documents by someone other than the RTL's author. It checks each output beat against
+the model and runs in Verilator as well as in the simulator.
+
+============= ==================================================================================
+Run           What it checks
+============= ==================================================================================
+workload      four lanes of dense regions at the full rate with the output link busy, on a
+              burst that fits the buffer, printing ``FIGURE region_cycles`` (link cycles from the
+              first to the last region of a back-to-back run inside a frame, over the regions
+              less one, on the worst lane, counting intact regions only), which must be 33, and
+              giving the activity for power over that burst
+mixed         random densities and frame sizes on all lanes
+encodings     31, 32 and 33 hits, 20, 21 and 22 runs, ties, empty regions, full bitmaps
+framing       short and long records, trailers back to back, lost and repeated trailers
+full_buffer   5 free words at offsets 24 and 52 followed by a raw region and a trailer, 200 us
+              of two-region frames against the 64-frame window, and a long dense run whose first
+              drop must come at the figure of the capacity table
+missing_lane  a silent or disabled lane, the timeout, all trailers of a frame lost
+ecc           single and double errors through ``ECC_INJECT`` on each lane, with the counters
+              and the frame trailer
+spi           all registers, read-only and unused addresses, writes near a reset
+bist          a full self-test with its pass and fail flags
+reset_link    ``link_rst_n`` at 200 ns in mid-traffic, released at each byte offset of a region,
+              in each cycle of a FIFO pointer crossing, in the middle of an output frame after
+              the buffer has wrapped, and with a record in the first cycles after release
+reset_core    ``core_rst_n`` at 200 ns in mid-traffic, in each cycle of an SPI toggle crossing,
+              with a record and an SPI frame at the earliest allowed time after release
+reset_all     both resets together and overlapping, from a random start state
+============= ==================================================================================
+
+Assertions in the RTL hold the commit latency, that a lane's write pointer never passes its
+release pointer, that no table entry of an unsent frame is rewritten and that each SPI write
+gives exactly one core write strobe.
+
+The project's own scripts cover what the sign-off command does not measure:
+
+============================= ==============================================================
+Script                        What it checks
+============================= ==============================================================
+scan shift simulation         a walking one through all 16 chains, across the group
+                              crossings, with each chain's length checked
+four-state reset check        no control output is unknown after reset
+netlist self-test             the BIST run on the final netlist
+clock tree measurement        insertion delay and skew per domain and shift group in both
+                              modes, and clock slew at each tree pin where it is limited
+floorplan and scan check (CI) utilization, keep-outs, pin sides, macro orientation, chains
+                              and routing layers, rejecting a forward crossing that skips
+                              a group
+shift-mode IR                 static drop from the shift simulation's activity, scaled by
+                              1.25, against 2%
+TopMetal2 spacing             5 um between wide TopMetal2 lines that run side by side for
+                              over 50 um
+protocol models               the Murphi models of the frame buffer, run by ``make model``
+                              outside CI
+============================= ==============================================================
+
+What the Murphi models leave out
+--------------------------------
+
+The write, release and read pointer rules of the frame buffer, with the partial word and the
+frame table, are checked in Murphi at two lanes, two frames and an eight-word buffer.
