@@ -94,6 +94,29 @@ module ijroc_tb;
     end
   end
 
+  // Self-test status hold
+  // The constraints give bist_done and bist_fail four core cycles to reach the tester, so
+  // after each change out of reset both must hold for at least four core cycles.
+  localparam int STATUS_HOLD_CYCLES = 4;
+  logic [1:0] status_last;
+  int status_stable;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) begin
+      status_stable <= STATUS_HOLD_CYCLES;
+    end
+    else if ({bist_done, bist_fail} !== status_last) begin
+      if (status_stable < STATUS_HOLD_CYCLES) begin
+        fail($sformatf("bist status changed %0d core cycles after its last change", status_stable));
+      end
+      status_stable <= 1;
+    end
+    else if (status_stable < STATUS_HOLD_CYCLES) begin
+      status_stable <= status_stable + 1;
+    end
+    status_last <= {bist_done, bist_fail};
+  end
+
   // Sensor links
 
   sensor_streams streams;
