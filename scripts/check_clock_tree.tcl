@@ -1,0 +1,184 @@
+# Insertion delay, skew and clock slew of ijroc in one mode at one corner
+
+set mode $::env(CLOCK_MODE)
+set corner $::env(CLOCK_CORNER)
+set max_insertion_ns 3.5
+set max_skew_ns 0.6
+set failures 0
+set passes 0
+
+proc judge {passed message} {
+    if {$passed} {
+        puts "ok    $message"
+        incr ::passes
+    } else {
+        puts "FAIL  $message"
+        incr ::failures
+    }
+}
+
+proc finish {} {
+    puts "$::passes passed, $::failures failed"
+    exit [expr {$::failures > 0}]
+}
+
+# Libraries of the corner
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set corner_libraries {
+    slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+if {![dict exists $corner_libraries $corner]} {
+    judge 0 "no libraries for corner $corner"
+    finish
+}
+lassign [dict get $corner_libraries $corner] cells pads memories
+read_liberty $platform/lib/$cells.lib
+read_liberty $platform/lib/$pads.lib
+foreach memory {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+    read_liberty $sram_dir/lib/${memory}_$memories.lib
+}
+
+# Layout
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+foreach memory {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+    read_lef $sram_dir/lef/$memory.lef
+}
+read_def $::env(CLOCK_DEF)
+
+# Constraints of the mode
+set ::env(SIGNOFF_MODE) $mode
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+sta::update_generated_clks
+
+# Parasitics
+# A placed design has no wires yet, so its parasitics are estimated from placement. The
+# clocks are propagated first, since the estimate leaves out the nets of ideal clocks.
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+    puts "parasitics from $::env(CLOCK_SPEF)"
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    puts "parasitics estimated from placement (no SPEF given)"
+}
+
+puts "mode $mode, corner $corner, [llength [get_cells *]] instances"
+
+# Clocks that the mode must have
+# Insertion delay is bounded from the core_clk and test_clk pads only. The shift groups
+# count from the test_clk pad, since their source latency runs through the phase generator.
+set expected {
+    func {core_clk link_clk spi_sclk test_clk}
+    shift {test_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3}
+}
+if {![dict exists $expected $mode]} {
+    judge 0 "unknown mode $mode"
+    finish
+}
+set bounded_clocks {core_clk test_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3}
+
+# Latency of every register clock pin
+# Every flip-flop of the design takes the rising edge, so the rise-to-rise latency is read,
+# and a register that takes a falling edge fails, since it would be left out.
+# Insertion delay is the latest latency with the derate of the constraints. Skew is the
+# spread of latencies with the derate taken off, so that it measures the tree alone.
+proc rise_latency {name} {
+    sta::redirect_string_begin
+    report_clock_latency -clocks [get_clocks $name] -digits 3
+    set text [sta::redirect_string_end]
+    set section [lindex [split [regsub -all {\n\n} $text "\x01"] "\x01"] 0]
+    if {![regexp {rise -> rise} $section]
+        || ![regexp {\n\s*([-0-9.]+)\s+network latency (\S+)} $section -> least least_pin]
+        || ![regexp {\n\s+([-0-9.]+) network latency (\S+)} $section -> most most_pin]
+        || ![regexp {\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $section -> total_least total_most]} {
+        return {}
+    }
+    return [list $total_least $total_most $least_pin $most_pin]
+}
+
+set derated {}
+foreach name [dict get $expected $mode] {
+    set clock [get_clocks -quiet $name]
+    if {$clock eq ""} {
+        judge 0 "$name: the constraints create no such clock in mode $mode"
+        continue
+    }
+    set pins [llength [all_registers -rise_clock $name -clock_pins]]
+    set falling [all_registers -fall_clock $name -clock_pins]
+    if {[llength $falling]} {
+        judge 0 "$name: [llength $falling] register clock pins take its falling edge, such as [get_full_name [lindex $falling 0]]"
+    }
+    set latency [rise_latency $name]
+    if {!$pins || ![llength $latency]} {
+        judge 0 "$name: no latency reported ($pins register clock pins)"
+        continue
+    }
+    dict set derated $name [concat $pins $latency]
+}
+
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+dict for {name figures} $derated {
+    lassign $figures pins least most least_pin most_pin
+    set latency [rise_latency $name]
+    if {![llength $latency]} {
+        judge 0 "$name: no latency reported without derate"
+        continue
+    }
+    lassign $latency plain_least plain_most
+    set skew [expr {$plain_most - $plain_least}]
+
+    puts [format "%s: %d register clock pins, latency %.3f to %.3f ns (derated), %.3f to %.3f ns (not derated)" \
+        $name $pins $least $most $plain_least $plain_most]
+    puts "      earliest $least_pin"
+    puts "      latest   $most_pin"
+    if {$name in $bounded_clocks} {
+        judge [expr {$most <= $max_insertion_ns}] \
+            [format "%s: insertion delay %.3f ns, limit %.1f ns" $name $most $max_insertion_ns]
+    } else {
+        puts [format "      insertion delay %.3f ns, not bounded" $most]
+    }
+    judge [expr {$skew <= $max_skew_ns}] [format "%s: skew %.3f ns, limit %.1f ns" $name $skew $max_skew_ns]
+}
+
+# Clock slew
+# Measured only where the constraints limit it on clock paths.
+set handle [open $::env(CLOCK_SDC)]
+set sdc_text [read $handle]
+close $handle
+set slew_limit ""
+foreach line [split $sdc_text "\n"] {
+    if {[regexp {^\s*set_max_transition\s} $line] && [string match "*-clock_path*" $line]} {
+        regexp {set_max_transition\s+(?:-\S+\s+)*?([0-9.]+)} $line -> slew_limit
+    }
+}
+if {$slew_limit eq ""} {
+    puts "note: the constraints set no slew limit on clock paths (set_max_transition -clock_path), so clock slew is not measured"
+} else {
+    set worst_slew 0.0
+    set worst_pin ""
+    set pin_count 0
+    foreach net [sta::find_all_clk_nets] {
+        foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+            incr pin_count
+            foreach transition {rise fall} {
+                set slew [get_property $pin slew_max_$transition]
+                if {$slew > $worst_slew} {
+                    set worst_slew $slew
+                    set worst_pin [get_full_name $pin]
+                }
+            }
+        }
+    }
+    judge [expr {$pin_count > 0 && $worst_slew <= $slew_limit}] \
+        [format "clock slew %.3f ns at %s, worst of %d clock tree pins, limit %s ns" \
+            $worst_slew $worst_pin $pin_count $slew_limit]
+}
+
+finish

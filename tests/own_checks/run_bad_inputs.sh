@@ -1,0 +1,60 @@
+#!/bin/bash
+# Each of the project's own checks must reject its bad input from tests/cases.
+# LAYOUT_DEF names the placed or routed DEF that the clock and IR cases run on.
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$root/build/own-tests
+cases=$root/tests/cases
+layout=${LAYOUT_DEF:-$root/build/flow/ijroc_placed.def}
+python=${PYTHON_EXE:-python3}
+mkdir -p "$build"
+
+passed=0
+failed=0
+
+# Expect a non-zero exit and the given line in the output
+expect() {
+    local name=$1
+    local pattern=$2
+    shift 2
+    "$@" > "$build/$name.log" 2>&1
+    local status=$?
+    if [ $status -ne 0 ] && grep -q -- "$pattern" "$build/$name.log"; then
+        echo "pass  $name: rejected with \"$(grep -m 1 -- "$pattern" "$build/$name.log")\""
+        passed=$((passed + 1))
+    else
+        echo "FAIL  $name: exit $status, no line \"$pattern\", see $build/$name.log"
+        failed=$((failed + 1))
+    fi
+}
+
+# Output register that lost its reset
+expect reset "^FAIL  netlist (exit 1): RESET FAIL out_data is 000000000000x000" \
+    env RESET_BUILD_DIR="$build/reset" bash "$root/scripts/check_reset.sh" "$cases/reset_unreset_output.v"
+
+# Constraints without the clock of shift group 2
+expect clock_tree "^FAIL  shift_clk2: the constraints create no such clock in mode shift" \
+    env CLOCK_BUILD_DIR="$build/clock" CLOCK_SDC="$cases/clock_tree_missing_group.sdc" \
+    bash "$root/scripts/check_clock_tree.sh" "$layout"
+
+# Core a third as full as planned
+expect utilization "^FAIL  utilization 15.02%" \
+    python3 "$root/scripts/check_utilization.py" "$cases/utilization_sparse.def"
+
+# Activity of another design
+expect ir_drop "^FAIL  activity on 0.0% of" \
+    env IR_DEF="$layout" IR_ACTIVITY="$cases/ir_drop_foreign.vcd" IR_SCOPE=ijroc_shift_tb/dut \
+    IR_SDC="$root/constraints/ijroc.sdc" IR_OUT="$build/ir" \
+    openroad -no_init -threads 4 -exit "$root/scripts/ir_drop.tcl"
+
+# Ring lines 4.5 um apart
+expect topmetal2 "^FAIL  4.500 um between wide TopMetal2 lines over 810.0 um" \
+    "$python" "$root/scripts/check_topmetal2.py" "$cases/topmetal2_close_ring.def"
+
+# Netlist of 64,000 cells
+expect cell_count "^FAIL  synthesized: 64000 cells, ceiling 62000" \
+    python3 "$root/scripts/check_cell_count.py" --synth "$cases/cell_count_over_ceiling.v" --final "$layout"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
