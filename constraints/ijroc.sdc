@@ -52,7 +52,14 @@ if {$shifting} {
         set edges [list $first_edge [expr {$first_edge + 4}] [expr {$first_edge + 8}]]
         set group_mux_input [get_pins "*u_clock_reset*g_group*${group}*u_core_clk_mux*u_cell/A1"]
         set phase_net [get_nets -of_objects $group_mux_input]
-        set mux_inputs [get_pins -of_objects $phase_net -filter "direction == input"]
+        # Only the mux inputs take the phase. The same net feeds the inverter of a later
+        # phase, and a clock created there would also reach that group's registers.
+        set mux_inputs {}
+        foreach pin [get_pins -of_objects $phase_net -filter "direction == input"] {
+            if {[string match "*_mux*/A1" [get_full_name $pin]]} {
+                lappend mux_inputs $pin
+            }
+        }
         create_generated_clock -name shift_clk$group -source [get_ports test_clk] \
             -edges $edges $mux_inputs
         set_clock_uncertainty -setup 1.5 [get_clocks shift_clk$group]
