@@ -5,8 +5,9 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 the requirements and the plan. They worked concrete cases through it and reported the faults
 they could show. Rows R1 to R14 are their findings. Rows R15 to R19 were found afterwards by
 working further cases through the plan, and their fixes are part of the *IJsselmeer-ROC
-interface*. Runs are named by the testbench's ``+test`` argument. Later changes to the
-architecture are reviewed the same way and added here.
+interface*. Runs are named by the top-level testbench's ``+test`` argument, and unit benches
+by their module name. Later changes to the architecture are reviewed the same way and added
+here.
 
 .. list-table::
    :header-rows: 1
@@ -35,16 +36,16 @@ architecture are reviewed the same way and added here.
      - serious
      - After a reset or framing error the receiver discards bytes until the strobe has been
        low for a cycle. Trailer numbers are checked.
-     - ``reset_link`` (release at each byte offset 1 to 32), ``framing``
+     - ``link_offsets`` (release at each byte offset 1 to 32), ``framing``
    * - R3
      - With 52 bits waiting and 5 free words, a raw region writes 5 words and leaves a
        partial word. The trailer's flush has no room, so it overwrites unsent data, or no
        lane closes the frame and the output stops.
      - serious
      - A region is admitted only with 6 free words, so a trailer always finds room.
-     - ``full_buffer`` (5 free words at offsets 24 and 52, raw region, trailer), the Murphi
-       buffer model with the partial word, and an assertion that the write pointer never
-       passes the release pointer
+     - ``full_buffer`` and ``buffer_assembly_tb`` (5 free words at offsets 24 and 52, raw
+       region, trailer), the Murphi buffer model with the partial word, and an assertion
+       that the write pointer never passes the release pointer
    * - R4
      - The output link (0.80 bit/ns) carries about half of four dense lanes (1.65 bit/ns).
        A long dense run fills the banks, then drops about half its regions, and
@@ -52,8 +53,8 @@ architecture are reviewed the same way and added here.
      - serious
      - The specification states the capacity. ``region_cycles`` is measured on back-to-back
        runs inside frames on a burst that fits, and the power window covers that burst.
-     - ``workload`` (``FIGURE region_cycles`` = 33) and ``full_buffer`` (long dense run, first
-       drop at the specified figure, each drop counted)
+     - ``workload`` (``FIGURE region_cycles`` = 33) and ``full_buffer`` (350 dense regions
+       in one frame on one lane, first drop at region 211, 140 dropped and counted)
    * - R5
      - Frames of two dense regions a lane use 10 words each. After 64 unsent frames only
        640 words are used, and frame F + 64 overwrites the table entry of unsent frame F.
@@ -61,14 +62,16 @@ architecture are reviewed the same way and added here.
      - At most 64 unsent frames a lane, with records outside that limit dropped and the frame
        counted lost. Each entry stores its frame bits, checked on read. The limit is now a
        window (R16).
-     - ``full_buffer`` (200 us of two-region frames) and an assertion that no entry of an
-       unsent frame is rewritten
+     - ``full_buffer`` (65 frames on one lane while another holds the first) and
+       ``buffer_assembly_tb`` (64 unsent frames, then a 65th), both checking every frame's
+       data
    * - R6
      - After a link reset a frame is resent, but its sent words were already freed and
        overwritten by a later frame, which goes out with valid check bits.
      - serious
      - A frame's words are freed only after its last beat has left ``out_data``.
-     - ``reset_link`` (reset in mid-frame after the buffer has wrapped)
+     - ``resend`` (link reset in mid-frame once the buffer has filled and is reused) and
+       ``buffer_assembly_tb``
    * - R7
      - A core reset clears the core-side edge detector of the SPI write toggle, which then
        takes the old toggle for a new write and restores the value from before the reset.
@@ -77,8 +80,8 @@ architecture are reviewed the same way and added here.
      - Toggle and held registers are reset by ``core_rst_n``. The core side follows the
        synchronized toggle while in reset. ``spi_cs_n`` clears only the bit counter and
        shift register.
-     - ``spi``, ``reset_core`` (write, reset, read the default, then a write during reset) and
-       an assertion of one core write strobe per SPI write
+     - ``spi`` (write, core reset, read the default, then a write during a reset) and
+       ``ctrl_spi_tb``, which counts one core write strobe per SPI write
    * - R8
      - ``spi_miso`` launched on the falling edge through the central clock mux has 7.0 ns
        for about 7.4 ns of pad, trunk, mux, tree, clock-to-output and 8 pF pad at the slow
@@ -111,7 +114,7 @@ architecture are reviewed the same way and added here.
      - minor
      - Stated once as address list at 32 hits or fewer, run list at 21 runs or fewer, ties to
        the address list, then the run list.
-     - ``encodings`` (31, 32, 33 hits and 20, 21, 22 runs)
+     - ``encoding`` (31, 32, 33 hits and 20, 21, 22 runs)
    * - R12
      - The die of 2,770 um assumed an unstated core-ring allowance of 70 um.
      - minor
@@ -138,30 +141,31 @@ architecture are reviewed the same way and added here.
      - serious
      - The timeout starts when any enabled lane has closed the frame or a later one. The
        frame then goes out with each absent lane marked missing, even all four.
-     - ``missing_lane`` (all trailers of a frame lost) and ``reset_link``
+     - ``missing`` (all trailers of a frame lost), ``resets`` and ``buffer_assembly_tb``
+       (timeout with all lanes missing)
    * - R16
      - The limit of 64 counted unsent frames, so frame 65 could overwrite the table entry of
        unsent frame 1, which has the same index.
      - serious
      - Admission by a window, ``(G - S) mod 256 < 64``, with S the next frame to send.
-     - ``full_buffer`` (64-frame window), the Murphi buffer model and the assertion that no
-       entry of an unsent frame is rewritten
+     - ``full_buffer`` (65th frame outside the window), ``buffer_assembly_tb`` and the
+       Murphi buffer model
    * - R17
      - When a trailer is lost, the hits after it land in the wrong frame.
      - serious
      - A trailer mismatch discards the open frame's words, marks the lane missing from the
        expected to the received frame, and expects the received number plus one.
-     - ``framing`` (lost and repeated trailers) and ``missing_lane``
+     - ``framing`` (lost and repeated trailers) and ``missing``
    * - R18
      - Frame pointers and counts had no error correction, so one upset in a table word sends
        the wrong words or a wrong count.
      - serious
      - SEC-DED with 6 check bits on both table words, corrected on read.
-     - unit test of the table code with all single and double errors (``ECC_INJECT`` reaches
-       only lane words, so ``ecc`` covers the lane code)
+     - ``buffer_secded_tb`` (every single and double error of the table code), and ``ecc``
+       for the lane code, since ``ECC_INJECT`` reaches only lane words
    * - R19
      - The stated capacity of 400 dense regions a lane was about twice what one frame holds.
      - minor
      - The specification gives 210 dense regions a lane for one frame and, separately, the
        burst figure for short frames with its frame size.
-     - ``full_buffer`` (long dense run) and ``workload``
+     - ``full_buffer`` (first drop at region 211) and ``workload``

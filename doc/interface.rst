@@ -124,10 +124,26 @@ A record is a run of consecutive bytes with ``sensorK_frame`` high.
   bytes until the strobe has been low for one cycle, so it never starts inside a record.
   The receiver runs from the fifth ``link_clk`` rising edge after the reset pad rises. A
   record that starts at or before that edge is either taken whole or ignored whole.
+  Ignored bytes are not counted anywhere.
+* A region record cut by ``link_rst_n`` is dropped. It is counted in ``DROPPED_k`` if the
+  ``link_clk`` edge that sampled its first byte came 5 or more cycles before the reset pad
+  fell. A record that started later may vanish without a count.
 
 A lane whose enable bit is clear ignores its link. A region record cut by disabling its
 lane is dropped when the next record arrives, and after the lane is enabled again the
 receiver waits for the strobe to be low for one cycle.
+
+A lane takes trailers more slowly than the link can send them, and records wait in its
+16-entry FIFO meanwhile. So the link must keep to these spacings on each lane, which the
+*IJsselmeer-ROC specification*, section Trailer rate, derives:
+
+* Trailers at least 3 ``link_clk`` cycles apart are accepted in any number.
+* Trailers 2 cycles apart (one low cycle between them) are accepted in runs of up to 32.
+  The strobe then stays low for at least 12 cycles.
+* A region record that follows two or more trailers in a row starts after at least 12
+  low cycles.
+
+A single trailer between two region records, appended or not, needs no extra spacing.
 
 Region encodings
 ----------------
@@ -164,7 +180,7 @@ header.
      - 272
 
 Hits are listed in pixel order, row 0 first and, within a row, the lowest column first.
-A run is a maximal set of adjacent hit pixels in one row; runs are listed in the same
+A run is a maximal set of adjacent hit pixels in one row, and runs are listed in the same
 order. The chip picks the shortest form. On a tie the address list wins over the run
 list, and the run list over the raw bitmap. So the address list is chosen when h <= 32
 and 2h <= 3r, the run list when r <= 21 and 3r < 2h, and the raw bitmap otherwise. A
@@ -174,7 +190,7 @@ Word packing
 ------------
 
 Each lane packs its encoded regions into 56-bit data words. Fields are appended most
-significant bit first, starting at bit 55 of a word; a field that does not fit continues
+significant bit first, starting at bit 55 of a word. A field that does not fit continues
 at bit 55 of the next word. A frame trailer flushes a partly filled word with zero bits,
 so every frame starts on a word boundary.
 
@@ -221,36 +237,64 @@ table keeps, for frame F and lane k, at index ``{F[5:0], k[1:0]}``:
    * - count table
      - lost[19], truncated[18], dropped regions[17:9] (saturating), regions[8:0]
 
-Rules of the buffer:
+S is the next frame the output link will send, and the send order of frame G is
+``(G - S) mod 256``. Frame G is writable for lane k when all of these hold:
 
-* A lane admits a region only while at least 6 words are free and its open frame G lies
-  in the window, that is ``(G - S) mod 256 < 64`` with S the next frame the output link
-  will send. Otherwise the region is dropped and counted in ``DROPPED_k``, and the frame is
-  marked truncated (or lost, outside the window). ``DROPPED_k`` also counts every region
-  record cut by a framing error, by a link reset or by a trailer mismatch.
+* G lies in the window, ``(G - S) mod 256 < 64``.
+* G is not S while S is being sent. S is being sent from the moment every enabled lane
+  has closed it or its timeout has expired, until it is released.
+* If lane k has written table entries of frames not yet sent, G comes later in send order
+  than the newest of them, N, that is ``(G - S) mod 256 > (N - S) mod 256``.
+
+The lanes keep these rules:
+
+* A lane admits a region of its open frame G only while at least 6 words are free and G
+  is writable. Otherwise the region is dropped and counted in ``DROPPED_k``, and the frame
+  is marked truncated if G is writable, or lost if it is not. ``DROPPED_k`` also counts
+  each framing error, as a dropped region of the open frame.
 * A trailer always finds room for its flush word, since the 6-word rule leaves it.
-* A trailer whose number T equals the lane's expected frame closes that frame: its
-  table entries are written and the expected frame becomes T + 1.
-* A trailer whose number differs from the expected frame E discards the words of the
-  open frame, and closes frames E to T for this lane as missing, whatever the distance
-  from E to T. The expected frame becomes T + 1. After ``core_rst_n`` the expected frame
-  is 0, S is 0 and no frame table entry is valid (the valid flags are held in registers,
-  because the SRAM keeps its contents through a reset).
-* A trailer outside the window closes its frame without writing the table, and the frame
-  is counted as lost.
-* The words of frame F are freed only after the last beat of F has left ``out_data``.
-  The framer then clears the valid bit of F's pointer table entries, so a stale entry is
-  never taken for a later frame with the same index.
+* A trailer whose number T equals the lane's expected frame E closes that frame. If the
+  frame is writable, its table entries are written. If it is not, the frame is closed as
+  lost: its words are discarded, no entry is written, and the frame goes out with the lane
+  missing. Either way the expected frame becomes T + 1.
+* A trailer whose number T differs from E discards the words of the open frame, and closes
+  frames E to T for this lane as missing, whatever the distance from E to T. Missing frames
+  write no table entry, so closing many at once takes no extra time. The expected frame
+  becomes T + 1.
+* A frame marked lost goes out with status 2 and no data, even when its trailer finds it
+  writable.
+* After ``core_rst_n`` the expected frame is 0, S is 0 and no frame table entry is valid
+  (the valid flags are held in registers, because the SRAM keeps its contents through a
+  reset).
+* One frame is in flight at a time. The words of S are freed only after the last beat of
+  S has left ``out_data``. The framer then clears the valid bits of S's table entries, and
+  only after that does S become S + 1, which moves the window and lets S + 1 start.
+* A single-bit error in a frame table entry is corrected and counted nowhere. An
+  uncorrectable entry makes that lane missing in its frame, and the lane keeps the frame's
+  words until the next ``core_rst_n``, because their count cannot be trusted.
+
+Frames are known by their 8-bit number alone. Empty frames can be closed faster than the
+output link sends them, and a lane that runs a whole turn of 256 frames ahead of S may
+have a frame sent under the earlier turn of its number.
 
 Output link
 -----------
 
 The output link sends frames in frame-number order as beats of 16 bits, one per
 ``link_clk`` cycle while ``out_valid`` is high. ``out_valid`` may drop inside a frame.
-Frame S is sent once every enabled lane has closed it. When any enabled lane has closed S
-or a later frame, a timeout starts; when it expires, S is sent with the lanes that have
-not closed it marked missing, even if that is every lane. Records that arrive later for a
-frame already sent are dropped and counted.
+Frame S is sent once every enabled lane has closed it, by its trailer or as missing
+through a mismatched trailer. The timeout of S starts once S has become the next frame (at
+the release of S - 1, or after ``core_rst_n``) and some enabled lane has closed S or a
+later frame, or has written a table entry of a frame not yet sent. It expires after
+``TIMEOUT`` x 16 core cycles, compared with the register's current value, so lowering
+``TIMEOUT`` while it runs may end it at once. S is then sent with the lanes that have not
+closed it marked missing, even if that is every lane. With no lane enabled, no frame is
+sent.
+
+A trailer of S that reaches the chip while the timeout of S expires may still close S
+with its data, or find S being sent and be closed as lost. Both outcomes are correct, and
+neither affects the lane's later frames. Records that arrive later for a frame already sent
+lie outside the window, so they are dropped and counted.
 
 .. list-table:: Output frame
    :header-rows: 1
@@ -260,7 +304,7 @@ frame already sent are dropped and counted.
    * - frame header
      - 0xFA in bits 15:8, frame number in bits 7:0
    * - lane header, lanes 0 to 3 in order
-     - lane[15:14], status[13:12], word count[10:0]; then a second beat of
+     - lane[15:14], status[13:12], 0 in bit 11, word count[10:0]; then a second beat of
        dropped regions[15:9] (saturating at 127) and regions[8:0]
    * - lane data
      - the lane's corrected 56-bit data words as a bit stream, most significant bit first,
@@ -270,11 +314,18 @@ frame already sent are dropped and counted.
        uncorrectable[7:0] errors in this frame (saturating)
 
 Lane status is 0 complete, 1 truncated (regions dropped), 2 missing or lost (no data),
-3 disabled. ``LOST_k`` counts each frame sent with lane k missing or lost. Lane data follows its lane header, so the order of beats is header, lane 0
-header, lane 0 data, lane 1 header, and so on. A link reset in the middle of a frame
-clears the output link and the frame is sent again from its header. A link reset that
-falls within four ``link_clk`` cycles after the last beat of a frame may also send that
-frame a second time.
+3 disabled. A lane with status 2 or 3 has a word count of 0. Its second header beat holds
+the counts of the lane's table entry if the lane wrote one (a frame closed with the lost
+mark, or a lane disabled after it closed the frame), and 0 if it wrote none. After an
+uncorrectable table entry the second beat is undefined. Lane data follows its lane header,
+so the order of beats is header, lane 0 header, lane 0 data, lane 1 header, and so on.
+
+A link reset holds ``out_valid`` low and clears the output link. A frame cut by it is sent
+again whole from its header after the reset, and the beats sent before the reset are not
+completed. The chip learns that a frame has left from a notice that the reset also clears,
+so a link reset that falls within four ``link_clk`` cycles after the last beat of a frame
+may send that frame a second time, whole. ``FRAMES_SENT`` and ``LOST_k`` count a frame
+once, however often it is sent.
 
 SPI
 ---
@@ -282,8 +333,9 @@ SPI
 The SPI port is a mode 0 slave. ``spi_mosi`` is sampled on the rising edge of
 ``spi_sclk``. ``spi_miso`` changes on the rising edge, one edge later than a standard
 mode 0 slave, so the host samples read bit b on rising edge 33 - b of the frame (edges
-counted from 1). The bit counter and shift register are cleared while ``spi_cs_n`` is
-high.
+counted from 1). A read frame therefore has 33 rising edges and a write frame 24, and
+further edges before ``spi_cs_n`` rises are ignored. The bit counter and shift register
+are cleared while ``spi_cs_n`` is high.
 
 .. list-table:: SPI frames
    :header-rows: 1
@@ -298,11 +350,12 @@ high.
      - {1, address[6:0]}, dummy, dummy, dummy
      - don't care, don't care, data[15:8] from edge 17, data[7:0]
 
-A write takes effect in the core within eight core cycles after the 24th rising edge.
-A read while ``core_rst_n`` is low returns 0, and a write while it is low has no effect. Writes to
-read-only addresses and to unused addresses are ignored, and reads of unused addresses
-return 0. There must be at least 1 us between the end of one frame and the start of the
-next, and between the release of ``core_rst_n`` and the first frame.
+A write takes effect in the core within eight core cycles after the 24th rising edge,
+and each write frame writes its register exactly once. A read while ``core_rst_n`` is low
+returns 0, and a write while it is low has no effect. Writes to read-only addresses and to
+unused addresses are ignored, and reads of unused addresses return 0. There must be at
+least 1 us between the end of one frame and the start of the next, and between the release
+of ``core_rst_n`` and the first frame.
 
 Registers
 ---------
@@ -335,8 +388,9 @@ Registers
      - RW
      - 0x0000
      - bit 15 arm, bits 14:13 lane, bit 12 double error, bits 11:6 second bit, bits 5:0
-       first bit of the 64-bit codeword; inverts those bits in the next word the lane
-       writes, then bit 15 clears
+       first bit of the 64-bit codeword. Those bits are inverted in the first word the
+       lane writes after the write takes effect, then bit 15 clears and bits 14:0 keep
+       their value.
    * - 0x04
      - ``VOTE_STATUS``
      - RW1C
@@ -351,12 +405,12 @@ Registers
      - ``REGIONS_k``
      - RC
      - 0
-     - regions accepted by lane k
+     - regions admitted by lane k, including those of a frame later discarded
    * - 0x14 + k
      - ``DROPPED_k``
      - RC
      - 0
-     - regions dropped by lane k
+     - regions dropped by lane k, framing errors included
    * - 0x18 + k
      - ``FRAMING_k``
      - RC
@@ -366,7 +420,7 @@ Registers
      - ``LOST_k``
      - RC
      - 0
-     - frames of lane k that were lost, missing or mismatched
+     - frames sent with lane k at status 2
    * - 0x20
      - ``ECC_CORRECTED``
      - RC
@@ -384,6 +438,7 @@ Registers
      - frames sent
 
 Counters are 16 bits and saturate. RC counters are cleared by a write of any value.
+Bits that the table does not name read 0.
 When requests meet on one register in one core cycle, the outcome is fixed:
 
 .. list-table::
@@ -401,8 +456,9 @@ When requests meet on one register in one core cycle, the outcome is fixed:
      - the write goes first and the read is retried in the next cycle
    * - closing writes of several lanes to the frame table
      - taken one at a time with the lanes in turn, ahead of the framer's table read, which
-       waits The
-configuration registers (``CONTROL``, ``TIMEOUT``, ``ECC_INJECT``) are held in three
+       waits
+
+The configuration registers (``CONTROL``, ``TIMEOUT``, ``ECC_INJECT``) are held in three
 copies, each with its own voter.
 
 Resets
@@ -417,13 +473,14 @@ synchronously in their own domains. Each must be held low for at least 200 ns.
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - clears the whole core: lanes, buffers, frame table state, framer, configuration and
-       counters, the SPI write toggle and its held registers; also clears the link side
-       of every FIFO
+     - clears the whole core: lanes, buffers, frame table state, framer, configuration,
+       counters, ``bist_done``, ``bist_fail`` and ``BIST_STATUS``, the SPI write toggle
+       and its held registers. It also clears the link side of every FIFO. An output
+       frame in progress is cut and not sent again.
    * - ``link_rst_n``
-     - clears the receivers and the output link, and the core side of every FIFO; a
-       region cut by it is dropped and counted, and an output frame cut by it is sent
-       again from its start
+     - clears the receivers, the output link and the core side of every FIFO. Buffered
+       frames, the frame table, counters and configuration are kept. The records and
+       frames it cuts are treated as the sections Sensor link and Output link say.
    * - ``spi_cs_n`` high
      - clears the SPI bit counter and shift register
 
@@ -434,5 +491,5 @@ A rising edge on ``bist_start`` (or ``bist_start`` already high when ``core_rst_
 is released) runs March C- on all ten memories through their BIST
 ports, one bank pair or the frame table pair at a time. ``bist_done`` goes high when it
 ends and ``bist_fail`` shows the result. Functional traffic must be stopped during the
-test; the memory contents are lost. While ``test_mode`` is high the SRAMs are not
+test, and the memory contents are lost. While ``test_mode`` is high the SRAMs are not
 accessed.

@@ -6,7 +6,7 @@ regions from four monolithic sensors over 8-bit, 50 MHz links, encodes each regi
 shortest of three forms, adds an 8-bit SEC-DED check to each 56-bit word, stores the words
 by frame in eight 512x64 SRAMs and sends complete frames over a 16-bit, 50 MHz output link.
 The chip is built in IHP SG13G2 as one flat level, ``ijroc``, with its 84-pad ring, a core
-clock of 115 MHz and about 31,000 standard cells. We keep it flat because a design of this
+clock of 115 MHz and about 40,000 standard cells. We keep it flat because a design of this
 size places and routes quickly, and one clock tree is the simplest way to hold a single
 insertion-delay cap and skew limit over the whole die. The four lanes are kept apart by
 placement regions.
@@ -78,16 +78,18 @@ of 6 cycles in all simulations.
 
 After the commit the readout extracts only the chosen form. The 256-bit search is split into
 a find-first within each row and a find-first across rows, registered between the two,
-because a 256-input priority encoder does not fit in one 8.7 ns cycle. With N = 2 an address
-list of 32 hits takes 16 cycles, a run list of 21 runs takes 21 cycles and the raw form takes
-8 fields of 32 bits. With the header and a few cycles of pipeline, the worst region is packed
-within about 30 core cycles. At the full input rate a new region arrives every 33 link
-cycles, which is 660 ns or 75.9 core cycles, so the second buffer is always free before the
-next region starts.
+because a 256-input priority encoder does not fit in one 8.7 ns cycle. With N = 1 an address
+list of 32 hits takes 32 cycles, a run list of 21 runs takes 21 cycles and the raw form takes
+8 fields of 32 bits. With the header and the pipeline, the worst region (32 isolated hits) is
+packed about 42 core cycles after its last byte left the FIFO. At the full input rate a new
+region arrives every 33 link cycles, which is 660 ns or 75.9 core cycles, so the second
+buffer is always free before the next region starts.
 
-N is the sizing parameter of the hit readout (1 to 3). We plan N = 2. The first synthesis may
-move it to bring the chip nearest 31,000 cells, and the value chosen is recorded here. Even
-N = 1 needs only 33 cycles for 32 hits.
+N is the sizing parameter of the hit readout (1 to 3), planned at 2. The first full synthesis
+gave 40,361 cells at N = 1, 40,635 at N = 2 and 41,071 at N = 3, with 9,263 registers in
+each, so we chose N = 1 as the value nearest the planned 31,000. That is still 30% over the
+plan. The count is recorded at every synthesis, and the sign-off ceiling of 62,000 cells
+holds.
 
 Packer loop
 ~~~~~~~~~~~
@@ -141,7 +143,8 @@ keeps 6 words free, so regions are taken while at most 1,018 words are used. Aft
 regions the lane has used 56,848 bits (1,016 words), the 210th region is admitted and fills
 1,020 words, and the 211th is dropped. One frame thus holds at most 210 dense regions a lane,
 less the words of earlier frames that are still unsent. At the full rate a frame of 210
-dense regions lasts 139 us.
+dense regions lasts 139 us. The ``full_buffer`` run sends 350 dense regions in one frame on
+one lane, and its first drop comes at region 211, with 140 regions dropped.
 
 Bursts of short frames
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -164,6 +167,21 @@ Regions a lane a frame Regions a lane before 1st drop  Limit reached
 
 The workload run measures the region rate on a dense burst that stays below these figures.
 
+Trailer rate
+~~~~~~~~~~~~
+
+A trailer takes its lane 5 core cycles (43.5 ns) in the selector and packer, while the link
+can bring one every 2 link cycles (40 ns). A run of trailers one low cycle apart therefore
+adds about one entry to the 16-entry lane FIFO every 12 trailers, and we limit such runs to
+32, which leaves the FIFO well short of full. A trailer is also flushed only after the region
+ahead of it has been packed, up to about 42 core cycles or 18 link cycles after that region's
+last byte, and the selector holds one waiting trailer. A second trailer then stops the FIFO
+for that time, and a region record behind it adds a byte every link cycle. The 12 low cycles
+that the interface asks for before such a region, and after a run of close trailers, leave
+the FIFO a few entries short of full. A lane FIFO overflow is caught by an assertion in the
+receiver. The ``framing`` run sends runs of 32 trailers 2 link cycles apart, but no run yet
+holds a lane at the other limits.
+
 Frame buffer
 ------------
 
@@ -176,20 +194,27 @@ buffer. The reasons and the internal side are given here.
 Admission
 ~~~~~~~~~
 
-A region is committed only if at least 6 words are free and the open frame G lies in the
-window ``(G - S) mod 256 < 64``. The worst region of 272 bits after a partial word of 52 bits
-completes 5 words and leaves 44 bits, which the trailer must flush into a sixth word. With 6
-free words a trailer always finds room, so a lane can always close its frame. A dropped
-region is counted and marks the frame truncated.
+A region is committed only if at least 6 words are free and its frame G is writable. The
+worst region of 272 bits after a partial word of 52 bits completes 5 words and leaves 44
+bits, which the trailer must flush into a sixth word. With 6 free words a trailer always finds
+room, so a lane can always close its frame (D1 in the table of decisions below). A frame can
+then fill the buffer to exactly 1,024 words, so the pointers carry an eleventh bit that tells a
+full buffer from an empty one (D2). A dropped region is counted and marks the frame
+truncated, or lost if G was not writable.
 
 Window
 ~~~~~~
 
 The table has 64 entries a lane, so a lane can hold at most 64 unsent frames. The window is
 measured from S rather than by counting frames, so that frame S + 64, which has the same
-index as S, is refused while S is unsent. A trailer outside the window closes its frame
-without writing the table, and the frame is counted lost. Each entry also stores frame bits
-7:6, which the framer checks on read.
+index as S, is refused while S is unsent. The window alone is not enough, because a
+mismatched trailer can move E by up to 255 and so round past S. Each lane therefore keeps N,
+the newest frame for which it wrote an entry, with a flag that the release of N clears, and
+writes only frames later than N in send order. This keeps the entries in buffer order, so
+releasing S frees exactly the words of S (D3). The window closes on S as soon as the framer
+decides to start it, because an entry of S written after the framer's snapshot would never be
+sent or released (D4). Each entry also stores frame bits 7:6, which the framer checks on
+read.
 
 Trailer mismatch
 ~~~~~~~~~~~~~~~~
@@ -198,32 +223,47 @@ Each lane expects a frame number E. A trailer with T = E closes frame E, writes 
 words and sets E to T + 1. A trailer with another number means that trailers were lost, so
 the hits of the open frame may belong to several frames. The lane then moves its write
 pointer back to the open frame's start, marks itself missing in frames E to T, sets E to
-T + 1 and counts the mismatch. A framing error alone does not change E.
+T + 1 and counts the mismatch. The missing frames get no table entry, since the framer learns
+from the flag described under Timeout that the lane has closed them. A framing error alone
+does not change E.
+
+A repeated trailer (T = E - 1) closes a whole turn of 256 frames as missing. D3 keeps this
+safe, but the lane loses those frames. Treating ``(T - E) mod 256 >= 128`` as a stale trailer
+would avoid that and is open.
 
 Timeout
 ~~~~~~~
 
-Frame S goes out once every enabled lane has closed it. A timer starts as soon as any enabled
-lane has closed S or a later frame, and when it expires S is sent with each lane that has not
-closed it marked missing, even if that is all four. This keeps the output moving when all the
-trailers of a frame were lost, for example around a link reset. The framer takes a lane as
-having closed S once the lane's expected frame has moved past S. Each bank controller keeps
-this as a flag, set when a trailer moves E past S and kept at release when E already lies
-beyond S + 1, so frame numbers that wrap at 256 cannot confuse the test. A record that
-arrives for a frame already sent lies outside the window and is dropped and counted.
+Frame S goes out once every enabled lane has closed it. A timer runs while any enabled lane
+has closed S or a later frame, or holds unsent entries, and when it expires S is sent with
+each lane that has not closed it marked missing, even if that is all four. This keeps the
+output moving when all the trailers of a frame were lost, for example around a link reset.
+Each bank controller keeps a flag for S, set when a trailer closes a range E to T that
+contains S and kept at release only if E is not S + 1, so frame numbers that wrap at 256
+cannot confuse the test. The unsent entries must arm the timer too, because a lane whose E has
+wrapped round to S looks as if it had closed nothing, and the output would stop with its
+frames in the buffer (D5). A record that arrives for a frame already sent lies outside the
+window and is dropped and counted.
 
 Release and resend
 ~~~~~~~~~~~~~~~~~~
 
 The words of frame S are freed, by moving each lane's release pointer past them, only after
-the last beat of S has left ``out_data``. The framer learns this from the beat FIFO's read
-pointer, synchronized back into the core domain. It then clears the valid bit of the four
-table entries of S. Because nothing of S is freed earlier, a link reset in the middle of S
-simply makes the framer start S again from its header.
+the last beat of S has left ``out_data``. The output link flips a toggle once that beat has
+been on the pins for its cycle, and the framer takes the synchronized toggle as its last-beat
+notice. It then clears the valid bits of the four table entries of S, and only after that
+does it advance S, so the slot of S + 64 never holds a stale entry of S when the window opens
+it (D9). Because nothing of S is freed earlier, a link reset in the middle of S simply makes
+the framer start S again from its header.
 
-A link reset that comes within 4 link cycles after the last beat of S can reach the framer
-before the news that S has left, so S may be sent a second time. The receiving end takes a
-repeated frame number as a repeat.
+A link reset clears the notice on both sides, and the framer takes a notice only while it
+waits for one, so an old notice cannot release a frame whose resend is under way (D6). While
+the beat FIFO's write side is in reset it accepts no beat and the framer stalls. The framer
+restarts from the header when it sees the synchronized reset, which the minimum reset length
+of 200 ns (23 core cycles) lets it do before the FIFO takes beats again (D7). A link reset
+that comes within 4 link cycles after the last beat of S can clear the notice before it
+arrives, so S is sent a second time and counted once. The receiving end takes a repeated
+frame number as a repeat.
 
 The SRAMs keep their contents through a reset. So that a table entry written before a core
 reset is never taken for a frame after it, the frame table keeps a present bit for each of
@@ -235,11 +275,13 @@ reading the data.
 Table load
 ~~~~~~~~~~
 
-A lane closes at most one frame every 2 link cycles (a one-byte trailer and a low cycle),
-which is 4.6 core cycles. Each lane queues its close, the lanes take turns ahead of the
-framer's reads, and the two words of an entry go to the two SRAMs in the same cycle. Four
-simultaneous closes are therefore written within 4 cycles, before any lane can close its
-next frame.
+A lane takes at most one trailer every 5 core cycles. Each lane queues its close in a queue of
+two, the lanes take turns ahead of the framer's reads, and the two words of an entry go to the
+two SRAMs in the same cycle. Four simultaneous closes are therefore written within 4 cycles,
+before any lane can close its next frame. The framer starts S only after every close queue has
+been empty for 3 cycles, and it reads the entries of S from the cycle after it has raised its
+busy flag, so a close of S that passed the window check before the start is always in its
+snapshot (D8).
 
 Error correction
 ~~~~~~~~~~~~~~~~
@@ -247,7 +289,10 @@ Error correction
 Each stored word carries the 8-bit Hsiao check, and each table word a 6-bit one. Both are
 decoded in the cycle after the read register, so decoding does not share a cycle with the SRAM
 access. The ``ECC_INJECT`` register reaches only lane words, so the table code is tested on
-its own.
+its own. When a table word cannot be corrected, its word count cannot be trusted either, so
+the framer sends that lane as missing and releases none of its words. The lane's buffer then
+stays smaller by that frame until the next core reset, which we accept for an event that
+needs two upsets in one word.
 
 Memories and read timing
 ------------------------
@@ -377,8 +422,8 @@ crossing of a Gray-coded FIFO.
 Crossing         Direction        Method
 ================ ================ ============================================================
 lane FIFOs (4)   link to core     16 entries of 10 bits, Gray pointers
-beat FIFO        core to link     8 entries, Gray pointers, with the read pointer also telling
-                                  the framer which beats have left
+beat FIFO        core to link     8 entries, Gray pointers, and a toggle back to the core when
+                                  the last beat of a frame has left
 SPI write        spi_sclk to core toggle with held address and data
 SPI read         both ways        request toggle after the address byte and held read data,
                                   the dummy byte giving the core 800 ns (92 core cycles)
@@ -424,10 +469,13 @@ Scan
 ----
 
 The scan flops form four shift groups. Group g holds lane g's logic with its bank controller,
-plus a share of the common logic chosen to balance the groups within 5% of flops. Each group
-has one clock mux per functional clock domain it contains. A two-flop Johnson counter on
-test_clk makes the four phases. The counter and the lockup latches are the only storage
-outside the chains.
+about 1,920 scan flops in the first synthesis, plus a share of the common logic chosen to
+balance the groups within 5% of flops. Group 0 takes the configuration registers (485 flops),
+group 1 the frame table (470), group 2 the framer (440), and group 3 the output link, the
+BIST controller, the SPI slave and the reset synchronizers (442), which puts every group
+within 2% of the mean. Each group has one clock mux per functional clock domain it contains.
+A two-flop Johnson counter on test_clk makes the four phases. The counter and the lockup
+latches are the only storage outside the chains.
 
 There are 16 chains, four a group, balanced within one flop. Chain c belongs to group c / 4,
 shifts in from ``sensor(c/4)_data[c%4]`` and out on ``out_data[c]``. The shift period is
@@ -473,8 +521,9 @@ Reset              Effect
                    FIFO. Buffered frames are lost, E and S return to 0, and an output frame in
                    progress is cut and not sent again.
 ``link_rst_n``     Clears the receivers, the output link and the core side of every FIFO. The
-                   lanes drop and count a region in progress, and the framer starts the frame
-                   it was sending again. Configuration, counters, buffered frames, the frame
+                   lanes drop a region in progress, which is counted once its first byte has
+                   reached the assembler, and the framer starts the frame it was sending
+                   again. Configuration, counters, buffered frames, the frame
                    table and each lane's E are kept. Trailers lost during the reset show up
                    later as trailer mismatches or timeouts.
 ``spi_cs_n`` high  Clears the SPI bit counter and shift register.
@@ -521,10 +570,14 @@ The first SPI frame may start 1 us after ``core_rst_n`` rises.
 Power
 -----
 
-The grid has Metal1 followpins, Metal5 straps over the rows and across the SRAMs' Metal4
-supply pins, and straps on TopMetal1 and TopMetal2. The core ring is on TopMetal1 and
-TopMetal2 and joins the six VDD and six VSS pads. TopMetal2 lines wider than 5 um keep 5 um
-apart wherever they run side by side for more than 50 um, in straps and ring alike.
+The grid has Metal1 followpins, Metal5 straps across the SRAMs' Metal4 supply pins, and
+straps on TopMetal1 and TopMetal2. The core ring is on TopMetal1 and TopMetal2 and joins the
+six VDD and six VSS pads. The plan also put Metal5 straps over the rows, but with them the
+grid generator left the Metal1 rails near each strap without vias, so the rails now join
+TopMetal1 directly and Metal5 carries supply only over the SRAMs. This departs from the plan,
+and it stays open until the static IR drop of this grid has been measured. TopMetal2 lines
+wider than 5 um keep 5 um apart wherever they run side by side for more than 50 um, in straps
+and ring alike.
 
 The functional worst case is four lanes of dense regions at the full rate with the output
 link busy, which we estimate at 30 to 45 mW. Of this the SRAMs take about 3.5 mW (2.4 mW of
@@ -615,33 +668,45 @@ the model and runs in Verilator as well as in the simulator.
 ============= ==================================================================================
 Run           What it checks
 ============= ==================================================================================
-workload      four lanes of dense regions at the full rate with the output link busy, on a
-              burst that fits the buffer, printing ``FIGURE region_cycles`` (link cycles from the
-              first to the last region of a back-to-back run inside a frame, over the regions
-              less one, on the worst lane, counting intact regions only), which must be 33, and
-              giving the activity for power over that burst
-mixed         random densities and frame sizes on all lanes
-encodings     31, 32 and 33 hits, 20, 21 and 22 runs, ties, empty regions, full bitmaps
-framing       short and long records, trailers back to back, lost and repeated trailers
-full_buffer   5 free words at offsets 24 and 52 followed by a raw region and a trailer, 200 us
-              of two-region frames against the 64-frame window, and a long dense run whose first
-              drop must come at the figure of the capacity table
-missing_lane  a silent or disabled lane, the timeout, all trailers of a frame lost
+workload      8 frames of 25 dense regions on every lane at the full rate with the output link
+              busy, printing ``FIGURE region_cycles`` (link cycles from the first to the last
+              region of a back-to-back run inside a frame, over the regions less one, on the
+              worst lane, counting intact regions only), which must be 33, and giving the
+              activity for power over that burst
+mixed         20 frames of 0 to 6 regions of every density with gaps, one lane disabled in the
+              second half
+encoding      31, 32 and 33 hits, 20, 21 and 22 runs, ties, empty and full bitmaps, address
+              extremes, and small regions that put field boundaries at every word offset
+framing       short records, a strobe dropped inside a region, a trailer lost in a framing
+              error, trailers back to back, and 32 empty frames closed 2 link cycles apart
+full_buffer   5 free words at offsets 24 and 52 followed by a raw region and a trailer, 350 dense
+              regions in one frame on one lane, and 65 frames on one lane while another holds
+              the first, so that the 65th falls outside the window
+missing       a silent lane sent missing after the timeout, late records for frames already
+              sent, and a frame whose trailers are lost on every lane
 ecc           single and double errors through ``ECC_INJECT`` on each lane, with the counters
               and the frame trailer
-spi           all registers, read-only and unused addresses, writes near a reset
-bist          a full self-test with its pass and fail flags
-reset_link    ``link_rst_n`` at 200 ns in mid-traffic, released at each byte offset of a region,
-              in each cycle of a FIFO pointer crossing, in the middle of an output frame after
-              the buffer has wrapped, and with a record in the first cycles after release
-reset_core    ``core_rst_n`` at 200 ns in mid-traffic, in each cycle of an SPI toggle crossing,
-              with a record and an SPI frame at the earliest allowed time after release
-reset_all     both resets together and overlapping, from a random start state
+spi           all registers, read-only and unused addresses, counter clears, writes before and
+              during a core reset, and an armed injection across a core reset
+bist          a full self-test with its flags, cleared by a core reset
+resets        each reset alone and both together at 200 ns, in mid-traffic over 24 clock phases,
+              and a record whose first byte comes on the first link edge after the release
+link_offsets  ``link_rst_n`` released at each byte offset 1 to 32 of back-to-back regions
+resend        a link reset in the middle of an output frame once a lane's buffer has filled to
+              1,024 words and is being reused
 ============= ==================================================================================
 
+The unit benches test the blocks alone. The lane bench (``lane_tb``) runs byte streams
+against a behavioural encoder at N = 1, 2 and 3, and a slowed selector there must trip the
+commit latency assertion. The buffer assembly bench (``buffer_assembly_tb``) drives the bank
+controllers, frame table, framer and output link with words and trailers and holds the cases
+of the protocol decisions. The table code is checked with every single and double error in
+``buffer_secded_tb``, and the beat order and last-beat notice in ``buffer_serializer_tb``.
+The SPI bench (``ctrl_spi_tb``) counts exactly one core write strobe for each SPI write.
+
 Assertions in the RTL hold the commit latency, that a lane's write pointer never passes its
-release pointer, that no table entry of an unsent frame is rewritten and that each SPI write
-gives exactly one core write strobe.
+release pointer, that no lane FIFO or close queue overflows, and that the framer gets a
+last-beat notice only while it waits for one.
 
 The project's own scripts cover what the sign-off command does not measure:
 
@@ -665,8 +730,73 @@ protocol models               the Murphi models of the frame buffer, run by ``ma
                               outside CI
 ============================= ==============================================================
 
-What the Murphi models leave out
---------------------------------
+Protocol models
+---------------
 
-The write, release and read pointer rules of the frame buffer, with the partial word and the
-frame table, are checked in Murphi at two lanes, two frames and an eight-word buffer.
+The write, release and read rules of the frame buffer are checked in two Murphi models.
+``make model`` runs both, outside CI, and ``make model-all`` also reverts each decision below
+in turn and requires every reverted model to fail, in about 4 minutes. The checker's C is
+compiled with ``-O2 -mcx16`` and runs on 4 threads.
+
+The messages model holds two lanes, both enabled, frame numbers mod 4 with a window of 2
+(table slot F mod 2) and 4-word buffers whose pointers carry one wrap bit. A region writes 0
+or 1 full words and may leave a partial word, so a lane admits it with 2 free words. The
+output link is a FIFO of one token (a header, data word or trailer), the timeout any delay,
+and a link reset is its assertion, the notice to the framer through a synchronizer, and its
+release. Frame numbers are kept relative to S and addresses relative to each release pointer,
+which removes rotated copies of a state. It checks ownership (words written only into free
+slots, no unsent table entry overwritten, frames released in buffer order), data (the framer
+reads only owned words of frame S), order (no beats of two frames mixed, no frame continued
+after a link reset without its header, a frame repeated only after a link reset) and progress
+(once input stops the output drains from every reachable state). A last-beat notice in any
+state but draining is an error. With every decision in, it passes in 92 to 103 s with
+4,981,540 states and 32,490,632 rules fired. An 8-word version, with 2-word regions and
+admission at 3 free words, had not finished after five minutes and over 21.9 million states,
+so the model runs at 4 words.
+
+The pipeline model follows one lane's trailer and the framer through the frame table port
+cycle by cycle: the window check on the registered S and busy flag, the table write with
+priority over the framer, the framer's read with its data registered at the pins and decoded
+a cycle later, and the clearing write at release. It checks that no unsent entry is
+overwritten, that no entry of S is written after the framer has read its slot, that entries
+lie in the window and that every closed entry is sent. It passes in under a second with 608
+states.
+
+The messages model leaves out more than two lanes, lane enables, region and drop counts,
+lane status, SEC-DED, the core reset (only the start state is modelled), framing errors
+(a dropped record is a region rule that does not fire), the cycle-level pipeline and bursts
+beyond its sizes. The pipeline model leaves out the banks, so the write priority on a bank
+and the framer's read retry are not model-checked, and it leaves out pointer registers, a
+second lane and link resets.
+
+=== ================================================================ ==============================
+Id  Decision                                                         Covered by
+=== ================================================================ ==============================
+D1  A lane admits a region only with 6 free words.                   ``full_buffer``,
+                                                                     ``buffer_assembly_tb``
+D2  Buffer pointers carry a wrap bit (11 bits for 1,024 words), so a ``buffer_assembly_tb`` (buffer
+    full buffer is not taken for an empty one.                       filled to the last word),
+                                                                     ``resend``
+D3  A lane writes frame G's entry only if G is in the window and     ``buffer_assembly_tb``
+    later in send order than its newest unsent entry. Otherwise the  (trailer stepping back), no
+    frame is lost and its words are discarded.                       top-level run
+D4  The window closes on S when the framer starts S, and a late      ``buffer_assembly_tb`` (close
+    trailer of S is lost.                                            racing the start), no
+                                                                     top-level run
+D5  The timeout runs while an enabled lane has closed S or holds an  ``buffer_assembly_tb``
+    unsent entry.                                                    (unsent entries arm the
+                                                                     timeout), no top-level run
+D6  A link reset clears the last-beat notice, and the framer takes   ``buffer_assembly_tb`` (link
+    a notice only while it waits for one.                            reset swept past the last
+                                                                     beat), ``resets``
+D7  The beat FIFO takes no beat in reset, and the framer restarts    ``buffer_assembly_tb`` (link
+    from the header before the reset ends.                           reset at each cycle of a
+                                                                     frame), ``resend``
+D8  The framer reads the entries of S from the cycle after it raises ``buffer_assembly_tb`` (close
+    its busy flag.                                                   racing the start, 32 delays)
+D9  S advances only after the valid bits of the released frame are   no test
+    cleared.
+=== ================================================================ ==============================
+
+D9 rests on the pipeline model alone. Its case, a trailer of S + 64 in the cycles around the
+release of S, is not yet driven by any bench.
