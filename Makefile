@@ -24,3 +24,6 @@ model:
 
 model-all:
 	sh model/murphi/run.sh all
+
+# Landing checks
+include tools/ci.mk
