@@ -133,17 +133,9 @@ A lane whose enable bit is clear ignores its link. A region record cut by disabl
 lane is dropped when the next record arrives, and after the lane is enabled again the
 receiver waits for the strobe to be low for one cycle.
 
-A lane takes trailers more slowly than the link can send them, and records wait in its
-16-entry FIFO meanwhile. So the link must keep to these spacings on each lane, which the
-*IJsselmeer-ROC specification*, section Trailer rate, derives:
-
-* Trailers at least 3 ``link_clk`` cycles apart are accepted in any number.
-* Trailers 2 cycles apart (one low cycle between them) are accepted in runs of up to 32.
-  The strobe then stays low for at least 12 cycles.
-* A region record that follows two or more trailers in a row starts after at least 12
-  low cycles.
-
-A single trailer between two region records, appended or not, needs no extra spacing.
+Each lane takes every stream that this format allows, in any mix: region records back to
+back, trailers one low cycle apart for as long as the link sends them, and a region record
+right after any number of trailers. No spacing beyond the format is needed.
 
 Region encodings
 ----------------

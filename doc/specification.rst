@@ -30,7 +30,7 @@ region assembler   core_clk    two 264-bit buffers (address and bitmap), one fil
 hit readout        core_clk    extracts N hit addresses a cycle with priority encoders, and
                                one row run a cycle
 encoding selector  core_clk    compares the three lengths, commits the choice, forms the
-                               header
+                               header, queues trailers in link order
 word packer        core_clk    appends fields to a 56-bit word, adds the check byte
 bank controller    core_clk    one per lane in the channel between its two SRAMs, writes
                                words, reads them for the framer, registers the read data
@@ -170,17 +170,35 @@ The workload run measures the region rate on a dense burst that stays below thes
 Trailer rate
 ~~~~~~~~~~~~
 
-A trailer takes its lane 5 core cycles (43.5 ns) in the selector and packer, while the link
-can bring one every 2 link cycles (40 ns). A run of trailers one low cycle apart therefore
-adds about one entry to the 16-entry lane FIFO every 12 trailers, and we limit such runs to
-32, which leaves the FIFO well short of full. A trailer is also flushed only after the region
-ahead of it has been packed, up to about 42 core cycles or 18 link cycles after that region's
-last byte, and the selector holds one waiting trailer. A second trailer then stops the FIFO
-for that time, and a region record behind it adds a byte every link cycle. The 12 low cycles
-that the interface asks for before such a region, and after a run of close trailers, leave
-the FIFO a few entries short of full. A lane FIFO overflow is caught by an assertion in the
-receiver. The ``framing`` run sends runs of 32 trailers 2 link cycles apart, but no run yet
-holds a lane at the other limits.
+The link can bring a trailer every 2 link cycles (40 ns, or 4.6 core cycles) for as long as
+it likes, and a region record can follow the last of them at once. The lane takes every such
+stream without holding up its FIFO.
+
+Trailers, and the drops of regions cut by a framing error or a link reset, go from the
+assembler into a 16-entry queue in the selector. Each entry keeps a 2-bit count of the
+regions filled before it. A trailer leaves the queue once each of those regions has been
+read out or dropped, so its flush follows the region's last field into the packer, and a
+region is decided only when no entry ahead of it is left. The packer keeps its input order,
+so a trailer does not wait for the packer to drain. Trailers leave at most one every 4 core
+cycles, the rate that the bank controller's close queue takes (see Table load). That is
+faster than the link can bring them, so a backlog only shrinks.
+
+The backlog is largest behind the region with the longest readout. At N = 1 that is 32 hits
+spread over all 16 rows, read out in 35 cycles after its commit. The trailers that arrive
+during those cycles and the 4 cycles of the commit, about 9, wait in the queue, and the lane
+unit bench sees at most 9 entries. The queue holds 16 and the assembler stops reading the
+FIFO only while 14 are used, so for every stream that the link format allows the FIFO holds
+just the bytes in flight through its synchronizers (2 entries at most in the unit bench).
+
+A region record that follows trailers takes 75.9 core cycles to arrive, and the queue is
+empty long before its totals are ready, so its commit still comes 4 cycles after its last
+byte. Still, a region is decided no sooner than 7 cycles after the last trailer leaves the
+queue. The bank controller's admit reflects a trailer two cycles after ``trailer_valid``,
+and its frame counts restart in the cycle after ``trailer_valid``, so an earlier decision
+would be counted against the wrong frame. For the same reason the drop of a cut region
+comes 6 cycles after the trailer ahead of it. The lane unit bench also has a stress run
+with a 17 ns core clock, in which regions do wait for trailers (commits up to 15 cycles
+late), and checks the order of words and trailers and the drops counted in each frame.
 
 Frame buffer
 ------------
@@ -275,10 +293,11 @@ reading the data.
 Table load
 ~~~~~~~~~~
 
-A lane takes at most one trailer every 5 core cycles. Each lane queues its close in a queue of
+A lane sends at most one trailer every 4 core cycles. Each lane queues its close in a queue of
 two, the lanes take turns ahead of the framer's reads, and the two words of an entry go to the
 two SRAMs in the same cycle. Four simultaneous closes are therefore written within 4 cycles,
-before any lane can close its next frame. The framer starts S only after every close queue has
+by the time any lane can queue its next close, and the queue of two covers the cycle in which
+the two meet. The framer starts S only after every close queue has
 been empty for 3 cycles, and it reads the entries of S from the cycle after it has raised its
 busy flag, so a close of S that passed the window check before the start is always in its
 snapshot (D8).

@@ -62,7 +62,7 @@ module lane #(
     );
 
     // Region assembly
-    wire         trailer_pending;
+    wire         queue_hold;
     wire [1:0]   release_buffer;
     wire         commit_buffer;
     wire [511:0] bitmaps;
@@ -85,7 +85,7 @@ module lane #(
         .fifo_empty       (fifo_empty),
         .fifo_data        (fifo_read_data),
         .fifo_read        (fifo_read),
-        .trailer_hold     (trailer_pending),
+        .queue_hold       (queue_hold),
         .release_buffer   (release_buffer),
         .readout_buffer   (commit_buffer),
         .bitmaps          (bitmaps),
@@ -105,6 +105,8 @@ module lane #(
     // Selection and commit
     wire        engine_idle;
     wire        selector_drop;
+    wire        cut_drop;
+    wire        readout_done;
     wire [1:0]  commit_kind;
     wire [15:0] commit_header;
     wire        flush;
@@ -121,6 +123,8 @@ module lane #(
         .last_byte_read   (last_byte_read),
         .trailer_read     (trailer_read),
         .trailer_frame_in (trailer_read_frame),
+        .region_cut       (region_cut),
+        .readout_done     (readout_done),
         .admit            (admit),
         .engine_idle      (engine_idle),
         .region_commit    (region_commit),
@@ -128,9 +132,10 @@ module lane #(
         .commit_kind      (commit_kind),
         .commit_header    (commit_header),
         .commit_buffer    (commit_buffer),
+        .cut_drop         (cut_drop),
         .flush            (flush),
         .flush_frame      (flush_frame),
-        .trailer_pending  (trailer_pending)
+        .queue_hold       (queue_hold)
     );
 
     // Readout of the committed region
@@ -138,7 +143,6 @@ module lane #(
     wire [31:0] readout_field_data;
     wire [5:0]  readout_field_length;
     wire        readout_busy;
-    wire        readout_done;
 
     hit_readout #(
         .HITS_PER_CYCLE (HITS_PER_CYCLE)
@@ -188,19 +192,14 @@ module lane #(
     assign engine_idle = ~region_commit & ~flush & ~readout_busy & ~readout_field_valid & ~packer_busy;
 
     // Drop events
-    // A region cut during its fill can meet an admit drop of the region before it, so
-    // the cut is held one cycle in that case.
-    reg cut_pending;
+    // The selector never issues a cut in the cycle of an admit drop.
+    assign region_drop = selector_drop | cut_drop;
 
-    always @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            cut_pending <= 1'b0;
-        end else begin
-            cut_pending <= (region_cut | cut_pending) & selector_drop;
+    always @(posedge core_clk) begin
+        if (core_rst_n) begin
+            assert (!(selector_drop && cut_drop)) else $error("lane %0d: cut and admit drop in one cycle", LANE);
         end
     end
-
-    assign region_drop = selector_drop | ((region_cut | cut_pending) & ~selector_drop);
 
     // Commit latency
     // Counts the core clock edges from the FIFO read of a region's last bitmap byte to the

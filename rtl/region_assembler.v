@@ -3,7 +3,8 @@
 // its second byte arrives, and its hits and runs are counted in the next cycle and added
 // to the region totals in the cycle after, so the totals are final two cycles after the
 // last bitmap byte. A framing error, a stray record boundary or a link reset drops the
-// region being filled.
+// region being filled. Trailers and cuts go to the selector's queue, and the FIFO waits
+// only while that queue is nearly full.
 module region_assembler (
     input  wire         clk,
     input  wire         rst_n,
@@ -14,7 +15,7 @@ module region_assembler (
     input  wire [9:0]   fifo_data,
     output wire         fifo_read,
 
-    input  wire         trailer_hold,
+    input  wire         queue_hold,
     input  wire [1:0]   release_buffer,
     input  wire         readout_buffer,
     output wire [511:0] bitmaps,
@@ -45,6 +46,7 @@ module region_assembler (
     wire       take_bitmap;
     wire       take_trailer;
     wire       take_error;
+    wire       trailer_cut;
     wire       row_write;
     wire       cut;
 
@@ -57,8 +59,11 @@ module region_assembler (
     // Entry at the head of the FIFO
     assign head_tag = fifo_data[9:8];
     assign head_byte = fifo_data[7:0];
-    assign head_allowed = (head_tag == TAG_ADDRESS) ? ~buffer_busy[fill_select] :
-                          (head_tag == TAG_TRAILER) ? ~(trailer_hold | trailer_read) :
+    // A trailer that meets a region still filling first cuts the region and is read in the
+    // next cycle, so that the cut and the trailer reach the queue one at a time and in order.
+    assign head_allowed = (head_tag == TAG_ADDRESS) ? ~buffer_busy[fill_select] & ~queue_hold :
+                          (head_tag == TAG_TRAILER) ? ~filling & ~queue_hold :
+                          (head_tag == TAG_ERROR) ? ~queue_hold :
                           1'b1;
     assign fifo_read = ~fifo_empty & head_allowed & ~link_reset_pulse;
 
@@ -66,8 +71,9 @@ module region_assembler (
     assign take_bitmap = fifo_read & (head_tag == TAG_BITMAP) & filling;
     assign take_trailer = fifo_read & (head_tag == TAG_TRAILER);
     assign take_error = fifo_read & (head_tag == TAG_ERROR);
+    assign trailer_cut = ~fifo_empty & (head_tag == TAG_TRAILER) & filling & ~queue_hold;
     assign row_write = take_bitmap & byte_count[0];
-    assign cut = filling & (link_reset_pulse | take_address | take_trailer | take_error);
+    assign cut = filling & (link_reset_pulse | take_address | trailer_cut | take_error);
 
     // Fill control
     always @(posedge clk or negedge rst_n) begin

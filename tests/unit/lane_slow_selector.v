@@ -1,5 +1,7 @@
 // Encoding selector with three extra cycles of latency, for the commit latency check only
-module encoding_selector (
+module encoding_selector #(
+    parameter QUEUE_DEPTH_LOG2 = 4
+) (
     input  wire        clk,
     input  wire        rst_n,
 
@@ -11,6 +13,8 @@ module encoding_selector (
     input  wire        last_byte_read,
     input  wire        trailer_read,
     input  wire [7:0]  trailer_frame_in,
+    input  wire        region_cut,
+    input  wire        readout_done,
 
     input  wire        admit,
     input  wire        engine_idle,
@@ -20,9 +24,10 @@ module encoding_selector (
     output reg  [1:0]  commit_kind,
     output reg  [15:0] commit_header,
     output reg         commit_buffer,
+    output reg         cut_drop,
     output reg         flush,
     output reg  [7:0]  flush_frame,
-    output reg         trailer_pending
+    output wire        queue_hold
 );
 
     // Three extra stages between the totals and the selection
@@ -50,6 +55,7 @@ module encoding_selector (
     localparam KIND_ADDRESS = 2'd0;
     localparam KIND_RUN = 2'd1;
     localparam KIND_RAW = 2'd2;
+    localparam QUEUE_DEPTH = 1 << QUEUE_DEPTH_LOG2;
 
     wire [9:0] address_cost;
     wire [9:0] run_cost;
@@ -58,15 +64,34 @@ module encoding_selector (
     wire [1:0] kind;
     wire [5:0] count;
     wire       decide;
-    wire       trailer_ahead;
-    wire       flush_now;
 
     reg        selected;
     reg  [1:0] selected_kind;
     reg  [15:0] selected_header;
     reg        selected_buffer;
-    reg        region_closing;
-    reg        trailer_behind;
+
+    // Region counts, modulo 4
+    // At most two regions are filled and not yet packed, one in each assembler buffer,
+    // so two bits tell every tag apart.
+    reg  [1:0] filled_count;
+    reg  [1:0] decided_count;
+    reg  [1:0] packed_count;
+
+    // Queue of trailers and cuts
+    reg  [10:0] queue_entry [0:QUEUE_DEPTH-1];
+    reg  [QUEUE_DEPTH_LOG2:0] queue_write;
+    reg  [QUEUE_DEPTH_LOG2:0] queue_read;
+    wire [QUEUE_DEPTH_LOG2:0] queue_count;
+    wire        queue_push;
+    wire        queue_pop;
+    wire        queue_empty;
+    wire [10:0] head;
+    wire        head_cut;
+    wire [1:0]  head_tag;
+    wire        region_waits;
+    wire        trailer_issue;
+    wire        cut_issue;
+    reg  [2:0]  trailer_age;
 
     // Compare in units of 4 bits, 2h against 3r
     assign address_cost = {late_hits_total, 1'b0};
@@ -102,9 +127,11 @@ module encoding_selector (
     end
 
     // Commit or drop
-    // A trailer read before this region's last byte goes first.
-    assign trailer_ahead = trailer_pending & ~trailer_behind;
-    assign decide = selected & engine_idle & ~trailer_ahead;
+    // The bank controller's admit follows a trailer two cycles after trailer_valid, and
+    // it resets its frame counts in the cycle after, so a region is decided no sooner
+    // than 7 cycles after its trailer is issued.
+    assign region_waits = ~queue_empty & (head_tag == decided_count);
+    assign decide = selected & engine_idle & ~region_waits & (trailer_age == 3'd7);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -124,34 +151,88 @@ module encoding_selector (
         end
     end
 
-    // Trailer queue
-    assign flush_now = trailer_ahead & engine_idle;
+    // Region counts
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            filled_count <= 2'd0;
+            decided_count <= 2'd0;
+            packed_count <= 2'd0;
+        end else begin
+            if (last_byte_read) begin
+                filled_count <= filled_count + 2'd1;
+            end
+            if (decide) begin
+                decided_count <= decided_count + 2'd1;
+            end
+            if (readout_done || region_drop) begin
+                packed_count <= packed_count + 2'd1;
+            end
+        end
+    end
+
+    // Queue entries
+    // Entry: cut flag, regions filled before it, frame number.
+    assign queue_count = queue_write - queue_read;
+    assign queue_empty = (queue_count == {(QUEUE_DEPTH_LOG2 + 1){1'b0}});
+    assign queue_push = trailer_read | region_cut;
+    assign queue_hold = (queue_count >= QUEUE_DEPTH - 2);
+    assign head = queue_entry[queue_read[QUEUE_DEPTH_LOG2-1:0]];
+    assign head_cut = head[10];
+    assign head_tag = head[9:8];
+
+    always @(posedge clk) begin
+        if (queue_push) begin
+            queue_entry[queue_write[QUEUE_DEPTH_LOG2-1:0]] <= {region_cut, filled_count, trailer_frame_in};
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            region_closing <= 1'b0;
-            trailer_pending <= 1'b0;
-            trailer_behind <= 1'b0;
+            queue_write <= {(QUEUE_DEPTH_LOG2 + 1){1'b0}};
+            queue_read <= {(QUEUE_DEPTH_LOG2 + 1){1'b0}};
+        end else begin
+            if (queue_push) begin
+                queue_write <= queue_write + {{QUEUE_DEPTH_LOG2{1'b0}}, 1'b1};
+            end
+            if (queue_pop) begin
+                queue_read <= queue_read + {{QUEUE_DEPTH_LOG2{1'b0}}, 1'b1};
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(queue_push && queue_count == QUEUE_DEPTH)) else $error("trailer queue overflow");
+            assert (!(trailer_read && region_cut)) else $error("trailer and cut in one cycle");
+            assert (!(trailer_issue && decide)) else $error("trailer and region decided in one cycle");
+            assert (!(readout_done && region_drop)) else $error("readout end and drop in one cycle");
+        end
+    end
+
+    // Trailer and cut issue
+    // A trailer leaves once every region filled before it is packed, at least 4 cycles
+    // after the one before, because the bank controller's close queue takes one close of
+    // a lane every 4 cycles. A cut counts as a dropped region of the frame it came in, so
+    // it follows the trailer ahead of it by 6 cycles, which puts its drop pulse after the
+    // bank controller has seen that trailer.
+    assign trailer_issue = ~queue_empty & ~head_cut & (head_tag == packed_count) & (trailer_age >= 3'd4);
+    assign cut_issue = ~queue_empty & head_cut & (trailer_age >= 3'd6) & ~decide;
+    assign queue_pop = trailer_issue | cut_issue;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            trailer_age <= 3'd7;
             flush <= 1'b0;
             flush_frame <= 8'd0;
+            cut_drop <= 1'b0;
         end else begin
-            flush <= flush_now;
-            if (last_byte_read) begin
-                region_closing <= 1'b1;
-            end else if (decide) begin
-                region_closing <= 1'b0;
-            end
-            if (trailer_read) begin
-                trailer_pending <= 1'b1;
-                trailer_behind <= region_closing & ~decide;
-                flush_frame <= trailer_frame_in;
-            end else begin
-                if (flush_now) begin
-                    trailer_pending <= 1'b0;
-                end
-                if (decide) begin
-                    trailer_behind <= 1'b0;
-                end
+            flush <= trailer_issue;
+            cut_drop <= cut_issue;
+            if (trailer_issue) begin
+                trailer_age <= 3'd1;
+                flush_frame <= head[7:0];
+            end else if (trailer_age != 3'd7) begin
+                trailer_age <= trailer_age + 3'd1;
             end
         end
     end

@@ -1,13 +1,14 @@
 #!/bin/sh
-# Lane unit tests: the bench at one, two and three hits per cycle, then the slow
-# selector, on which the commit latency assertion must fire. Each bench is built with
+# Lane unit tests: the bench at one, two and three hits per cycle, the stress run with a
+# slow core clock, then the slow selector, on which the commit latency assertion must
+# fire. Each bench is built with
 # Verilator; when SIMULATE holds the project simulator's command (it takes -F LIST
 # --top TOP --seed N -G NAME=VALUE), each bench runs there too.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${LANE_BUILD:-$root/build/lane/unit}
-seeds=${LANE_SEEDS:-"1 2 3"}
+seeds=${LANE_SEEDS:-"1 2 3 4 5 6 7 8"}
 mkdir -p "$build"
 cd "$root"
 
@@ -37,6 +38,27 @@ for hits in 1 2 3; do
             fi
         fi
     done
+done
+
+# Stress run at one hit per cycle
+# A 17 ns core clock makes regions wait for the trailers ahead of them, while the FIFO
+# still keeps up; the bench turns the lane's latency assertion off for this run.
+for seed in $seeds; do
+    log="$build/stress.seed$seed.log"
+    "$build/hits1/Vlane_tb" +seed="$seed" +stress +core_period=17 > "$log" 2>&1 || true
+    if ! grep -q '^PASS' "$log"; then
+        echo "FAIL: stress run, seed $seed (see $log)"
+        exit 1
+    fi
+    grep 'worst commit latency' "$log"
+    if [ -n "${SIMULATE:-}" ]; then
+        log="$build/stress.seed$seed.sim.log"
+        $SIMULATE -F tests/unit/lane.f --top lane_tb --seed "$seed" -G HITS_PER_CYCLE=1 +seed="$seed" +stress +core_period=17 > "$log" 2>&1 || true
+        if ! grep -q '^PASS' "$log"; then
+            echo "FAIL: simulator, stress run, seed $seed (see $log)"
+            exit 1
+        fi
+    fi
 done
 
 # Slow selector must trip the latency assertion
