@@ -59,7 +59,7 @@ module bist_controller (
     wire                     operation_data;
 
     // Next state of one copy
-    function [STATE_WIDTH-1:0] next_state;
+    function automatic [STATE_WIDTH-1:0] next_state;
         input [STATE_WIDTH-1:0] state;
         input                   start_level;
         input [4:0]             fail_level;

@@ -28,7 +28,7 @@ module hit_readout #(
     localparam KIND_RUN = 2'd1;
     localparam KIND_RAW = 2'd2;
 
-    function [15:0] lowest_bit;
+    function automatic [15:0] lowest_bit;
         input [15:0] vector;
         integer position;
         reg below;
@@ -41,7 +41,7 @@ module hit_readout #(
         end
     endfunction
 
-    function [3:0] encode;
+    function automatic [3:0] encode;
         input [15:0] onehot;
         integer position;
         begin
