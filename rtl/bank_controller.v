@@ -8,6 +8,7 @@ module bank_controller #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
 
     // Lane
     input  wire        word_valid,
@@ -377,6 +378,7 @@ module bank_controller #(
 
     sram_512x64 u_bank_0 (
         .clk               (clk),
+        .test_mode         (test_mode),
         .mem_enable        (write_0 | read_0),
         .write_enable      (write_0),
         .read_enable       (read_0),
@@ -393,6 +395,7 @@ module bank_controller #(
 
     sram_512x64 u_bank_1 (
         .clk               (clk),
+        .test_mode         (test_mode),
         .mem_enable        (write_1 | read_1),
         .write_enable      (write_1),
         .read_enable       (read_1),

@@ -5,6 +5,7 @@
 module frame_table (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
 
     // Lane closes, four requesters
     input  wire [3:0]  close_request,
@@ -156,6 +157,7 @@ module frame_table (
 
     sram_256x32 u_pointer_table (
         .clk               (clk),
+        .test_mode         (test_mode),
         .mem_enable        (access_valid),
         .write_enable      (access_write),
         .read_enable       (access_valid & ~access_write),
@@ -172,6 +174,7 @@ module frame_table (
 
     sram_256x32 u_count_table (
         .clk               (clk),
+        .test_mode         (test_mode),
         .mem_enable        (access_valid),
         .write_enable      (access_write),
         .read_enable       (access_valid & ~access_write),

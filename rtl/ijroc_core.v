@@ -203,6 +203,7 @@ module ijroc_core (
             ) u_bank_controller (
                 .clk                (group_core_clk[group]),
                 .rst_n              (core_reset_n),
+                .test_mode          (test_mode),
                 .word_valid         (word_valid[group]),
                 .word_data          (word_data[64*group +: 64]),
                 .region_commit      (region_commit[group]),
@@ -247,6 +248,7 @@ module ijroc_core (
     frame_table u_frame_table (
         .clk                (group_core_clk[TABLE_GROUP]),
         .rst_n              (core_reset_n),
+        .test_mode          (test_mode),
         .close_request      (close_request),
         .close_frame        (close_frame),
         .close_pointer_word (close_pointer_word),

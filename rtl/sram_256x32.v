@@ -1,6 +1,7 @@
 // One frame table memory, 256 words of 32 bits
 module sram_256x32 (
     input  wire        clk,
+    input  wire        test_mode,
     input  wire        mem_enable,
     input  wire        write_enable,
     input  wire        read_enable,
@@ -16,9 +17,10 @@ module sram_256x32 (
 );
 
     // Delay trim stays at the datasheet's setting, and writes are always full width.
+    // In test mode both ports are disabled, so scan shifting never reads or writes the array.
     RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (mem_enable),
+        .A_MEN       (mem_enable & ~test_mode),
         .A_WEN       (write_enable),
         .A_REN       (read_enable),
         .A_ADDR      (address),
@@ -28,7 +30,7 @@ module sram_256x32 (
         .A_BM        ({32{1'b1}}),
         .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_enable),
-        .A_BIST_MEN  (bist_mem_enable),
+        .A_BIST_MEN  (bist_mem_enable & ~test_mode),
         .A_BIST_WEN  (bist_write_enable),
         .A_BIST_REN  (bist_read_enable),
         .A_BIST_ADDR (bist_address),

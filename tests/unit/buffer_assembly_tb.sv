@@ -108,6 +108,7 @@ module buffer_assembly_tb;
             ) u_bank_controller (
                 .clk                (core_clk),
                 .rst_n              (core_rst_n),
+                .test_mode          (1'b0),
                 .word_valid         (word_valid[k]),
                 .word_data          (word_data[k]),
                 .region_commit      (region_commit[k]),
@@ -151,6 +152,7 @@ module buffer_assembly_tb;
     frame_table u_frame_table (
         .clk                (core_clk),
         .rst_n              (core_rst_n),
+        .test_mode          (1'b0),
         .close_request      (close_request),
         .close_frame        (close_frame),
         .close_pointer_word (close_pointer_word),

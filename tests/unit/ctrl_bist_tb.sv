@@ -86,6 +86,7 @@ module ctrl_bist_tb;
 
     sram_512x64 u_bank_0 (
         .clk               (clk),
+        .test_mode         (1'b0),
         .mem_enable        (1'b0),
         .write_enable      (1'b0),
         .read_enable       (1'b0),
@@ -102,6 +103,7 @@ module ctrl_bist_tb;
 
     sram_512x64 u_bank_1 (
         .clk               (clk),
+        .test_mode         (1'b0),
         .mem_enable        (1'b0),
         .write_enable      (1'b0),
         .read_enable       (1'b0),
@@ -162,6 +164,7 @@ module ctrl_bist_tb;
 
     sram_256x32 u_table_0 (
         .clk               (clk),
+        .test_mode         (1'b0),
         .mem_enable        (1'b0),
         .write_enable      (1'b0),
         .read_enable       (1'b0),
@@ -178,6 +181,7 @@ module ctrl_bist_tb;
 
     sram_256x32 u_table_1 (
         .clk               (clk),
+        .test_mode         (1'b0),
         .mem_enable        (1'b0),
         .write_enable      (1'b0),
         .read_enable       (1'b0),
