@@ -1,0 +1,6 @@
+// Bond pad, a shape only
+module bondpad_70x70 (
+    input wire pad
+);
+
+endmodule
