@@ -81,3 +81,22 @@ mode = "func"
 workload = "test=workload"
 from_ns = "burst_start_ns"
 to_ns = "burst_end_ns"
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and chained after global placement; with test_mode low the new output muxes pass the functional out_data"
+
+[[allow]]
+what = "latch"
+names = ["scan_chain*_lockup*"]
+reason = "lockup latches where a scan chain crosses from one shift group to the next"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "link_rst_n"]
+reason = "in test mode the reset synchronizers are bypassed to the pads, which the tester holds released while the shift clocks run"
