@@ -344,7 +344,8 @@ are cleared while ``spi_cs_n`` is high.
 
 A write takes effect in the core within eight core cycles after the 24th rising edge,
 and each write frame writes its register exactly once. A read while ``core_rst_n`` is low
-returns 0, and a write while it is low has no effect. Writes to read-only addresses and to
+returns 0, and so does a read whose frame ``core_rst_n`` cuts, even when ``spi_sclk``
+stops across the reset. A write while it is low has no effect. Writes to read-only addresses and to
 unused addresses are ignored, and reads of unused addresses return 0. There must be at
 least 1 us between the end of one frame and the start of the next, and between the release
 of ``core_rst_n`` and the first frame.

@@ -486,6 +486,7 @@ package ijroc_model_pkg;
     bit [63:0] inject_masks[$];
     int inject_words[$];
     int framing_errors;
+    bit errors_dropped;
     int resolved_regions;
     int resolved_dropped;
     bit resolved_missing;
@@ -494,6 +495,7 @@ package ijroc_model_pkg;
       status_fixed = 1'b0;
       may_be_missing = 1'b0;
       framing_errors = 0;
+      errors_dropped = 1'b0;
     endfunction
 
     function void add(region_t region, fate_t fate, longint start_cycle, longint run_start);
@@ -659,8 +661,12 @@ package ijroc_model_pkg;
       expect_lane.resolved_regions = kept.size();
     end
 
-    // A record of the wrong length may or may not count as a dropped region
-    if (expect_lane.framing_errors > 0 && got.dropped > saturate(dropped, 127)
+    // A record of the wrong length may or may not count as a dropped region, unless the
+    // bench knows that each one lands in this frame
+    if (expect_lane.errors_dropped) begin
+      dropped += expect_lane.framing_errors;
+    end
+    else if (expect_lane.framing_errors > 0 && got.dropped > saturate(dropped, 127)
         && got.dropped <= saturate(dropped + expect_lane.framing_errors, 127)) begin
       dropped = got.dropped;
     end

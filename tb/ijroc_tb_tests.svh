@@ -208,7 +208,49 @@ task automatic test_encoding();
     end
     send_trailer(k, frame, 1'b0);
   end
+  wait_streams_below(0);
+  wait_frames_drained(400000.0);
+  trailers_after_regions(5);
   finish_run(400000.0);
+endtask
+
+// Regions with their trailer appended, in every count modulo 4, then slow regions followed at
+// once by a run of trailers and by short records, which wait in the lane's queue behind the readout
+task automatic trailers_after_regions(int first);
+  int frame;
+  frame = first;
+  for (int f = 0; f < 8; f++) begin
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i <= (f + k) % 4; i++) begin
+        bitmap_t bitmap;
+        case ((i + f) % 3)
+          0: bitmap = region_source::isolated(32);
+          1: bitmap = region_source::runs(21, 2);
+          default: bitmap = region_source::dense();
+        endcase
+        send_region(k, frame, region_source::random(bitmap), FATE_REQUIRED);
+      end
+      send_trailer(k, frame, 1'b1);
+    end
+    frame++;
+  end
+  for (int k = 0; k < 4; k++) begin
+    for (int t = 0; t < 16; t++) begin
+      if (t == 0) begin
+        send_region(k, frame + t, region_source::random(region_source::isolated(32)), FATE_REQUIRED);
+      end
+      send_trailer(k, frame + t, t == 0);
+    end
+    for (int t = 16; t < 20; t++) begin
+      send_region(k, frame + t, region_source::random(region_source::isolated(32)), FATE_REQUIRED);
+      send_trailer(k, frame + t, 1'b1);
+      for (int i = 0; i < 3; i++) begin
+        send_bad_record(k, frame + t + 1, 2);
+      end
+      expected(frame + t + 1).lanes[k].errors_dropped = 1'b1;
+    end
+    send_trailer(k, frame + 20, 1'b0);
+  end
 endtask
 
 // Records of the wrong length, and trailers that do not match
@@ -290,7 +332,45 @@ task automatic test_framing();
       send_trailer(k, f, 1'b0);
     end
   end
+  wait_streams_below(0);
+  wait_frames_drained(200000.0);
+  late_trailers(36);
   finish_run(200000.0);
+endtask
+
+// Every lane closes F, F + 1 and F + 2; while F + 1 is sent, a trailer of F + 1 takes each
+// lane back a whole turn and F + 2 comes again, which its written entry makes unwritable
+task automatic late_trailers(int first);
+  for (int k = 0; k < 4; k++) begin
+    for (int f = first; f < first + 2; f++) begin
+      for (int i = 0; i < 8; i++) begin
+        send_region(k, f, region_source::random(region_source::dense()), FATE_REQUIRED);
+      end
+      send_trailer(k, f, 1'b1);
+    end
+    send_region(k, first + 2, region_source::random(region_source::mixed()), FATE_REQUIRED);
+    send_trailer(k, first + 2, 1'b1);
+  end
+  while (current_frame_number != 8'(first + 1)) begin
+    @(negedge link_clk);
+  end
+  for (int k = 0; k < 4; k++) begin
+    streams.push_byte(k, 1'b1, 8'(first + 1));
+    streams.push_idle(k, 1);
+    for (int i = 0; i < 2; i++) begin
+      streams.push_region(k, region_source::random(region_source::mixed()));
+    end
+    streams.push_byte(k, 1'b1, 8'(first + 2));
+    streams.push_idle(k, 1);
+    count(7'(ADDRESS_DROPPED + k), 2, 2);
+    count(7'(ADDRESS_LOST + k), 0, 1);
+    expected(first + 2).lanes[k].may_be_missing = 1'b1;
+  end
+  wait_streams_below(0);
+  wait_link_cycles(50);
+  if (current_frame_number != 8'(first + 1)) begin
+    fail("the late records were not in before the frame being sent was released");
+  end
 endtask
 
 // Lane 1 closes many frames in a row; two low cycles between its trailers
@@ -575,11 +655,63 @@ task automatic test_spi();
   pulse_resets(1'b1, 1'b0, 200.0);
   #1000;
   expect_register(ADDRESS_ECC_INJECT, 16'h0000);
+
+  // a read cut by a core reset returns the cleared held data, and no request is left over
+  for (int i = 0; i < 3; i++) begin
+    expect_register(ADDRESS_ID, CHIP_ID);
+  end
+  read_in_core_reset(ADDRESS_ID);
+  expect_register(ADDRESS_TIMEOUT, 16'h1000);
+  expect_register(ADDRESS_ID, CHIP_ID);
+  expect_register(ADDRESS_CONTROL, 16'h000F);
+  check_counters();
+
   for (int k = 0; k < 4; k++) begin
     send_region(k, 0, region_source::random(region_source::dense()), FATE_REQUIRED);
     send_trailer(k, 0, 1'b1);
   end
   finish_run(100000.0);
+endtask
+
+// The host stops spi_sclk after rising edge 15 of a read, a core reset comes and goes, and
+// after the 1 us that follows a release the host clocks out the rest of the frame
+task automatic read_in_core_reset(bit [6:0] address);
+  bit [15:0] data;
+  bit [7:0] command;
+  command = {1'b1, address};
+  spi_cs_n = 1'b0;
+  #50;
+  for (int e = 1; e <= 33; e++) begin
+    spi_mosi = e <= 8 ? command[8 - e] : 1'b0;
+    #50;
+    if (e >= 18) begin
+      if (spi_miso !== 1'b0 && spi_miso !== 1'b1) begin
+        fail($sformatf("spi_miso unknown at read bit %0d", 33 - e));
+      end
+      data[33 - e] = spi_miso;
+    end
+    spi_sclk = 1'b1;
+    #50;
+    spi_sclk = 1'b0;
+    if (e == 15) begin
+      #50;
+      monitor_hold = 1'b1;
+      core_rst_n = 1'b0;
+      cut_streams();
+      core_reset_effects();
+      #200;
+      core_rst_n = 1'b1;
+      monitor_hold = 1'b0;
+      #1000;
+    end
+  end
+  #50;
+  spi_cs_n = 1'b1;
+  spi_mosi = 1'b0;
+  #1000;
+  if (data != 16'h0000) begin
+    fail($sformatf("read of %02h cut by a core reset returns %04h", address, data));
+  end
 endtask
 
 // Memory self-test, then normal traffic after a core reset
