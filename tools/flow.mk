@@ -18,7 +18,13 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
 	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(NUM_CORES) \
 	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
+	CTS_ARGS="$(CTS_ARGS)" \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# Clock tree options
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it. These flags
+# replace CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so the fanout limit of 8 is repeated.
+CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25
 
 .PHONY: synth floorplan place cts route finish flow-clean
 
@@ -46,8 +52,71 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/1_2_yosys.v $(wildcard $(PROJECT_DIR)/flow/*.tcl $(PROJECT_DIR)/flow/config.mk)
 	$(ORFS) place
 
-cts route finish: place
-	$(ORFS) $@
+# Clock tree, routing and finishing
+# Each stage runs again when its input database or its own hooks change. The ORFS do-
+# targets run a stage unconditionally, since make decides here.
+.PHONY: grt gds final-def
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+finish: $(RESULTS)/6_final.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(PROJECT_DIR)/flow/clock_tree.tcl \
+		$(PROJECT_DIR)/flow/post_cts.tcl
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(PROJECT_DIR)/flow/global_route.tcl \
+		$(PROJECT_DIR)/flow/routing_layers.tcl
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+# GDS with seal ring and fill
+# The flow streams the routed DEF with the cells' layouts. The kit's scripts then add the
+# seal ring and the top metal fill, and flow/density_fill.py the Activ, GatPoly and Metal1
+# to Metal5 fill, all in the top cell.
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
+KIT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
+DIE_AREA ?= $(shell sed -n 's/^export DIE_AREA = //p' $(PROJECT_DIR)/flow/config.mk)
+DIE_SIZE := $(word 3,$(DIE_AREA))
+FINAL_GDS := $(FLOW_BUILD)/ijroc.gds
+FINAL_DEF := $(FLOW_BUILD)/ijroc.def
+GDS_WORK := $(FLOW_BUILD)/gds
+
+gds: $(FINAL_GDS)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+$(FINAL_GDS): $(RESULTS)/6_final.gds $(PROJECT_DIR)/flow/density_fill.py
+	mkdir -p $(GDS_WORK)
+	$(KIT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
+		-rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd input=$< \
+		-rd output=$(GDS_WORK)/sealed.gds > $(GDS_WORK)/sealring.log 2>&1
+	klayout -b -r $(PROJECT_DIR)/flow/density_fill.py -rd input=$(GDS_WORK)/sealed.gds \
+		-rd output=$(GDS_WORK)/density_fill.gds > $(GDS_WORK)/density_fill.log 2>&1
+	$(KIT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ \
+		-rd no_activ -rd no_metal $(GDS_WORK)/density_fill.gds > $(GDS_WORK)/top_metal_fill.log 2>&1
+
+# Picture of the routed layout
+ROUTED_PNG := $(FLOW_BUILD)/ijroc_routed.png
+
+.PHONY: picture-routed
+picture-routed: $(FINAL_DEF)
+	PICTURE_DEF=$< PICTURE_PNG=$(ROUTED_PNG) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit $(PROJECT_DIR)/flow/picture.tcl > $(FLOW_BUILD)/picture_routed.log 2>&1
+
+# Final DEF for sign-off, which cannot read the flow's database. It is the DEF that the
+# GDS was streamed from, written before extraction.
+final-def: $(FINAL_DEF)
+
+$(FINAL_DEF): $(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_final.def $@
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports
