@@ -30,15 +30,24 @@ export DONT_BUFFER_PORTS = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# A square die of 2,750 um. The pad ring and the core ring take 380 um on each side. The
-# core corners sit on the site and row grid (0.48 um by 3.78 um), so every track is on it.
-export DIE_AREA = 0 0 2750 2750
-export CORE_AREA = 380.16 381.78 2370.24 2366.28
+# A square die of 2,900 um. The pad ring and the core ring take 380 um on each side. The
+# core was first sized at 2,750 um for cells without scan; scan flops added 19% of cell
+# area and took placement to 58.8%, so the core grew to 2,139 um, which places at 50.6%
+# and leaves the clock tree and hold repair about two points. The core corners sit on the
+# site and row grid (0.48 um by 3.78 um), so every track is on it.
+export DIE_AREA = 0 0 2900 2900
+export CORE_AREA = 380.16 381.78 2519.52 2517.48
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pad_ring.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Scan
+# Flip-flops become scan flip-flops at the floorplan, ahead of the power grid, and the
+# chains are stitched by location once global placement has placed them.
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Macros
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
@@ -59,6 +68,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # The Liberty fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
+
+# Port budgets follow the tree, so timing is repaired after the SDC is read again on it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export IJROC_SDC = $(PROJECT_DIR)/constraints/ijroc.sdc
 
 # Repair
 # Hold into the SRAMs' inputs needs a margin of 0.1 ns.
@@ -68,4 +83,4 @@ export SETUP_SLACK_MARGIN = 0.0
 # Routing
 # Filler only, since decap cells break the Metal1 spacing rule (M1.b).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
