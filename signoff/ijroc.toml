@@ -3,8 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/ijroc/base/1_2_yosys.v"
-def = "build/flow/ijroc_placed.def"
+synth = "build/flow/synth/ijroc.v"
+def = "build/flow/ijroc.def"
+gds = "build/flow/ijroc.gds"
 
 # The kit's extra DRC rules run on one core for over an hour at this size, and a
 # release leaves them out as well.
