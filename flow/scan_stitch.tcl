@@ -543,3 +543,8 @@ puts $channel "# Scan chains of ijroc in shift order, from the scan input to the
 puts $channel [join $report_lines \n]
 close $channel
 puts "scan: $total flip-flops in $chain_count chains, $crossing_count lockup latches, report $report_file"
+
+# Supplies of the new cells
+# The latches, their tie cells and the output muxes came after the grid's global
+# connection, so their supply pins are joined here.
+global_connect
