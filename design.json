@@ -30,6 +30,7 @@
     "rtl/spi_slave.v",
     "rtl/config_registers.v",
     "rtl/shift_phase_generator.v",
+    "rtl/reset_bypass.v",
     "rtl/clock_reset.v",
     "rtl/ijroc_core.v",
     "rtl/ijroc.v"

@@ -80,7 +80,12 @@ module clock_reset #(
     );
 
     // test_mode is static, so the bypass muxes never switch under a live reset
-    assign core_reset_n = test_mode ? core_rst_n : core_release;
+    reset_bypass u_core_reset_bypass (
+        .synchronized_rst_n (core_release),
+        .pad_rst_n          (core_rst_n),
+        .test_mode          (test_mode),
+        .rst_n              (core_reset_n)
+    );
 
     // Either reset clears both sides of every FIFO
     assign either_rst_n = core_rst_n & link_rst_n;
@@ -96,7 +101,12 @@ module clock_reset #(
         .q     (core_fifo_release)
     );
 
-    assign core_fifo_reset_n = test_mode ? either_rst_n : core_fifo_release;
+    reset_bypass u_core_fifo_reset_bypass (
+        .synchronized_rst_n (core_fifo_release),
+        .pad_rst_n          (either_rst_n),
+        .test_mode          (test_mode),
+        .rst_n              (core_fifo_reset_n)
+    );
 
     synchronizer #(
         .WIDTH       (1),
@@ -109,7 +119,12 @@ module clock_reset #(
         .q     (link_release)
     );
 
-    assign link_reset_n = test_mode ? either_rst_n : link_release;
+    reset_bypass u_link_reset_bypass (
+        .synchronized_rst_n (link_release),
+        .pad_rst_n          (either_rst_n),
+        .test_mode          (test_mode),
+        .rst_n              (link_reset_n)
+    );
 
     // The SPI toggle and held registers take core_rst_n straight from the pad. spi_sclk
     // is stopped for the 1 us after the release that the interface requires, so the

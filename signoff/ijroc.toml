@@ -145,3 +145,52 @@ scheme = "other"
 modes = ["shift"]
 from = ["core_rst_n", "link_rst_n"]
 reason = "in test mode the reset synchronizers are bypassed to the pads, which the tester holds released while the shift clocks run"
+
+# Clock-domain crossings in functional mode
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["bist_start"]
+to = ["u_core.u_clock_reset.u_bist_start_sync.stage"]
+reason = "the self-test start pin is asynchronous to every clock"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["u_core.g_lane[*].u_lane.u_fifo.read_gray", "u_core.g_lane[*].u_lane.u_fifo.write_gray", "u_core.u_output_link.u_fifo.read_gray", "u_core.u_output_link.u_fifo.write_gray", "u_core.u_output_link.left_toggle", "u_core.u_spi_slave.request_toggle", "u_core.u_config_registers.read_data"]
+reason = "Gray-coded FIFO pointers, the output link's frame-left toggle, the SPI request toggle, and the register read data that the SPI side samples a byte time after its request"
+
+[[crossing]]
+scheme = "qualified"
+modes = ["func"]
+from = ["u_core.g_lane[*].u_lane.u_fifo.memory", "u_core.u_output_link.u_fifo.memory"]
+to = ["u_core.g_lane[*].u_lane.u_fifo.head_data", "u_core.u_output_link.u_fifo.head_data"]
+reason = "FIFO words, read only once the synchronized Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+modes = ["func"]
+from = ["u_core.u_spi_slave.request_write", "u_core.u_spi_slave.request_data", "u_core.u_spi_slave.request_address"]
+to = ["u_core.u_config_registers.command_write", "u_core.u_config_registers.command_data", "u_core.u_config_registers.command_address"]
+reason = "SPI request held from before its toggle until the next frame, captured on the synchronized toggle's edge"
+
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["u_core.u_config_registers.g_copy[*].control_copy"]
+to = ["u_core.g_lane[*].u_enable_sync.stage"]
+reason = "lane enable bits change only by an SPI write, at most once a frame of 2.4 us, and stay for thousands of link cycles; the voter's output passes a two-flop synchronizer into the link domain"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core.u_spi_slave.*"]
+reason = "the SPI toggle and its held registers take core_rst_n from the pad; spi_sclk must stay stopped for 1 us after the release, so the release never meets a clock edge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "link_rst_n"]
+reason = "each reset pad is asserted asynchronously and released through a two-flop synchronizer in every domain that it clears"
