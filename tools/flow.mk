@@ -10,6 +10,7 @@ FLOW_SDC := $(PROJECT_DIR)/constraints/ijroc.sdc
 SYNTH_DIR := $(FLOW_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/ijroc.v
 RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/ijroc/base
+ECO_SCRIPT := $(PROJECT_DIR)/flow/eco.tcl
 
 # The netlist and the SDC are copied in as the flow's synthesis results, and -o keeps make
 # from running its own synthesis on them. Since -o also hides their dates, a new netlist
@@ -49,7 +50,8 @@ floorplan: $(RESULTS)/1_2_yosys.v
 
 place: $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_place.odb: $(RESULTS)/1_2_yosys.v $(wildcard $(PROJECT_DIR)/flow/*.tcl $(PROJECT_DIR)/flow/config.mk)
+# The ECO script follows the routed design, not placement.
+$(RESULTS)/3_place.odb: $(RESULTS)/1_2_yosys.v $(filter-out $(ECO_SCRIPT),$(wildcard $(PROJECT_DIR)/flow/*.tcl $(PROJECT_DIR)/flow/config.mk))
 	$(ORFS) place
 
 # Clock tree, routing and finishing
@@ -75,6 +77,48 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 
+# Hold ECO on the routed design
+# flow/eco.tcl puts delay cells before the hold ends that the fast corner shows within
+# ECO_HOLD_MARGIN, routes them and fills again. ECO_SPEF takes sign-off's parasitics as
+# corner=file pairs with absolute paths, for example
+#   ECO_SPEF="fast=$PWD/build/so/parasitics/fast_1p32V_m40C.spef slow=$PWD/build/so/parasitics/slow_1p08V_125C.spef"
+# and without it the stage extracts the routed wires itself. The DEF is written before any
+# extraction. The flow's GDS step streams a variant's 6_final.def, so the ECO's DEF is
+# streamed from a variant of its own.
+ECO_HOLD_MARGIN ?= 0.03
+ECO_SETUP_ROOM ?= 0.5
+ECO_HOLD_ROUNDS ?= 3
+ECO_DELAY_CELL ?= sg13g2_dlygate4sd1_1
+ECO_SPEF ?=
+ECO_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/ijroc/eco
+
+.PHONY: eco
+eco: $(RESULTS)/6_1_eco.odb
+
+$(RESULTS)/6_1_eco.odb: $(RESULTS)/6_final.odb $(ECO_SCRIPT)
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_ROOM=$(ECO_SETUP_ROOM) \
+		ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_SPEF="$(ECO_SPEF)" \
+		$(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_1_eco
+
+$(RESULTS)/6_1_eco.def: $(RESULTS)/6_1_eco.odb
+
+$(RESULTS)/6_final.def: $(RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_1_eco.def
+	mkdir -p $(ECO_RESULTS) $(FLOW_BUILD)/logs/ihp-sg13g2/ijroc/eco
+	cp $< $(ECO_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
+# Final database
+# The last stage's DEF and stream: the ECO's where the flow has one.
+ifneq ($(wildcard $(ECO_SCRIPT)),)
+LAST_DEF := $(RESULTS)/6_1_eco.def
+LAST_GDS := $(ECO_RESULTS)/6_final.gds
+else
+LAST_DEF := $(RESULTS)/6_final.def
+LAST_GDS := $(RESULTS)/6_final.gds
+endif
+
 # GDS with seal ring and fill
 # The flow streams the routed DEF with the cells' layouts. The kit's scripts then add the
 # seal ring and the top metal fill, and flow/density_fill.py the Activ, GatPoly and Metal1
@@ -93,7 +137,7 @@ gds: $(FINAL_GDS)
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-$(FINAL_GDS): $(RESULTS)/6_final.gds $(PROJECT_DIR)/flow/density_fill.py
+$(FINAL_GDS): $(LAST_GDS) $(PROJECT_DIR)/flow/density_fill.py
 	mkdir -p $(GDS_WORK)
 	$(KIT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
 		-rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd input=$< \
@@ -115,8 +159,8 @@ picture-routed: $(FINAL_DEF)
 # GDS was streamed from, written before extraction.
 final-def: $(FINAL_DEF)
 
-$(FINAL_DEF): $(RESULTS)/6_final.odb
-	cp $(RESULTS)/6_final.def $@
+$(FINAL_DEF): $(LAST_DEF)
+	cp $< $@
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports
