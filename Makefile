@@ -5,6 +5,7 @@ all: place
 
 # Synthesis and layout
 include tools/flow.mk
+include tools/scan.mk
 
 # Floorplan targets on the placed design
 .PHONY: floorplan-check floorplan-check-test
@@ -27,3 +28,6 @@ model-all:
 
 # Landing checks
 include tools/ci.mk
+
+# Whole sign-off, outside CI
+include mk/signoff.mk

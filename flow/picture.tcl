@@ -1,4 +1,4 @@
-# Picture of a placed design from its DEF
+# Picture of a placed or routed design from its DEF
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -10,4 +10,9 @@ read_lef $sram_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $sram_dir/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 2.0 $::env(PICTURE_PNG)
+# Microns per pixel: 2 for a full view, 6 for the small picture in the README
+set resolution 2.0
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE_PNG)

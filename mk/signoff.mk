@@ -1,0 +1,27 @@
+# Whole sign-off from a clean checkout: the layout to GDS, the sign-off command, and the
+# project's own checks on the final views
+
+SIGNOFF_OUT := build/signoff/ijroc
+SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/parasitics
+
+.PHONY: signoff signoff-run signoff-own
+
+signoff:
+	$(MAKE) --no-print-directory gds final-def
+	$(MAKE) --no-print-directory signoff-run; \
+	status=$$?; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run signoff/ijroc.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)
+
+# The own checks read the sign-off run's extracted parasitics and the scan shift activity.
+signoff-own:
+	$(MAKE) --no-print-directory scan-check SCAN_DEF=$(FINAL_DEF)
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ROUTED_NETLIST)
+	$(MAKE) --no-print-directory own-checks \
+		LAYOUT_DEF=$(FINAL_DEF) LAYOUT_GDS=$(FINAL_GDS) \
+		LAYOUT_SPEF_SLOW=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
+		LAYOUT_SPEF_FAST=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
+		FINAL_NETLIST=$(FINAL_DEF) SHIFT_ACTIVITY=$(SCAN_BUILD)/shift.saif
