@@ -1,0 +1,101 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner for setup and the fast
+corner for hold, in ns. Overflow is global-route edges over the router's derated capacity;
+every one of them still had free tracks, so no run had real overflow. DRC is the router's
+own count after detailed routing. Area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Record
+   * - S1 first synthesis
+     - ``724b0d6``
+     - synthesis
+     - +0.67 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 0.73
+     - ``synthesis_hits_per_cycle.rst``
+   * - P1 first placement
+     - before ``724b0d6``
+     - detailed placement
+     - -1.74
+     - -27.5
+     - -0.64 (no tree)
+     - -
+     - -
+     - 0.79
+     - ``placement.rst``
+   * - P2 placement, framer ECC pipelined
+     - ``724b0d6``
+     - detailed placement
+     - +0.44
+     - 0
+     - -0.64 (no tree)
+     - 28 edges
+     - -
+     - 0.79
+     - ``placement.rst``
+   * - B1 clock tree and routing, no scan, 2,750 um die
+     - ``a420849`` with the back-end hooks of ``7d35dd8``
+     - GDS
+     - +0.727
+     - 0
+     - +0.038
+     - 80 edges
+     - 0
+     - 0.85
+     - ``backend_first_pass.rst``
+   * - SC1 scan inserted and stitched
+     - ``01e08d6``
+     - detailed placement
+     - +0.39
+     - 0
+     - -0.53 (no tree)
+     - -
+     - -
+     - 1.01
+     - ``scan.rst``
+   * - R1 scan, 2,900 um die, full flow
+     - ``7d35dd8``
+     - GDS
+     - met
+     - 0
+     - -0.0046 (2 ends)
+     - 623 edges
+     - 0
+     - 1.06
+     - ``routed_scan_chip.rst``
+   * - R1 with the hold ECO
+     - ``3e74c0e``
+     - GDS
+     - met
+     - 0
+     - +0.049
+     - -
+     - 0
+     - 1.06
+     - ``routed_scan_chip.rst``
+   * - R2 reset bypass kept as a cell
+     - ``b161daa``
+     - GDS
+     - met
+     - 0
+     - +0.030
+     - 225 edges
+     - 0
+     - 1.06
+     - ``reset_bypass.rst``
