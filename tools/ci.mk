@@ -2,7 +2,7 @@
 
 CI_BUILD ?= build
 CI_LOGS := $(CI_BUILD)/ci-logs
-CI_PIECES := signoff flow equivalence early floorplan floorplan-test
+CI_PIECES := signoff flow equivalence early floorplan floorplan-test scan
 
 .PHONY: ci $(addprefix ci-,$(CI_PIECES))
 
@@ -87,3 +87,7 @@ ci-floorplan:
 
 ci-floorplan-test:
 	$(MAKE) --no-print-directory floorplan-check-test
+
+# Scan chains of the placed design, and the chain check on its bad inputs
+ci-scan:
+	$(MAKE) --no-print-directory scan-check scan-check-test

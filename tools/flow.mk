@@ -77,10 +77,11 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 
-# Hold ECO on the routed design
+# Hold and electrical ECO on the routed design
 # flow/eco.tcl puts delay cells before the hold ends that the fast corner shows within
-# ECO_HOLD_MARGIN, routes them and fills again. ECO_SPEF takes sign-off's parasitics as
-# corner=file pairs with absolute paths, for example
+# ECO_HOLD_MARGIN, resizes or buffers (ECO_BUFFER_CELL) the drivers of nets over a slew,
+# capacitance or fanout limit, routes them and fills again. ECO_SPEF takes sign-off's
+# parasitics as corner=file pairs with absolute paths, for example
 #   ECO_SPEF="fast=$PWD/build/so/parasitics/fast_1p32V_m40C.spef slow=$PWD/build/so/parasitics/slow_1p08V_125C.spef"
 # and without it the stage extracts the routed wires itself. The DEF is written before any
 # extraction. The flow's GDS step streams a variant's 6_final.def, so the ECO's DEF is
@@ -89,6 +90,7 @@ ECO_HOLD_MARGIN ?= 0.03
 ECO_SETUP_ROOM ?= 0.5
 ECO_HOLD_ROUNDS ?= 3
 ECO_DELAY_CELL ?= sg13g2_dlygate4sd1_1
+ECO_BUFFER_CELL ?= sg13g2_buf_4
 ECO_SPEF ?=
 ECO_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/ijroc/eco
 
@@ -97,7 +99,8 @@ eco: $(RESULTS)/6_1_eco.odb
 
 $(RESULTS)/6_1_eco.odb: $(RESULTS)/6_final.odb $(ECO_SCRIPT)
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_ROOM=$(ECO_SETUP_ROOM) \
-		ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_SPEF="$(ECO_SPEF)" \
+		ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
+		ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) ECO_SPEF="$(ECO_SPEF)" \
 		$(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_1_eco
 
 $(RESULTS)/6_1_eco.def: $(RESULTS)/6_1_eco.odb

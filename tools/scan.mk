@@ -25,8 +25,8 @@ $(PLACED_NETLIST): $(RESULTS)/3_place.odb
 scan-check: $(SCAN_DEF)
 	python3 scripts/check_scan.py --chains $(SCAN_REPORT) --def $(SCAN_DEF)
 
-scan-check-test:
-	sh tests/scan/run_check_scan.sh
+scan-check-test: $(SCAN_DEF)
+	sh tests/scan/run_check_scan.sh $(SCAN_DEF) $(SCAN_REPORT)
 
 # Shift simulation in Verilator and, with SCAN_SIMULATE, in the four-state simulator;
 # the shift-mode activity is left as SAIF for the IR drop script.
