@@ -1,4 +1,4 @@
-# Hold repair on the routed design
+# Hold and electrical repair on the routed design
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
@@ -17,6 +17,8 @@ set margin $::env(ECO_HOLD_MARGIN)
 set delay_cell $::env(ECO_DELAY_CELL)
 set setup_room $::env(ECO_SETUP_ROOM)
 set rounds $::env(ECO_HOLD_ROUNDS)
+set buffer_cell $::env(ECO_BUFFER_CELL)
+set electrical_corners [list $setup_corner $hold_corner]
 
 # Parasitics
 # ECO_SPEF gives sign-off's extraction as corner=file pairs. Without it the routed wires are
@@ -65,12 +67,118 @@ proc write_results {} {
     write_def $::env(RESULTS_DIR)/6_1_eco.def
 }
 
-# Hold ends
+# Electrical limits
+# Slew, capacitance and fanout violators of each corner, as pin -> {kind limit}. Pins of
+# pads and blocks are left out: their limits are waived at sign-off by pin, and the board
+# load on an output pad is no wire of ours.
+proc electrical_violators {corners {net ""}} {
+    set found [dict create]
+    foreach corner $corners {
+        set args [list -max_slew -max_capacitance -max_fanout -violators -corner $corner]
+        if {$net ne ""} {
+            lappend args -net $net
+        }
+        with_output_to_variable text { report_check_types {*}$args }
+        set kind ""
+        foreach line [split $text \n] {
+            if {[regexp {^max (slew|capacitance|fanout)\s*$} $line -> name]} {
+                set kind $name
+            } elseif {[regexp {^(\S+)\s+(\S+)\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin limit]} {
+                if {![dict exists $found $pin]} {
+                    dict set found $pin [list $kind $limit]
+                }
+            }
+        }
+    }
+    set block [ord::get_db_block]
+    dict for {pin check} $found {
+        set slash [string last / $pin]
+        if {$slash < 0} {
+            dict unset found $pin
+            continue
+        }
+        set master [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] getMaster]
+        if {[$master isPad] || [$master isBlock]} {
+            dict unset found $pin
+        }
+    }
+    return $found
+}
+
+# Nets of the violating pins, as net -> fanout limit (0 where fanout is met)
+proc electrical_nets {pins} {
+    set nets [dict create]
+    dict for {pin check} $pins {
+        lassign $check kind limit
+        set net [get_nets -of_objects [get_pins $pin]]
+        set name [get_full_name $net]
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]] > 0} {
+            puts "eco: net $name of $pin is dont_touch, special or a port's, left alone"
+            continue
+        }
+        if {![dict exists $nets $name]} {
+            dict set nets $name 0
+        }
+        if {$kind eq "fanout"} {
+            dict set nets $name [expr {int($limit)}]
+        }
+    }
+    return $nets
+}
+
+proc report_electrical {corners} {
+    set pins [electrical_violators $corners]
+    puts "eco: [dict size $pins] pins over a slew, capacitance or fanout limit at $corners"
+    dict for {pin check} $pins {
+        puts "eco:   $pin [lindex $check 0] at most [lindex $check 1]"
+    }
+    return $pins
+}
+
+proc net_driver {db_net} {
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Larger cells of the same function, smallest first
+proc larger_cells {instance} {
+    set db [ord::get_db]
+    set master [$instance getMaster]
+    set library_cell [lindex [get_lib_cells */[$master getName]] 0]
+    set area [get_property $library_cell area]
+    set cells {}
+    foreach cell [sta::find_equiv_cells $library_cell] {
+        set name [get_name $cell]
+        if {[get_property $cell area] > $area && ![get_property $cell dont_use]
+            && [$db findMaster $name] ne "NULL"} {
+            lappend cells [list [get_property $cell area] $name]
+        }
+    }
+    return [lmap cell [lsort -real -index 0 $cells] {lindex $cell 1}]
+}
+
+proc signal_nets {instance} {
+    set nets {}
+    foreach iterm [$instance getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
+
+# Hold ends and electrical violators
 read_parasitics 6_1_eco_before
 report_worst_slack -min
 report_worst_slack -max
 set ends [report_hold $hold_corner $margin]
-if {[llength $ends] == 0} {
+set electrical [report_electrical $electrical_corners]
+if {[llength $ends] == 0 && [dict size $electrical] == 0} {
     puts "eco: nothing to repair"
     write_results
     exit
@@ -135,10 +243,81 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 puts "eco: [llength $inserted] delay cells inserted"
 
-# Legalisation of the new cells alone
+# Electrical repair
+# The driver of each violating net first takes the smallest larger cell of its function
+# that clears the net's limits, with its wire as extracted. Failing that it keeps its cell
+# and gets ECO_BUFFER_CELL after it, or one such buffer for each fanout limit's worth of
+# loads.
+set resized {}
+set buffered {}
+dict for {name fanout_limit} [electrical_nets $electrical] {
+    set db_net [$block findNet $name]
+    set driver [net_driver $db_net]
+    if {$driver eq "NULL"} {
+        puts "eco: net $name has no driver in the core, left alone"
+        continue
+    }
+    set instance [$driver getInst]
+    set original [[$instance getMaster] getName]
+    set repaired 0
+    if {$fanout_limit == 0} {
+        foreach cell [larger_cells $instance] {
+            replace_cell [get_cells [$instance getName]] $cell
+            if {[dict size [electrical_violators $electrical_corners $name]] == 0} {
+                set repaired 1
+                break
+            }
+        }
+    }
+    if {$repaired} {
+        lappend resized $instance
+        lappend touched {*}[signal_nets $instance]
+        puts "eco: [$instance getName] resized from $original to $cell for net $name"
+        continue
+    }
+    if {[[$instance getMaster] getName] ne $original} {
+        replace_cell [get_cells [$instance getName]] $original
+    }
+    lassign [$instance getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set groups {}
+    if {$fanout_limit > 0} {
+        set loads {}
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins [$iterm getName]]
+            }
+        }
+        for {set first 0} {$first < [llength $loads]} {incr first $fanout_limit} {
+            lappend groups [lrange $loads $first [expr {$first + $fanout_limit - 1}]]
+        }
+    }
+    set buffers {}
+    if {[llength $groups] == 0} {
+        lappend buffers [insert_buffer -buffer_cell $buffer_cell -net [get_nets $name] \
+            -location $location -buffer_name eco_drive -net_name eco_drive]
+    } else {
+        foreach group $groups {
+            lappend buffers [insert_buffer -buffer_cell $buffer_cell -load_pins $group \
+                -buffer_name eco_fanout -net_name eco_fanout]
+        }
+    }
+    lappend touched $db_net
+    foreach buffer $buffers {
+        set new [$block findInst [get_full_name $buffer]]
+        lappend buffered $new
+        lappend touched {*}[signal_nets $new]
+        puts "eco: [get_full_name $buffer] ($buffer_cell) after [$driver getName] on net $name"
+    }
+}
+puts "eco: [llength $resized] drivers resized, [llength $buffered] buffers inserted"
+report_electrical $electrical_corners
+
+# Legalisation of the new and resized cells alone
+set moved [concat $inserted $resized $buffered]
 set locked {}
 foreach instance [$block getInsts] {
-    if {[lsearch -exact $inserted $instance] < 0 && [$instance getPlacementStatus] eq "PLACED"} {
+    if {[lsearch -exact $moved $instance] < 0 && [$instance getPlacementStatus] eq "PLACED"} {
         $instance setPlacementStatus LOCKED
         lappend locked $instance
     }
@@ -176,6 +355,7 @@ read_parasitics 6_1_eco
 report_worst_slack -min
 report_worst_slack -max
 report_hold $hold_corner $margin
+report_electrical $electrical_corners
 foreach instance $inserted {
     report_checks -path_delay min -corner $hold_corner -through [$instance getName]/X
 }

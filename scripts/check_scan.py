@@ -7,7 +7,7 @@ import sys
 
 CHAIN_COUNT = 16
 GROUP_COUNT = 4
-OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO", "p2c"}
+OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "Z", "GCLK", "L_HI", "L_LO", "p2c"}
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 LATCH = re.compile(r"^sg13g2_dl([lh])r?q?_\d+$")
@@ -119,34 +119,62 @@ class Design:
                         return net, instance
         raise SystemExit(f"no pad with a core net on port {port}")
 
-    def buffer_root(self, net):
-        while net in self.driver:
+    def output_net(self, instance):
+        for pin, net in self.pins_of.get(instance, {}).items():
+            if pin in OUTPUT_PINS:
+                return net
+        return None
+
+    # Repair and hold fixing leave buffers, delay cells and inverter pairs on any net, so
+    # a signal is followed to its root with the number of inversions on the way.
+    def root(self, net):
+        inversions = 0
+        seen = set()
+        while net in self.driver and net not in seen:
+            seen.add(net)
             instance, pin = self.driver[net]
-            if not BUFFER.match(self.master(instance)):
+            master = self.master(instance)
+            if INVERTER.match(master):
+                inversions += 1
+            elif not BUFFER.match(master):
                 break
             net = self.pin_net(instance, "A")
-        return net
+        return net, inversions
+
+    # Two groups may shift on opposite phases of one flip-flop.
+    def phase(self, net):
+        root, inversions = self.root(net)
+        return root, inversions % 2
+
+    def driven_from(self, net, source):
+        root, inversions = self.root(net)
+        return root == source and inversions % 2 == 0
 
     def clock_group(self, net, phases):
+        """Group of a clock net, and the inversions between its group mux and the cell."""
+        inversions = 0
         seen = set()
         while net and net not in seen:
             seen.add(net)
             if net not in self.driver:
-                return None
+                return None, inversions
             instance, pin = self.driver[net]
             master = self.master(instance)
             if master.startswith("sg13g2_IOPad"):
-                return "pad"
+                return "pad", inversions
             select = self.pin_net(instance, "A1")
-            if select and self.buffer_root(select) in phases:
-                return phases[self.buffer_root(select)]
+            if select and self.phase(select) in phases:
+                return phases[self.phase(select)], inversions
             if CLOCK_GATE.match(master):
                 net = self.pin_net(instance, "CLK")
-            elif BUFFER.match(master) or INVERTER.match(master):
+            elif BUFFER.match(master):
+                net = self.pin_net(instance, "A")
+            elif INVERTER.match(master):
+                inversions += 1
                 net = self.pin_net(instance, "A")
             else:
-                return None
-        return None
+                return None, inversions
+        return None, inversions
 
     def scan_loads(self, net, wanted):
         """Loads on a net, through buffers and inverters, that are in wanted."""
@@ -165,9 +193,9 @@ class Design:
                 if (instance, pin) in wanted:
                     found.append((instance, pin, inversions))
                 elif BUFFER.match(master) and pin == "A":
-                    stack.append((self.pin_net(instance, "X"), inversions))
+                    stack.append((self.output_net(instance), inversions))
                 elif INVERTER.match(master) and pin == "A":
-                    stack.append((self.pin_net(instance, "Y"), inversions + 1))
+                    stack.append((self.output_net(instance), inversions + 1))
         return found
 
 
@@ -177,7 +205,7 @@ def chains_from_def(design, problems):
     for instance in design.components:
         match = GROUP_MUX.search(instance)
         if match:
-            phases[design.buffer_root(design.pin_net(instance, "A1"))] = int(match.group(1))
+            phases[design.phase(design.pin_net(instance, "A1"))] = int(match.group(1))
     if len(phases) != GROUP_COUNT:
         problems.append(f"found {len(phases)} of the {GROUP_COUNT} group clock muxes")
 
@@ -185,17 +213,21 @@ def chains_from_def(design, problems):
     plain_flops = [name for name, component in design.components.items() if PLAIN_FLOP.match(component["master"])]
     latches = [name for name, component in design.components.items() if LATCH.match(component["master"])]
     group_of = {}
+    clock_inverted = {}
     for name in scan_flops + latches:
         clock_pin = "CLK" if name in scan_flops else ("GATE_N" if "GATE_N" in design.pins_of.get(name, {}) else "GATE")
-        group_of[name] = design.clock_group(design.pin_net(name, clock_pin), phases)
+        group_of[name], inversions = design.clock_group(design.pin_net(name, clock_pin), phases)
+        clock_inverted[name] = inversions % 2 == 1
+        if name in scan_flops and clock_inverted[name]:
+            problems.append(f"{name}: clock of group {group_of[name]} arrives inverted")
     for name in plain_flops:
-        if design.clock_group(design.pin_net(name, "CLK"), phases) != "pad":
+        if design.clock_group(design.pin_net(name, "CLK"), phases)[0] != "pad":
             problems.append(f"{name} is a flip-flop without scan outside the shift phase generator")
 
     # scan_en reaches every scan flip-flop
     scan_enable, _ = design.core_net("scan_en")
     for name in scan_flops:
-        if design.buffer_root(design.pin_net(name, "SCE")) != scan_enable:
+        if not design.driven_from(design.pin_net(name, "SCE"), scan_enable):
             problems.append(f"{name}: SCE is not driven from scan_en")
 
     test_mode, _ = design.core_net("test_mode")
@@ -207,9 +239,12 @@ def chains_from_def(design, problems):
         output_port = f"out_data[{chain}]"
         net, _ = design.core_net(input_port)
         pad_net, _ = design.core_net(output_port)
-        mux = design.driver.get(design.buffer_root(pad_net), (None, None))[0]
-        if not mux or design.buffer_root(design.pin_net(mux, "S")) != test_mode:
+        mux_net, inversions = design.root(pad_net)
+        mux = design.driver.get(mux_net, (None, None))[0]
+        if not mux or not design.driven_from(design.pin_net(mux, "S"), test_mode):
             problems.append(f"chain {chain}: {output_port} has no output mux selected by test_mode")
+        elif inversions % 2:
+            problems.append(f"chain {chain}: {output_port} is inverted after the output mux")
         ending = {(mux, "A1")} if mux else set()
         cells = []
         visited = set()
@@ -234,7 +269,8 @@ def chains_from_def(design, problems):
             if pin == "SCD":
                 cells.append(("flop", group_of[instance], instance))
             else:
-                polarity = "low" if LATCH.match(design.master(instance)).group(1) == "l" else "high"
+                open_low = LATCH.match(design.master(instance)).group(1) == "l"
+                polarity = "low" if open_low != clock_inverted[instance] else "high"
                 sender = cells[-1][2] if cells and cells[-1][0] == "flop" else None
                 if sender and group_of[instance] != group_of[sender]:
                     problems.append(f"chain {chain}: latch {instance} opens on group {group_of[instance]}, "
