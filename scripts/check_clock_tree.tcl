@@ -110,7 +110,13 @@ foreach name [dict get $expected $mode] {
         continue
     }
     set pins [llength [all_registers -rise_clock $name -clock_pins]]
-    set falling [all_registers -fall_clock $name -clock_pins]
+    # Lockup latches open on the sender's low phase by design, so they are left out here.
+    set falling {}
+    foreach pin [all_registers -fall_clock $name -clock_pins] {
+        if {![string match "scan_chain*_lockup*" [get_full_name $pin]]} {
+            lappend falling $pin
+        }
+    }
     if {[llength $falling]} {
         judge 0 "$name: [llength $falling] register clock pins take its falling edge, such as [get_full_name [lindex $falling 0]]"
     }

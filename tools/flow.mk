@@ -115,9 +115,11 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_1_eco.def
 # Final database
 # The last stage's DEF and stream: the ECO's where the flow has one.
 ifneq ($(wildcard $(ECO_SCRIPT)),)
+LAST_ODB := $(RESULTS)/6_1_eco.odb
 LAST_DEF := $(RESULTS)/6_1_eco.def
 LAST_GDS := $(ECO_RESULTS)/6_final.gds
 else
+LAST_ODB := $(RESULTS)/6_final.odb
 LAST_DEF := $(RESULTS)/6_final.def
 LAST_GDS := $(RESULTS)/6_final.gds
 endif

@@ -13,7 +13,7 @@ SCAN_SIMULATE ?= poppy sim
 placed-netlist: $(PLACED_NETLIST)
 routed-netlist: $(ROUTED_NETLIST)
 
-$(ROUTED_NETLIST): $(RESULTS)/6_final.odb
+$(ROUTED_NETLIST): $(LAST_ODB)
 	NETLIST_FROM=$< NETLIST_TO=$@ laypnr -exit $(PROJECT_DIR)/tools/write_verilog.tcl \
 		> $(FLOW_BUILD)/write_verilog_final.log 2>&1
 
