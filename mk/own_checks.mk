@@ -19,7 +19,7 @@ SHIFT_SCOPE ?= ijroc_shift_tb/dut
 
 PYTHON_EXE ?= python3
 OWN_BUILD := $(PROJECT_DIR)/build/own-checks
-OWN_CHECKS := own-reset own-clock own-utilization own-ir own-topmetal2 own-cells
+OWN_CHECKS := own-reset own-clock own-utilization own-ir own-topmetal2 own-cells own-signal-layers
 
 .PHONY: own-checks own-checks-test $(OWN_CHECKS)
 
@@ -65,6 +65,10 @@ own-topmetal2:
 	mkdir -p $(PROJECT_DIR)/build/own-topmetal2
 	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/check_topmetal2.py $(or $(LAYOUT_GDS),$(LAYOUT_DEF)) \
 		--report $(PROJECT_DIR)/build/own-topmetal2/violations.txt
+
+# Signal wiring up to Metal5, ports aside
+own-signal-layers:
+	python3 $(PROJECT_DIR)/scripts/check_signal_layers.py $(LAYOUT_DEF) --top-layer Metal5
 
 # Cell count
 own-cells:

@@ -33,6 +33,10 @@ expect() {
 expect reset "^FAIL  netlist (exit 1): RESET FAIL out_data is 000000000000x000" \
     env RESET_BUILD_DIR="$build/reset" bash "$root/scripts/check_reset.sh" "$cases/reset_unreset_output.v"
 
+# A signal wire on TopMetal1
+expect signal_layers "^FAIL  1 nets wired above Metal5: net_high on TopMetal1" \
+    python3 "$root/scripts/check_signal_layers.py" "$cases/signal_layers_topmetal.def"
+
 # Constraints without the clock of shift group 2
 expect clock_tree "^FAIL  shift_clk2: the constraints create no such clock in mode shift" \
     env CLOCK_BUILD_DIR="$build/clock" CLOCK_SDC="$cases/clock_tree_missing_group.sdc" \
