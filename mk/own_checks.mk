@@ -15,7 +15,7 @@ RESET_NETLIST ?= $(SYNTH_NETLIST)
 # Shift workload
 # The activity of the scan shift simulation, as a VCD or SAIF, and the scope of the chip in it.
 SHIFT_ACTIVITY ?=
-SHIFT_SCOPE ?= ijroc_shift_tb/dut
+SHIFT_SCOPE ?= scan_shift_tb/dut
 
 PYTHON_EXE ?= python3
 OWN_BUILD := $(PROJECT_DIR)/build/own-checks
