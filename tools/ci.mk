@@ -28,7 +28,7 @@ ci:
 
 # Sign-off on the sources
 ci-signoff:
-	signoff run signoff/ijroc.toml --only lock,design,bench,mutants -j $(NUM_CORES) \
+	signoff run signoff/ijroc.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 		--out $(CI_BUILD)/signoff-ci
 
 # Synthesis, floorplan and placement, then the placed design in each sign-off mode
