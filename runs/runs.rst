@@ -89,7 +89,7 @@ own count after detailed routing. Area is the standard-cell area.
      - 0
      - 1.06
      - ``routed_scan_chip.rst``
-   * - R2 reset bypass kept as a cell
+   * - R2 reset bypass kept as a cell (sign-off S2)
      - ``b161daa``
      - GDS
      - met
@@ -99,3 +99,13 @@ own count after detailed routing. Area is the standard-cell area.
      - 0
      - 1.06
      - ``reset_bypass.rst``
+   * - R3 R2 with the slew and hold ECO
+     - ``41eacb5``
+     - GDS
+     - met
+     - 0
+     - +0.030
+     - 225 edges
+     - 0
+     - 1.06
+     - ``signoff_whole_runs.rst``

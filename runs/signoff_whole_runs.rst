@@ -1,0 +1,42 @@
+Whole sign-off runs
+===================
+
+S2 is the first whole run of the sign-off command, on the R2 layout (``b161daa``), with
+eight tool jobs; it took 36 minutes. 26 checks passed and four failed::
+
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core.u_output_framer._3129_/C
+            2.728 ns (at most 2.507), u_core.u_output_framer._3126_/Y 2.719 ns (at most 2.507)
+    FAIL  routing      5 of 6 items passed
+            fail top_layer: 67 nets above Metal5: bist_done on TopMetal2 at 2082.000 105.000 um, ...
+    FAIL  mutants      1 of 2 items passed
+            fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+    FAIL  levels       0 of 6 items passed
+            fail sg13g2_Corner: no run of its own has judged this GDS
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          24 of 24 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    figures: power_mw=70.797 setup_slack_ns=0 hold_slack_ns=0.030391 synth_cells=43866
+             cell_area_um2=1.0644e+06 die_area_um2=8.41e+06 wire_length_um=3.6613e+06
+
+The slew fault is one framer net: an ``a22oi_1`` drove 0.21 pF over 385 um, and the kit has
+no larger a22oi. The ECO stage (``41eacb5``) now repairs slew, capacitance and fanout as well
+as hold, and one ``buf_4`` brought the net to 0.20 ns. That layout is R3.
+
+The other three are not faults of the layout. The routing check counts the 67 ports, which
+sit on the bond pads' TopMetal2, as nets above Metal5; the project's own check reads every
+routed signal segment and finds none above Metal5. The levels check asks the kit's I/O
+corner and filler cells, which the configuration names only to give sign-off their LEF and
+GDS, for runs of their own. The mutant survivors and their reasons are in the pending list.
+All three stand in ``signoff/pending``.
+
+Setup slack reads 0 because paths through the scan lockup latches borrow time; the worst
+flip-flop path has +0.048 ns at the slow corner. Functional IR drop at the workload's
+70.8 mW is 0.44% on VDD and 0.37% on VSS against 1.6%. DRC ran without the kit's extra rules,
+as a release of this size does, and counted no marker outside the kit's cells; 956 markers
+where a bond pad meets its I/O cell are the kit's, noted and not counted. The whole run's
+figures are in ``runs/signoff.csv``.
+
+The gate simulation runs all twelve bench runs on the synthesized and the final netlist from
+random and all-ones starts, so the March C- self-test passes on the final netlist.
