@@ -40,3 +40,6 @@ figures are in ``runs/signoff.csv``.
 
 The gate simulation runs all twelve bench runs on the synthesized and the final netlist from
 random and all-ones starts, so the March C- self-test passes on the final netlist.
+
+RTL freeze is declared at ``b161daa``, the RTL of S2 and S3. The runs since then changed
+only the flow, the checks and the records.
