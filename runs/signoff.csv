@@ -4,7 +4,7 @@ ijroc,bench_burst_end_ns,133478
 ijroc,bench_burst_start_ns,1217.6
 ijroc,bench_output_end_ns,294943
 ijroc,bench_region_cycles,33
-ijroc,cell_area_um2,1.06439e+06
+ijroc,cell_area_um2,1.0644e+06
 ijroc,core_area_um2,4.56903e+06
 ijroc,die_area_um2,8.41e+06
 ijroc,excepted_endpoints,12292
@@ -13,8 +13,8 @@ ijroc,hold_slack_ns,0.030391
 ijroc,max_delays_ns,21.195
 ijroc,multicycles,7
 ijroc,period_ns,8.695
-ijroc,power_mw,70.7965
+ijroc,power_mw,70.7948
 ijroc,setup_slack_ns,0
 ijroc,synth_cells,43866
 ijroc,timed_endpoints,53269
-ijroc,wire_length_um,3.66129e+06
+ijroc,wire_length_um,3.66068e+06

@@ -41,5 +41,20 @@ figures are in ``runs/signoff.csv``.
 The gate simulation runs all twelve bench runs on the synthesized and the final netlist from
 random and all-ones starts, so the March C- self-test passes on the final netlist.
 
+S3 is the whole run on R3 (``41eacb5``), with eight tool jobs, in 42 minutes. Every check
+passed but the three that stand in the pending list::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          24 of 24 items passed
+    OPEN  mutants      1 of 2 items
+    OPEN  routing      5 of 6 items
+    OPEN  levels       0 of 6 items
+    SIGNOFF OPEN ijroc (not signed off): 27 passed; open: mutants, routing, levels;
+      not applicable: frozen, rebuilt, faults, record
+
+``runs/signoff.csv`` holds S3's figures, written by its ``--record``.
+
 RTL freeze is declared at ``b161daa``, the RTL of S2 and S3. The runs since then changed
 only the flow, the checks and the records.
