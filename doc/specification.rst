@@ -368,9 +368,15 @@ core area) the core is (0.8 + 1.300) / 0.53 = 3.96 mm2, a square of 1,990 um.
 
 The pad ring and core ring take 380 um on each side. That is 140 um from the die edge to the
 pad row, 180 um of pads and 60 um for the core ring and its clearance. The die is therefore
-1,990 + 2 x 380 = 2,750 um square, with seal ring and fill. Each edge holds 21 pads of 80 um,
-1,680 um, in the 2,110 um between the corner cells, with fillers between them. The outline is
-fixed from the first full pass.
+1,990 + 2 x 380 = 2,750 um square, with seal ring and fill.
+
+The first full pass measured more than that estimate. With scan, the standard cells took
+1.010 mm2 at placement, 58.8% of the 2,750 um die's core. The core was therefore set to
+(1.010 + 1.300) / 0.505 = 4.57 mm2, a square of 2,139 um, which places at 50.6% and leaves
+about two points for the clock tree, hold repair and ECO; the routed chip reaches 51.7%. The
+die is 2,139 + 2 x 380 = 2,900 um square (rounded to the site grid), and this outline is fixed
+from the first full pass. Each edge holds 21 pads of 80 um, 1,680 um, in the 2,260 um between
+the corner cells, with fillers between them.
 
 Placement
 ~~~~~~~~~
