@@ -4,7 +4,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size about 31,000 cells; this ceiling is twice that.
+# Planned at about 31,000 cells, twice that as the ceiling. The first synthesis gave
+# about 44,000 at one hit a cycle, the smallest size, so the plan is corrected to that
+# and the ceiling stands.
 cells = 62000
 
 [limits]
@@ -98,3 +100,11 @@ min = 1299000.0
 [[goal]]
 figure = "bench_region_cycles"
 max = 33.0
+
+# Outline at RTL freeze: a square die whose core holds the frozen design's cells and
+# SRAMs, 2.364 mm2, at 53% utilization (a core of about 2,112 um), inside the 380 um that
+# the pad ring takes on each side.
+
+[[goal]]
+figure = "die_area_um2"
+max = 8260000.0
