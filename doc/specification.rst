@@ -597,12 +597,22 @@ Power
 
 The grid has Metal1 followpins, Metal5 straps across the SRAMs' Metal4 supply pins, and
 straps on TopMetal1 and TopMetal2. The core ring is on TopMetal1 and TopMetal2 and joins the
-six VDD and six VSS pads. The plan also put Metal5 straps over the rows, but with them the
-grid generator left the Metal1 rails near each strap without vias, so the rails now join
-TopMetal1 directly and Metal5 carries supply only over the SRAMs. This departs from the plan,
-and it stays open until the static IR drop of this grid has been measured. TopMetal2 lines
-wider than 5 um keep 5 um apart wherever they run side by side for more than 50 um, in straps
-and ring alike.
+six VDD and six VSS pads on TopMetal1. TopMetal2 lines wider than 5 um keep 5 um apart
+wherever they run side by side for more than 50 um, in straps and ring alike.
+
+The plan also put Metal5 straps over the rows. In this kit Metal5 runs horizontally, like
+the Metal1 rails, so a Metal5 strap can only lie along a rail and never crosses one. With
+Metal5 straps at a 37.8 um pitch between the rails and TopMetal1, the grid generator leaves
+every band of rails between two straps unconnected and stops::
+
+    [WARNING PDN-0178] Remaining channel (380.1600, 933.4400) - (2489.7600, 960.3400) on
+    Metal1 for nets: VDD, VSS
+    [ERROR PDN-0179] Unable to repair all channels.
+
+The rails therefore join the vertical TopMetal1 straps directly, through a via stack at each
+crossing, and Metal5 carries supply only over the SRAMs, where it crosses their Metal4 pins.
+A full Metal5 layer would also take a fifth of the only layer that crosses the macros. The
+measured drop of this grid is in the README's table of targets.
 
 The functional worst case is four lanes of dense regions at the full rate with the output
 link busy, which we estimate at 30 to 45 mW. Of this the SRAMs take about 3.5 mW (2.4 mW of

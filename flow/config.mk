@@ -30,13 +30,12 @@ export DONT_BUFFER_PORTS = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# A square die of 2,900 um. The pad ring and the core ring take 380 um on each side. The
-# core was first sized at 2,750 um for cells without scan; scan flops added 19% of cell
-# area and took placement to 58.8%, so the core grew to 2,139 um, which places at 50.6%
-# and leaves the clock tree and hold repair about two points. The core corners sit on the
-# site and row grid (0.48 um by 3.78 um), so every track is on it.
-export DIE_AREA = 0 0 2900 2900
-export CORE_AREA = 380.16 381.78 2519.52 2517.48
+# A square die of 2,870 um, inside the outline of 8.26 mm2 that the specification sets at
+# RTL freeze. The pad ring and the core ring take 380 um on each side, which leaves a core
+# of 2,110 um by 2,105 um, where the frozen design's cells and SRAMs (2.364 mm2) fill 53%.
+# The core corners sit on the site and row grid (0.48 um by 3.78 um), so every track is on it.
+export DIE_AREA = 0 0 2870 2870
+export CORE_AREA = 380.16 381.78 2489.76 2487.24
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pad_ring.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/routing_layers.tcl

@@ -59,11 +59,12 @@ for {set pair 0} {$pair < 4} {incr pair} {
 
 # Frame tables
 # The two tables face each other across the framer, west of the column at mid-height, with
-# a 120 um channel for the framer and 80 um to the column for the wires to the channels.
+# a 120 um channel for the framer and 130 um to the column for the wires to the channels.
 set table_width 416.64
 set table_height 118.78
 set framer_channel 120.0
-set table_left [on_sites [expr {$column_left - 80.0 - $table_width}] $core_left $site_width]
+set table_gap 130.0
+set table_left [on_sites [expr {$column_left - $table_gap - $table_width}] $core_left $site_width]
 set middle [expr {($core_bottom + $core_top) / 2}]
 set lower_table_y [expr {round(($middle - $framer_channel / 2 - $table_height) * 200) / 200.0}]
 set upper_table_y [expr {round(($middle + $framer_channel / 2) * 200) / 200.0}]

@@ -12,14 +12,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The Metal1 rails join the TopMetal1 straps directly. A Metal5 layer of straps between them
-# left the rails near each strap without vias (PDN-0179, PSM-9098), so Metal5 carries supply
-# only over the SRAMs. The ring on TopMetal1 and TopMetal2 is fed by the six VDD and six VSS
+# The Metal1 rails join the TopMetal1 straps directly. Metal5 runs along the rails in this
+# kit, so straps on it cross no rail, and the generator leaves the rails between two of them
+# unjoined (PDN-0178, PDN-0179). Metal5 therefore carries supply only over the SRAMs. The ring on TopMetal1 and TopMetal2 is fed by the six VDD and six VSS
 # pads. Its lines are 10 um wide, so on TopMetal2 they stand 5 um apart, and the TopMetal2
 # straps stay 5 um or less wide and far from the ring's sides.
+#
+# The ring stands 9 um off the core. At 4.5 um its south corners met the first pad of the
+# west and east rows, where the VDD joint to that pad was moved up to 4.95 um from the VSS
+# joint, both 13 um wide, under the kit's 5 um for wide TopMetal2 lines (TM2.bR).
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} \
-    -spacings {5.0 5.0} -core_offsets {4.5 4.5} -connect_to_pads
+    -spacings {5.0 5.0} -core_offsets {9.0 9.0} -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0 \
     -extend_to_core_ring
