@@ -74,7 +74,9 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(PROJECT_DIR)/flow/global_route.tc
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+# The stages write their DEF beside the database, so each pair is one grouped target, and
+# a later stage sees the DEF as new whenever its database is.
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def &: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 
 # Hold and electrical ECO on the routed design
@@ -97,15 +99,11 @@ ECO_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/ijroc/eco
 .PHONY: eco
 eco: $(RESULTS)/6_1_eco.odb
 
-$(RESULTS)/6_1_eco.odb: $(RESULTS)/6_final.odb $(ECO_SCRIPT)
+$(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_eco.def &: $(RESULTS)/6_final.odb $(ECO_SCRIPT)
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_ROOM=$(ECO_SETUP_ROOM) \
 		ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
 		ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) ECO_SPEF="$(ECO_SPEF)" \
 		$(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_1_eco
-
-$(RESULTS)/6_1_eco.def: $(RESULTS)/6_1_eco.odb
-
-$(RESULTS)/6_final.def: $(RESULTS)/6_final.odb
 
 $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_1_eco.def
 	mkdir -p $(ECO_RESULTS) $(FLOW_BUILD)/logs/ihp-sg13g2/ijroc/eco
