@@ -113,6 +113,23 @@ foreach row [list $core_muxes $link_muxes] offset {0.0 4.0} {
     }
 }
 
+# Link branch delay
+# In shift mode one phase drives both muxes of a group, so the group's skew takes in the gap
+# between its core_clk and link_clk subtrees. The link_clk subtrees hold a tenth of the
+# registers and end about 0.4 ns earlier at the slow corner, so a delay cell behind each
+# link_clk mux brings them level. In functional mode this only delays link_clk, whose
+# insertion delay has no limit.
+set link_delay_cell sg13g2_dlygate4sd2_1
+set link_delays {}
+foreach mux $link_muxes {
+    regexp {g_group\\?\[(\d)\\?\]} [$mux getName] -> group
+    set output [$mux findITerm X]
+    lassign [pin_location $output] x y
+    lappend link_delays [insert_buffer -buffer_cell $link_delay_cell -net [[$output getNet] getName] \
+        -location [list $x [expr {$y + 8.0}]] -buffer_name link_clk_delay_$group \
+        -net_name link_clk_mux_$group]
+}
+
 # SPI clock mux
 # The mux sits at the centre of the SPI registers beside the south pads.
 set sum_x 0.0
@@ -193,6 +210,12 @@ foreach cell [concat $trunk_cells [list $test_clk_root]] {
     set_dont_touch $cell
     set_dont_touch [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
     set_dont_touch [get_nets -of_objects [get_pins [get_full_name $cell]/X]]
+}
+
+# The tree is built below the link delay cells, not between them and their muxes.
+foreach cell $link_delays {
+    set_dont_touch $cell
+    set_dont_touch [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
 }
 
 # The muxes keep the cell that the RTL gives them, since repair would otherwise size the

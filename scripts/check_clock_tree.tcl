@@ -23,8 +23,11 @@ proc finish {} {
 }
 
 # Libraries of the corner
+# The pads' Liberty is the kit's own, as sign-off reads it, beside the bond pads' view.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set pad_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
+set root [file normalize [file join [file dirname [info script]] ..]]
 set corner_libraries {
     slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
     fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
@@ -35,7 +38,8 @@ if {![dict exists $corner_libraries $corner]} {
 }
 lassign [dict get $corner_libraries $corner] cells pads memories
 read_liberty $platform/lib/$cells.lib
-read_liberty $platform/lib/$pads.lib
+read_liberty $pad_dir/lib/$pads.lib
+read_liberty $root/views/bondpad_70x70.lib
 foreach memory {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
     read_liberty $sram_dir/lib/${memory}_$memories.lib
 }
@@ -84,22 +88,44 @@ if {![dict exists $expected $mode]} {
 set bounded_clocks {core_clk test_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3}
 
 # Latency of every register clock pin
-# Every flip-flop of the design takes the rising edge, so the rise-to-rise latency is read,
-# and a register that takes a falling edge fails, since it would be left out.
+# Every flip-flop of the design takes the rising edge, so the rise arrival at each register
+# clock pin is read, less the time of the clock's rising edge, and a register that takes a
+# falling edge fails, since it would be left out. The arrival of a generated clock already
+# holds its source latency through the phase generator. report_clock_latency adds that
+# source latency a second time, so its totals are not used.
 # Insertion delay is the latest latency with the derate of the constraints. Skew is the
 # spread of latencies with the derate taken off, so that it measures the tree alone.
-proc rise_latency {name} {
-    sta::redirect_string_begin
-    report_clock_latency -clocks [get_clocks $name] -digits 3
-    set text [sta::redirect_string_end]
-    set section [lindex [split [regsub -all {\n\n} $text "\x01"] "\x01"] 0]
-    if {![regexp {rise -> rise} $section]
-        || ![regexp {\n\s*([-0-9.]+)\s+network latency (\S+)} $section -> least least_pin]
-        || ![regexp {\n\s+([-0-9.]+) network latency (\S+)} $section -> most most_pin]
-        || ![regexp {\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $section -> total_least total_most]} {
-        return {}
+proc pin_latencies {name} {
+    set clock [get_clocks $name]
+    set edge [sta::time_sta_ui [$clock time rise]]
+    set least 1e9
+    set most -1e9
+    set least_pin ""
+    set most_pin ""
+    foreach pin [all_registers -rise_clock $name -clock_pins] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} {
+            return [list error "[get_full_name $pin] takes [llength $clocks] clocks"]
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]
+            || abs($early) > 1e6 || abs($late) > 1e6} {
+            return [list error "[get_full_name $pin] has no arrival"]
+        }
+        if {$early - $edge < $least} {
+            set least [expr {$early - $edge}]
+            set least_pin [get_full_name $pin]
+        }
+        if {$late - $edge > $most} {
+            set most [expr {$late - $edge}]
+            set most_pin [get_full_name $pin]
+        }
     }
-    return [list $total_least $total_most $least_pin $most_pin]
+    if {$most_pin eq ""} {
+        return [list error "no register clock pins"]
+    }
+    return [list $least $most $least_pin $most_pin]
 }
 
 set derated {}
@@ -120,9 +146,9 @@ foreach name [dict get $expected $mode] {
     if {[llength $falling]} {
         judge 0 "$name: [llength $falling] register clock pins take its falling edge, such as [get_full_name [lindex $falling 0]]"
     }
-    set latency [rise_latency $name]
-    if {!$pins || ![llength $latency]} {
-        judge 0 "$name: no latency reported ($pins register clock pins)"
+    set latency [pin_latencies $name]
+    if {[lindex $latency 0] eq "error"} {
+        judge 0 "$name: no latency read, [lindex $latency 1]"
         continue
     }
     dict set derated $name [concat $pins $latency]
@@ -132,9 +158,9 @@ set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 dict for {name figures} $derated {
     lassign $figures pins least most least_pin most_pin
-    set latency [rise_latency $name]
-    if {![llength $latency]} {
-        judge 0 "$name: no latency reported without derate"
+    set latency [pin_latencies $name]
+    if {[lindex $latency 0] eq "error"} {
+        judge 0 "$name: no latency read without derate, [lindex $latency 1]"
         continue
     }
     lassign $latency plain_least plain_most

@@ -42,6 +42,11 @@ expect clock_tree "^FAIL  shift_clk2: the constraints create no such clock in mo
     env CLOCK_BUILD_DIR="$build/clock" CLOCK_SDC="$cases/clock_tree_missing_group.sdc" \
     bash "$root/scripts/check_clock_tree.sh" "$layout"
 
+# test_clk pad 3.5 ns slow
+expect clock_tree_pad "^FAIL  test_clk: insertion delay" \
+    env CLOCK_BUILD_DIR="$build/clock_pad" CLOCK_SDC="$cases/clock_tree_slow_test_pad.sdc" \
+    bash "$root/scripts/check_clock_tree.sh" "$layout"
+
 # Core a third as full as planned
 expect utilization "^FAIL  utilization 15.02%" \
     python3 "$root/scripts/check_utilization.py" "$cases/utilization_sparse.def"
