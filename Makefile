@@ -7,6 +7,9 @@ all: place
 include tools/flow.mk
 include tools/scan.mk
 
+# Hand-off views of the final layout
+include tools/views.mk
+
 # Floorplan targets on the placed design
 .PHONY: floorplan-check floorplan-check-test
 floorplan-check: $(PLACED_DEF)
@@ -14,6 +17,21 @@ floorplan-check: $(PLACED_DEF)
 
 floorplan-check-test:
 	sh tests/floorplan/run_check_floorplan.sh
+
+# Pad order of the final layout, against the interface's pinout
+# PAD_ORDER_SOURCE names the layout in the generated file, for example
+#   PAD_ORDER_SOURCE="run R3, commit 41eacb5"
+PAD_ORDER := doc/pad_order.rst
+PAD_ORDER_DEF ?= $(FINAL_DEF)
+PAD_ORDER_SOURCE ?= layout of commit $(shell git rev-parse --short HEAD)
+PAD_ORDER_ARGS = --def $(PAD_ORDER_DEF) --lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+
+.PHONY: pad-order pad-order-check
+pad-order: $(PAD_ORDER_DEF)
+	python3 scripts/pad_order.py $(PAD_ORDER_ARGS) --write $(PAD_ORDER) --source "$(PAD_ORDER_SOURCE)"
+
+pad-order-check: $(PAD_ORDER_DEF)
+	python3 scripts/pad_order.py $(PAD_ORDER_ARGS) --pinout doc/interface.rst --compare $(PAD_ORDER)
 
 # Own checks of the targets beside the sign-off command
 include mk/own_checks.mk

@@ -65,5 +65,9 @@ expect topmetal2 "^FAIL  4.500 um between wide TopMetal2 lines over 810.0 um" \
 expect cell_count "^FAIL  synthesized: 64000 cells, ceiling 62000" \
     python3 "$root/scripts/check_cell_count.py" --synth "$cases/cell_count_over_ceiling.v" --final "$layout"
 
+# Core and link clock pads swapped
+expect pad_order "^FAIL  south 0: link_clk placed, the interface gives core_clk" \
+    python3 "$root/scripts/pad_order.py" --def "$cases/pad_order_swapped.def" --pinout "$root/doc/interface.rst"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
