@@ -88,7 +88,11 @@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.def &: $(RESULTS)/5_route.odb
 # and without it the stage extracts the routed wires itself. The DEF is written before any
 # extraction. The flow's GDS step streams a variant's 6_final.def, so the ECO's DEF is
 # streamed from a variant of its own.
-ECO_HOLD_MARGIN ?= 0.03
+#
+# The stage's own extraction reads hold at the SRAM data pins about 20 ps better than
+# sign-off's (R4: 0.030 against 0.011 ns on A_DIN[34] of lane 2), so it repairs to 50 ps.
+# The ECO also runs again when this file changes, since its settings live here.
+ECO_HOLD_MARGIN ?= 0.05
 ECO_SETUP_ROOM ?= 0.5
 ECO_HOLD_ROUNDS ?= 3
 ECO_DELAY_CELL ?= sg13g2_dlygate4sd1_1
@@ -99,7 +103,8 @@ ECO_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/ijroc/eco
 .PHONY: eco
 eco: $(RESULTS)/6_1_eco.odb
 
-$(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_eco.def &: $(RESULTS)/6_final.odb $(ECO_SCRIPT)
+$(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_eco.def &: $(RESULTS)/6_final.odb $(ECO_SCRIPT) \
+		$(PROJECT_DIR)/tools/flow.mk
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_ROOM=$(ECO_SETUP_ROOM) \
 		ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
 		ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) ECO_SPEF="$(ECO_SPEF)" \
