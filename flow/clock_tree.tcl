@@ -120,12 +120,12 @@ foreach row [list $core_muxes $link_muxes] offset {0.0 4.0} {
 # link_clk mux brings them level. In functional mode this only delays link_clk, whose
 # insertion delay has no limit.
 set link_delay_cell sg13g2_dlygate4sd2_1
-set link_delays {}
+set branch_delays {}
 foreach mux $link_muxes {
     regexp {g_group\\?\[(\d)\\?\]} [$mux getName] -> group
     set output [$mux findITerm X]
     lassign [pin_location $output] x y
-    lappend link_delays [insert_buffer -buffer_cell $link_delay_cell -net [[$output getNet] getName] \
+    lappend branch_delays [insert_buffer -buffer_cell $link_delay_cell -net [[$output getNet] getName] \
         -location [list $x [expr {$y + 8.0}]] -buffer_name link_clk_delay_$group \
         -net_name link_clk_mux_$group]
 }
@@ -142,6 +142,15 @@ foreach iterm [input_loads [[$spi_mux findITerm X] getNet]] {
     incr sinks
 }
 move_cell $spi_mux [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+
+# SPI branch delay
+# Shift group 3 also takes the SPI registers, whose small subtree ended 0.85 ns before the
+# group's core_clk registers at the slow corner. A longer delay cell behind the SPI mux
+# brings it into the group's range at both corners.
+set output [$spi_mux findITerm X]
+lassign [pin_location $output] x y
+lappend branch_delays [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [[$output getNet] getName] \
+    -location [list $x [expr {$y + 8.0}]] -buffer_name spi_sclk_delay -net_name spi_sclk_mux]
 
 # Trunks
 # A chain of buffers runs from each source in the southwest corner straight to the root,
@@ -212,8 +221,8 @@ foreach cell [concat $trunk_cells [list $test_clk_root]] {
     set_dont_touch [get_nets -of_objects [get_pins [get_full_name $cell]/X]]
 }
 
-# The tree is built below the link delay cells, not between them and their muxes.
-foreach cell $link_delays {
+# The tree is built below the delay cells, not between them and their muxes.
+foreach cell $branch_delays {
     set_dont_touch $cell
     set_dont_touch [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
 }
