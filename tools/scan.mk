@@ -28,8 +28,7 @@ scan-check: $(SCAN_DEF)
 scan-check-test: $(SCAN_DEF)
 	sh tests/scan/run_check_scan.sh $(SCAN_DEF) $(SCAN_REPORT)
 
-# Shift simulation in Verilator and, with SCAN_SIMULATE, in the four-state simulator;
-# the shift-mode activity is left as SAIF for the IR drop script.
+# Shift simulation in Verilator and, with SCAN_SIMULATE, in the four-state simulator
 scan-sim: $(SCAN_NETLIST)
 	SCAN_BUILD_DIR=$(SCAN_BUILD) SIMULATE="$(SCAN_SIMULATE)" \
-		bash tests/scan/run_scan.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_BUILD)/shift.saif
+		bash tests/scan/run_scan.sh $(SCAN_NETLIST) $(SCAN_REPORT)
