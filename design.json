@@ -87,13 +87,13 @@
       "+test=workload",
       "+test=mixed",
       "+test=encoding",
-      "+test=framing",
+      "+test=framing +trailer_storm_first",
       "+test=full_buffer",
       "+test=missing",
       "+test=ecc",
-      "+test=spi",
+      "+test=spi +test_mode_first",
       "+test=bist",
-      "+test=resets",
+      "+test=resets +reset_cases_first",
       "+test=link_offsets",
       "+test=resend"
     ]

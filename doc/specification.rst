@@ -499,8 +499,10 @@ balance the groups within 5% of flops. Group 0 takes the configuration registers
 group 1 the frame table (470), group 2 the framer (440), and group 3 the output link, the
 BIST controller, the SPI slave and the reset synchronizers (442), which puts every group
 within 2% of the mean. Each group has one clock mux per functional clock domain it contains.
-A two-flop Johnson counter on test_clk makes the four phases. The counter and the lockup
-latches are the only storage outside the chains.
+A two-flop Johnson counter on test_clk makes the four phases. It leaves its clear state on
+the first rising edge of test_clk after ``test_mode`` rises. So shift_clk0 rises on that edge,
+shift_clk g on edge g + 1, and each again four edges later. The counter and the lockup latches
+are the only storage outside the chains.
 
 There are 16 chains, four a group, balanced within one flop. Chain c belongs to group c / 4,
 shifts in from ``sensor(c/4)_data[c%4]`` and out on ``out_data[c]``. The shift period is
@@ -597,7 +599,7 @@ Power
 
 The grid has Metal1 followpins, Metal5 straps across the SRAMs' Metal4 supply pins, and
 straps on TopMetal1 and TopMetal2. The core ring is on TopMetal1 and TopMetal2 and joins the
-six VDD and six VSS pads on TopMetal1. TopMetal2 lines wider than 5 um keep 5 um apart
+six VDD and six VSS pads. TopMetal2 lines wider than 5 um keep 5 um apart
 wherever they run side by side for more than 50 um, in straps and ring alike.
 
 The plan also put Metal5 straps over the rows. In this kit Metal5 runs horizontally, like
@@ -729,6 +731,22 @@ resets        each reset alone and both together at 200 ns, in mid-traffic over 
 link_offsets  ``link_rst_n`` released at each byte offset 1 to 32 of back-to-back regions
 resend        a link reset in the middle of an output frame once a lane's buffer has filled to
               1,024 words and is being reused
+test_mode     test mode with ``scan_en`` low: a record on each lane that only a sampling edge of
+              its own shift clock makes two bytes long, ``spi_miso`` changing only on
+              shift_clk3, register reads on the shift clocks, ``out_valid`` low, and a stored
+              frame sent intact after an idle stretch in test mode. Sign-off runs it ahead of
+              ``spi`` (``+test_mode_first``).
+trailer_storm bursts of 56 empty frames closed on all lanes in step 2 link cycles apart, which
+              keep the close queues busy for the whole burst, and bursts with a short region in
+              some frames, each checked complete and in order with no stall of 50 us; then
+              trailers of S + 64 swept in 4-cycle steps across the release of S (D9), lost when
+              they reach the pads before the header of S and closed after the header of S + 1.
+              Sign-off runs it ahead of ``framing`` (``+trailer_storm_first``).
+reset_cases   a record starting on each of link edges 1 to 7 after each reset and both, taken
+              from edge 6 on; a core reset in each of 10 core cycles of an SPI write's and an SPI
+              read's crossing; a link reset during SPI reads; each reset around the last beat of
+              a frame; ``bist_start`` high when ``core_rst_n`` ends. Sign-off runs it ahead of
+              ``resets`` (``+reset_cases_first``).
 ============= ==================================================================================
 
 The unit benches test the blocks alone. The lane bench (``lane_tb``) runs byte streams
@@ -764,6 +782,50 @@ TopMetal2 spacing             5 um between wide TopMetal2 lines that run side by
 protocol models               the Murphi models of the frame buffer, run by ``make model``
                               outside CI
 ============================= ==============================================================
+
+Reset cases
+~~~~~~~~~~~
+
+The requirements name the reset cases below. Runs are the testbench's, and a random start
+means that the simulator starts every register and memory of ``ijroc`` from seeded random
+two-state values (``tests/run_bench.sh`` with ``SIMULATE_RANDOM``).
+
+========================================== ==========================================================
+Case                                       Covered by
+========================================== ==========================================================
+``core_rst_n`` alone, 200 ns               ``resets`` (8 pulses), ``reset_cases``, ``spi``, ``bist``
+``link_rst_n`` alone, 200 ns               ``resets`` (8 pulses), ``link_offsets``, ``resend``,
+                                           ``reset_cases``
+both together, 200 ns                      ``resets`` (8 pulses), ``reset_cases``, and the start of
+                                           every run
+each in mid-traffic                        ``resets`` (regions cut and output frames in flight over
+                                           24 clock phases), ``link_offsets``, ``resend``
+first record after each reset ends         ``resets`` (first link edge), ``reset_cases`` (edges 1 to
+                                           7, taken from edge 6)
+first SPI access after each reset ends     ``resets`` (a read 1 us after ``core_rst_n``, at once
+                                           after ``link_rst_n``), ``reset_cases`` (read, write and
+                                           read back)
+``bist_start`` high when a core reset ends ``reset_cases``
+output link after a link reset             ``resend``, ``resets`` (the frame sent again whole)
+random start, both resets                  ``reset_cases`` from a random start; sign-off's gate
+                                           simulation runs every run on the netlists from three
+                                           random starts and from all ones
+random start, ``core_rst_n`` alone         ``reset_cases`` with ``+core_reset_alone`` from a random
+                                           start
+random start, ``link_rst_n`` alone         no case: a link reset keeps the core's state, which is
+                                           then arbitrary
+each cycle of a lane FIFO transfer         ``resets`` (24 phases and 31 byte offsets),
+                                           ``link_offsets`` (release at bytes 1 to 32)
+each cycle of the beat FIFO and notice     ``reset_cases`` (each reset in each link cycle around the
+                                           last beat), ``buffer_assembly_tb``
+each cycle of the SPI write toggle         ``reset_cases`` (core reset 0 to 9 core cycles after edge
+                                           24, then the default and one write)
+each cycle of the SPI read toggle          ``reset_cases`` (core reset 0 to 9 core cycles after the
+                                           command byte, reads 0), ``spi``
+each cycle of a lane enable transfer       no run: the enable settles two link edges after a
+                                           release, before the receiver runs from the fifth
+no control output unknown after reset      four-state reset check
+========================================== ==========================================================
 
 Protocol models
 ---------------
@@ -829,9 +891,11 @@ D7  The beat FIFO takes no beat in reset, and the framer restarts    ``buffer_as
                                                                      frame), ``resend``
 D8  The framer reads the entries of S from the cycle after it raises ``buffer_assembly_tb`` (close
     its busy flag.                                                   racing the start, 32 delays)
-D9  S advances only after the valid bits of the released frame are   no test
-    cleared.
+D9  S advances only after the valid bits of the released frame are   ``trailer_storm`` (trailers
+    cleared.                                                         of S + 64 swept across the
+                                                                     release of S)
 === ================================================================ ==============================
 
-D9 rests on the pipeline model alone. Its case, a trailer of S + 64 in the cycles around the
-release of S, is not yet driven by any bench.
+At the pads the release of S cannot be timed to the cycle, so ``trailer_storm`` holds only the
+two ends of its sweep, and either outcome in between. A clear that comes 100 core cycles after
+the advance wipes an entry of S + 64 that must be closed, and the run fails on it.

@@ -137,8 +137,11 @@ module ijroc_tb;
       for (int k = 0; k < 4; k++) begin
         bit [8:0] entry;
         entry = streams.pop(k);
-        sensor_frame[k] = entry[8];
-        sensor_data[k] = entry[7:0];
+        // In test mode the test mode run drives the sensor pins on the shift clocks
+        if (test_mode !== 1'b1) begin
+          sensor_frame[k] = entry[8];
+          sensor_data[k] = entry[7:0];
+        end
       end
     end
   end
@@ -524,9 +527,14 @@ module ijroc_tb;
   endtask
 
   // Start from whatever state the chip powers up in
+  // The reset pads fall just after time 0, so that every asynchronous reset sees an edge
+  // from a random start as well. With +core_reset_alone only core_rst_n is pulsed.
   task automatic power_up();
+    core_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+    #1;
     core_rst_n = 1'b0;
-    link_rst_n = 1'b0;
+    link_rst_n = $test$plusargs("core_reset_alone") ? 1'b1 : 1'b0;
     spi_sclk = 1'b0;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
@@ -553,6 +561,8 @@ module ijroc_tb;
   endtask
 
   `include "ijroc_tb_tests.svh"
+  `include "ijroc_tb_tests_reset.svh"
+  `include "ijroc_tb_tests_test_mode.svh"
 
   // Watchdog and test selection
 
@@ -576,6 +586,15 @@ module ijroc_tb;
     end
     $display("test %s, core clock period %0.3f ns", test_name, core_period_ns);
     power_up();
+    if ($test$plusargs("test_mode_first")) begin
+      test_mode_episode();
+    end
+    if ($test$plusargs("trailer_storm_first")) begin
+      run_first("trailer_storm");
+    end
+    if ($test$plusargs("reset_cases_first")) begin
+      run_first("reset_cases");
+    end
     case (test_name)
       "workload": test_workload();
       "mixed": test_mixed();
@@ -589,6 +608,9 @@ module ijroc_tb;
       "resets": test_resets();
       "link_offsets": test_link_offsets();
       "resend": test_resend();
+      "trailer_storm": test_trailer_storm();
+      "reset_cases": test_reset_cases();
+      "test_mode": test_test_mode();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   end

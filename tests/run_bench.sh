@@ -1,14 +1,17 @@
 #!/bin/bash
 # Top-level testbench runs and the reference model's own check.
 # Usage: run_bench.sh [SEED] [TEST...]. Every run is built and run with Verilator; when SIMULATE
-# holds the project simulator's command (it takes -f LIST --top TOP --seed N), each run goes there too.
+# holds the project simulator's command (it takes -f LIST --top TOP --seed N), each run goes there too,
+# and with SIMULATE_RANDOM (the same, then the module to start at random) the reset cases run
+# from a random start.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD_DIR:-$root/build/bench}
+rtl=${BENCH_RTL_DIR:-$root/rtl}
 seed=${1:-1}
 shift || true
-tests=${*:-"workload mixed encoding framing full_buffer missing ecc spi bist resets link_offsets resend"}
+tests=${*:-"workload mixed encoding framing full_buffer missing ecc spi bist resets link_offsets resend trailer_storm reset_cases test_mode"}
 kit=${PDK_ROOT:?PDK_ROOT must point to the process kits}/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 
@@ -25,7 +28,7 @@ list=$build/bench.f
     echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
     echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-    ls "$root"/rtl/*.v
+    ls "$rtl"/*.v
     echo "$root/model/ijroc_model_pkg.sv"
     echo "$root/tb/ijroc_tb_pkg.sv"
     echo "+incdir+$root/tb"
@@ -84,6 +87,23 @@ if [ -n "${SIMULATE:-}" ]; then
         $SIMULATE -f "$list" --top ijroc_tb --seed "$seed" "+test=$test" "+period_ns=8.695" > "$log" 2>&1
         seconds=$(echo "$(date +%s.%N) - $start" | bc)
         record "four-state $test" "$log" "$(printf '%.2f' "$seconds")"
+    done
+fi
+
+# Reset cases from a random start of the chip, both resets and core_rst_n alone
+if [ -n "${SIMULATE_RANDOM:-}" ]; then
+    for start in "" "+core_reset_alone"; do
+        name="random start${start:+ core_rst_n alone}"
+        log=$build/random_start${start:+_core}.log
+        start_time=$(date +%s.%N)
+        $SIMULATE_RANDOM ijroc -f "$list" --top ijroc_tb --seed "$seed" "+test=reset_cases" $start \
+            "+period_ns=8.695" > "$log" 2>&1
+        status=$?
+        seconds=$(echo "$(date +%s.%N) - $start_time" | bc)
+        if [ $status -ne 0 ]; then
+            echo "BENCH FAIL: simulator exit $status" >> "$log"
+        fi
+        record "$name reset_cases" "$log" "$(printf '%.2f' "$seconds")"
     done
 fi
 

@@ -69,5 +69,13 @@ expect cell_count "^FAIL  synthesized: 64000 cells, ceiling 62000" \
 expect pad_order "^FAIL  south 0: link_clk placed, the interface gives core_clk" \
     python3 "$root/scripts/pad_order.py" --def "$cases/pad_order_swapped.def" --pinout "$root/doc/interface.rst"
 
+# shift_clk3 rising with shift_clk1, on a copy of the RTL
+rm -rf "$build/test_mode_rtl"
+cp -r "$root/rtl" "$build/test_mode_rtl"
+patch -s -p1 -d "$build/test_mode_rtl" < "$cases/test_mode_early_shift_clock.patch"
+expect test_mode "BENCH FAIL .*spi_miso changed after test_clk edge" \
+    env BENCH_BUILD_DIR="$build/test_mode" BENCH_RTL_DIR="$build/test_mode_rtl" \
+    bash "$root/tests/run_bench.sh" 1 test_mode
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
