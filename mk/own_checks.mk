@@ -7,15 +7,23 @@ include $(PROJECT_DIR)/tools/simulation.mk
 # placement. A GDS, when given, replaces the DEF for the TopMetal2 spacing.
 LAYOUT_DEF ?= $(PLACED_DEF)
 LAYOUT_SPEF_SLOW ?=
+LAYOUT_SPEF_TYPICAL ?=
 LAYOUT_SPEF_FAST ?=
 LAYOUT_GDS ?=
 FINAL_NETLIST ?= $(LAYOUT_DEF)
 RESET_NETLIST ?= $(SYNTH_NETLIST)
 
-# Shift workload
-# The activity of the scan shift simulation, as a VCD or SAIF, and the scope of the chip in it.
+# Workloads for the IR drop
+# Each mode's worst workload runs on the layout's netlist, and its activity is left in
+# IR_BUILD as SAIF. A SAIF or VCD given as SHIFT_ACTIVITY or FUNC_ACTIVITY is read instead,
+# with the chip's scope in it.
+LAYOUT_NETLIST ?= $(ROUTED_NETLIST)
+LAYOUT_CHAINS ?= $(SCAN_REPORT)
+IR_BUILD ?= $(PROJECT_DIR)/build/ir
 SHIFT_ACTIVITY ?=
 SHIFT_SCOPE ?= scan_shift_tb/dut
+FUNC_ACTIVITY ?=
+FUNC_SCOPE ?= ijroc_tb/dut
 
 PYTHON_EXE ?= python3
 OWN_BUILD := $(PROJECT_DIR)/build/own-checks
@@ -50,15 +58,38 @@ own-clock:
 own-utilization:
 	python3 $(PROJECT_DIR)/scripts/check_utilization.py $(LAYOUT_DEF)
 
-# Static IR drop in shift mode
-own-ir:
-	mkdir -p $(PROJECT_DIR)/build/own-ir
-	IR_DEF=$(LAYOUT_DEF) IR_SPEF=$(LAYOUT_SPEF_SLOW) IR_ACTIVITY=$(SHIFT_ACTIVITY) IR_SCOPE=$(SHIFT_SCOPE) \
-		IR_SDC=$(FLOW_SDC) IR_OUT=$(PROJECT_DIR)/build/own-ir \
-		openroad -no_init -threads 4 -exit $(PROJECT_DIR)/scripts/ir_drop.tcl \
-		> $(PROJECT_DIR)/build/own-ir/ir_drop.log 2>&1; \
-		status=$$?; grep -E "^(ok|FAIL|note:|shift workload|parasitics|[0-9]+ passed)" $(PROJECT_DIR)/build/own-ir/ir_drop.log; \
-		exit $$status
+# Static IR drop in both modes
+# Each mode writes IR_BUILD/ir_MODE.rpt, and the check fails where either mode does.
+IR_COMMIT = $(shell git -C $(PROJECT_DIR) rev-parse --short HEAD)$(shell git -C $(PROJECT_DIR) \
+	diff-index --quiet HEAD -- || echo " with local changes")
+
+.PHONY: ir-activity ir-reports
+
+ir-activity:
+	mkdir -p $(IR_BUILD)
+	$(if $(SHIFT_ACTIVITY),,bash $(PROJECT_DIR)/tests/power/run_activity.sh shift \
+		$(LAYOUT_NETLIST) $(IR_BUILD)/shift.saif $(LAYOUT_CHAINS))
+	$(if $(FUNC_ACTIVITY),,bash $(PROJECT_DIR)/tests/power/run_activity.sh func \
+		$(LAYOUT_NETLIST) $(IR_BUILD)/func.saif)
+
+ir-reports: ir-activity
+	@status=0; \
+	for mode in func shift; do \
+		if [ $$mode = func ]; then \
+			activity="$(or $(FUNC_ACTIVITY),$(IR_BUILD)/func.saif)"; scope=$(FUNC_SCOPE); \
+		else \
+			activity="$(or $(SHIFT_ACTIVITY),$(IR_BUILD)/shift.saif)"; scope=$(SHIFT_SCOPE); \
+		fi; \
+		IR_MODE=$$mode IR_DEF=$(LAYOUT_DEF) IR_SPEF=$(LAYOUT_SPEF_TYPICAL) IR_ACTIVITY=$$activity \
+			IR_SCOPE=$$scope IR_SDC=$(FLOW_SDC) IR_OUT=$(IR_BUILD) IR_COMMIT="$(IR_COMMIT)" \
+			openroad -no_init -threads 4 -exit $(PROJECT_DIR)/scripts/ir_drop.tcl \
+			> $(IR_BUILD)/ir_$$mode.log 2>&1 || status=1; \
+		echo "$$mode mode, $(IR_BUILD)/ir_$$mode.rpt"; \
+		grep -E "^(ok|FAIL|note:|[0-9]+ passed)" $(IR_BUILD)/ir_$$mode.log; \
+	done; \
+	exit $$status
+
+own-ir: ir-reports
 
 # TopMetal2 spacing
 own-topmetal2:

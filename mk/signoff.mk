@@ -16,12 +16,14 @@ signoff:
 signoff-run:
 	signoff run signoff/ijroc.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)
 
-# The own checks read the sign-off run's extracted parasitics and the scan shift activity.
+# The own checks read the sign-off run's extracted parasitics, and the IR drop check runs
+# both modes' workloads on the routed netlist.
 signoff-own:
 	$(MAKE) --no-print-directory scan-check SCAN_DEF=$(FINAL_DEF)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ROUTED_NETLIST)
 	$(MAKE) --no-print-directory own-checks \
-		LAYOUT_DEF=$(FINAL_DEF) LAYOUT_GDS=$(FINAL_GDS) \
+		LAYOUT_DEF=$(FINAL_DEF) LAYOUT_GDS=$(FINAL_GDS) LAYOUT_NETLIST=$(ROUTED_NETLIST) \
 		LAYOUT_SPEF_SLOW=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
+		LAYOUT_SPEF_TYPICAL=$(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef \
 		LAYOUT_SPEF_FAST=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
-		FINAL_NETLIST=$(FINAL_DEF) SHIFT_ACTIVITY=$(SCAN_BUILD)/shift.saif
+		FINAL_NETLIST=$(FINAL_DEF)

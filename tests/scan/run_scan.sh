@@ -1,6 +1,6 @@
 #!/bin/bash
 # Scan shift simulation of a stitched netlist.
-# Usage: run_scan.sh NETLIST CHAIN_REPORT [ACTIVITY_FILE]. Verilator runs it with cell models
+# Usage: run_scan.sh NETLIST CHAIN_REPORT. Verilator runs it with cell models
 # made from the Liberty file; when SIMULATE holds the project simulator's command (it takes
 # -f LIST --top TOP --seed N), the run goes there too, in four states.
 set -u
@@ -8,7 +8,6 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=$(realpath "${1:?netlist}")
 chains=$(realpath "${2:?chain report}")
-activity=${3:-}
 build=${SCAN_BUILD_DIR:-$root/build/scan}
 kit=${PDK_ROOT:?PDK_ROOT must point to the process kits}/ihp-sg13g2/libs.ref
 liberty=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -56,10 +55,9 @@ record() {
 }
 
 # Verilator
-# The build can write SAIF, which the shift-mode IR drop script reads.
 start=$(date +%s)
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -Wno-MULTIDRIVEN \
-        --x-assign unique --x-initial unique --trace-saif --trace-underscore \
+        --x-assign unique --x-initial unique \
         --top-module scan_shift_tb -f "$list" -Mdir "$build/obj" -j 4 --build-jobs 4 -o scan \
         > "$build/build.log" 2>&1; then
     echo "FAIL  build: $(grep -m 1 '%Error' "$build/build.log")"
@@ -70,17 +68,6 @@ start=$(date +%s)
 "$build/obj/scan" +verilator+rand+reset+2 $lengths > "$build/verilator.log" 2>&1
 echo "Verilator run took $(( $(date +%s) - start )) s"
 record "verilator shift" "$build/verilator.log"
-
-# Shift-mode activity
-if [ -n "$activity" ]; then
-    "$build/obj/scan" +verilator+rand+reset+2 $lengths +activity="$activity" > "$build/activity.log" 2>&1
-    if grep -q "^ACTIVITY" "$build/activity.log" && [ -s "$activity" ]; then
-        echo "activity: $(grep '^ACTIVITY' "$build/activity.log" | cut -d' ' -f2-), in $activity"
-    else
-        echo "FAIL  activity: $(tail -1 "$build/activity.log")"
-        failed=$((failed + 1))
-    fi
-fi
 
 if [ -n "${SIMULATE:-}" ]; then
     $SIMULATE -f "$list" --top scan_shift_tb --seed 1 $lengths > "$build/four_state.log" 2>&1

@@ -55,7 +55,6 @@ module scan_shift_tb;
     int last_shift;
     int edges = 0;
     int activity_shifts = 0;
-    string activity_file;
 
     // Input sequence of a chain
     // Alternating bits for two chain lengths fill the chain and bring its contents out,
@@ -112,15 +111,10 @@ module scan_shift_tb;
         end
 
         // Activity run
-        // Alternating bits alone, for ten chain lengths, so that the average over the run
-        // is within a few percent of the steady state in which every scan flip-flop
-        // toggles at every shift.
-        if ($value$plusargs("activity=%s", activity_file)) begin
-            activity_shifts = 10 * last_shift / 3;
-            void'($value$plusargs("activity_shifts=%d", activity_shifts));
+        // Alternating bits alone, with no output check. The simulator records the activity
+        // over a window that its runner picks after the chains have filled.
+        if ($value$plusargs("activity_shifts=%d", activity_shifts)) begin
             last_shift = activity_shifts;
-            $dumpfile(activity_file);
-            $dumpvars(0, dut);
         end
 
         // Shift mode with the Johnson counter cleared, then the test clock
@@ -165,9 +159,9 @@ module scan_shift_tb;
     task automatic finish_test();
         int failed = 0;
         if (activity_shifts > 0) begin
-            $dumpflush;
-            $display("ACTIVITY %0d shifts of alternating data into every chain, %0d ns", activity_shifts, $time);
+            $display("ACTIVITY %0d shifts of alternating data into every chain, %0.1f ns", activity_shifts, $realtime);
             $finish;
+            return;
         end
         for (int chain = 0; chain < CHAINS; chain++) begin
             int measured = (seen_one[chain] < 0) ? -1 : seen_one[chain] - one_at[chain];
