@@ -371,12 +371,13 @@ pad row, 180 um of pads and 60 um for the core ring and its clearance. The die i
 1,990 + 2 x 380 = 2,750 um square, with seal ring and fill.
 
 The first full pass measured more than that estimate. With scan, the standard cells took
-1.010 mm2 at placement, 58.8% of the 2,750 um die's core. The core was therefore set to
-(1.010 + 1.300) / 0.505 = 4.57 mm2, a square of 2,139 um, which places at 50.6% and leaves
-about two points for the clock tree, hold repair and ECO; the routed chip reaches 51.7%. The
-die is 2,139 + 2 x 380 = 2,900 um square (rounded to the site grid), and this outline is fixed
-from the first full pass. Each edge holds 21 pads of 80 um, 1,680 um, in the 2,260 um between
-the corner cells, with fillers between them.
+1.010 mm2 at placement, 58.8% of the 2,750 um die's core, so that pass grew the die to
+2,900 um. At RTL freeze the outline was fixed from the frozen design instead: its cells and
+SRAMs take 2.364 mm2 in the routed chip, which at 53% is a core of about 2,112 um and a die
+of at most 8.26 mm2. The die is 2,870 um square (8.237 mm2), and its core of 2,109.6 x
+2,105.5 um on the site and row grid holds the routed chip at 53.2% (run R4). Each edge holds
+21 pads of 80 um, 1,680 um, in the 2,230 um between the corner cells, with fillers between
+them.
 
 Placement
 ~~~~~~~~~
@@ -405,9 +406,12 @@ their pins on one long edge, on Metal2. Bank 2k+1 is placed N with its pins faci
 bank 2k is flipped (FS) below it, so the two face an 85 um channel that holds lane k's bank
 controller, read registers and BIST slice. The pairs are 20 um apart, and these gaps carry
 the output link to the east pads. The column is 8 x 191.34 + 4 x 85 + 3 x 20 = 1,931 um
-tall, which leaves about 30 um at each end of the 1,990 um core.
+tall, which leaves about 87 um at each end of the 2,105 um core.
 
-The two table SRAMs face each other across the framer, west of the column at mid-height.
+The two table SRAMs face each other across the framer, west of the column at mid-height,
+with 120 um between them for the framer. A strip of 130 um separates them from the column.
+Every wire from the framer to the southern channels passes the lower table through it, and
+at 80 um it held most of the global router's overflow (run R4).
 Lanes 0 and 1 sit along the west edge under their pads and lanes 2 and 3 along the north
 edge, each in a soft placement region on the straight path from its pads to its channel. The
 SPI block and its clock mux sit beside the south pads.
