@@ -27,7 +27,7 @@ FUNC_SCOPE ?= ijroc_tb/dut
 
 PYTHON_EXE ?= python3
 OWN_BUILD := $(PROJECT_DIR)/build/own-checks
-OWN_CHECKS := own-reset own-clock own-utilization own-ir own-topmetal2 own-cells own-signal-layers
+OWN_CHECKS := own-reset own-clock own-utilization own-ir own-topmetal2 own-cells own-signal-layers own-pad-order
 
 .PHONY: own-checks own-checks-test $(OWN_CHECKS)
 
@@ -104,6 +104,12 @@ own-signal-layers:
 # Cell count
 own-cells:
 	python3 $(PROJECT_DIR)/scripts/check_cell_count.py --synth $(SYNTH_NETLIST) --final $(FINAL_NETLIST)
+
+# Pad order against the interface and the committed list
+own-pad-order:
+	python3 $(PROJECT_DIR)/scripts/pad_order.py --def $(LAYOUT_DEF) \
+		--lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef --pinout $(PROJECT_DIR)/doc/interface.rst \
+		--compare $(PROJECT_DIR)/doc/pad_order.rst
 
 # Each check on a bad input
 own-checks-test:

@@ -4,7 +4,7 @@
 SIGNOFF_OUT := build/signoff/ijroc
 SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/parasitics
 
-.PHONY: signoff signoff-run signoff-own
+.PHONY: signoff signoff-run signoff-own mode-reports
 
 signoff:
 	$(MAKE) --no-print-directory gds final-def
@@ -27,3 +27,12 @@ signoff-own:
 		LAYOUT_SPEF_TYPICAL=$(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef \
 		LAYOUT_SPEF_FAST=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
 		FINAL_NETLIST=$(FINAL_DEF)
+	$(MAKE) --no-print-directory mode-reports
+
+# Worst setup and hold ends of each mode from the sign-off run's tables. The full path
+# reports stay in the run's timing/MODE/CORNER folders, and the IR reports of both modes
+# in build/ir.
+mode-reports:
+	mkdir -p build/reports
+	python3 scripts/timing_excerpt.py $(SIGNOFF_OUT) --count 10 \
+		--source "$(SIGNOFF_OUT), commit $(shell git rev-parse --short HEAD)" > build/reports/timing_by_mode.txt

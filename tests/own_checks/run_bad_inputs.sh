@@ -77,5 +77,9 @@ expect test_mode "BENCH FAIL .*spi_miso changed after test_clk edge" \
     env BENCH_BUILD_DIR="$build/test_mode" BENCH_RTL_DIR="$build/test_mode_rtl" \
     bash "$root/tests/run_bench.sh" 1 test_mode
 
+# Sign-off run without timing tables
+expect timing_excerpt "^FAIL  no timing table" \
+    python3 "$root/scripts/timing_excerpt.py" "$cases"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
