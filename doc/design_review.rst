@@ -3,11 +3,11 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and saw only
 the requirements and the plan. They worked concrete cases through it and reported the faults
-they could show. Rows R1 to R14 are their findings. Rows R15 to R19 were found afterwards by
-working further cases through the plan, and their fixes are part of the *IJsselmeer-ROC
-interface*. Runs are named by the top-level testbench's ``+test`` argument, and unit benches
-by their module name. Later changes to the architecture are reviewed the same way and added
-here.
+they could show. Rows R1 to R14 are their findings. Rows R15 to R19 are the five findings of
+a second review of the plan, and their fixes are part of the *IJsselmeer-ROC interface*. Runs
+are named by the top-level testbench's ``+test`` argument, unit benches by their module name
+and the project's own checks by their make target. Later changes to the architecture are
+reviewed the same way and added here.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +27,10 @@ here.
      - Forward crossings only to the next group, through a latch open while the sender's
        clock is low. Backward crossings to any earlier group, through a latch open while the
        sender's clock is high. Skips are not allowed.
-     - scan shift simulation (walking one, exact chain lengths), and the floorplan and scan
-       check, seen to fail on a stitched 0 to 3 crossing
+     - scan shift simulation of the final netlist (``make scan-sim``, walking one through
+       every chain, the chains that cross groups included, exact lengths), and the chain
+       check in CI (``make scan-check``), seen to fail on a stitched 0 to 3 crossing
+       (``make scan-check-test``)
    * - R2
      - Releasing ``link_rst_n`` at byte 13 of back-to-back regions starts a record there. It
        is accepted 33 bytes later with a bitmap byte as address, and the rest of the frame
@@ -36,7 +38,9 @@ here.
      - serious
      - After a reset or framing error the receiver discards bytes until the strobe has been
        low for a cycle. Trailer numbers are checked.
-     - ``link_offsets`` (release at each byte offset 1 to 32), ``framing``
+     - ``link_offsets`` (release at each byte offset 1 to 32), ``reset_cases`` (a record
+       starting on each of link edges 1 to 7 after each reset, taken whole or not at all),
+       ``framing``
    * - R3
      - With 52 bits waiting and 5 free words, a raw region writes 5 words and leaves a
        partial word. The trailer's flush has no room, so it overwrites unsent data, or no
@@ -64,13 +68,14 @@ here.
        window (R16).
      - ``full_buffer`` (65 frames on one lane while another holds the first) and
        ``buffer_assembly_tb`` (64 unsent frames, then a 65th), both checking every frame's
-       data
+       data, and ``trailer_storm`` (trailers of S + 64 swept across the release of S)
    * - R6
      - After a link reset a frame is resent, but its sent words were already freed and
        overwritten by a later frame, which goes out with valid check bits.
      - serious
      - A frame's words are freed only after its last beat has left ``out_data``.
-     - ``resend`` (link reset in mid-frame once the buffer has filled and is reused) and
+     - ``resend`` (link reset in mid-frame once the buffer has filled and is reused),
+       ``reset_cases`` (each reset in each link cycle around the last beat of a frame) and
        ``buffer_assembly_tb``
    * - R7
      - A core reset clears the core-side edge detector of the SPI write toggle, which then
@@ -80,8 +85,10 @@ here.
      - Toggle and held registers are reset by ``core_rst_n``. The core side follows the
        synchronized toggle while in reset. ``spi_cs_n`` clears only the bit counter and
        shift register.
-     - ``spi`` (write, core reset, read the default, then a write during a reset) and
-       ``ctrl_spi_tb``, which counts one core write strobe per SPI write
+     - ``spi`` (write, core reset, read the default, then a write during a reset),
+       ``reset_cases`` (a core reset in each of 10 core cycles of a write's crossing, then
+       the default and exactly one write) and ``ctrl_spi_tb``, which counts one core write
+       strobe per SPI write
    * - R8
      - ``spi_miso`` launched on the falling edge through the central clock mux has 7.0 ns
        for about 7.4 ns of pad, trunk, mux, tree, clock-to-output and 8 pF pad at the slow
@@ -89,14 +96,17 @@ here.
      - serious
      - SPI block and its clock mux beside the south pads, ``spi_miso`` launched on the
        rising edge.
-     - sign-off timing in func mode at the slow corner
+     - sign-off timing in func mode at the slow corner, with the 40 ns budget on
+       ``spi_miso``
    * - R9
      - A 70 um bank channel faces 696 SRAM pins, and about 294 signals must leave it, 142 of
        them BIST ports driven from the central controller, against about 224 usable tracks.
      - serious
      - A BIST slice in each channel drives its pair's BIST ports and compares locally.
        Channels widened to 85 um, gaps between pairs narrowed to 20 um.
-     - global route of the first placement, channel overflow read from the congestion map
+     - global-route trial on placement P2 (28 gcell edges over the derated capacity, all with
+       free tracks, at the channel mouths), and the floorplan check, which holds every
+       channel at 85 um and every gap at 20 um
    * - R10
      - The cell ceiling of 62,000 in the limits lets 93,000 cells pass against a plan of
        about 31,000, and there are no goals on insertion delay, skew or utilization.
@@ -106,8 +116,8 @@ here.
        parameter. Insertion delay, skew and utilization are measured by the project's
        scripts, because the sign-off figures count the bounding box and only one level's
        registers.
-     - cell count in the run table at each synthesis, with the clock tree measurement and the
-       floorplan check in ``make signoff``
+     - cell count in the run table at each synthesis, and ``own-cells``, ``own-clock`` and
+       ``own-utilization`` in ``make signoff``
    * - R11
      - The selector thresholds were stated two ways. At 32 isolated hits the tie rule picks
        the address list but the other wording picks raw, and likewise at 21 runs.
@@ -120,7 +130,8 @@ here.
      - minor
      - 380 um a side (140 + 180 + 60), die near 2,750 um, outline fixed from the first full
        pass.
-     - floorplan script, die area goal, floorplan and scan check
+     - sign-off's die area goal (8.26 mm2 at most), and the floorplan check (utilization
+       within 5 points of 53%)
    * - R13
      - The output pads' Liberty capacitance limit (about 2.1 pF) is below the 8 pF board
        load, so the electrical check fails.
@@ -134,22 +145,25 @@ here.
      - minor
      - One bank pair or the frame table at a time, with an idle cycle around A_BIST_EN
        changes.
-     - ``bist`` and the netlist self-test
+     - ``ctrl_bist_tb`` (one group at a time, an idle cycle around each A_BIST_EN change),
+       ``bist``, and sign-off's gate simulation of ``bist`` on the final netlist
    * - R15
      - After a link reset all four trailers of a frame are lost. No lane closes the frame,
        the timeout only started once some lane had closed it, and the output hangs.
      - serious
      - The timeout starts when any enabled lane has closed the frame or a later one. The
        frame then goes out with each absent lane marked missing, even all four.
-     - ``missing`` (all trailers of a frame lost), ``resets`` and ``buffer_assembly_tb``
-       (timeout with all lanes missing)
+     - ``missing`` (the trailers of frame 4 lost on every lane, the frame sent with all four
+       missing) and ``buffer_assembly_tb`` (timeout with every lane missing, and unsent
+       entries arming the timeout while no lane has closed S)
    * - R16
      - The limit of 64 counted unsent frames, so frame 65 could overwrite the table entry of
        unsent frame 1, which has the same index.
      - serious
      - Admission by a window, ``(G - S) mod 256 < 64``, with S the next frame to send.
-     - ``full_buffer`` (65th frame outside the window), ``buffer_assembly_tb`` and the
-       Murphi buffer model
+     - ``full_buffer`` (65th frame outside the window), ``trailer_storm`` (trailers of
+       S + 64 lost before the header of S and closed after that of S + 1),
+       ``buffer_assembly_tb`` and the Murphi buffer model
    * - R17
      - When a trailer is lost, the hits after it land in the wrong frame.
      - serious
@@ -168,4 +182,6 @@ here.
      - minor
      - The specification gives 210 dense regions a lane for one frame and, separately, the
        burst figure for short frames with its frame size.
-     - ``full_buffer`` (first drop at region 211) and ``workload``
+     - ``full_buffer`` (first drop at region 211), and ``workload`` (200 dense regions a lane
+       in frames of 25, none dropped). The burst figures for short frames are derived and not
+       measured by any run.

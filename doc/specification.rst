@@ -519,7 +519,7 @@ lockup latch, and only two kinds of crossing are allowed:
 Crossing                       Latch open while           Cell
 ============================== ========================== ==============
 forward, group g to g + 1      the sender's clock is low  sg13g2_dllrq_1
-backward, to any earlier group the sender's clock is high sg13g2_dlhq_1
+backward, to any earlier group the sender's clock is high sg13g2_dlhrq_1
 ============================== ========================== ==============
 
 Each phase is high for 25 ns. A forward latch opens 25 ns after the sender's edge and so
