@@ -127,7 +127,8 @@ A record is a run of consecutive bytes with ``sensorK_frame`` high.
   Ignored bytes are not counted anywhere.
 * A region record cut by ``link_rst_n`` is dropped. It is counted in ``DROPPED_k`` if the
   ``link_clk`` edge that sampled its first byte came 5 or more cycles before the reset pad
-  fell. A record that started later may vanish without a count.
+  fell. A record that started later may vanish without a count. A region record whose last
+  byte was sampled 5 or more cycles before the reset pad fell is not cut and is kept whole.
 
 A lane whose enable bit is clear ignores its link. A region record cut by disabling its
 lane is dropped when the next record arrives, and after the lane is enabled again the

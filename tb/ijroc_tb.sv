@@ -460,6 +460,9 @@ module ijroc_tb;
   endtask
 
   // Records around a link reset: cut ones may be dropped, later ones of the same strobe run are ignored
+  // A byte reaches the assembler up to 5 link cycles after the edge that samples it, so a
+  // record is kept whole only if its last byte was sampled 5 or more cycles before the reset
+  // fell. That is the bound the interface gives for the first byte of a counted cut record.
   function automatic void link_reset_effects(longint assert_cycle, longint release_cycle);
     foreach (expected_frames[f]) begin
       for (int k = 0; k < 4; k++) begin
@@ -469,7 +472,7 @@ module ijroc_tb;
         foreach (lane.records[i]) begin
           region_record record;
           record = lane.records[i];
-          if (record.end_cycle < assert_cycle - 4) begin
+          if (record.end_cycle < assert_cycle - 5) begin
             kept.push_back(record);
           end
           else if (record.start_cycle <= assert_cycle - 5) begin
@@ -527,11 +530,14 @@ module ijroc_tb;
   endtask
 
   // Start from whatever state the chip powers up in
-  // The reset pads fall just after time 0, so that every asynchronous reset sees an edge
-  // from a random start as well. With +core_reset_alone only core_rst_n is pulsed.
+  // The reset pads fall and spi_cs_n rises just after time 0, so that every asynchronous
+  // reset sees an edge from a random start as well. Without that edge the simulator leaves
+  // the SPI bit counter at its random start until the first frame ends. With
+  // +core_reset_alone only core_rst_n is pulsed.
   task automatic power_up();
     core_rst_n = 1'b1;
     link_rst_n = 1'b1;
+    spi_cs_n = 1'b0;
     #1;
     core_rst_n = 1'b0;
     link_rst_n = $test$plusargs("core_reset_alone") ? 1'b1 : 1'b0;
