@@ -2,7 +2,8 @@
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
-NUM_CORES ?= 4
+# Layout runs repeat exactly only at one thread count, and the recorded runs used eight.
+NUM_CORES ?= 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 RTL_FILES := $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
