@@ -4,6 +4,9 @@
 SIGNOFF_OUT := build/signoff/ijroc
 SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/parasitics
 
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-run signoff-own mode-reports
 
 signoff:
@@ -14,7 +17,7 @@ signoff:
 	exit $$status
 
 signoff-run:
-	signoff run signoff/ijroc.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)
+	signoff run signoff/ijroc.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # The own checks read the sign-off run's extracted parasitics, and the IR drop check runs
 # both modes' workloads on the routed netlist.

@@ -4,17 +4,17 @@ ijroc,bench_burst_end_ns,133478
 ijroc,bench_burst_start_ns,1217.6
 ijroc,bench_output_end_ns,294943
 ijroc,bench_region_cycles,33
-ijroc,cell_area_um2,1.0644e+06
-ijroc,core_area_um2,4.56903e+06
-ijroc,die_area_um2,8.41e+06
-ijroc,excepted_endpoints,12292
+ijroc,cell_area_um2,1.06325e+06
+ijroc,core_area_um2,4.44168e+06
+ijroc,die_area_um2,8.2369e+06
+ijroc,excepted_endpoints,12334
 ijroc,exceptions,12
-ijroc,hold_slack_ns,0.030391
+ijroc,hold_slack_ns,0.036683
 ijroc,max_delays_ns,21.195
 ijroc,multicycles,7
 ijroc,period_ns,8.695
-ijroc,power_mw,70.7948
+ijroc,power_mw,70.7555
 ijroc,setup_slack_ns,0
 ijroc,synth_cells,43866
 ijroc,timed_endpoints,53269
-ijroc,wire_length_um,3.66068e+06
+ijroc,wire_length_um,3.59828e+06
