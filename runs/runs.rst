@@ -109,3 +109,23 @@ own count after detailed routing. Area is the standard-cell area.
      - 0
      - 1.06
      - ``signoff_whole_runs.rst``
+   * - G1 2,870 um die, 80 um strip beside the frame tables
+     - ``94c03da`` with an 80 um strip
+     - global route
+     - -
+     - -
+     - -
+     - 169 edges
+     - -
+     - 1.05
+     - ``outline_r4.rst``
+   * - R4 53% outline, 130 um strip, ring 9 um off the core, shift branches balanced (sign-off S4)
+     - ``a984757``
+     - GDS
+     - met
+     - 0
+     - +0.037
+     - 35 edges
+     - 0
+     - 1.06
+     - ``outline_r4.rst``, ``signoff_whole_runs.rst``

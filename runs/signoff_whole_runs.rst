@@ -58,3 +58,25 @@ passed but the three that stand in the pending list::
 
 RTL freeze is declared at ``b161daa``, the RTL of S2 and S3. The runs since then changed
 only the flow, the checks and the records.
+
+S4 is the whole run on R4, the 53% outline (``a984757``, with the bench of ``14dc212``), with
+eight tool jobs, in 39 minutes. Every check passed but one::
+
+    PASS  slack        42 of 42 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 3, 13, 24, 30 (all); survivor 103 (control)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          21 of 21 items passed
+    OPEN  routing      5 of 6 items passed
+            fail top_layer: 67 nets above Metal5: bist_done on TopMetal2 at 2065.000 105.000 um, ...
+    N/A   levels       no macro is a hardened block with a gds and no netlist; nothing fails
+                       under the pending row ijroc:levels:sg13g2_* in signoff 1.6d: remove the
+                       row if its fault is mended
+    SIGNOFF OPEN ijroc (not signed off): 28 passed; open: routing; not applicable: frozen,
+      rebuilt, levels, faults, record
+
+The installed command no longer asks the kit's I/O cells for runs of their own, so the
+levels row left the pending list. The die area goal passes at 8.2369 mm2 (at most 8.26),
+mutants at 86.7% (26 of 30), hold at +0.037 ns in func and +0.092 ns in shift, and functional
+IR at 0.42% VDD and 0.38% VSS of the workload's 70.8 mW. The density deck reads Activ at
+35.85% against its 35% minimum.
