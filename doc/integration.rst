@@ -21,7 +21,7 @@ The pad order is the one the interface gives in its section Pads, and the pad ri
 places it in that order. Counting from the southwest corner, the west and east edges run south
 to north and the north and south edges west to east. Bit 0 of every bus comes first. The
 generated *Pad order* table gives every pad with its cell and the centre of its bond pad as
-the final layout places it, at a pitch of 105 um in run R4. ``make pad-order`` writes it from
+the final layout places it, at a pitch of 105 um in run R5. ``make pad-order`` writes it from
 the final DEF, and ``make pad-order-check`` compares it with the interface.
 
 .. list-table:: Signal pads
@@ -172,10 +172,11 @@ Inside the ring, TopMetal1 and TopMetal2 straps 4 um wide at a 75.6 um pitch fee
 rails, and Metal5 straps cross the SRAMs' supply pins. The pad ring takes its own supplies by
 abutment from the IOVDD and IOVSS pads.
 
-In the whole sign-off run S3 on layout R3, the functional workload drew 70.8 mW. On R4 the
-project's IR check reads a static drop of 0.52% on VDD and 0.47% on VSS at 1.25 times the
-functional workload's power, and 0.35% and 0.32% in shift, against 2%. The SRAMs' share of
-the power rests on the kit's abstract models and is an estimate.
+In the whole sign-off run S5 on the released layout R5, the functional workload drew 70.8 mW,
+53.1 mW of it in the core, and the static drop at that power was 0.42% on VDD and 0.38% on
+VSS. At 1.25 times each mode's power the project's IR check reads 0.52% and 0.47% in func and
+0.35% and 0.32% in shift (39.7 mW of core power), against 2%. The SRAMs' share of the power
+rests on the kit's abstract models and is an estimate.
 
 Clocks
 ------
@@ -387,7 +388,7 @@ Chains
 There are 16 chains, four a group, balanced within one flop. Chain c shifts in from
 ``sensor(c/4)_data[c%4]`` and out on ``out_data[c]``. The chains are stitched by location after
 global placement, so their lengths and crossings follow the layout. The table below is the
-stitching report of run R3, the routed layout on the 2,900 um die.
+stitching report of run R5, the released layout.
 
 ===== ===== =================== ================ ====== ====================================
 Chain Group Scan in             Scan out         Length Crossings
@@ -398,12 +399,12 @@ Chain Group Scan in             Scan out         Length Crossings
 3     0     ``sensor0_data[3]`` ``out_data[3]``  627    none
 4     1     ``sensor1_data[0]`` ``out_data[4]``  627    none
 5     1     ``sensor1_data[1]`` ``out_data[5]``  627    none
-6     1     ``sensor1_data[2]`` ``out_data[6]``  627    1 to 0, 0 to 1 (25 flops of group 0)
-7     1     ``sensor1_data[3]`` ``out_data[7]``  627    none
-8     2     ``sensor2_data[0]`` ``out_data[8]``  627    none
+6     1     ``sensor1_data[2]`` ``out_data[6]``  627    none
+7     1     ``sensor1_data[3]`` ``out_data[7]``  627    1 to 0, 0 to 1 (25 flops of group 0)
+8     2     ``sensor2_data[0]`` ``out_data[8]``  627    2 to 1, 1 to 2 (35 flops of group 1)
 9     2     ``sensor2_data[1]`` ``out_data[9]``  627    none
 10    2     ``sensor2_data[2]`` ``out_data[10]`` 627    none
-11    2     ``sensor2_data[3]`` ``out_data[11]`` 627    2 to 1, 1 to 2 (35 flops of group 1)
+11    2     ``sensor2_data[3]`` ``out_data[11]`` 627    none
 12    3     ``sensor3_data[0]`` ``out_data[12]`` 627    none
 13    3     ``sensor3_data[1]`` ``out_data[13]`` 626    none
 14    3     ``sensor3_data[2]`` ``out_data[14]`` 626    none
@@ -553,10 +554,8 @@ the chains in the DEF against it.
 Open items
 ----------
 
-The chip is not signed off. The last whole sign-off run on record, S3 on layout R3, ended
-open with three failing checks. The pending list now holds two of them, both faults of the
-sign-off command that the pad ring meets. It counts the signal ports on the bond pads'
-TopMetal2 as routing above Metal5, and it asks the kit's layout-only I/O corner and filler
-cells for sign-off runs of their own. The third, the mutant bar, has left the list. The
-project's own clock, TopMetal2 and IR checks pass on R4, and a whole sign-off run on R4 is
-still to be recorded.
+The chip is not signed off. The whole sign-off run S5 of release 1.0 ends open with one
+failing check, a fault of the sign-off command that the pad ring meets. It counts the signal
+ports on the bond pads' TopMetal2 as routing above Metal5. The project's own check finds no
+routed signal or clock wire above Metal5. Every other check of the command, and every check
+of the project, passes on R5.

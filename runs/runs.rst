@@ -129,3 +129,13 @@ own count after detailed routing. Area is the standard-cell area.
      - 0
      - 1.06
      - ``outline_r4.rst``, ``signoff_whole_runs.rst``
+   * - R5 release 1.0, built from a clean checkout (sign-off S5)
+     - ``5b850fa``
+     - GDS and views
+     - met
+     - 0
+     - +0.037
+     - 35 edges
+     - 0
+     - 1.06
+     - ``release_1_0.rst``

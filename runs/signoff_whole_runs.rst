@@ -80,3 +80,10 @@ levels row left the pending list. The die area goal passes at 8.2369 mm2 (at mos
 mutants at 86.7% (26 of 30), hold at +0.037 ns in func and +0.092 ns in shift, and functional
 IR at 0.42% VDD and 0.38% VSS of the workload's 70.8 mW. The density deck reads Activ at
 35.85% against its 35% minimum.
+
+S5 is the release run, ``make signoff`` from a clean checkout of ``5b850fa`` on the layout R5
+that it built, in 56 minutes with the views. Its figures equal S4's in every recorded figure
+(``runs/signoff.csv``), and its final DEF equals R4's byte for byte. It ends in SIGNOFF OPEN
+with 27 checks passing and the routing row open; the lock check had nothing to compare in a
+clone outside the project's workspace. ``release_1_0.rst`` has the report lines, the worst
+paths by mode and the IR drop by mode.
