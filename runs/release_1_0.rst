@@ -16,7 +16,6 @@ tree, so the flow repeats exactly at its fixed thread count.
     PASS  drc          3 of 3 items passed
     PASS  lvs          21 of 21 items passed
     OPEN  routing      5 of 6 items passed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     SIGNOFF OPEN ijroc (not signed off): 27 passed; open: routing; not applicable: lock,
       frozen, rebuilt, levels, faults, record
 
