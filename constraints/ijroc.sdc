@@ -133,8 +133,8 @@ if {$mode eq "shift"} {
 # Output link
 # The SPI block, the BIST controller and the output link shift with group 3, the common
 # group. In shift mode out_data[c] carries chain c of group c/4, and out_valid comes from
-# the output link. The tester samples each a quarter period before the next rising edge of
-# its group.
+# the output link. The tester samples each a quarter period after the rising edge of its
+# group, so the output delay is the other three quarters.
 set common_group 3
 if {$functional} {
     set link_outputs [get_ports {out_valid out_data[*]}]

@@ -87,8 +87,8 @@ lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", f
 model = ["views/bondpad_70x70.v"]
 
 # Ports in shift mode
-# The tester drives each group's pins a quarter period after its edge and samples a
-# quarter period before the next.
+# The tester drives each group's input pins and samples its output pins a quarter period
+# after the group's edge.
 
 [[timing.port]]
 name = ["sensor*", "spi_mosi", "spi_cs_n"]
