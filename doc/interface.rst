@@ -9,8 +9,10 @@ Pads
 ----
 
 Every signal goes through an IHP I/O cell. Inputs use ``sg13g2_IOPadIn`` and outputs
-``sg13g2_IOPadOut16mA``. Pads are listed counter-clockwise from the southwest corner
-along each edge.
+``sg13g2_IOPadOut16mA``. Each edge is listed from its southwest end, so the west and east
+edges run from south to north and the north and south edges from west to east. A bus
+written as ``[7:0]`` takes its pads in the order bit 0, bit 1 and so on, bit 0 nearest the
+start of the edge.
 
 .. list-table:: Signal pads
    :header-rows: 1
