@@ -749,8 +749,9 @@ trailer_storm bursts of 56 empty frames closed on all lanes in step 2 link cycle
 reset_cases   a record starting on each of link edges 1 to 7 after each reset and both, taken
               from edge 6 on; a core reset in each of 10 core cycles of an SPI write's and an SPI
               read's crossing; a link reset during SPI reads; each reset around the last beat of
-              a frame; ``bist_start`` high when ``core_rst_n`` ends. Sign-off runs it ahead of
-              ``resets`` (``+reset_cases_first``).
+              a frame; each reset in each of 9 link cycles of a lane enable's crossing, with a
+              record on the lane from edge 6; ``bist_start`` high when ``core_rst_n`` ends.
+              Sign-off runs it ahead of ``resets`` (``+reset_cases_first``).
 ============= ==================================================================================
 
 The unit benches test the blocks alone. The lane bench (``lane_tb``) runs byte streams
@@ -826,8 +827,10 @@ each cycle of the SPI write toggle         ``reset_cases`` (core reset 0 to 9 co
                                            24, then the default and one write)
 each cycle of the SPI read toggle          ``reset_cases`` (core reset 0 to 9 core cycles after the
                                            command byte, reads 0), ``spi``
-each cycle of a lane enable transfer       no run: the enable settles two link edges after a
-                                           release, before the receiver runs from the fifth
+each cycle of a lane enable transfer       ``reset_cases`` (each reset 0 to 8 link cycles after
+                                           edge 24 of a write that clears a lane's enable bit and
+                                           of one that sets it, then ``CONTROL`` read back and a
+                                           record from link edge 6 taken or ignored to match)
 no control output unknown after reset      four-state reset check
 ========================================== ==========================================================
 

@@ -209,6 +209,15 @@ task automatic reset_cases();
     reset_at_last_beat(1'b1, offset, frame);
   end
 
+  // each reset in each link cycle of a lane enable's crossing
+  // The write reaches CONTROL within 8 core cycles of its last SPI edge and the link side two
+  // link edges later, so 9 cycles take the reset across the whole crossing and past it.
+  for (int offset = 0; offset < 9; offset++) begin
+    enable_cut_by_reset(1'b0, 1'b1, offset, frame);
+    enable_cut_by_reset(1'b1, 1'b0, offset, frame);
+    enable_cut_by_reset(1'b1, 1'b1, offset, frame);
+  end
+
   // bist_start high while a core reset ends starts the self-test
   wait_frames_below(0, 100000.0);
   monitor_hold = 1'b1;
@@ -383,6 +392,77 @@ task automatic reset_at_last_beat(bit core, int offset, inout int frame);
     #1000;
   end
   wait_link_cycles(8);
+endtask
+
+// A CONTROL write that disables one lane, then one that enables it again, each with a reset
+// starting the given number of link cycles after the write's last SPI edge
+task automatic enable_cut_by_reset(bit core, bit link, int offset, inout int frame);
+  int lane;
+  real delay_ns;
+  lane = (offset + 2 * int'(core) + int'(link)) % 4;
+  delay_ns = real'(offset) * 20.0 + real'(offset % 5) * 3.7;
+  enable_write_with_reset(4'hF & ~(4'b0001 << lane), lane, core, link, delay_ns, frame);
+
+  // a core reset has enabled the lane again
+  if (lanes_enabled[lane]) begin
+    wait_frames_below(0, 100000.0);
+    set_control(4'hF & ~(4'b0001 << lane));
+  end
+  enable_write_with_reset(4'hF, lane, core, link, delay_ns, frame);
+endtask
+
+// The write stands after a link reset alone and is undone by a core reset, which restores
+// the default. From the sixth link edge after the release the lane must take a record if
+// CONTROL reads it enabled and ignore one if not.
+task automatic enable_write_with_reset(bit [3:0] enables, int lane, bit core, bit link,
+                                       real delay_ns, inout int frame);
+  real release_ns;
+  wait_streams_below(0);
+  wait_frames_below(0, 100000.0);
+  release_ns = 0.0;
+  fork
+    spi_write(ADDRESS_CONTROL, {12'h000, enables});
+    begin
+      repeat (24) @(posedge spi_sclk);
+      #(delay_ns);
+      pulse_resets(core, link, 200.0);
+      release_ns = $realtime;
+      if (core) begin
+        frame = 0;
+      end
+      else begin
+        lanes_enabled = enables;
+      end
+      records_after_release(lane, frame);
+    end
+  join
+  if ($realtime < release_ns + 1000.0) begin
+    #(release_ns + 1000.0 - $realtime);
+  end
+  expect_register(ADDRESS_CONTROL, {12'h000, lanes_enabled});
+endtask
+
+// A region record on the lane and trailers on every lane, each first sampled on the sixth
+// link edge after the release
+// A record taken on a disabled lane leaves its region or trailer in the lane's next frame.
+task automatic records_after_release(int lane, inout int frame);
+  longint first;
+  first = reset_release_cycle + 5;
+  for (int k = 0; k < 4; k++) begin
+    streams.push_idle(k, int'(first - streams.next_cycle(k)));
+  end
+  if (lanes_enabled[lane]) begin
+    send_region(lane, frame, region_source::random(region_source::sparse($urandom_range(0, 6))), FATE_REQUIRED);
+    for (int k = 0; k < 4; k++) begin
+      send_trailer(k, frame, k == lane);
+    end
+    frame++;
+  end
+  else begin
+    streams.push_region(lane, region_source::random(region_source::sparse($urandom_range(0, 6))));
+    streams.push_byte(lane, 1'b1, 8'(frame));
+    streams.push_idle(lane, 1);
+  end
 endtask
 
 task automatic wait_for_bist();

@@ -77,6 +77,14 @@ expect test_mode "BENCH FAIL .*spi_miso changed after test_clk edge" \
     env BENCH_BUILD_DIR="$build/test_mode" BENCH_RTL_DIR="$build/test_mode_rtl" \
     bash "$root/tests/run_bench.sh" 1 test_mode
 
+# Lane enable synchronizer of six stages, on a copy of the RTL
+rm -rf "$build/enable_rtl"
+cp -r "$root/rtl" "$build/enable_rtl"
+patch -s -p1 -d "$build/enable_rtl" < "$cases/enable_sync_six_stages.patch"
+expect enable_sync "BENCH FAIL .*status 1 (header: 1 regions, 1 dropped)" \
+    env BENCH_BUILD_DIR="$build/enable_sync" BENCH_RTL_DIR="$build/enable_rtl" \
+    bash "$root/tests/run_bench.sh" 1 reset_cases
+
 # Sign-off run without timing tables
 expect timing_excerpt "^FAIL  no timing table" \
     python3 "$root/scripts/timing_excerpt.py" "$cases"
