@@ -87,3 +87,9 @@ that it built, in 56 minutes with the views. Its figures equal S4's in every rec
 with 27 checks passing and the routing row open; the lock check had nothing to compare in a
 clone outside the project's workspace. ``release_1_0.rst`` has the report lines, the worst
 paths by mode and the IR drop by mode.
+
+S6 is a partial run after release 1.0, on the bench that adds a reset in each cycle of a lane
+enable's transfer (``--only lock,design,bench,coverage,mutants``). All five checks pass:
+bench 18 of 18 items, lines 98.9% and branches 97.9% covered, mutants 86.7% (26 of 30) and
+control 95%. The same bench passed sign-off's gate simulation, 24 of 24 items, on the
+synthesized and the final netlist of R5.
