@@ -397,6 +397,17 @@ Registers
      - RO
      - 0
      - bit 0 done, bit 1 fail, bits 6:2 failing memory group
+   * - 0x06
+     - ``SEND_STATUS``
+     - RO
+     - 0
+     - bits 7:0 S, the next frame the output link will send, and bit 8 set while S is being
+       sent (release 1.1)
+   * - 0x08 + k
+     - ``EXPECTED_k``
+     - RO
+     - 0
+     - bits 7:0 the expected frame E of lane k (release 1.1)
    * - 0x10 + k
      - ``REGIONS_k``
      - RC
@@ -456,6 +467,34 @@ When requests meet on one register in one core cycle, the outcome is fixed:
 
 The configuration registers (``CONTROL``, ``TIMEOUT``, ``ECC_INJECT``) are held in three
 copies, each with its own voter.
+
+Frame status
+~~~~~~~~~~~~
+
+``SEND_STATUS`` and ``EXPECTED_k`` let the readout system see where each lane stands in
+the frame sequence without a reset. A lane that has fallen out of step with the others
+shows an ``EXPECTED_k`` behind or ahead of its neighbours, while S shows how far the output
+link has got. Release 1.0 has neither register, and reads of 0x06 and 0x08 to 0x0B return 0
+there.
+
+S and E follow the rules of the section Frame buffer:
+
+* After ``core_rst_n``, S and every E are 0 and the sending bit is clear.
+* E of lane k becomes T + 1 when a trailer with number T reaches the lane's buffer, whether
+  the trailer closes the frame, closes it as lost, or closes frames E to T as missing. A
+  framing error, a dropped region, a frame timeout and ``link_rst_n`` leave E unchanged,
+  and so does clearing the lane's enable bit.
+* The sending bit is set from the moment that the chip starts to send S, once every
+  enabled lane has closed S or its timeout has expired. It is cleared in the core cycle in
+  which S is released and becomes S + 1, so a read never shows S + 1 with the bit still set
+  for the frame before.
+* ``link_rst_n`` keeps S, every E and the sending bit. A frame cut by it is sent again with
+  the bit set throughout.
+
+A read takes the whole register in one core cycle, so S and its sending bit always belong
+together. That cycle lies between the 8th and the 9th rising edge of ``spi_sclk`` of the
+read frame. Where S, the sending bit or E changes at the end of that core cycle, the read
+returns the value from before the change.
 
 Resets
 ------
