@@ -49,3 +49,7 @@ include tools/ci.mk
 
 # Whole sign-off, outside CI
 include mk/signoff.mk
+
+# Release 1.1 as an ECO on the release 1.0 layout
+include mk/eco.mk
+include tools/eco.mk
