@@ -57,7 +57,7 @@ ECO_PARASITICS := $(ECO_SIGNOFF_OUT)/parasitics
 
 eco-signoff:
 	$(MAKE) --no-print-directory gds final-def
-	$(MAKE) --no-print-directory eco-gds eco-def eco-netlist
+	$(MAKE) --no-print-directory eco-gds eco-def eco-netlist eco-picture
 	$(MAKE) --no-print-directory eco-signoff-run; \
 	status=$$?; \
 	$(MAKE) --no-print-directory eco-own || status=1; \
