@@ -129,8 +129,13 @@ A record is a run of consecutive bytes with ``sensorK_frame`` high.
   Ignored bytes are not counted anywhere.
 * A region record cut by ``link_rst_n`` is dropped. It is counted in ``DROPPED_k`` if the
   ``link_clk`` edge that sampled its first byte came 5 or more cycles before the reset pad
-  fell. A record that started later may vanish without a count. A region record whose last
-  byte was sampled 5 or more cycles before the reset pad fell is not cut and is kept whole.
+  fell, and it vanishes without a count if that edge came less than 4 cycles before. In
+  between, the record may be counted or vanish, depending on where in the cycle the pad
+  falls and on the phase of ``core_clk``. In the same way, a region record whose last byte
+  was sampled 5 or more cycles before the reset pad fell is kept whole, one whose last byte
+  was sampled less than 4 cycles before is cut, and one in between may be either. A trailer
+  sampled less than 5 cycles before the reset pad fell may be lost, and its frame is then
+  not closed.
 
 A lane whose enable bit is clear ignores its link. A region record cut by disabling its
 lane is dropped when the next record arrives, and after the lane is enabled again the
@@ -491,10 +496,28 @@ S and E follow the rules of the section Frame buffer:
 * ``link_rst_n`` keeps S, every E and the sending bit. A frame cut by it is sent again with
   the bit set throughout.
 
-A read takes the whole register in one core cycle, so S and its sending bit always belong
-together. That cycle lies between the 8th and the 9th rising edge of ``spi_sclk`` of the
-read frame. Where S, the sending bit or E changes at the end of that core cycle, the read
-returns the value from before the change.
+A read takes the whole register at one core clock edge, so S and its sending bit always
+belong together. That edge comes 25 to 45 ns after the 8th rising edge of ``spi_sclk`` in
+the read frame. Where S, the sending bit or E changes at that same edge, the read returns
+the value from before the change.
+
+The values change at these times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Time
+   * - the ``link_clk`` edge that samples a trailer byte on ``sensorK_data``
+     - ``EXPECTED_k`` taking T + 1
+     - 150 to 520 ns, the later end when a region record comes right before the trailer
+   * - the ``link_clk`` edge of the last beat of frame S on ``out_data``
+     - S becoming S + 1 and the sending bit clearing, at one core clock edge
+     - 40 to 70 ns
+   * - the sending bit being set
+     - the header of S on ``out_data``
+     - 100 ns or more, and at most 250 ns unless other lanes' closes are queued
 
 Resets
 ------

@@ -906,3 +906,94 @@ D9  S advances only after the valid bits of the released frame are   ``trailer_s
 At the pads the release of S cannot be timed to the cycle, so ``trailer_storm`` holds only the
 two ends of its sweep, and either outcome in between. A clear that comes 100 core cycles after
 the advance wipes an entry of S + 64 that must be closed, and the run fails on it.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the frame status registers ``SEND_STATUS`` and ``EXPECTED_k`` of the
+interface, so that the readout system can find a lane that has fallen out of step without
+resetting the chip. Nothing else of the chip's behaviour changes.
+
+Frame status registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both values already exist as registers in the core clock domain. S and the sending bit come
+from the framer's voted sequence state (``send_frame`` and ``send_busy``, which the bank
+controllers already read), and E from each bank controller's ``expected`` register. The
+change brings them to the register file and widens its read multiplexer by five addresses,
+so the only registers whose next state changes are the 16 bits of ``read_data``, and of
+those only bits 8 to 0. No register, port or crossing is added. The read multiplexer is
+loaded at the core clock edge that takes the read, so a read sees the register values from
+before that edge, which gives the rule for a read in the cycle of a change.
+
+The new paths start at the framer's sequence copies, the bank controllers' ``expected``
+registers and the held command address, and end at ``read_data``. Once the ECO has sized
+and buffered the new gates they meet the 8.7 ns period at the slow corner with 0.30 ns to
+spare (``read_data[3]``), against 0.50 ns for the worst path of release 1.0.
+
+The testbench of release 1.1 adds two episodes ahead of existing runs, so the bench keeps
+its 12 runs:
+
+=================== ===========================================================================
+Episode             What it checks
+=================== ===========================================================================
+frame_status        a trailer mismatch on lane 3 (E from 3 to 8, frames 3 to 7 sent with the lane
+                    missing), a frame timeout that moves S while the silent lane keeps its E,
+                    reads across and right after link resets with the lanes out of step, a frame
+                    cut by a link reset read as being sent, reads 1 us after core resets, and
+                    writes to the new addresses ignored. Runs ahead of ``missing``
+                    (``+frame_status_first``).
+status_sweeps       reads stepped by 2.5 ns across the change of an ``EXPECTED_k``, the setting of
+                    the sending bit and the release of S, each returning the old or the new value
+                    and changing once. Runs ahead of ``ecc`` (``+status_sweep_first``).
+=================== ===========================================================================
+
+Every run also ends with exact reads of both registers, and the workload and the trailer
+storm read them throughout their traffic, against the values that the model allows at the
+time of the read. ``link_offsets`` adds records whose first byte comes 3 to 6 link cycles
+before a link reset, with the pad falling early, in the middle of and late in the cycle,
+which holds the boundary of the section Sensor link in the interface. The bench's failure
+message now gives its time in ns.
+
+The simulation assertions in the lanes, the bank controllers, the encoding selector, the
+link receivers and the framer now wait for a clock edge that sees the reset low. From a
+random start, or with every flop at 1, the synchronized reset can read high at the first
+edges before the reset has acted, and the assertions then fired on state that nothing had
+set. The hold-off is an initial block that synthesis leaves out, so the netlist does not
+change.
+
+ECO on the release 1.0 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 was handed over, so release 1.1 is made as a change to its routed database and
+not as a new implementation. The RTL, constraints and flow scripts of release 1.0 stay as
+they are, and ``make gds final-def`` still rebuilds the release layout with its final DEF
+byte for byte. The RTL and bench changes are patches in ``eco/``, which make applies to a
+copy under ``build/eco``. The copy is synthesized with the release's script, and its
+netlist is the reference for the ECO's equivalence check.
+
+The ECO stage (``eco/function_eco.tcl``) works on a copy of the release's final database:
+
+#. ``eco/netlist_patch.py`` compares the two netlists register by register. Synthesis
+   restructures logic all over the netlist after any change, so cones are first compared
+   by structure and then by function, with 65,536 random values at their boundary
+   registers, ports and macro outputs. Of the 16 read-data inputs, 9 have a new function.
+#. The new netlist's cones of those 9 inputs are copied into the database. Where a net of
+   a new cone has the same function as a net that the layout already has, the old net is
+   used and its cone is not copied, as long as its fanout stays within the limit of 8.
+   The 457 gates of the new cones come down to 219.
+#. Gates of the old cones that drive nothing any more are removed, 147 of them.
+#. Each new cell starts at the mean place of the cells that it shares nets with, and the
+   detailed placer legalizes the new cells with every other cell locked, so no start cell
+   moves. Filler cells give way and are placed again afterwards.
+#. Only the nets of new and removed cells are routed, incrementally, with their old wires
+   destroyed first. The router also reroutes neighbours where the new wires congest.
+#. The release's hold and electrical repair (``flow/eco.tcl``) runs again on the result,
+   and the GDS is streamed, sealed and filled as for the release.
+
+The new cells gather around the register file's read-data registers, between the frame
+table memories and the bank column, with a few strung out towards the lanes' ``expected``
+registers that they read. The ECO has its own sign-off configuration, which keeps ports,
+pins, pin order, outline, clock tree and placement from the release database, lists the
+removed cells, and bounds the cells added and removed and the nets rerouted by the size of
+the change.
