@@ -27,6 +27,7 @@ class Netlist:
         self.cells = {}
         self.driver = {}
         self.ports = set()
+        self.buses = 0
         self.read(path)
 
     def read(self, path):
@@ -54,6 +55,13 @@ class Netlist:
                 if not match:
                     sys.exit(f"FAIL unparsed line in {path}: {line.strip()}")
                 net = match.group(2).strip()
+                if net.startswith("{"):
+                    # Only macros take buses, and their inputs are left to the
+                    # equivalence check.
+                    if not BOUNDARY.match(current[0]):
+                        sys.exit(f"FAIL bus connection on {current[1]} in {path}")
+                    self.buses += 1
+                    continue
                 current[2][match.group(1)] = plain(net) if net else None
         for name, (master, pins) in self.cells.items():
             for pin, net in pins.items():
@@ -298,6 +306,8 @@ def main():
         for pin, net in sorted(new.inputs(name).items()):
             if new_signature(net) != old_signature(old.inputs(name).get(pin)):
                 changed.append((name, pin, net))
+    print(f"macro bus inputs left to the equivalence check {new.buses}")
+
     # Inputs whose new cone differs only in structure keep their old cone. Random values at
     # the boundary decide it; a difference missed here would fail the equivalence check.
     random.seed(1)
