@@ -56,7 +56,7 @@ ECO_PARASITICS := $(ECO_SIGNOFF_OUT)/parasitics
 .PHONY: eco-signoff eco-signoff-run eco-own eco-picture
 
 eco-signoff:
-	$(MAKE) --no-print-directory gds final-def
+	$(MAKE) --no-print-directory gds final-def eco-sources
 	$(MAKE) --no-print-directory eco-gds eco-def eco-netlist eco-picture
 	$(MAKE) --no-print-directory eco-signoff-run; \
 	status=$$?; \
@@ -78,6 +78,13 @@ eco-own:
 		IR_BUILD=$(ECO_BUILD)/ir OWN_BUILD=$(ECO_BUILD)/own-checks
 	$(MAKE) --no-print-directory mode-reports SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
 		MODE_REPORT=$(ECO_BUILD)/reports/timing_by_mode.txt
+
+# The release 1.0 bench as it stands, on both netlists of release 1.1, from three random
+# starts and from all ones
+.PHONY: eco-release-bench
+eco-release-bench:
+	signoff run signoff/ijroc_eco_release_bench.toml --only gatesim -j $(NUM_CORES) \
+		--out build/signoff/ijroc_eco_release_bench
 
 # Picture of the changed area: added cells red, removed ones amber, macros blue
 ECO_PICTURE := $(ECO_BUILD)/ijroc_eco_area.png
