@@ -74,7 +74,8 @@ eco-own:
 		LAYOUT_SPEF_SLOW=$(ECO_PARASITICS)/slow_1p08V_125C.spef \
 		LAYOUT_SPEF_TYPICAL=$(ECO_PARASITICS)/typ_1p20V_25C.spef \
 		LAYOUT_SPEF_FAST=$(ECO_PARASITICS)/fast_1p32V_m40C.spef \
-		FINAL_NETLIST=$(ECO_FINAL_DEF) SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
+		FINAL_NETLIST=$(ECO_FINAL_DEF) CELLS_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
+		RESET_NETLIST=$(ECO_SYNTH_NETLIST) \
 		IR_BUILD=$(ECO_BUILD)/ir OWN_BUILD=$(ECO_BUILD)/own-checks
 	$(MAKE) --no-print-directory mode-reports SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
 		MODE_REPORT=$(ECO_BUILD)/reports/timing_by_mode.txt
@@ -112,3 +113,15 @@ eco-extra-drc: $(ECO_FINAL_GDS)
 	status=$$?; \
 	tail -5 $(ECO_EXTRA_DRC)/run_drc.log; \
 	exit $$status
+
+# Hand-off views of release 1.1, made as for release 1.0 from the ECO's final database
+# ECO_VIEWS_SPEF_FROM gives sign-off's parasitics of the ECO, as VIEWS_SPEF_FROM does.
+ECO_VIEWS_DIR := $(ECO_BUILD)/views
+ECO_VIEWS_SPEF_FROM ?=
+
+.PHONY: eco-views
+eco-views: $(ECO_FINAL_GDS) $(ECO_VARIANT_RESULTS)/6_1_eco.odb
+	mkdir -p $(ECO_VIEWS_DIR)
+	cp $(ECO_FINAL_GDS) $(ECO_VIEWS_DIR)/ijroc.gds
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO_VIEWS_DIR) \
+		LAST_ODB=$(ECO_VARIANT_RESULTS)/6_1_eco.odb VIEWS_SPEF_FROM=$(ECO_VIEWS_SPEF_FROM)
