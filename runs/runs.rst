@@ -139,3 +139,53 @@ own count after detailed routing. Area is the standard-cell area.
      - 0
      - 1.06
      - ``release_1_0.rst``
+   * - R6 release 1.0 rebuilt from a clean checkout of ``c10ea35``
+     - ``c10ea35``
+     - GDS
+     - met
+     - 0
+     - +0.037
+     - 35 edges
+     - 0
+     - 1.06
+     - ``release_1_1.rst``
+   * - E1 release 1.1 ECO, new cones where the layout lacks their nets
+     - before ``21066de``
+     - ECO, routed
+     - not timed
+     - -
+     - -
+     - -
+     - 0
+     - 1.06
+     - ``release_1_1.rst``
+   * - E2 old nets taken within the fanout limit
+     - before ``21066de``
+     - ECO, routed
+     - -1.91 (new cones)
+     - -4.17
+     - +0.037
+     - 36 edges at incremental route
+     - 0
+     - 1.06
+     - ``release_1_1.rst``
+   * - E3 range decode in the RTL patch (not kept)
+     - before ``21066de``
+     - ECO, routed
+     - not timed
+     - -
+     - -
+     - 53 edges at incremental route
+     - 0
+     - 1.06
+     - ``release_1_1.rst``
+   * - E5 iterated placement and setup repair of the new cells
+     - ``21066de``
+     - ECO, GDS
+     - met, new cones +0.300
+     - 0
+     - +0.037
+     - 22 edges at incremental route
+     - 0
+     - 1.06
+     - ``release_1_1.rst``

@@ -93,3 +93,17 @@ enable's transfer (``--only lock,design,bench,coverage,mutants``). All five chec
 bench 18 of 18 items, lines 98.9% and branches 97.9% covered, mutants 86.7% (26 of 30) and
 control 95%. The same bench passed sign-off's gate simulation, 24 of 24 items, on the
 synthesized and the final netlist of R5.
+
+S7 is the whole run of release 1.1, ``make eco-signoff SIGNOFF_FLAGS=--record`` in a clean
+clone of ``5dc946e`` with eight tool jobs, on the ECO layout built there from the rebuilt
+release layout. The sign-off command ran on ``signoff/ijroc_eco.toml`` in 48 minutes and ended
+in SIGNOFF OPEN ijroc_eco with 28 checks passing and only the routing row open, the same
+fault of the command as for release 1.0; lock, rebuilt, levels, faults and record were not
+applicable. ``release_1_1.rst`` has the report lines, the frozen check and the goals.
+
+S8 repeats S7 on a newly set up machine: ``make eco-signoff NUM_CORES=8`` in a clean clone of
+``9e57750``. Both final DEFs rebuilt byte for byte, the sign-off command took 34 minutes and
+its checks came out as in S7, 28 passing and routing open. Its record check failed, since the
+clone's ``runs/signoff.csv`` lacked the ``ijroc_eco`` rows that S7 had written and that were
+committed after it; each of its 19 figures equals S7's. The own checks passed 8 of 8, and the
+shift simulation all 16 chains in both simulators (``release_1_1.rst``).
