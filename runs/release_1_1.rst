@@ -219,13 +219,24 @@ The main tables found two kinds of marker, both in the kit's cells and not in th
 The angle table and the extra-rules deck (``sg13g2_maximal``, on one core) were still running
 when this record was first written, at 09:35.
 
+Landing checks
+--------------
+
+``.ci/run`` with an empty HOME in a clean clone of ``dc12e30`` passed all 8 pieces in 459 s
+with eight threads, among them the ECO piece (lock, design and bench of
+``signoff/ijroc_eco.toml`` on the patched copy) in 149 s.
+
 What stays open
 ---------------
 
 * ``routing:top_layer`` is the same fault of the command as for release 1.0, under its own
   pending row ``ijroc_eco:routing:top_layer``. It was tried again with the installed
   command on the release DEF and fails as before, on the 67 bond-pad ports.
-* The unit benches run on the release 1.0 RTL only. ``buffer_assembly_tb`` would need its new
-  bank controller output connected to build on the patched copy.
+* The unit benches are kept for the release 1.0 RTL. Run on a copy of the patched RTL (the
+  scripts of ``tests/unit`` copied beside ``build/eco/src/rtl`` of S8, with both simulators),
+  the controller benches passed 12 of 12, the lane benches passed, and of the buffer benches
+  two of three passed: ``buffer_assembly_tb`` does not build, since it leaves the patched bank
+  controller's new output ``expected_frame`` unconnected, which Verilator stops on. No target
+  runs the unit benches on the patched copy.
 * The setup repair leaves the new read-data paths with 0.30 ns at the slow corner, the
   smallest margin of any flip-flop path on the chip.
