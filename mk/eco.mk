@@ -98,8 +98,8 @@ eco-picture: $(ECO_FINAL_DEF) $(FINAL_DEF)
 		--png $(ECO_PICTURE)
 
 # The kit's DRC with its extra rules, once on the ECO's GDS
-# Sign-off leaves the extra rules out, as at release 1.0. They run on one core for over an
-# hour, so this target stays outside eco-signoff.
+# Sign-off leaves the extra rules out, as at release 1.0. Their deck runs on about one core
+# for three hours on this die, so this target stays outside eco-signoff.
 ECO_EXTRA_DRC := $(ECO_BUILD)/extra-drc
 KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 

@@ -156,7 +156,8 @@ workspace, and it passes in the working tree. The frozen check and the goals::
 
 The four surviving mutants are the ones of release 1.0 (3, 13, 24 and 30), and no mutant of
 the draw falls in the new read multiplexer. The unchanged release 1.0 bench also passes gate
-simulation on both netlists of release 1.1 (``make eco-release-bench``, 24 of 24).
+simulation on both netlists of release 1.1 (``make eco-release-bench``, 24 of 24, and again
+24 of 24 in S8's clone).
 
 S7's own checks did not complete: the machine stopped while the own IR check ran, after the
 scan check, the shift simulation and the own reset, clock and utilization checks had passed.
@@ -202,22 +203,33 @@ The kit's extra rules
 ``make eco-extra-drc`` ran the kit's DRC in full on the ECO's final GDS of S8 (the same DEF
 as S7), extra rules and recommended rules included, with the main tables split four ways and
 density left out, since sign-off's own DRC checks density on the same GDS. It started at
-08:43 beside S8's sign-off.
+08:43 beside S8's sign-off and ended at 11:44, after 10,846 s. The main tables took about 50
+minutes; the extra-rules deck (``sg13g2_maximal``, 292 rules, deep mode) took 10,840 s on
+little more than one core and up to 22 GB. Every table and every rule of the deck ran to the
+end. The run exits 1, since it found markers of four kinds, each in the kit's cells or where
+they meet, none in the standard cells or their wiring and none at the ECO's change:
 
-The main tables found two kinds of marker, both in the kit's cells and not in the ECO:
-
-``metal1_pin_Offgrid``, 9,216
+``metal1_pin_Offgrid``, 9,216 (main tables)
     Metal1 pin shapes off the grid inside the SRAMs. The same table run on the kit's SRAM
     GDS alone gives 1,024 markers for a 512x64 and 512 for a 256x32, and 8 x 1,024 + 2 x 512
     is 9,216. The cause is the kit's SRAM layout.
-``Pad.fR_M2`` 509, ``Pad.fR_M3`` to ``Pad.fR_TM1`` 84 each, ``Pad.fR_TM2`` 111
+``Pad.fR_M2`` 509, ``Pad.fR_M3`` to ``Pad.fR_TM1`` 84 each, ``Pad.fR_TM2`` 111 (main tables)
     The recommended exit length of metal from a pad, at the joints where each bond pad meets
-    its I/O cell. The pad ring is release 1.0's, unchanged by the ECO, and sign-off's DRC
-    reports the same 956 markers as inside its black boxes. They are recommended rules, not
-    required ones; they are recorded as findings of the pad ring, not mended.
+    its I/O cell. Sign-off's DRC reports the same 956 markers as inside its black boxes.
+``Pad.kR``, 576 (extra rules)
+    TopVia2 under a pad opening, which the kit recommends against. All 576 lie in the kit's
+    bond pad cell (``bondpad_70x70`` and its via subcell), counted once for its 84 instances:
+    the cell puts its TopVia2 array under its own opening.
+``Pad.d1R``, 4 (extra rules)
+    Activ nearer than the recommended 11.2 um to a pad opening, reported once in the bond
+    pad cell's context for all 84 pads. The Activ is that of the I/O cell and the I/O filler
+    cells that each bond pad abuts (``sg13g2_IOPad*``, ``sg13g2_Filler1000`` and
+    ``sg13g2_Filler4000``).
 
-The angle table and the extra-rules deck (``sg13g2_maximal``, on one core) were still running
-when this record was first written, at 09:35.
+All but the off-grid pins are recommended rules (the R suffix). The pad ring is release 1.0's,
+unchanged by the ECO, so release 1.0 carries the same markers; they are recorded as findings
+of the kit's pad and SRAM cells and of the ring's joints, not mended. No other rule of the
+main tables or the extra deck reported a marker, the angle table included.
 
 Landing checks
 --------------
