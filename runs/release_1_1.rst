@@ -236,7 +236,8 @@ Landing checks
 
 ``.ci/run`` with an empty HOME in a clean clone of ``dc12e30`` passed all 8 pieces in 459 s
 with eight threads, among them the ECO piece (lock, design and bench of
-``signoff/ijroc_eco.toml`` on the patched copy) in 149 s.
+``signoff/ijroc_eco.toml`` on the patched copy) in 149 s. The same check passed again, 8 of 8, on
+``9d2a9d5``, which records the extra rules' outcome.
 
 What stays open
 ---------------
