@@ -89,8 +89,8 @@
       "+test=encoding",
       "+test=framing +trailer_storm_first",
       "+test=full_buffer",
-      "+test=missing",
-      "+test=ecc",
+      "+test=missing +frame_status_first",
+      "+test=ecc +status_sweep_first",
       "+test=spi +test_mode_first",
       "+test=bist",
       "+test=resets +reset_cases_first",

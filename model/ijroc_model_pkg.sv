@@ -233,6 +233,8 @@ package ijroc_model_pkg;
   localparam bit [6:0] ADDRESS_ECC_INJECT = 7'h03;
   localparam bit [6:0] ADDRESS_VOTE_STATUS = 7'h04;
   localparam bit [6:0] ADDRESS_BIST_STATUS = 7'h05;
+  localparam bit [6:0] ADDRESS_SEND_STATUS = 7'h06;
+  localparam bit [6:0] ADDRESS_EXPECTED = 7'h08;
   localparam bit [6:0] ADDRESS_REGIONS = 7'h10;
   localparam bit [6:0] ADDRESS_DROPPED = 7'h14;
   localparam bit [6:0] ADDRESS_FRAMING = 7'h18;
@@ -253,7 +255,7 @@ package ijroc_model_pkg;
   endfunction
 
   function automatic bit register_implemented(bit [6:0] address);
-    return address <= 7'h05 || (address >= 7'h10 && address <= 7'h22);
+    return address <= 7'h06 || (address >= 7'h08 && address <= 7'h0B) || (address >= 7'h10 && address <= 7'h22);
   endfunction
 
   // Bits of a register that the specification defines
@@ -465,7 +467,8 @@ package ijroc_model_pkg;
     FATE_REQUIRED,      // must come out
     FATE_OPTIONAL,      // may come out; if not, it is not counted anywhere
     FATE_DROPPABLE,     // may come out; if not, it is counted as dropped
-    FATE_DROPPED        // never comes out and is counted as dropped
+    FATE_DROPPED,       // never comes out and is counted as dropped
+    FATE_CUT            // never comes out, and may or may not be counted as dropped
   } fate_t;
 
   class region_record;
@@ -589,8 +592,10 @@ package ijroc_model_pkg;
     word_queue_t words;
     string error;
     int dropped;
+    int uncounted;
     int position;
     expect_lane.resolved_missing = 1'b0;
+    uncounted = 0;
 
     if (expect_lane.status_fixed && (expect_lane.fixed_status == STATUS_MISSING || expect_lane.fixed_status == STATUS_DISABLED)) begin
       if (got.status != expect_lane.fixed_status) begin
@@ -642,13 +647,17 @@ package ijroc_model_pkg;
         region_record record;
         record = expect_lane.records[i];
         record.intact = 1'b0;
-        if (record.fate != FATE_DROPPED && position < decoded.size() && decoded[position] == record.region) begin
+        if (record.fate != FATE_DROPPED && record.fate != FATE_CUT && position < decoded.size()
+            && decoded[position] == record.region) begin
           record.intact = 1'b1;
           kept.push_back(record.region);
           position++;
         end
         else if (record.fate == FATE_REQUIRED) begin
           return $sformatf("lane %0d lost required region %0d (address %02h)", k, i, record.region.address);
+        end
+        else if (record.fate == FATE_CUT) begin
+          uncounted++;
         end
         else if (record.fate != FATE_OPTIONAL) begin
           dropped++;
@@ -662,12 +671,14 @@ package ijroc_model_pkg;
     end
 
     // A record of the wrong length may or may not count as a dropped region, unless the
-    // bench knows that each one lands in this frame
+    // bench knows that each one lands in this frame, and so may a record cut early by a link reset
     if (expect_lane.errors_dropped) begin
       dropped += expect_lane.framing_errors;
     end
-    else if (expect_lane.framing_errors > 0 && got.dropped > saturate(dropped, 127)
-        && got.dropped <= saturate(dropped + expect_lane.framing_errors, 127)) begin
+    else begin
+      uncounted += expect_lane.framing_errors;
+    end
+    if (uncounted > 0 && got.dropped > saturate(dropped, 127) && got.dropped <= saturate(dropped + uncounted, 127)) begin
       dropped = got.dropped;
     end
     expect_lane.resolved_dropped = dropped;
@@ -718,5 +729,251 @@ package ijroc_model_pkg;
     end
     return "";
   endfunction
+
+  // Frame status registers
+
+  function automatic bit [15:0] send_status(bit sending, bit [7:0] frame);
+    return {7'd0, sending, frame};
+  endfunction
+
+  function automatic string status_text(bit [6:0] address, bit [15:0] value);
+    if (address == ADDRESS_SEND_STATUS) begin
+      return $sformatf("S %0d sending %0d", value[7:0], value[8]);
+    end
+    return $sformatf("E %0d", value[7:0]);
+  endfunction
+
+  function automatic void add_value(ref bit [15:0] values[$], input bit [15:0] value);
+    foreach (values[i]) begin
+      if (values[i] == value) begin
+        return;
+      end
+    end
+    values.push_back(value);
+  endfunction
+
+  function automatic string values_text(bit [6:0] address, bit [15:0] values[$]);
+    string text;
+    text = "";
+    foreach (values[i]) begin
+      text = {text, i == 0 ? "" : " or ", status_text(address, values[i])};
+    end
+    return text;
+  endfunction
+
+  // Record framing of one sensor link as the receiver sees it, to find the trailers a lane
+  // takes. The bench calls step on every link_clk edge with the sampled pins. A record that
+  // starts while the receiver may not yet run is taken whole or ignored whole.
+  class link_tracker;
+    int length;
+    bit discard;
+    bit uncertain;
+    bit [7:0] first_byte;
+    real first_ns;
+    bit strobe_last;
+
+    function new();
+      length = 0;
+      discard = 1'b1;
+      uncertain = 1'b0;
+      strobe_last = 1'b0;
+    endfunction
+
+    // running: the receiver runs for sure; starting: it may or may not run yet
+    function bit step(real time_ns, bit strobe, bit [7:0] data, bit running, bit starting, bit enabled,
+                      output bit [7:0] number, output real sampled_ns, output bit certain);
+      bit trailer;
+      trailer = 1'b0;
+      number = first_byte;
+      sampled_ns = first_ns;
+      certain = !uncertain;
+      if (!(running || starting) || !enabled) begin
+        length = 0;
+        discard = 1'b1;
+        strobe_last = strobe;
+        return 1'b0;
+      end
+      if (!strobe) begin
+        trailer = length == 1;
+        length = 0;
+        discard = 1'b0;
+      end
+      else if (!discard) begin
+        if (!strobe_last) begin
+          uncertain = starting;
+        end
+        if (length == 0 || length == 33) begin
+          length = 1;
+          first_byte = data;
+          first_ns = time_ns;
+        end
+        else begin
+          length++;
+        end
+      end
+      strobe_last = strobe;
+      return trailer;
+    endfunction
+  endclass
+
+  // The expected frame E of one lane over time, from the trailers seen at the pads. Each
+  // change is dated by the link_clk edge that sampled its trailer. A change that the lane may
+  // or may not have taken (around a reset or an enable change) is uncertain.
+  class expected_change;
+    real time_ns;
+    bit [7:0] value;
+    bit certain;
+  endclass
+
+  class expected_history;
+    expected_change changes[$];
+
+    function new();
+      add(0.0, 8'd0, 1'b1);
+    endfunction
+
+    function void add(real time_ns, bit [7:0] value, bit certain);
+      expected_change change;
+      change = new();
+      change.time_ns = time_ns;
+      change.value = value;
+      change.certain = certain;
+      changes.push_back(change);
+    endfunction
+
+    // A link reset may lose the trailers sampled in the 5 link cycles before it fell
+    function void cut(real reset_ns);
+      foreach (changes[i]) begin
+        if (changes[i].time_ns > reset_ns - 100.0) begin
+          changes[i].certain = 1'b0;
+        end
+      end
+    endfunction
+
+    // Values for a register that reflects the changes dated from_ns to to_ns
+    function void allowed(real from_ns, real to_ns, ref bit [15:0] values[$]);
+      int base;
+      base = 0;
+      foreach (changes[i]) begin
+        if (changes[i].certain && changes[i].time_ns <= from_ns) begin
+          base = i;
+        end
+      end
+      for (int i = base; i < changes.size(); i++) begin
+        if (changes[i].time_ns <= to_ns) begin
+          add_value(values, {8'd0, changes[i].value});
+        end
+      end
+    endfunction
+
+    // A read has shown the value, and nothing changed since from_ns
+    function void settle(real from_ns, bit [7:0] value);
+      if (changes[changes.size() - 1].time_ns <= from_ns) begin
+        add(from_ns, value, 1'b1);
+      end
+    endfunction
+
+    function bit [7:0] latest();
+      return changes[changes.size() - 1].value;
+    endfunction
+
+    // Keeps the history short; changes before the last certain one up to keep_ns are not needed
+    function void trim(real keep_ns);
+      int base;
+      base = 0;
+      foreach (changes[i]) begin
+        if (changes[i].certain && changes[i].time_ns <= keep_ns) begin
+          base = i;
+        end
+      end
+      for (int i = 0; i < base; i++) begin
+        void'(changes.pop_front());
+      end
+    endfunction
+  endclass
+
+  // Frames as they appear on out_data, for S and its sending bit. A frame cut by a link reset
+  // stays open until its resend ends.
+  class pad_frame;
+    bit [7:0] number;
+    real start_ns;
+    real end_ns;
+    bit complete;
+    bit cut;
+  endclass
+
+  class send_history;
+    pad_frame frames[$];
+
+    function void core_reset();
+      frames.delete();
+    endfunction
+
+    function void header(bit [7:0] number, real time_ns);
+      pad_frame frame;
+      if (frames.size() > 0 && frames[$].cut && !frames[$].complete && frames[$].number == number) begin
+        frames[$].cut = 1'b0;
+        return;
+      end
+      frame = new();
+      frame.number = number;
+      frame.start_ns = time_ns;
+      frame.end_ns = 0.0;
+      frame.complete = 1'b0;
+      frame.cut = 1'b0;
+      frames.push_back(frame);
+      if (frames.size() > 64) begin
+        void'(frames.pop_front());
+      end
+    endfunction
+
+    function void last_beat(real time_ns);
+      if (frames.size() > 0) begin
+        frames[$].end_ns = time_ns;
+        frames[$].complete = 1'b1;
+      end
+    endfunction
+
+    function void link_reset();
+      if (frames.size() > 0 && !frames[$].complete) begin
+        frames[$].cut = 1'b1;
+      end
+    endfunction
+
+    // Values of SEND_STATUS for a read taken between take_from and take_to. The sending bit is
+    // set while a frame is on out_data. Before the header of S reaches the pads the bit may be
+    // set already, and after the last beat of S the release may take up to release_lag. With
+    // idle set the bench knows that no frame is due.
+    function void allowed(real take_from, real take_to, real release_lag, bit idle, ref bit [15:0] values[$]);
+      int last_complete;
+      last_complete = -1;
+      foreach (frames[i]) begin
+        if (frames[i].start_ns <= take_from && (!frames[i].complete || frames[i].end_ns >= take_to)) begin
+          add_value(values, send_status(1'b1, frames[i].number));
+          return;
+        end
+        if (frames[i].complete && frames[i].end_ns <= take_to) begin
+          last_complete = i;
+        end
+        if (frames[i].start_ns > take_from && frames[i].start_ns <= take_to) begin
+          add_value(values, send_status(1'b1, frames[i].number));
+        end
+      end
+      if (last_complete < 0) begin
+        add_value(values, send_status(1'b0, 8'd0));
+        if (!idle) begin
+          add_value(values, send_status(1'b1, 8'd0));
+        end
+        return;
+      end
+      if (frames[last_complete].end_ns >= take_from - release_lag) begin
+        add_value(values, send_status(1'b1, frames[last_complete].number));
+      end
+      add_value(values, send_status(1'b0, frames[last_complete].number + 8'd1));
+      if (!idle) begin
+        add_value(values, send_status(1'b1, frames[last_complete].number + 8'd1));
+      end
+    endfunction
+  endclass
 
 endpackage

@@ -8,6 +8,7 @@ module async_fifo #(
     parameter WIDTH = 10,
     parameter DEPTH_LOG2 = 4
 ) (
+    input  wire             test_mode,
     input  wire             write_clk,
     input  wire             write_rst_n,
     input  wire             write_enable,

@@ -40,6 +40,9 @@ module bank_controller #(
     input  wire        close_grant,
     output wire        close_pending,
 
+    // Status
+    output wire [7:0]  expected_frame,
+
     // Error injection
     input  wire [15:0] ecc_inject,
     output reg         ecc_inject_done,
@@ -363,6 +366,7 @@ module bank_controller #(
     end
 
     assign holding = newest_valid;
+    assign expected_frame = expected;
     assign close_request = (queue_count != 2'd0);
     assign close_pending = (queue_count != 2'd0);
     assign close_frame = queue_entry_0[48:41];
@@ -464,9 +468,21 @@ module bank_controller #(
         .fail                   (bist_fail)
     );
 
+    // Assertions armed by the first reset
+    // The assertions wait until a clock edge has seen the reset low, because before that the
+    // state is arbitrary and the synchronized reset may read high. Synthesis leaves this
+    // block out.
+    reg assertions_armed;
+
+    initial begin
+        assertions_armed = 1'b0;
+        @(posedge clk iff !rst_n);
+        assertions_armed = 1'b1;
+    end
+
     // Buffer invariants
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && assertions_armed) begin
             assert ((write_pointer - release_pointer) <= BUFFER_WORDS)
                 else $error("lane %0d write pointer passed the release pointer", LANE);
             assert (!(close_now && queue_count == 2'd2 && !close_grant))

@@ -6,6 +6,7 @@
 module bist_controller (
     input  wire       clk,
     input  wire       rst_n,
+    input  wire       test_mode,
     input  wire       start,
     input  wire [4:0] slice_fail,
     output reg  [4:0] bist_select,

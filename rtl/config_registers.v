@@ -7,6 +7,7 @@
 module config_registers (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
     input  wire        request_toggle,
     input  wire        request_write,
     input  wire [6:0]  request_address,
@@ -24,6 +25,9 @@ module config_registers (
     input  wire        bist_done,
     input  wire        bist_fail,
     input  wire [4:0]  bist_failing,
+    input  wire [7:0]  send_frame,
+    input  wire        send_busy,
+    input  wire [31:0] expected_frame,
     input  wire        ecc_inject_done,
     output wire [3:0]  lane_enable,
     output wire [15:0] timeout,
@@ -38,6 +42,11 @@ module config_registers (
     localparam [6:0] ADDRESS_ECC_INJECT = 7'h03;
     localparam [6:0] ADDRESS_VOTE_STATUS = 7'h04;
     localparam [6:0] ADDRESS_BIST_STATUS = 7'h05;
+    localparam [6:0] ADDRESS_SEND_STATUS = 7'h06;
+    localparam [6:0] ADDRESS_EXPECTED_0 = 7'h08;
+    localparam [6:0] ADDRESS_EXPECTED_1 = 7'h09;
+    localparam [6:0] ADDRESS_EXPECTED_2 = 7'h0A;
+    localparam [6:0] ADDRESS_EXPECTED_3 = 7'h0B;
     localparam [6:0] ADDRESS_FIRST_COUNTER = 7'h10;
     localparam [6:0] ADDRESS_LAST_COUNTER = 7'h22;
 
@@ -258,6 +267,11 @@ module config_registers (
             ADDRESS_ECC_INJECT: read_value = ecc_inject;
             ADDRESS_VOTE_STATUS: read_value = {11'd0, vote_status};
             ADDRESS_BIST_STATUS: read_value = {9'd0, bist_failing, bist_fail, bist_done};
+            ADDRESS_SEND_STATUS: read_value = {7'd0, send_busy, send_frame};
+            ADDRESS_EXPECTED_0: read_value = {8'd0, expected_frame[7:0]};
+            ADDRESS_EXPECTED_1: read_value = {8'd0, expected_frame[15:8]};
+            ADDRESS_EXPECTED_2: read_value = {8'd0, expected_frame[23:16]};
+            ADDRESS_EXPECTED_3: read_value = {8'd0, expected_frame[31:24]};
             default: begin
                 if (counter_selected) begin
                     read_value = counter_table[counter_offset[4:0]*16 +: 16];

@@ -104,8 +104,20 @@ module encoding_selector #(
         end
     end
 
+    // Assertions armed by the first reset
+    // The assertions wait until a clock edge has seen the reset low, because before that the
+    // state is arbitrary and the synchronized reset may read high. Synthesis leaves this
+    // block out.
+    reg assertions_armed;
+
+    initial begin
+        assertions_armed = 1'b0;
+        @(posedge clk iff !rst_n);
+        assertions_armed = 1'b1;
+    end
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && assertions_armed) begin
             assert (!(totals_valid && selected && !decide)) else $error("region selected while the previous one waits");
         end
     end
@@ -185,7 +197,7 @@ module encoding_selector #(
     end
 
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && assertions_armed) begin
             assert (!(queue_push && queue_count == QUEUE_DEPTH)) else $error("trailer queue overflow");
             assert (!(trailer_read && region_cut)) else $error("trailer and cut in one cycle");
             assert (!(trailer_issue && decide)) else $error("trailer and region decided in one cycle");

@@ -75,6 +75,7 @@ module ijroc_core (
     wire [95:0]  close_count_word;
     wire [3:0]   close_grant;
     wire [3:0]   close_pending;
+    wire [31:0]  expected_frame;
     wire [3:0]   lane_inject_done;
     wire [3:0]   bank_bist_fail;
 
@@ -228,6 +229,7 @@ module ijroc_core (
                 .close_count_word   (close_count_word[24*group +: 24]),
                 .close_grant        (close_grant[group]),
                 .close_pending      (close_pending[group]),
+                .expected_frame     (expected_frame[8*group +: 8]),
                 .ecc_inject         (ecc_inject),
                 .ecc_inject_done    (lane_inject_done[group]),
                 .bist_select        (bist_select[group]),
@@ -281,6 +283,7 @@ module ijroc_core (
     output_framer u_output_framer (
         .clk                (group_core_clk[FRAMER_GROUP]),
         .rst_n              (core_reset_n),
+        .test_mode          (test_mode),
         .lane_enable        (lane_enable),
         .timeout            (timeout),
         .lane_past          (lane_past),
@@ -321,6 +324,7 @@ module ijroc_core (
     output_link u_output_link (
         .core_clk         (group_core_clk[LINK_GROUP]),
         .core_rst_n       (core_reset_n),
+        .test_mode        (test_mode),
         .fifo_write_rst_n (core_fifo_reset_n),
         .beat_valid       (beat_valid),
         .beat_data        (beat_data),
@@ -355,6 +359,7 @@ module ijroc_core (
     config_registers u_config_registers (
         .clk                  (group_core_clk[CONFIG_GROUP]),
         .rst_n                (core_reset_n),
+        .test_mode            (test_mode),
         .request_toggle       (request_toggle),
         .request_write        (request_write),
         .request_address      (request_address),
@@ -372,6 +377,9 @@ module ijroc_core (
         .bist_done            (bist_done),
         .bist_fail            (bist_fail),
         .bist_failing         (bist_failing),
+        .send_frame           (send_frame),
+        .send_busy            (send_busy),
+        .expected_frame       (expected_frame),
         .ecc_inject_done      (|lane_inject_done),
         .lane_enable          (lane_enable),
         .timeout              (timeout),
@@ -382,6 +390,7 @@ module ijroc_core (
     bist_controller u_bist_controller (
         .clk             (group_core_clk[BIST_GROUP]),
         .rst_n           (core_reset_n),
+        .test_mode       (test_mode),
         .start           (bist_start_sync),
         .slice_fail      ({table_bist_fail, bank_bist_fail}),
         .bist_select     (bist_select),

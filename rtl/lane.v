@@ -49,6 +49,7 @@ module lane #(
         .WIDTH      (10),
         .DEPTH_LOG2 (4)
     ) u_fifo (
+        .test_mode    (test_mode),
         .write_clk    (link_clk),
         .write_rst_n  (link_rst_n),
         .write_enable (fifo_write),
@@ -195,8 +196,20 @@ module lane #(
     // The selector never issues a cut in the cycle of an admit drop.
     assign region_drop = selector_drop | cut_drop;
 
+    // Assertions armed by the first reset
+    // The assertions wait until a clock edge has seen the reset low, because before that the
+    // state is arbitrary and the synchronized reset may read high. Synthesis leaves this
+    // block out.
+    reg assertions_armed;
+
+    initial begin
+        assertions_armed = 1'b0;
+        @(posedge core_clk iff !core_rst_n);
+        assertions_armed = 1'b1;
+    end
+
     always @(posedge core_clk) begin
-        if (core_rst_n) begin
+        if (core_rst_n && assertions_armed) begin
             assert (!(selector_drop && cut_drop)) else $error("lane %0d: cut and admit drop in one cycle", LANE);
         end
     end
@@ -224,7 +237,7 @@ module lane #(
     end
 
     always @(posedge core_clk) begin
-        if (core_rst_n && (region_commit || selector_drop)) begin
+        if (core_rst_n && assertions_armed && (region_commit || selector_drop)) begin
             assert (commit_waiting && commit_age <= 4'd6) else $error("lane %0d: commit %0d cycles after the last byte", LANE, commit_age);
         end
     end

@@ -86,8 +86,20 @@ module link_receiver (
         end
     end
 
+    // Assertions armed by the first reset
+    // The assertions wait until a clock edge has seen the reset low, because before that the
+    // state is arbitrary and the synchronized reset may read high. Synthesis leaves this
+    // block out.
+    reg assertions_armed;
+
+    initial begin
+        assertions_armed = 1'b0;
+        @(posedge clk iff !rst_n);
+        assertions_armed = 1'b1;
+    end
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && assertions_armed) begin
             assert (!(fifo_write && fifo_full)) else $error("lane FIFO overflow");
         end
     end

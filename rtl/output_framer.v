@@ -6,6 +6,7 @@
 module output_framer (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
 
     // Configuration
     input  wire [3:0]   lane_enable,
@@ -589,9 +590,21 @@ module output_framer (
     // Release
     assign release_frame = (state == RELEASE);
 
+    // Assertions armed by the first reset
+    // The assertions wait until a clock edge has seen the reset low, because before that the
+    // state is arbitrary and the synchronized reset may read high. Synthesis leaves this
+    // block out.
+    reg assertions_armed;
+
+    initial begin
+        assertions_armed = 1'b0;
+        @(posedge clk iff !rst_n);
+        assertions_armed = 1'b1;
+    end
+
     // The frame-left notice is cleared by a link reset, so it can only come while draining.
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && assertions_armed) begin
             assert (!(frame_left && state != DRAIN))
                 else $error("frame-left notice outside the drain state");
         end

@@ -4,6 +4,7 @@
 // the last beat of a frame has been on the pins for its cycle. The core side turns that
 // toggle into a frame_left pulse, so a frame's words are released only after it has left.
 module output_link (
+    input  wire        test_mode,
     input  wire        core_clk,
     input  wire        core_rst_n,
     input  wire        fifo_write_rst_n,
@@ -55,6 +56,7 @@ module output_link (
         .WIDTH      (17),
         .DEPTH_LOG2 (3)
     ) u_fifo (
+        .test_mode    (test_mode),
         .write_clk    (core_clk),
         .write_rst_n  (fifo_write_rst_n),
         .write_enable (write_enable),

@@ -58,10 +58,26 @@ module ijroc_tb;
   bit trace;
   real core_period_ns;
 
+  // $realtime counts in the module's unit, ns
   task automatic fail(string message);
-    $display("BENCH FAIL at %0t ns: %s", $realtime, message);
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
     error_count++;
     $finish;
+  endtask
+
+  // A wrong frame status value ends no run, so that the rest of the run still checks the chip.
+  // A summary, such as a sweep's verdict, is always shown.
+  int status_failures;
+
+  task automatic status_fail(string message, bit summary = 1'b0);
+    status_failures++;
+    error_count++;
+    if (status_failures <= 20 || summary) begin
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    end
+    else if (status_failures == 21) begin
+      $display("BENCH FAIL: further frame status failures not shown");
+    end
   endtask
 
   // Clocks
@@ -75,6 +91,36 @@ module ijroc_tb;
       core_clk = !core_clk;
     end
   end
+
+  // Rising edges of core_clk, for the phase of a link_clk edge against them
+  real core_rise_ns;
+  real core_first_rise_ns;
+  longint core_rises;
+
+  initial begin
+    core_rises = 0;
+    forever begin
+      @(posedge core_clk);
+      if (core_rises == 0) begin
+        core_first_rise_ns = $realtime;
+      end
+      core_rises++;
+      core_rise_ns = $realtime;
+    end
+  end
+
+  function automatic real core_period_seen();
+    return (core_rise_ns - core_first_rise_ns) / real'(core_rises - 1);
+  endfunction
+
+  // Time from the last rising edge of core_clk at or before a given time
+  function automatic real core_phase(real time_ns);
+    real period;
+    real cycles;
+    period = core_period_seen();
+    cycles = (time_ns - core_rise_ns) / period;
+    return (cycles - $floor(cycles)) * period;
+  endfunction
 
   initial begin
     link_clk = 1'b0;
@@ -121,6 +167,7 @@ module ijroc_tb;
 
   sensor_streams streams;
   longint link_cycle;
+  real link_cycle_edge_ns;
 
   initial begin
     streams = new();
@@ -130,9 +177,12 @@ module ijroc_tb;
       sensor_data[k] = 8'h00;
     end
     forever begin
+      real edge_ns;
       @(posedge link_clk);
+      edge_ns = $realtime;
       #4;
       link_cycle++;
+      link_cycle_edge_ns = edge_ns;
       streams.cycle = link_cycle;
       for (int k = 0; k < 4; k++) begin
         bit [8:0] entry;
@@ -145,6 +195,12 @@ module ijroc_tb;
       end
     end
   end
+
+  // The link_clk rising edge that starts a link cycle; a byte driven in cycle c is sampled
+  // on the edge that starts cycle c + 1
+  function automatic real link_edge_ns(longint cycle);
+    return link_cycle_edge_ns + 20.0 * real'(cycle - link_cycle);
+  endfunction
 
   task automatic wait_link_cycles(int cycles);
     repeat (cycles) begin
@@ -255,6 +311,60 @@ module ijroc_tb;
     streams.push_idle(k, 1);
   endtask
 
+  // Frame status model
+  // Each lane's trailers come from its pins as the receiver frames them, and S from the frames
+  // on out_data. The receiver runs from the fifth link_clk edge after a reset pad rises, so a
+  // record that starts on edges 1 to 5 may be ignored. A CONTROL write makes the trailers of
+  // the lanes that it changes uncertain until it has ended.
+  link_tracker trackers [4];
+  expected_history expected_values [4];
+  send_history sent_frames;
+  bit [3:0] enable_changing;
+  int edges_after_release;
+
+  initial begin
+    for (int k = 0; k < 4; k++) begin
+      trackers[k] = new();
+      expected_values[k] = new();
+    end
+    sent_frames = new();
+    enable_changing = '0;
+    edges_after_release = 0;
+  end
+
+  always @(posedge link_clk) begin
+    if (core_rst_n !== 1'b1 || link_rst_n !== 1'b1 || test_mode === 1'b1) begin
+      edges_after_release = 0;
+    end
+    else if (edges_after_release < 6) begin
+      edges_after_release++;
+    end
+    for (int k = 0; k < 4; k++) begin
+      bit [7:0] number;
+      real sampled_ns;
+      bit certain;
+      if (trackers[k].step($realtime, sensor_frame[k] === 1'b1, sensor_data[k], edges_after_release > 5,
+                           edges_after_release >= 1 && edges_after_release <= 5, lanes_enabled[k],
+                           number, sampled_ns, certain)) begin
+        expected_values[k].add(sampled_ns, number + 8'd1, certain && !enable_changing[k]);
+      end
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    sent_frames.core_reset();
+    for (int k = 0; k < 4; k++) begin
+      expected_values[k].add($realtime, 8'd0, 1'b1);
+    end
+  end
+
+  always @(negedge link_rst_n) begin
+    sent_frames.link_reset();
+    for (int k = 0; k < 4; k++) begin
+      expected_values[k].cut($realtime);
+    end
+  end
+
   // Output monitor and scoreboard
 
   bit monitor_armed;
@@ -343,9 +453,11 @@ module ijroc_tb;
             fail($sformatf("beat %04h where a frame header was expected", out_data));
           end
           current_frame_number = int'(out_data[7:0]);
+          sent_frames.header(out_data[7:0], $realtime - 10.0);
         end
         length = frame_length(current_beats);
         if (length > 0 && current_beats.size() == length) begin
+          sent_frames.last_beat($realtime - 10.0);
           take_frame(current_beats);
           current_beats.delete();
           current_frame_number = -1;
@@ -421,8 +533,10 @@ module ijroc_tb;
   endtask
 
   task automatic set_control(bit [3:0] enables);
+    enable_changing = enables ^ lanes_enabled;
     spi_write(ADDRESS_CONTROL, {12'h000, enables});
     lanes_enabled = enables;
+    enable_changing = '0;
   endtask
 
   task automatic check_counters();
@@ -460,10 +574,12 @@ module ijroc_tb;
   endtask
 
   // Records around a link reset: cut ones may be dropped, later ones of the same strobe run are ignored
-  // A byte reaches the assembler up to 5 link cycles after the edge that samples it, so a
-  // record is kept whole only if its last byte was sampled 5 or more cycles before the reset
-  // fell. That is the bound the interface gives for the first byte of a counted cut record.
-  function automatic void link_reset_effects(longint assert_cycle, longint release_cycle);
+  // A byte reaches the lane 4 to 5 link cycles after the edge that samples it, so the time
+  // from that edge to the fall of the reset pad decides. A record whose last byte was sampled
+  // 5 or more cycles before is kept whole, and 4 cycles before it may be. A cut record is
+  // counted if its first byte was sampled 5 or more cycles before, and vanishes without a
+  // count at 3 or fewer. At 4 cycles it may be counted or not.
+  function automatic void link_reset_effects(longint assert_cycle, real assert_ns, longint release_cycle);
     foreach (expected_frames[f]) begin
       for (int k = 0; k < 4; k++) begin
         lane_expect lane;
@@ -471,13 +587,23 @@ module ijroc_tb;
         lane = expected_frames[f].lanes[k];
         foreach (lane.records[i]) begin
           region_record record;
+          int first_before;
+          int last_before;
           record = lane.records[i];
-          if (record.end_cycle < assert_cycle - 5) begin
+          first_before = int'($floor((assert_ns - link_edge_ns(record.start_cycle + 1)) / 20.0));
+          last_before = int'($floor((assert_ns - link_edge_ns(record.end_cycle + 1)) / 20.0));
+          if (last_before >= 5) begin
             kept.push_back(record);
           end
-          else if (record.start_cycle <= assert_cycle - 5) begin
-            if (record.fate == FATE_REQUIRED) begin
-              record.fate = FATE_DROPPABLE;
+          else if (first_before >= 5) begin
+            if (record.fate == FATE_REQUIRED || record.fate == FATE_DROPPABLE) begin
+              record.fate = last_before == 4 ? FATE_DROPPABLE : FATE_DROPPED;
+            end
+            kept.push_back(record);
+          end
+          else if (first_before == 4) begin
+            if (record.fate == FATE_REQUIRED || record.fate == FATE_DROPPABLE) begin
+              record.fate = FATE_CUT;
             end
             kept.push_back(record);
           end
@@ -501,10 +627,12 @@ module ijroc_tb;
   endfunction
 
   longint reset_assert_cycle;
+  real reset_assert_ns;
   longint reset_release_cycle;
 
   task automatic pulse_resets(bit core, bit link, real length_ns);
     reset_assert_cycle = link_cycle;
+    reset_assert_ns = $realtime;
     if (core) begin
       monitor_hold = 1'b1;
       core_rst_n = 1'b0;
@@ -522,7 +650,7 @@ module ijroc_tb;
     reset_release_cycle = link_cycle;
     $display("[%0t] reset core %0d link %0d from link cycle %0d to %0d", $realtime, core, link, reset_assert_cycle, reset_release_cycle);
     if (link && !core) begin
-      link_reset_effects(reset_assert_cycle, reset_release_cycle);
+      link_reset_effects(reset_assert_cycle, reset_assert_ns, reset_release_cycle);
     end
     if (core) begin
       monitor_hold = 1'b0;
@@ -560,8 +688,12 @@ module ijroc_tb;
     wait_frames_drained(drain_ns);
     wait_link_cycles(200);
     check_counters();
+    check_frame_status(1'b1);
     if (error_count == 0) begin
       $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL: %0d checks failed", error_count);
     end
     $finish;
   endtask
@@ -569,6 +701,7 @@ module ijroc_tb;
   `include "ijroc_tb_tests.svh"
   `include "ijroc_tb_tests_reset.svh"
   `include "ijroc_tb_tests_test_mode.svh"
+  `include "ijroc_tb_tests_status.svh"
 
   // Watchdog and test selection
 
@@ -583,6 +716,8 @@ module ijroc_tb;
   initial begin
     int seed;
     error_count = 0;
+    status_failures = 0;
+    $timeformat(-9, 3, " ns", 0);
     trace = $test$plusargs("trace");
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
@@ -601,6 +736,12 @@ module ijroc_tb;
     if ($test$plusargs("reset_cases_first")) begin
       run_first("reset_cases");
     end
+    if ($test$plusargs("frame_status_first")) begin
+      run_first("frame_status");
+    end
+    if ($test$plusargs("status_sweep_first")) begin
+      run_first("status_sweeps");
+    end
     case (test_name)
       "workload": test_workload();
       "mixed": test_mixed();
@@ -617,6 +758,8 @@ module ijroc_tb;
       "trailer_storm": test_trailer_storm();
       "reset_cases": test_reset_cases();
       "test_mode": test_test_mode();
+      "frame_status": test_frame_status();
+      "status_sweeps": test_status_sweeps();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   end

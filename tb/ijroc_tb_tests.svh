@@ -23,12 +23,14 @@ task automatic test_workload();
     end
   end
   last_cycle = streams.next_cycle(0) - 3;
+  start_status_watch();
 
   wait_until_cycle(first_cycle);
   burst_start_ns = $realtime;
   wait_until_cycle(last_cycle);
   burst_end_ns = $realtime;
   wait_frames_drained(1000000.0);
+  stop_status_watch(3);
 
   // Region spacing over the intact regions of each run
   worst = 0.0;
@@ -593,7 +595,7 @@ task automatic test_spi();
   expect_register(ADDRESS_VOTE_STATUS, 16'h0000);
   spi_write(ADDRESS_BIST_STATUS, 16'hFFFF);
   expect_register(ADDRESS_BIST_STATUS, 16'h0000);
-  unused = '{7'h06, 7'h0F, 7'h23, 7'h40, 7'h7F};
+  unused = '{7'h07, 7'h0C, 7'h0F, 7'h23, 7'h40, 7'h7F};
   foreach (unused[i]) begin
     spi_write(unused[i], 16'hFFFF);
     expect_register(unused[i], 16'h0000);
@@ -817,9 +819,16 @@ task automatic test_resets();
       frame++;
     end
 
-    // the configuration port right after the reset
+    // the configuration port right after the reset, every other time a frame status register
     if (core) begin
       #1000;
+    end
+    if (iteration % 2 == 1) begin
+      bit [15:0] got;
+      read_status((iteration / 2) % 5 == 0 ? ADDRESS_SEND_STATUS : 7'(ADDRESS_EXPECTED + (iteration / 2) % 5 - 1),
+                  expected_frames.size() == 0, got);
+    end
+    else if (core) begin
       expect_register(ADDRESS_CONTROL, 16'h000F);
     end
     else begin
@@ -839,6 +848,7 @@ task automatic test_link_offsets();
   region_record cut [4];
   int frame;
   frame = 0;
+  cut_boundary(frame);
   for (int offset = 1; offset <= 32; offset++) begin
     longint start;
     wait_streams_below(0);
@@ -856,6 +866,7 @@ task automatic test_link_offsets();
     wait_until_cycle(start + 66 + 16);
     #(real'((offset * 7) % 13));
     reset_assert_cycle = link_cycle;
+    reset_assert_ns = $realtime;
     link_rst_n = 1'b0;
 
     // the first edge after the release samples byte 'offset' of the fourth region
@@ -863,7 +874,7 @@ task automatic test_link_offsets();
     #(20.0 - 4.5 - 3.0);
     link_rst_n = 1'b1;
     reset_release_cycle = link_cycle;
-    link_reset_effects(reset_assert_cycle, reset_release_cycle);
+    link_reset_effects(reset_assert_cycle, reset_assert_ns, reset_release_cycle);
     for (int k = 0; k < 4; k++) begin
       cut[k].fate = FATE_DROPPED;
     end
@@ -877,6 +888,58 @@ task automatic test_link_offsets();
     send_trailer(k, frame, 1'b1);
   end
   finish_run(400000.0);
+endtask
+
+// Records cut by a link reset whose first byte was sampled 3 to 6 link cycles before the reset
+// pad fell, with the pad falling just after a link_clk edge, in mid-cycle and just before the
+// next edge, over core_clk phases. The lane's drop count must follow link_reset_effects.
+task automatic cut_boundary(inout int frame);
+  int cycles_before [4];
+  real positions [3];
+  int counted [4][3];
+  int trials [4][3];
+  cycles_before = '{3, 4, 5, 6};
+  positions = '{0.5, 10.0, 19.5};
+  for (int n = 0; n < 4; n++) begin
+    for (int p = 0; p < 3; p++) begin
+      counted[n][p] = 0;
+      trials[n][p] = 0;
+    end
+  end
+  for (int trial = 0; trial < 36; trial++) begin
+    longint reset_cycle;
+    int lane_cycles [4];
+    frame_image image;
+    wait_streams_below(0);
+    wait_frames_below(0, 100000.0);
+    wait_link_cycles(2);
+
+    // the pad falls in the cycle that starts on edge reset_cycle + 1
+    reset_cycle = streams.next_cycle(0) + 40 + trial % 7;
+    for (int k = 0; k < 4; k++) begin
+      lane_cycles[k] = cycles_before[(k + trial / 3) % 4];
+      streams.push_idle(k, int'(reset_cycle - lane_cycles[k] - streams.next_cycle(k)));
+      send_region(k, frame, region_source::random(region_source::sparse(3)), FATE_REQUIRED);
+      streams.push_idle(k, int'(reset_cycle + 24 - streams.next_cycle(k)));
+      send_trailer(k, frame, 1'b0);
+    end
+    wait_until_cycle(reset_cycle);
+    #(15.5 + positions[trial % 3]);
+    pulse_resets(1'b0, 1'b1, 200.0);
+    wait_streams_below(0);
+    wait_frames_below(0, 100000.0);
+    image = new();
+    void'(parse_frame(last_beats, image));
+    for (int k = 0; k < 4; k++) begin
+      trials[lane_cycles[k] - 3][trial % 3]++;
+      counted[lane_cycles[k] - 3][trial % 3] += image.lanes[k].dropped;
+    end
+    frame++;
+  end
+  for (int n = 0; n < 4; n++) begin
+    $display("first byte %0d link cycles before the reset: counted in %0d, %0d and %0d of %0d", n + 3,
+             counted[n][0], counted[n][1], counted[n][2], trials[n][0]);
+  end
 endtask
 
 // A link reset in the middle of an output frame once the buffer is full and being reused

@@ -63,6 +63,7 @@ endtask
 task automatic trailer_storm();
   int frame;
   frame = 0;
+  start_status_watch();
   for (int burst = 0; burst < 4; burst++) begin
     longint start;
     longint last;
@@ -92,6 +93,7 @@ task automatic trailer_storm();
     $display("[%0t] burst %0d: 56 frames on 4 lanes over link cycles %0d to %0d", $realtime, burst, start, last);
   end
   wait_frames_below(0, 50000.0);
+  stop_status_watch(0);
   $display("longest output pause with frames due: %0d link cycles", longest_pause);
   window_edge(frame);
 endtask
@@ -490,14 +492,14 @@ task automatic test_reset_cases();
   finish_run(100000.0);
 endtask
 
-// Either of the two ahead of another run, which then starts from a core reset
+// An episode ahead of another run, which then starts from a core reset
 task automatic run_first(string name);
-  if (name == "trailer_storm") begin
-    trailer_storm();
-  end
-  else begin
-    reset_cases();
-  end
+  case (name)
+    "trailer_storm": trailer_storm();
+    "reset_cases": reset_cases();
+    "frame_status": frame_status_episode();
+    default: status_sweeps();
+  endcase
   wait_frames_drained(100000.0);
   wait_link_cycles(200);
   check_counters();
