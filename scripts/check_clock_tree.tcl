@@ -179,6 +179,133 @@ dict for {name figures} $derated {
     judge [expr {$skew <= $max_skew_ns}] [format "%s: skew %.3f ns, limit %.1f ns" $name $skew $max_skew_ns]
 }
 
+# Sinks behind clock gates
+# Every register behind a clock gate must carry its group's clock and lie within the skew
+# limit of the ungated registers. The sinks are found by tracing each gate's output through
+# buffers, inverters, delay cells and further gates down to register clock pins, so a
+# register that the trace reaches but the clock does not is counted as a failure.
+proc gate_sinks {inst clock_pins} {
+    set sinks {}
+    set pending [list $inst]
+    while {[llength $pending]} {
+        set cell [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach output [$cell getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$output getNet] getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set name [string map {\\ {}} "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+                if {[dict exists $clock_pins $name]} {
+                    lappend sinks $name
+                    continue
+                }
+                set master [[[$load getInst] getMaster] getName]
+                if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} $master]} {
+                    lappend pending [$load getInst]
+                } else {
+                    lappend sinks "unclocked $name"
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+set clock_pin_clock {}
+foreach name [dict keys $derated] {
+    foreach pin [all_registers -rise_clock $name -clock_pins] {
+        dict set clock_pin_clock [string map {\\ {}} [get_full_name $pin]] [list $name $pin]
+    }
+}
+set gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set gated_total 0
+set unclocked {}
+set empty_gates {}
+set gated_arrivals {}
+set gated_sinks {}
+foreach inst $gates {
+    # A gate behind another gate is traced from the outer one.
+    set clock_in [[$inst findITerm CLK] getNet]
+    set nested 0
+    foreach iterm [$clock_in getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^sg13g2_s?lgcp} [[[$iterm getInst] getMaster] getName]]} {
+            set nested 1
+        }
+    }
+    set sinks [gate_sinks $inst $clock_pin_clock]
+    if {[llength $sinks] == 0} {
+        lappend empty_gates [$inst getName]
+    }
+    foreach sink $sinks {
+        if {[string match "unclocked *" $sink]} {
+            lappend unclocked [string range $sink 10 end]
+            continue
+        }
+        if {!$nested} {
+            incr gated_total
+        }
+        lassign [dict get $clock_pin_clock $sink] clock pin
+        set arrival [get_property $pin arrival_max_rise]
+        dict lappend gated_arrivals $clock [list $arrival [$inst getName]]
+        dict set gated_sinks $sink 1
+    }
+}
+set register_pins [dict size $clock_pin_clock]
+puts [format "clock gates: %d, with %d of %d register clock pins behind them" \
+    [llength $gates] $gated_total $register_pins]
+judge [expr {[llength $unclocked] == 0}] \
+    "every register behind a clock gate carries a clock of mode $mode ([llength $unclocked] do not[expr {[llength $unclocked] ? ", such as [lindex $unclocked 0]" : ""}])"
+judge [expr {[llength $empty_gates] == 0}] \
+    "every clock gate drives a register ([llength $empty_gates] drive none[expr {[llength $empty_gates] ? ", such as [lindex $empty_gates 0]" : ""}])"
+dict for {name figures} $derated {
+    if {![dict exists $gated_arrivals $name]} {
+        continue
+    }
+    set edge [sta::time_sta_ui [[get_clocks $name] time rise]]
+    set ungated_least 1e9
+    set ungated_most -1e9
+    set gated_least 1e9
+    set gated_most -1e9
+    set worst_gate ""
+    foreach entry [dict get $gated_arrivals $name] {
+        lassign $entry arrival gate
+        set latency [expr {$arrival - $edge}]
+        if {$latency < $gated_least} {
+            set gated_least $latency
+        }
+        if {$latency > $gated_most} {
+            set gated_most $latency
+            set worst_gate $gate
+        }
+    }
+    foreach pin [all_registers -rise_clock $name -clock_pins] {
+        if {[dict exists $gated_sinks [string map {\\ {}} [get_full_name $pin]]]} {
+            continue
+        }
+        set latency [expr {[get_property $pin arrival_max_rise] - $edge}]
+        if {$latency < $ungated_least} {
+            set ungated_least $latency
+        }
+        if {$latency > $ungated_most} {
+            set ungated_most $latency
+        }
+    }
+    set spread [expr {max($gated_most, $ungated_most) - min($gated_least, $ungated_least)}]
+    judge [expr {$spread <= $max_skew_ns}] [format \
+        "%s: %d sinks behind gates at %.3f to %.3f ns, ungated sinks at %.3f to %.3f ns (not derated), spread %.3f ns, limit %.1f ns; latest gate %s" \
+        $name [llength [dict get $gated_arrivals $name]] $gated_least $gated_most $ungated_least $ungated_most \
+        $spread $max_skew_ns $worst_gate]
+}
+
 # Clock slew
 # Measured only where the constraints limit it on clock paths.
 set handle [open $::env(CLOCK_SDC)]
