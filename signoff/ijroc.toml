@@ -6,3 +6,27 @@ patience = 4
 synth = "build/flow/synth/ijroc.v"
 def = "build/flow/ijroc.def"
 gds = "build/flow/ijroc.gds"
+
+# Release 2.0 power goal
+# The core's power at the functional worst workload, pads left out, is at most three
+# quarters of release 1.1's 53.1 mW. The classes beside it are recorded without a bound.
+
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 39.8
+
+[[goal]]
+figure = "clock_power_mw"
+
+[[goal]]
+figure = "sequential_power_mw"
+
+[[goal]]
+figure = "combinational_power_mw"
+
+[[goal]]
+figure = "macro_power_mw"
+
+[[goal]]
+figure = "pad_power_mw"
