@@ -378,7 +378,7 @@ Registers
      - ``CONTROL``
      - RW
      - 0x000F
-     - bits 3:0 lane enable
+     - bits 3:0 lane enable. Bits 15:4 read 0, and a write to them has no effect.
    * - 0x02
      - ``TIMEOUT``
      - RW
@@ -396,12 +396,14 @@ Registers
      - ``VOTE_STATUS``
      - RW1C
      - 0
-     - one sticky bit per voter group that has seen the three copies disagree
+     - one sticky bit per voter group that has seen the three copies disagree: bit 0
+       ``CONTROL``, bit 1 ``TIMEOUT``, bit 2 ``ECC_INJECT``, bit 3 the framer's sequence state,
+       bit 4 the self-test controller's state. Bits 15:5 read 0.
    * - 0x05
      - ``BIST_STATUS``
      - RO
      - 0
-     - bit 0 done, bit 1 fail, bits 6:2 failing memory group
+     - bit 0 done, bit 1 fail, bits 6:2 failing memory group. Bits 15:7 read 0.
    * - 0x06
      - ``SEND_STATUS``
      - RO
