@@ -47,6 +47,11 @@ expect clock_tree_pad "^FAIL  test_clk: insertion delay" \
     env CLOCK_BUILD_DIR="$build/clock_pad" CLOCK_SDC="$cases/clock_tree_slow_test_pad.sdc" \
     bash "$root/scripts/check_clock_tree.sh" "$layout"
 
+# One clock gate's branch left 1 ns late
+expect clock_tree_gate "^FAIL  core_clk: .* sinks behind gates at .*u_row_gate" \
+    env CLOCK_BUILD_DIR="$build/clock_gate" CLOCK_SDC="$cases/clock_tree_unbalanced_gate.sdc" \
+    bash "$root/scripts/check_clock_tree.sh" "$layout"
+
 # Core a third as full as planned
 expect utilization "^FAIL  utilization 15.02%" \
     python3 "$root/scripts/check_utilization.py" "$cases/utilization_sparse.def"
