@@ -23,7 +23,7 @@ module async_fifo #(
 
     localparam DEPTH = 1 << DEPTH_LOG2;
 
-    reg  [WIDTH-1:0]    memory [0:DEPTH-1];
+    wire [WIDTH-1:0]    memory [0:DEPTH-1];
     reg  [DEPTH_LOG2:0] write_binary;
     reg  [DEPTH_LOG2:0] write_gray;
     reg  [DEPTH_LOG2:0] read_binary;
@@ -55,11 +55,31 @@ module async_fifo #(
         end
     end
 
-    always @(posedge write_clk) begin
-        if (write_take) begin
-            memory[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+    // Gated entries
+    // Each entry's gate opens on a write request at its address. The request is taken
+    // before the full check, which keeps the pointer compare out of the enable.
+    genvar entry_index;
+    generate
+        for (entry_index = 0; entry_index < DEPTH; entry_index = entry_index + 1) begin : entries
+            wire             entry_clk;
+            reg  [WIDTH-1:0] entry;
+
+            clock_gate u_entry_gate (
+                .clk         (write_clk),
+                .enable      (write_enable & (write_binary[DEPTH_LOG2-1:0] == entry_index)),
+                .test_enable (test_mode),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                if (write_take && write_binary[DEPTH_LOG2-1:0] == entry_index) begin
+                    entry <= write_data;
+                end
+            end
+
+            assign memory[entry_index] = entry;
         end
-    end
+    endgenerate
 
     synchronizer #(
         .WIDTH (DEPTH_LOG2 + 1),
@@ -95,12 +115,31 @@ module async_fifo #(
     always @(posedge read_clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
             head_valid <= 1'b0;
-            head_data <= {WIDTH{1'b0}};
         end else if (refill) begin
             head_valid <= 1'b1;
-            head_data <= memory[read_binary[DEPTH_LOG2-1:0]];
         end else if (read_enable) begin
             head_valid <= 1'b0;
+        end
+    end
+
+    // The head's gate opens while the memory holds an entry, without the read, so the
+    // enable stays a pointer compare.
+    wire head_clk;
+
+    // Gates in front of reset flops also open while read_rst_n is low. A simulation that starts
+    // in reset sees no falling edge of read_rst_n and clears those flops only on clock edges.
+    clock_gate u_head_gate (
+        .clk         (read_clk),
+        .enable      (~memory_empty | ~read_rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (head_clk)
+    );
+
+    always @(posedge head_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            head_data <= {WIDTH{1'b0}};
+        end else if (refill) begin
+            head_data <= memory[read_binary[DEPTH_LOG2-1:0]];
         end
     end
 

@@ -10,6 +10,7 @@ module encoding_selector #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
 
     input  wire        totals_valid,
     input  wire [8:0]  hits_total,
@@ -62,7 +63,7 @@ module encoding_selector #(
     reg  [1:0] packed_count;
 
     // Queue of trailers and cuts
-    reg  [10:0] queue_entry [0:QUEUE_DEPTH-1];
+    wire [10:0] queue_entry [0:QUEUE_DEPTH-1];
     reg  [QUEUE_DEPTH_LOG2:0] queue_write;
     reg  [QUEUE_DEPTH_LOG2:0] queue_read;
     wire [QUEUE_DEPTH_LOG2:0] queue_count;
@@ -86,21 +87,38 @@ module encoding_selector #(
     assign count = address_wins ? hits_total[5:0] : run_wins ? runs_total[5:0] : 6'd0;
 
     // Selection and header
+    wire selected_clk;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             selected <= 1'b0;
-            selected_kind <= KIND_ADDRESS;
-            selected_header <= 16'd0;
-            selected_buffer <= 1'b0;
         end else begin
             if (totals_valid) begin
                 selected <= 1'b1;
-                selected_kind <= kind;
-                selected_header <= {kind, totals_address, count};
-                selected_buffer <= totals_buffer;
             end else if (decide) begin
                 selected <= 1'b0;
             end
+        end
+    end
+
+    // Gates in front of reset flops also open while rst_n is low. A simulation that starts
+    // in reset sees no falling edge of rst_n and clears those flops only on clock edges.
+    clock_gate u_selected_gate (
+        .clk         (clk),
+        .enable      (totals_valid | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (selected_clk)
+    );
+
+    always @(posedge selected_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            selected_kind <= KIND_ADDRESS;
+            selected_header <= 16'd0;
+            selected_buffer <= 1'b0;
+        end else if (totals_valid) begin
+            selected_kind <= kind;
+            selected_header <= {kind, totals_address, count};
+            selected_buffer <= totals_buffer;
         end
     end
 
@@ -133,17 +151,32 @@ module encoding_selector #(
         if (!rst_n) begin
             region_commit <= 1'b0;
             region_drop <= 1'b0;
-            commit_kind <= KIND_ADDRESS;
-            commit_header <= 16'd0;
-            commit_buffer <= 1'b0;
         end else begin
             region_commit <= decide & admit;
             region_drop <= decide & ~admit;
-            if (decide) begin
-                commit_kind <= selected_kind;
-                commit_header <= selected_header;
-                commit_buffer <= selected_buffer;
-            end
+        end
+    end
+
+    // The commit gate opens for as long as a region is selected, which keeps the queue
+    // head and the engine state out of its enable.
+    wire commit_clk;
+
+    clock_gate u_commit_gate (
+        .clk         (clk),
+        .enable      (selected | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (commit_clk)
+    );
+
+    always @(posedge commit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            commit_kind <= KIND_ADDRESS;
+            commit_header <= 16'd0;
+            commit_buffer <= 1'b0;
+        end else if (decide) begin
+            commit_kind <= selected_kind;
+            commit_header <= selected_header;
+            commit_buffer <= selected_buffer;
         end
     end
 
@@ -176,11 +209,28 @@ module encoding_selector #(
     assign head_cut = head[10];
     assign head_tag = head[9:8];
 
-    always @(posedge clk) begin
-        if (queue_push) begin
-            queue_entry[queue_write[QUEUE_DEPTH_LOG2-1:0]] <= {region_cut, filled_count, trailer_frame_in};
+    genvar entry_index;
+    generate
+        for (entry_index = 0; entry_index < QUEUE_DEPTH; entry_index = entry_index + 1) begin : entries
+            wire        entry_clk;
+            reg  [10:0] entry;
+
+            clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (queue_push & (queue_write[QUEUE_DEPTH_LOG2-1:0] == entry_index)),
+                .test_enable (test_mode),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                if (queue_push && queue_write[QUEUE_DEPTH_LOG2-1:0] == entry_index) begin
+                    entry <= {region_cut, filled_count, trailer_frame_in};
+                end
+            end
+
+            assign queue_entry[entry_index] = entry;
         end
-    end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -219,17 +269,35 @@ module encoding_selector #(
         if (!rst_n) begin
             trailer_age <= 3'd7;
             flush <= 1'b0;
-            flush_frame <= 8'd0;
             cut_drop <= 1'b0;
         end else begin
             flush <= trailer_issue;
             cut_drop <= cut_issue;
             if (trailer_issue) begin
                 trailer_age <= 3'd1;
-                flush_frame <= head[7:0];
             end else if (trailer_age != 3'd7) begin
                 trailer_age <= trailer_age + 3'd1;
             end
+        end
+    end
+
+    // The flush gate opens while the queue holds an entry and the trailer spacing allows
+    // an issue. The pointers are compared directly, not through the count, and the queue
+    // head is left out, to keep the enable short.
+    wire flush_clk;
+
+    clock_gate u_flush_gate (
+        .clk         (clk),
+        .enable      ((queue_write != queue_read) & trailer_age[2] | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (flush_clk)
+    );
+
+    always @(posedge flush_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flush_frame <= 8'd0;
+        end else if (trailer_issue) begin
+            flush_frame <= head[7:0];
         end
     end
 

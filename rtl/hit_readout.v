@@ -10,6 +10,7 @@ module hit_readout #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         start,
     input  wire [1:0]   kind,
     input  wire         buffer,
@@ -198,79 +199,144 @@ module hit_readout #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active <= 1'b0;
-            buffer_select <= 1'b0;
-            run_mode <= 1'b0;
-            raw_mode <= 1'b0;
-            rows_left <= 16'd0;
-            next_row <= 16'd0;
-            next_pick <= 32'd0;
-            raw_word <= 3'd0;
-            raw_pick <= 16'd0;
             done <= 1'b0;
         end else begin
             done <= list_finished | raw_finished;
             if (start) begin
                 active <= 1'b1;
-                buffer_select <= buffer;
-                run_mode <= (kind == KIND_RUN);
-                raw_mode <= (kind == KIND_RAW);
-                rows_left <= (kind == KIND_RAW) ? 16'd0 : rows;
-                next_row <= 16'd0;
-                next_pick <= 32'd0;
-                raw_word <= 3'd0;
-                raw_pick <= buffer ? 16'h0100 : 16'h0001;
-            end else begin
-                if (list_finished | raw_finished) begin
-                    active <= 1'b0;
-                end
-                if (fetch_load) begin
-                    rows_left <= rows_after;
-                    next_row <= rows_after_lowest;
-                    next_pick <= buffer_select ? {rows_after_lowest, 16'd0} : {16'd0, rows_after_lowest};
-                end else if (next_row == 16'd0) begin
-                    next_row <= rows_left_lowest;
-                    next_pick <= buffer_select ? {rows_left_lowest, 16'd0} : {16'd0, rows_left_lowest};
-                end
-                if (active & raw_mode) begin
-                    raw_word <= raw_word + 3'd1;
-                    raw_pick <= {raw_pick[14:0], 1'b0};
-                end
+            end else if (list_finished | raw_finished) begin
+                active <= 1'b0;
             end
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // Row search and fetch
+    wire fetch_clk;
+
+    // Gates in front of reset flops also open while rst_n is low. A simulation that starts
+    // in reset sees no falling edge of rst_n and clears those flops only on clock edges.
+    clock_gate u_fetch_gate (
+        .clk         (clk),
+        .enable      (start | fetch_load | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (fetch_clk)
+    );
+
+    always @(posedge fetch_clk or negedge rst_n) begin
         if (!rst_n) begin
-            fetch_valid <= 1'b0;
+            buffer_select <= 1'b0;
+            run_mode <= 1'b0;
+            raw_mode <= 1'b0;
+            rows_left <= 16'd0;
+        end else if (start) begin
+            buffer_select <= buffer;
+            run_mode <= (kind == KIND_RUN);
+            raw_mode <= (kind == KIND_RAW);
+            rows_left <= (kind == KIND_RAW) ? 16'd0 : rows;
+        end else if (fetch_load) begin
+            rows_left <= rows_after;
+        end
+    end
+
+    always @(posedge fetch_clk or negedge rst_n) begin
+        if (!rst_n) begin
             fetch_index <= 4'd0;
             fetch_primary <= 16'd0;
             fetch_secondary <= 16'd0;
+        end else if (fetch_load) begin
+            fetch_index <= encode(next_row);
+            fetch_primary <= run_mode ? next_starts : next_bits;
+            fetch_secondary <= run_mode ? next_ends : 16'd0;
+        end
+    end
+
+    // Next row
+    // This search has no gate, because it loads in every cycle with no row found, idle
+    // cycles included.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_row <= 16'd0;
+            next_pick <= 32'd0;
+        end else if (start) begin
+            next_row <= 16'd0;
+            next_pick <= 32'd0;
+        end else if (fetch_load) begin
+            next_row <= rows_after_lowest;
+            next_pick <= buffer_select ? {rows_after_lowest, 16'd0} : {16'd0, rows_after_lowest};
+        end else if (next_row == 16'd0) begin
+            next_row <= rows_left_lowest;
+            next_pick <= buffer_select ? {rows_left_lowest, 16'd0} : {16'd0, rows_left_lowest};
+        end
+    end
+
+    // Raw words
+    wire raw_clk;
+
+    clock_gate u_raw_gate (
+        .clk         (clk),
+        .enable      (start | (active & raw_mode) | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (raw_clk)
+    );
+
+    always @(posedge raw_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            raw_word <= 3'd0;
+            raw_pick <= 16'd0;
+        end else if (start) begin
+            raw_word <= 3'd0;
+            raw_pick <= buffer ? 16'h0100 : 16'h0001;
+        end else if (active & raw_mode) begin
+            raw_word <= raw_word + 3'd1;
+            raw_pick <= {raw_pick[14:0], 1'b0};
+        end
+    end
+
+    // Current row
+    // The row gate opens while either stage holds a row, a superset of its loads that
+    // comes straight from the two valid flags.
+    wire row_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_valid <= 1'b0;
             row_valid <= 1'b0;
-            row_index <= 4'd0;
-            row_primary <= 16'd0;
-            row_secondary <= 16'd0;
-            row_count <= 5'd0;
         end else begin
             if (fetch_load) begin
                 fetch_valid <= 1'b1;
-                fetch_index <= encode(next_row);
-                fetch_primary <= run_mode ? next_starts : next_bits;
-                fetch_secondary <= run_mode ? next_ends : 16'd0;
             end else if (row_load) begin
                 fetch_valid <= 1'b0;
             end
             if (row_load) begin
                 row_valid <= 1'b1;
-                row_index <= fetch_index;
-                row_primary <= fetch_primary;
-                row_secondary <= fetch_secondary;
-                row_count <= fetch_count;
             end else if (row_valid) begin
                 row_valid <= ~row_finished;
-                row_count <= row_count - pick_limit;
-                row_primary <= primary_left[HITS_PER_CYCLE];
-                row_secondary <= secondary_left[HITS_PER_CYCLE];
             end
+        end
+    end
+
+    clock_gate u_row_gate (
+        .clk         (clk),
+        .enable      (fetch_valid | row_valid | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (row_clk)
+    );
+
+    always @(posedge row_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_index <= 4'd0;
+            row_primary <= 16'd0;
+            row_secondary <= 16'd0;
+            row_count <= 5'd0;
+        end else if (row_load) begin
+            row_index <= fetch_index;
+            row_primary <= fetch_primary;
+            row_secondary <= fetch_secondary;
+            row_count <= fetch_count;
+        end else if (row_valid) begin
+            row_count <= row_count - pick_limit;
+            row_primary <= primary_left[HITS_PER_CYCLE];
+            row_secondary <= secondary_left[HITS_PER_CYCLE];
         end
     end
 

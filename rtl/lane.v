@@ -116,6 +116,7 @@ module lane #(
     encoding_selector u_selector (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
+        .test_mode        (test_mode),
         .totals_valid     (totals_valid),
         .hits_total       (hits_total),
         .runs_total       (runs_total),
@@ -150,6 +151,7 @@ module lane #(
     ) u_readout (
         .clk          (core_clk),
         .rst_n        (core_rst_n),
+        .test_mode    (test_mode),
         .start        (region_commit),
         .kind         (commit_kind),
         .buffer       (commit_buffer),
@@ -178,6 +180,7 @@ module lane #(
     word_packer u_packer (
         .clk           (core_clk),
         .rst_n         (core_rst_n),
+        .test_mode     (test_mode),
         .field_valid   (field_valid),
         .field_data    (field_data),
         .field_length  (field_length),

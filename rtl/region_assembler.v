@@ -82,10 +82,8 @@ module region_assembler (
             fill_select <= 1'b0;
             byte_count <= 5'd0;
             buffer_busy <= 2'b00;
-            first_byte <= 8'd0;
             last_byte_read <= 1'b0;
             trailer_read <= 1'b0;
-            trailer_frame <= 8'd0;
             framing_error <= 1'b0;
             region_cut <= 1'b0;
         end else begin
@@ -94,9 +92,6 @@ module region_assembler (
             framing_error <= take_error;
             region_cut <= cut;
             buffer_busy <= buffer_busy & ~release_buffer;
-            if (take_trailer) begin
-                trailer_frame <= head_byte;
-            end
             if (take_address) begin
                 filling <= 1'b1;
                 byte_count <= 5'd0;
@@ -104,9 +99,6 @@ module region_assembler (
                 filling <= 1'b0;
             end else if (take_bitmap) begin
                 byte_count <= byte_count + 5'd1;
-                if (!byte_count[0]) begin
-                    first_byte <= head_byte;
-                end
                 if (byte_count == 5'd31) begin
                     filling <= 1'b0;
                     fill_select <= ~fill_select;
@@ -114,6 +106,56 @@ module region_assembler (
                     last_byte_read <= 1'b1;
                 end
             end
+        end
+    end
+
+    // Gate enables from the FIFO head alone
+    // These leave out the read decision, which waits on the selector's queue count.
+    wire head_address;
+    wire head_bitmap;
+    wire head_trailer;
+
+    assign head_address = ~fifo_empty & (head_tag == TAG_ADDRESS);
+    assign head_bitmap = ~fifo_empty & (head_tag == TAG_BITMAP);
+    assign head_trailer = ~fifo_empty & (head_tag == TAG_TRAILER);
+
+    // Trailer frame
+    wire trailer_clk;
+
+    // Gates in front of reset flops also open while rst_n is low. A simulation that starts
+    // in reset sees no falling edge of rst_n and clears those flops only on clock edges.
+    clock_gate u_trailer_gate (
+        .clk         (clk),
+        .enable      (head_trailer | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (trailer_clk)
+    );
+
+    always @(posedge trailer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            trailer_frame <= 8'd0;
+        end else if (take_trailer) begin
+            trailer_frame <= head_byte;
+        end
+    end
+
+    // First byte of a row
+    // A bitmap byte that is taken never meets a cut, so the fill control's order of
+    // cases reduces to this condition.
+    wire first_clk;
+
+    clock_gate u_first_gate (
+        .clk         (clk),
+        .enable      (head_bitmap & ~byte_count[0] | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (first_clk)
+    );
+
+    always @(posedge first_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_byte <= 8'd0;
+        end else if (take_bitmap && !byte_count[0]) begin
+            first_byte <= head_byte;
         end
     end
 
@@ -131,18 +173,30 @@ module region_assembler (
     wire [16:0] row_data;
     wire [16:0] row_value [0:31];
     wire [7:0]  address_value [0:1];
+    wire        address_byte_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             address_write <= 1'b0;
-            address_buffer <= 1'b0;
-            address_byte <= 8'd0;
         end else begin
             address_write <= take_address;
-            if (take_address) begin
-                address_buffer <= fill_select;
-                address_byte <= head_byte;
-            end
+        end
+    end
+
+    clock_gate u_address_byte_gate (
+        .clk         (clk),
+        .enable      (head_address | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (address_byte_clk)
+    );
+
+    always @(posedge address_byte_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            address_buffer <= 1'b0;
+            address_byte <= 8'd0;
+        end else if (take_address) begin
+            address_buffer <= fill_select;
+            address_byte <= head_byte;
         end
     end
 
@@ -216,6 +270,8 @@ module region_assembler (
     reg  [4:0]  hit_count;
     reg  [3:0]  start_count;
     integer     bit_index;
+    wire        count_clk;
+    wire        sum_clk;
 
     assign run_starts = count_row & ~{count_row[14:0], 1'b0};
 
@@ -230,54 +286,89 @@ module region_assembler (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count_row <= 16'd0;
             count_valid <= 1'b0;
+            sum_valid <= 1'b0;
+        end else begin
+            count_valid <= row_write;
+            sum_valid <= count_valid;
+        end
+    end
+
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (head_bitmap & byte_count[0] | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (count_clk)
+    );
+
+    always @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_row <= 16'd0;
             count_index <= 4'd0;
             count_first <= 1'b0;
             count_last <= 1'b0;
             count_buffer <= 1'b0;
+        end else if (row_write) begin
+            count_row <= {head_byte, first_byte};
+            count_index <= byte_count[4:1];
+            count_first <= (byte_count[4:1] == 4'd0);
+            count_last <= (byte_count[4:1] == 4'd15);
+            count_buffer <= fill_select;
+        end
+    end
+
+    clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (count_valid | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (sum_clk)
+    );
+
+    always @(posedge sum_clk or negedge rst_n) begin
+        if (!rst_n) begin
             row_hits <= 5'd0;
             row_runs <= 4'd0;
-            sum_valid <= 1'b0;
             sum_first <= 1'b0;
             sum_last <= 1'b0;
             sum_buffer <= 1'b0;
-        end else begin
-            count_valid <= row_write;
-            if (row_write) begin
-                count_row <= {head_byte, first_byte};
-                count_index <= byte_count[4:1];
-                count_first <= (byte_count[4:1] == 4'd0);
-                count_last <= (byte_count[4:1] == 4'd15);
-                count_buffer <= fill_select;
-            end
-            sum_valid <= count_valid;
-            if (count_valid) begin
-                row_hits <= hit_count;
-                row_runs <= start_count;
-                sum_first <= count_first;
-                sum_last <= count_last;
-                sum_buffer <= count_buffer;
-            end
+        end else if (count_valid) begin
+            row_hits <= hit_count;
+            row_runs <= start_count;
+            sum_first <= count_first;
+            sum_last <= count_last;
+            sum_buffer <= count_buffer;
         end
     end
 
     // Region totals
+    wire totals_clk;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             totals_valid <= 1'b0;
+        end else begin
+            totals_valid <= sum_valid & sum_last;
+        end
+    end
+
+    clock_gate u_totals_gate (
+        .clk         (clk),
+        .enable      (sum_valid | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (totals_clk)
+    );
+
+    always @(posedge totals_clk or negedge rst_n) begin
+        if (!rst_n) begin
             hits_total <= 9'd0;
             runs_total <= 8'd0;
             totals_buffer <= 1'b0;
             totals_address <= 8'd0;
-        end else begin
-            totals_valid <= sum_valid & sum_last;
-            if (sum_valid) begin
-                hits_total <= (sum_first ? 9'd0 : hits_total) + {4'd0, row_hits};
-                runs_total <= (sum_first ? 8'd0 : runs_total) + {4'd0, row_runs};
-                totals_buffer <= sum_buffer;
-                totals_address <= address_value[sum_buffer];
-            end
+        end else if (sum_valid) begin
+            hits_total <= (sum_first ? 9'd0 : hits_total) + {4'd0, row_hits};
+            runs_total <= (sum_first ? 8'd0 : runs_total) + {4'd0, row_runs};
+            totals_buffer <= sum_buffer;
+            totals_address <= address_value[sum_buffer];
         end
     end
 
