@@ -257,20 +257,38 @@ module bank_controller #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= 11'd0;
-            frame_start <= 11'd0;
             release_pointer <= 11'd0;
-            expected <= 8'd0;
-            newest <= 8'd0;
             newest_valid <= 1'b0;
             past <= 1'b0;
         end else begin
             write_pointer <= write_pointer_next;
-            frame_start <= frame_start_next;
             release_pointer <= release_pointer_next;
-            expected <= expected_next;
-            newest <= newest_next;
             newest_valid <= newest_valid_next;
             past <= past_next;
+        end
+    end
+
+    // Frame start, expected and newest frame, which move only on a trailer
+    wire frame_clk;
+
+    // Gates in front of reset flops also open while rst_n is low. A simulation that starts
+    // in reset sees no falling edge of rst_n and clears those flops only on clock edges.
+    clock_gate u_frame_gate (
+        .clk         (clk),
+        .enable      (trailer_seen | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (frame_clk)
+    );
+
+    always @(posedge frame_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_start <= 11'd0;
+            expected <= 8'd0;
+            newest <= 8'd0;
+        end else begin
+            frame_start <= frame_start_next;
+            expected <= expected_next;
+            newest <= newest_next;
         end
     end
 
@@ -299,21 +317,43 @@ module bank_controller #(
     end
 
     // Region and drop counts of the open frame
-    always @(posedge clk or negedge rst_n) begin
+    wire region_clk;
+    wire drop_clk;
+
+    clock_gate u_region_gate (
+        .clk         (clk),
+        .enable      (trailer_seen | region_commit | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (region_clk)
+    );
+
+    clock_gate u_drop_gate (
+        .clk         (clk),
+        .enable      (trailer_seen | region_drop | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (drop_clk)
+    );
+
+    always @(posedge region_clk or negedge rst_n) begin
         if (!rst_n) begin
             region_count <= 9'd0;
+        end else if (trailer_seen) begin
+            region_count <= 9'd0;
+        end else if (region_commit && region_count != 9'h1FF) begin
+            region_count <= region_count + 9'd1;
+        end
+    end
+
+    always @(posedge drop_clk or negedge rst_n) begin
+        if (!rst_n) begin
             drop_count <= 9'd0;
             truncated <= 1'b0;
             lost <= 1'b0;
         end else if (trailer_seen) begin
-            region_count <= 9'd0;
             drop_count <= 9'd0;
             truncated <= 1'b0;
             lost <= 1'b0;
         end else begin
-            if (region_commit && region_count != 9'h1FF) begin
-                region_count <= region_count + 9'd1;
-            end
             if (region_drop) begin
                 if (drop_count != 9'h1FF) begin
                     drop_count <= drop_count + 9'd1;
@@ -332,32 +372,83 @@ module bank_controller #(
     assign close_entry = {expected, lost, truncated, drop_count, region_count, open_words, frame_start[9:0]};
     assign close_now = trailer_closes;
 
-    always @(posedge clk or negedge rst_n) begin
+    // Queue entry gates
+    // A close needs a trailer, so the enables take trailer_seen instead of the trailer
+    // compare.
+    wire queue_clk_0;
+    wire queue_clk_1;
+
+    clock_gate u_queue_0_gate (
+        .clk         (clk),
+        .enable      (trailer_seen | close_grant | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (queue_clk_0)
+    );
+
+    clock_gate u_queue_1_gate (
+        .clk         (clk),
+        .enable      (trailer_seen | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (queue_clk_1)
+    );
+
+    always @(posedge queue_clk_0 or negedge rst_n) begin
         if (!rst_n) begin
             queue_entry_0 <= 49'd0;
-            queue_entry_1 <= 49'd0;
-            queue_count <= 2'd0;
         end else begin
             case ({close_now, close_grant})
                 2'b10: begin
                     if (queue_count == 2'd0) begin
                         queue_entry_0 <= close_entry;
-                    end else begin
-                        queue_entry_1 <= close_entry;
                     end
-                    queue_count <= queue_count + 2'd1;
                 end
                 2'b01: begin
                     queue_entry_0 <= queue_entry_1;
-                    queue_count <= queue_count - 2'd1;
                 end
                 2'b11: begin
                     if (queue_count == 2'd1) begin
                         queue_entry_0 <= close_entry;
                     end else begin
                         queue_entry_0 <= queue_entry_1;
+                    end
+                end
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    always @(posedge queue_clk_1 or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_entry_1 <= 49'd0;
+        end else begin
+            case ({close_now, close_grant})
+                2'b10: begin
+                    if (queue_count != 2'd0) begin
                         queue_entry_1 <= close_entry;
                     end
+                end
+                2'b11: begin
+                    if (queue_count != 2'd1) begin
+                        queue_entry_1 <= close_entry;
+                    end
+                end
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_count <= 2'd0;
+        end else begin
+            case ({close_now, close_grant})
+                2'b10: begin
+                    queue_count <= queue_count + 2'd1;
+                end
+                2'b01: begin
+                    queue_count <= queue_count - 2'd1;
                 end
                 default: begin
                 end

@@ -2,6 +2,7 @@
 module beat_serializer (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
     input  wire        clear,
     input  wire        in_valid,
     input  wire        in_is_word,
@@ -40,7 +41,6 @@ module beat_serializer (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            buffer <= 64'd0;
             bytes <= 4'd0;
             last_flag <= 1'b0;
         end else if (clear) begin
@@ -48,23 +48,51 @@ module beat_serializer (
             last_flag <= 1'b0;
         end else if (load_word) begin
             if (bytes == 4'd0) begin
-                buffer <= {in_data, 8'h00};
                 bytes <= 4'd7;
             end else begin
-                buffer <= {buffer[63:56], in_data};
                 bytes <= 4'd8;
             end
         end else if (load_beat) begin
-            buffer <= {in_data[15:0], 48'd0};
             bytes <= 4'd2;
             last_flag <= in_last;
         end else if (consume) begin
             if (emit_pad) begin
                 bytes <= 4'd0;
             end else begin
-                buffer <= {buffer[47:0], 16'd0};
                 bytes <= bytes - 4'd2;
                 last_flag <= 1'b0;
+            end
+        end
+    end
+
+    // Buffer
+    // A load needs at most one byte left and a shift needs two bytes and out_ready, so the
+    // enable is taken from the byte count and out_ready without the framer's state decode.
+    wire buffer_clk;
+
+    // Gates in front of reset flops also open while rst_n is low. A simulation that starts
+    // in reset sees no falling edge of rst_n and clears those flops only on clock edges.
+    clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      ((bytes <= 4'd1) | out_ready | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (buffer_clk)
+    );
+
+    always @(posedge buffer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            buffer <= 64'd0;
+        end else if (!clear) begin
+            if (load_word) begin
+                if (bytes == 4'd0) begin
+                    buffer <= {in_data, 8'h00};
+                end else begin
+                    buffer <= {buffer[63:56], in_data};
+                end
+            end else if (load_beat) begin
+                buffer <= {in_data[15:0], 48'd0};
+            end else if (consume && !emit_pad) begin
+                buffer <= {buffer[47:0], 16'd0};
             end
         end
     end

@@ -40,7 +40,7 @@ module frame_table (
     output wire        bist_fail
 );
 
-    reg  [255:0] entry_valid;
+    wire [255:0] entry_valid;
     reg  [1:0]   turn;
     reg  [1:0]   grant_lane;
     reg          grant_any;
@@ -111,43 +111,114 @@ module frame_table (
     );
 
     // Access register in front of the SRAM pins
+    wire code_clk;
+    wire index_clk;
+
+    // Gates in front of reset flops also open while rst_n is low. A simulation that starts
+    // in reset sees no falling edge of rst_n and clears those flops only on clock edges.
+    clock_gate u_code_gate (
+        .clk         (clk),
+        .enable      (grant_any | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (code_clk)
+    );
+
+    clock_gate u_index_gate (
+        .clk         (clk),
+        .enable      (grant_any | read_request | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (index_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            turn <= 2'd0;
             access_valid <= 1'b0;
             access_write <= 1'b0;
-            access_index <= 8'd0;
-            access_pointer_code <= 32'd0;
-            access_count_code <= 32'd0;
         end else begin
             access_valid <= grant_any | read_grant;
             access_write <= grant_any;
-            if (grant_any) begin
-                turn <= grant_lane + 2'd1;
-                access_index <= grant_index;
-                access_pointer_code <= pointer_code;
-                access_count_code <= count_code;
-            end else if (read_grant) begin
-                access_index <= read_index;
-            end
         end
     end
 
-    // Valid bits
+    always @(posedge code_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            turn <= 2'd0;
+            access_pointer_code <= 32'd0;
+            access_count_code <= 32'd0;
+        end else if (grant_any) begin
+            turn <= grant_lane + 2'd1;
+            access_pointer_code <= pointer_code;
+            access_count_code <= count_code;
+        end
+    end
+
+    always @(posedge index_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            access_index <= 8'd0;
+        end else if (grant_any) begin
+            access_index <= grant_index;
+        end else if (read_grant) begin
+            access_index <= read_index;
+        end
+    end
+
+    // Valid bits, gated by lane and eight consecutive frames
+    // A grant goes only to a requesting lane, so each block's enable is taken from that
+    // lane's request and its own queued frame number instead of from the arbiter. Flag k
+    // of block b of lane l is entry {8b + k, l}.
+    genvar lane_index;
+    genvar block_index;
+    genvar flag_index;
+    generate
+        for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1) begin : valid_lanes
+            for (block_index = 0; block_index < 8; block_index = block_index + 1) begin : valid_blocks
+                localparam [1:0] LANE = lane_index;
+                localparam [2:0] BLOCK = block_index;
+
+                wire       valid_clk;
+                wire       valid_enable;
+                wire [2:0] close_block;
+                reg  [7:0] valid;
+                integer    flag;
+
+                assign close_block = close_frame[8 * lane_index + 3 +: 3];
+                assign valid_enable = (close_request[lane_index] & (close_block == BLOCK))
+                                    | (invalidate & (invalidate_frame[5:3] == BLOCK));
+
+                clock_gate u_valid_gate (
+                    .clk         (clk),
+                    .enable      (valid_enable | ~rst_n),
+                    .test_enable (test_mode),
+                    .gated_clk   (valid_clk)
+                );
+
+                always @(posedge valid_clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        valid <= 8'd0;
+                    end else begin
+                        for (flag = 0; flag < 8; flag = flag + 1) begin
+                            if (invalidate && invalidate_frame == {BLOCK, flag[2:0]}) begin
+                                valid[flag] <= 1'b0;
+                            end
+                            if (grant_any && grant_index == {BLOCK, flag[2:0], LANE}) begin
+                                valid[flag] <= 1'b1;
+                            end
+                        end
+                    end
+                end
+
+                for (flag_index = 0; flag_index < 8; flag_index = flag_index + 1) begin : entries
+                    assign entry_valid[4 * (8 * block_index + flag_index) + lane_index] = valid[flag_index];
+                end
+            end
+        end
+    endgenerate
+
+    // Flags of the frame in view
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            entry_valid <= 256'd0;
             present <= 4'd0;
         end else begin
-            if (invalidate) begin
-                entry_valid[{invalidate_frame, 2'd0}] <= 1'b0;
-                entry_valid[{invalidate_frame, 2'd1}] <= 1'b0;
-                entry_valid[{invalidate_frame, 2'd2}] <= 1'b0;
-                entry_valid[{invalidate_frame, 2'd3}] <= 1'b0;
-            end
-            if (grant_any) begin
-                entry_valid[grant_index] <= 1'b1;
-            end
             present[0] <= entry_valid[{present_frame, 2'd0}];
             present[1] <= entry_valid[{present_frame, 2'd1}];
             present[2] <= entry_valid[{present_frame, 2'd2}];
@@ -210,25 +281,38 @@ module frame_table (
     );
 
     // Read return, four cycles after the grant
+    wire return_clk;
+
+    clock_gate u_return_gate (
+        .clk         (clk),
+        .enable      (read_stage_3 | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (return_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_stage_1 <= 1'b0;
             read_stage_2 <= 1'b0;
             read_stage_3 <= 1'b0;
             read_valid <= 1'b0;
-            read_pointer_word <= 24'd0;
-            read_count_word <= 24'd0;
-            read_error <= 1'b0;
         end else begin
             read_stage_1 <= read_grant;
             read_stage_2 <= read_stage_1;
             read_stage_3 <= read_stage_2;
             read_valid <= read_stage_3;
-            if (read_stage_3) begin
-                read_pointer_word <= pointer_decoded;
-                read_count_word <= count_decoded;
-                read_error <= pointer_uncorrectable | count_uncorrectable;
-            end
+        end
+    end
+
+    always @(posedge return_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pointer_word <= 24'd0;
+            read_count_word <= 24'd0;
+            read_error <= 1'b0;
+        end else if (read_stage_3) begin
+            read_pointer_word <= pointer_decoded;
+            read_count_word <= count_decoded;
+            read_error <= pointer_uncorrectable | count_uncorrectable;
         end
     end
 

@@ -308,23 +308,41 @@ module output_framer (
     assign start_ok = settled & (all_closed | timer_expired);
 
     // Timeout in units of 16 cycles
+    // The units are cleared in every cycle that the timer is stopped, so their gate opens
+    // then too.
+    wire timeout_clk;
+
+    // Gates in front of reset flops also open while rst_n is low. A simulation that starts
+    // in reset sees no falling edge of rst_n and clears those flops only on clock edges.
+    clock_gate u_timeout_gate (
+        .clk         (clk),
+        .enable      (~settled | ~timer_running | (prescale == 4'hF) | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (timeout_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             prescale <= 4'd0;
-            timeout_units <= 16'd0;
             timer_expired <= 1'b0;
         end else if (!settled || !timer_running) begin
             prescale <= 4'd0;
-            timeout_units <= 16'd0;
             timer_expired <= 1'b0;
         end else begin
             prescale <= prescale + 4'd1;
-            if (prescale == 4'hF) begin
-                timeout_units <= timeout_units + 16'd1;
-            end
             if (timeout_units >= timeout_limit) begin
                 timer_expired <= 1'b1;
             end
+        end
+    end
+
+    always @(posedge timeout_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            timeout_units <= 16'd0;
+        end else if (!settled || !timer_running) begin
+            timeout_units <= 16'd0;
+        end else if (prescale == 4'hF) begin
+            timeout_units <= timeout_units + 16'd1;
         end
     end
 
@@ -383,7 +401,17 @@ module output_framer (
                         : table_count_word[18] ? 2'd1
                         : 2'd0;
 
-    always @(posedge clk or negedge rst_n) begin
+    // Lane entry registers, written only in the entry state
+    wire entry_clk;
+
+    clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (state == ENTRY | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk)
+    );
+
+    always @(posedge entry_clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_status <= 2'd0;
             lane_words <= 11'd0;
@@ -414,7 +442,10 @@ module output_framer (
     end
 
     // Word reads, at most two words between request and serializer
-    assign read_issue = (state == DATA) & (issued != lane_words) & ({1'b0, outstanding} + {1'b0, word_fifo_count} < 3'd2);
+    wire read_space;
+
+    assign read_space = ({1'b0, outstanding} + {1'b0, word_fifo_count} < 3'd2);
+    assign read_issue = (state == DATA) & (issued != lane_words) & read_space;
     assign word_read_request = read_issue ? (4'b0001 << lane) : 4'b0000;
     assign word_read_address = lane_start + issued[9:0];
     assign read_taken = read_issue & word_read_grant[lane];
@@ -430,15 +461,28 @@ module output_framer (
         end
     end
 
+    wire returned_clk;
+
+    clock_gate u_returned_gate (
+        .clk         (clk),
+        .enable      (returned_any | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (returned_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_return <= 1'b0;
-            returned_word <= 64'd0;
         end else begin
             read_return <= returned_any;
-            if (returned_any) begin
-                returned_word <= returned_merge;
-            end
+        end
+    end
+
+    always @(posedge returned_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            returned_word <= 64'd0;
+        end else if (returned_any) begin
+            returned_word <= returned_merge;
         end
     end
 
@@ -454,16 +498,32 @@ module output_framer (
     assign data_done = (issued == lane_words) & (outstanding == 2'd0) & (word_fifo_count == 2'd0);
     assign restart_drained = (outstanding == 2'd0) & ~table_outstanding;
 
-    always @(posedge clk or negedge rst_n) begin
+    // Issued count
+    // A read is taken only with room for its word, so the gate opens on read_space rather
+    // than on the grant, which comes back from the bank controller.
+    wire issued_clk;
+
+    clock_gate u_issued_gate (
+        .clk         (clk),
+        .enable      ((state != DATA) | read_space | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (issued_clk)
+    );
+
+    always @(posedge issued_clk or negedge rst_n) begin
         if (!rst_n) begin
             issued <= 11'd0;
+        end else if (state != DATA) begin
+            issued <= 11'd0;
+        end else if (read_taken) begin
+            issued <= issued + 11'd1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             outstanding <= 2'd0;
         end else begin
-            if (state != DATA) begin
-                issued <= 11'd0;
-            end else if (read_taken) begin
-                issued <= issued + 11'd1;
-            end
             case ({read_taken, read_return})
                 2'b10: outstanding <= outstanding + 2'd1;
                 2'b01: outstanding <= outstanding - 2'd1;
@@ -473,32 +533,82 @@ module output_framer (
         end
     end
 
+    // Word FIFO
+    // A push needs read_return, so the enables leave out the state decode.
+    wire word_clk_0;
+    wire word_clk_1;
+
+    clock_gate u_word_0_gate (
+        .clk         (clk),
+        .enable      (read_return | ((word_fifo_count != 2'd0) & serializer_ready) | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (word_clk_0)
+    );
+
+    clock_gate u_word_1_gate (
+        .clk         (clk),
+        .enable      (read_return | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (word_clk_1)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            word_fifo_0 <= 56'd0;
-            word_fifo_1 <= 56'd0;
             word_fifo_count <= 2'd0;
         end else if (state != DATA) begin
             word_fifo_count <= 2'd0;
         end else begin
             case ({word_push, word_pop})
                 2'b10: begin
-                    if (word_fifo_count == 2'd0) begin
-                        word_fifo_0 <= decoded_word;
-                    end else begin
-                        word_fifo_1 <= decoded_word;
-                    end
                     word_fifo_count <= word_fifo_count + 2'd1;
                 end
                 2'b01: begin
-                    word_fifo_0 <= word_fifo_1;
                     word_fifo_count <= word_fifo_count - 2'd1;
+                end
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    always @(posedge word_clk_0 or negedge rst_n) begin
+        if (!rst_n) begin
+            word_fifo_0 <= 56'd0;
+        end else if (state == DATA) begin
+            case ({word_push, word_pop})
+                2'b10: begin
+                    if (word_fifo_count == 2'd0) begin
+                        word_fifo_0 <= decoded_word;
+                    end
+                end
+                2'b01: begin
+                    word_fifo_0 <= word_fifo_1;
                 end
                 2'b11: begin
                     if (word_fifo_count == 2'd1) begin
                         word_fifo_0 <= decoded_word;
                     end else begin
                         word_fifo_0 <= word_fifo_1;
+                    end
+                end
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    always @(posedge word_clk_1 or negedge rst_n) begin
+        if (!rst_n) begin
+            word_fifo_1 <= 56'd0;
+        end else if (state == DATA) begin
+            case ({word_push, word_pop})
+                2'b10: begin
+                    if (word_fifo_count != 2'd0) begin
+                        word_fifo_1 <= decoded_word;
+                    end
+                end
+                2'b11: begin
+                    if (word_fifo_count != 2'd1) begin
                         word_fifo_1 <= decoded_word;
                     end
                 end
@@ -509,15 +619,32 @@ module output_framer (
     end
 
     // Error counts
+    // The counts load only on a word push or at a frame start, and a push needs
+    // read_return, which keeps the decoder out of the gate enable.
+    wire count_clk;
+
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (read_return | (state == FREEZE) | (state == RESTART) | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (count_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ecc_corrected <= 1'b0;
             ecc_uncorrectable <= 1'b0;
-            frame_corrected <= 8'd0;
-            frame_uncorrectable <= 8'd0;
         end else begin
             ecc_corrected <= word_push & decoded_corrected;
             ecc_uncorrectable <= word_push & decoded_uncorrectable;
+        end
+    end
+
+    always @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_corrected <= 8'd0;
+            frame_uncorrectable <= 8'd0;
+        end else begin
             if (state == FREEZE || state == RESTART) begin
                 frame_corrected <= 8'd0;
                 frame_uncorrectable <= 8'd0;
@@ -575,6 +702,7 @@ module output_framer (
     beat_serializer u_serializer (
         .clk        (clk),
         .rst_n      (rst_n),
+        .test_mode  (test_mode),
         .clear      (serializer_clear),
         .in_valid   (serializer_valid),
         .in_is_word (serializer_is_word),
