@@ -196,7 +196,23 @@ module bist_controller (
                 .disagree (copy_disagree[copy])
             );
 
-            always @(posedge clk or negedge rst_n) begin
+            // State gate
+            // An idle copy whose start level matches the last one reloads its own value
+            // while the copies agree. So the gate opens out of idle, on a change of the
+            // start level, or on a disagreement seen by this copy's voter. It also opens in
+            // reset, because a two-state simulation that starts in reset sees no falling
+            // edge of rst_n and clears the flops only on a clock edge.
+            wire state_clk;
+
+            clock_gate u_state_gate (
+                .clk         (clk),
+                .enable      ((state[2:0] != PHASE_IDLE) | (start ^ state[22])
+                              | copy_disagree[copy] | ~rst_n),
+                .test_enable (test_mode),
+                .gated_clk   (state_clk)
+            );
+
+            always @(posedge state_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     state <= STATE_RESET;
                 end else begin

@@ -100,15 +100,32 @@ module config_registers (
 
     assign request_change = toggle_sync ^ toggle_seen;
 
-    // Held command, stable since before the toggle changed
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             request_valid <= 1'b0;
+        end else begin
+            request_valid <= request_change;
+        end
+    end
+
+    // Held command, stable since before the toggle changed
+    // Every gate in this block also opens in reset. A two-state simulation that starts in
+    // reset sees no falling edge of rst_n, so it clears the flops only on a clock edge.
+    wire command_clk;
+
+    clock_gate u_command_gate (
+        .clk         (clk),
+        .enable      (request_change | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (command_clk)
+    );
+
+    always @(posedge command_clk or negedge rst_n) begin
+        if (!rst_n) begin
             command_write <= 1'b0;
             command_address <= 7'd0;
             command_data <= 16'd0;
         end else begin
-            request_valid <= request_change;
             if (request_change) begin
                 command_write <= request_write;
                 command_address <= request_address;
@@ -172,7 +189,26 @@ module config_registers (
                 assign ecc_inject = ecc_inject_voted;
             end
 
-            always @(posedge clk or negedge rst_n) begin
+            // A copy reloads its voter's output every cycle, which changes it only while
+            // the copies disagree. So its gate opens on a write, on the injection's clear
+            // or on a disagreement seen by this copy's own voters.
+            wire copy_write;
+            wire copy_clk;
+
+            assign copy_write = request_valid & command_write
+                              & ((command_address == ADDRESS_CONTROL)
+                                 | (command_address == ADDRESS_TIMEOUT)
+                                 | (command_address == ADDRESS_ECC_INJECT));
+
+            clock_gate u_copy_gate (
+                .clk         (clk),
+                .enable      (copy_write | ecc_inject_done | control_disagree[copy]
+                              | timeout_disagree[copy] | ecc_inject_disagree[copy] | ~rst_n),
+                .test_enable (test_mode),
+                .gated_clk   (copy_clk)
+            );
+
+            always @(posedge copy_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     control_copy <= CONTROL_RESET;
                     timeout_copy <= TIMEOUT_RESET;
@@ -239,9 +275,21 @@ module config_registers (
     genvar index;
     generate
         for (index = 0; index < COUNTERS; index = index + 1) begin : g_counter
-            reg [15:0] count;
+            reg  [15:0] count;
+            wire        count_clk;
 
-            always @(posedge clk or negedge rst_n) begin
+            // Counter gate, open on its event or its clearing write
+            clock_gate u_count_gate (
+                .clk         (clk),
+                .enable      (event_pulse[index]
+                              | (request_valid & command_write
+                                 & (command_address == ADDRESS_FIRST_COUNTER + index))
+                              | ~rst_n),
+                .test_enable (test_mode),
+                .gated_clk   (count_clk)
+            );
+
+            always @(posedge count_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     count <= 16'd0;
                 end else if (write_strobe && counter_selected && counter_offset == index) begin
@@ -280,7 +328,17 @@ module config_registers (
         endcase
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // Read data gate
+    wire read_clk;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_strobe | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_data <= 16'd0;
         end else if (read_strobe) begin
