@@ -158,7 +158,7 @@ reason = "Gray-coded FIFO pointers, the output link's frame-left toggle, the SPI
 [[crossing]]
 scheme = "qualified"
 modes = ["func"]
-from = ["u_core.g_lane[*].u_lane.u_fifo.memory", "u_core.u_output_link.u_fifo.memory"]
+from = ["u_core.g_lane[*].u_lane.u_fifo.entries[*].entry", "u_core.u_output_link.u_fifo.entries[*].entry"]
 to = ["u_core.g_lane[*].u_lane.u_fifo.head_data", "u_core.u_output_link.u_fifo.head_data"]
 reason = "FIFO words, read only once the synchronized Gray write pointer shows them written"
 
