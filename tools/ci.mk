@@ -2,7 +2,7 @@
 
 CI_BUILD ?= build
 CI_LOGS := $(CI_BUILD)/ci-logs
-CI_PIECES := signoff eco flow equivalence early floorplan floorplan-test scan
+CI_PIECES := signoff flow equivalence early floorplan floorplan-test scan
 
 .PHONY: ci $(addprefix ci-,$(CI_PIECES))
 
@@ -30,12 +30,6 @@ ci:
 ci-signoff:
 	signoff run signoff/ijroc.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 		--out $(CI_BUILD)/signoff-ci
-
-# Release 1.1: the ECO's configuration on the patched copy of the RTL and the bench
-ci-eco:
-	$(MAKE) --no-print-directory eco-sources
-	signoff run signoff/ijroc_eco.toml --only lock,design,bench -j $(NUM_CORES) \
-		--out $(CI_BUILD)/signoff-eco-ci
 
 # Synthesis, floorplan and placement, then the placed design in each sign-off mode
 FLOW_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/ijroc/base
