@@ -44,12 +44,14 @@ model:
 model-all:
 	sh model/murphi/run.sh all
 
+# Unit benches
+include mk/unit.mk
+
 # Landing checks
 include tools/ci.mk
 
 # Whole sign-off, outside CI
 include mk/signoff.mk
 
-# Release 1.1 as an ECO on the release 1.0 layout
-include mk/eco.mk
-include tools/eco.mk
+# Earlier releases from their own commit
+include mk/releases.mk

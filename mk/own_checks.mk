@@ -12,7 +12,6 @@ LAYOUT_SPEF_FAST ?=
 LAYOUT_GDS ?=
 FINAL_NETLIST ?= $(LAYOUT_DEF)
 RESET_NETLIST ?= $(SYNTH_NETLIST)
-CELLS_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
 
 # Workloads for the IR drop
 # Each mode's worst workload runs on the layout's netlist, and its activity is left in
@@ -104,7 +103,7 @@ own-signal-layers:
 
 # Cell count
 own-cells:
-	python3 $(PROJECT_DIR)/scripts/check_cell_count.py --synth $(CELLS_SYNTH_NETLIST) --final $(FINAL_NETLIST)
+	python3 $(PROJECT_DIR)/scripts/check_cell_count.py --synth $(SYNTH_NETLIST) --final $(FINAL_NETLIST)
 
 # Pad order against the interface and the committed list
 own-pad-order:

@@ -35,9 +35,7 @@ signoff-own:
 # Worst setup and hold ends of each mode from the sign-off run's tables. The full path
 # reports stay in the run's timing/MODE/CORNER folders, and the IR reports of both modes
 # in build/ir.
-MODE_REPORT ?= build/reports/timing_by_mode.txt
-
 mode-reports:
-	mkdir -p $(dir $(MODE_REPORT))
+	mkdir -p build/reports
 	python3 scripts/timing_excerpt.py $(SIGNOFF_OUT) --count 10 \
-		--source "$(SIGNOFF_OUT), commit $(shell git rev-parse --short HEAD)" > $(MODE_REPORT)
+		--source "$(SIGNOFF_OUT), commit $(shell git rev-parse --short HEAD)" > build/reports/timing_by_mode.txt

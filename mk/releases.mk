@@ -1,0 +1,64 @@
+# Earlier releases, rebuilt by their own commit's make in an export of that commit
+
+# Commit that holds release 1.0 and its ECO, release 1.1
+RELEASE_COMMIT := 1cb30e7
+# sha256 of release 1.0's final DEF
+RELEASE_1_0_SHA256 := 463b7f5cc02f43150a8bdc044583f1e7cd7e31c966a9c334cf0e8a2c3f59c996
+# sha256 of release 1.1's final DEF, the ECO's
+RELEASE_1_1_SHA256 := 86b19cf9ee4704f70476a6220ab640240ed8970781ae2f83634319344cbc2c18
+
+RELEASE_TREE := $(PROJECT_DIR)/build/release-$(RELEASE_COMMIT)
+
+# Layout runs repeat exactly only at the thread count they were recorded with, which was 8.
+RELEASE_CORES := 8
+
+# The old tree reads its own simulator settings, which this tree's make would otherwise
+# hand down in the environment. The export holds no repository, so git must not find the
+# checkout around it when the old tree labels its reports with a commit.
+RELEASE_MAKE = env -u SIMULATE -u ACTIVITY_SIMULATE -u SIMULATE_RANDOM \
+	GIT_CEILING_DIRECTORIES=$(realpath $(PROJECT_DIR)/build) \
+	$(MAKE) -C $(RELEASE_TREE) NUM_CORES=$(RELEASE_CORES)
+
+.PHONY: release-export release-1.0 release-1.1 release-1.0-signoff release-1.1-signoff
+
+# Export of the commit, with a build folder of its own
+release-export:
+	@git -C $(PROJECT_DIR) cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null \
+		|| (echo "commit $(RELEASE_COMMIT) is missing from this clone, which may be shallow (git fetch --unshallow)"; exit 1)
+	rm -rf $(RELEASE_TREE)
+	mkdir -p $(RELEASE_TREE)/build
+	git -C $(PROJECT_DIR) archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_TREE)
+
+# Both releases build in the one export, so release 1.1 follows release 1.0 when both are
+# asked for, also under -j.
+ifneq ($(filter release-1.0,$(MAKECMDGOALS)),)
+release-1.1: | release-1.0
+endif
+
+# Digest of a file against its recorded value
+define check_sha256
+	@sum=$$(sha256sum $(1) | cut -d ' ' -f 1); \
+	echo "sha256 $$sum  $(1)"; \
+	if [ "$$sum" != "$(2)" ]; then \
+		echo "FAIL: recorded sha256 is $(2)"; \
+		exit 1; \
+	fi
+endef
+
+# Release 1.0: the layout to GDS and its final DEF
+release-1.0: release-export
+	$(RELEASE_MAKE) gds final-def
+	$(call check_sha256,$(RELEASE_TREE)/build/flow/ijroc.def,$(RELEASE_1_0_SHA256))
+
+# Release 1.1: the patched sources, then the ECO on release 1.0's routed database
+release-1.1: release-export
+	$(RELEASE_MAKE) eco-sources
+	$(RELEASE_MAKE) eco-def
+	$(call check_sha256,$(RELEASE_TREE)/build/eco/ijroc.def,$(RELEASE_1_1_SHA256))
+
+# Whole sign-off of each release in the export, outside CI
+release-1.0-signoff: release-export
+	$(RELEASE_MAKE) signoff
+
+release-1.1-signoff: release-export
+	$(RELEASE_MAKE) eco-signoff
