@@ -1,6 +1,8 @@
 #!/bin/bash
 # Top-level testbench runs and the reference model's own check.
-# Usage: run_bench.sh [SEED] [TEST...]. Every run is built and run with Verilator; when SIMULATE
+# Usage: run_bench.sh [SEED] [RUN...]. A run is a test name and any flags of its own, each
+# joined by +, as in missing+frame_status_first. The default runs are the sign-off runs of
+# design.json. Every run is built and run with Verilator; when SIMULATE
 # holds the project simulator's command (it takes -f LIST --top TOP --seed N), each run goes there too,
 # and with SIMULATE_RANDOM (the same, then the module to start at random) the reset cases run
 # from a random start.
@@ -11,7 +13,7 @@ build=${BENCH_BUILD_DIR:-$root/build/bench}
 rtl=${BENCH_RTL_DIR:-$root/rtl}
 seed=${1:-1}
 shift || true
-tests=${*:-"workload mixed encoding framing full_buffer missing ecc spi bist resets link_offsets resend trailer_storm reset_cases test_mode"}
+runs=${*:-"workload mixed encoding framing+trailer_storm_first full_buffer missing+frame_status_first ecc+status_sweep_first spi+test_mode_first bist resets+reset_cases_first link_offsets resend"}
 kit=${PDK_ROOT:?PDK_ROOT must point to the process kits}/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 
@@ -34,6 +36,13 @@ list=$build/bench.f
     echo "+incdir+$root/tb"
     echo "$root/tb/ijroc_tb.sv"
 } > "$list"
+
+# Plusargs of a run: +test=NAME, then each flag after the name
+plusargs() {
+    local run=$1
+    local test=${run%%+*}
+    echo "+test=$test${run#"$test"}" | sed 's/+/ +/g'
+}
 
 record() {
     local name=$1
@@ -69,24 +78,24 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -
 fi
 
 total=0
-for test in $tests; do
-    log=$build/verilator_$test.log
+for run in $runs; do
+    log=$build/verilator_$run.log
     start=$(date +%s.%N)
-    "$build/obj/bench" "+test=$test" "+seed=$seed" "+period_ns=8.695" > "$log" 2>&1
+    "$build/obj/bench" $(plusargs "$run") "+seed=$seed" "+period_ns=8.695" > "$log" 2>&1
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     total=$(echo "$total + $seconds" | bc)
-    record "verilator $test" "$log" "$(printf '%.2f' "$seconds")"
+    record "verilator $run" "$log" "$(printf '%.2f' "$seconds")"
     grep "^FIGURE" "$log"
 done
 echo "Verilator runs took $(printf '%.1f' "$total") s together"
 
 if [ -n "${SIMULATE:-}" ]; then
-    for test in $tests; do
-        log=$build/four_state_$test.log
+    for run in $runs; do
+        log=$build/four_state_$run.log
         start=$(date +%s.%N)
-        $SIMULATE -f "$list" --top ijroc_tb --seed "$seed" "+test=$test" "+period_ns=8.695" > "$log" 2>&1
+        $SIMULATE -f "$list" --top ijroc_tb --seed "$seed" $(plusargs "$run") "+period_ns=8.695" > "$log" 2>&1
         seconds=$(echo "$(date +%s.%N) - $start" | bc)
-        record "four-state $test" "$log" "$(printf '%.2f' "$seconds")"
+        record "four-state $run" "$log" "$(printf '%.2f' "$seconds")"
     done
 fi
 

@@ -74,6 +74,7 @@ module buffer_assembly_tb;
     wire [95:0]  close_pointer_word;
     wire [95:0]  close_count_word;
     wire [3:0]   close_grant;
+    wire [31:0]  lane_expected_frame;
     wire [3:0]   ecc_inject_done;
     wire [3:0]   bist_fail;
     wire [3:0]   table_present;
@@ -133,6 +134,7 @@ module buffer_assembly_tb;
                 .close_count_word   (close_count_word[24*k +: 24]),
                 .close_grant        (close_grant[k]),
                 .close_pending      (close_pending[k]),
+                .expected_frame     (lane_expected_frame[8*k +: 8]),
                 .ecc_inject         (ecc_inject),
                 .ecc_inject_done    (ecc_inject_done[k]),
                 .bist_select        (1'b0),
@@ -184,6 +186,7 @@ module buffer_assembly_tb;
     output_framer u_framer (
         .clk                (core_clk),
         .rst_n              (core_rst_n),
+        .test_mode          (1'b0),
         .lane_enable        (lane_enable),
         .timeout            (timeout),
         .lane_past          (lane_past),
@@ -221,6 +224,7 @@ module buffer_assembly_tb;
     );
 
     output_link u_output_link (
+        .test_mode        (1'b0),
         .core_clk         (core_clk),
         .core_rst_n       (core_rst_n),
         .fifo_write_rst_n (core_fifo_rst_n),
@@ -280,6 +284,14 @@ module buffer_assembly_tb;
     task automatic fail(input string message);
         errors++;
         $display("FAIL at %0t: %s", $time, message);
+    endtask
+
+    // The lane's expected frame follows a trailer two cycles later.
+    task automatic check_expected_frame(input int lane);
+        checks++;
+        if (lane_expected_frame[8*lane +: 8] !== 8'(expected_number[lane])) begin
+            fail($sformatf("lane %0d expected frame %0d, model %0d", lane, lane_expected_frame[8*lane +: 8], expected_number[lane]));
+        end
     endtask
 
     // Lane drivers; every input changes on the falling edge
@@ -343,6 +355,7 @@ module buffer_assembly_tb;
         open_frame[lane].truncated = 0;
         expected_number[lane] = (number + 1) % 256;
         repeat (2) @(negedge core_clk);
+        check_expected_frame(lane);
     endtask
 
     // A trailer alone, closing an empty frame, then gap - 1 idle cycles
@@ -355,6 +368,7 @@ module buffer_assembly_tb;
         expected_frame[number][lane].closed = 1;
         expected_number[lane] = (number + 1) % 256;
         repeat (gap - 1) @(negedge core_clk);
+        check_expected_frame(lane);
     endtask
 
     task automatic small_frame(input int lane, input int number, input int regions);
@@ -951,6 +965,7 @@ module buffer_assembly_tb;
             open_frame[lane].regions = 0;
             open_frame[lane].dropped = 0;
             open_frame[lane].truncated = 0;
+            check_expected_frame(lane);
         end
         small_frame(0, 0, 2);
         trailer(1, 1, 0);

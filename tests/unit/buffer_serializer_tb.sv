@@ -24,6 +24,7 @@ module buffer_serializer_tb;
     always #10 link_clk = ~link_clk;
 
     beat_serializer u_serializer (
+        .test_mode  (1'b0),
         .clk        (core_clk),
         .rst_n      (rst_n),
         .clear      (1'b0),
@@ -39,6 +40,7 @@ module buffer_serializer_tb;
     );
 
     output_link u_link (
+        .test_mode        (1'b0),
         .core_clk         (core_clk),
         .core_rst_n       (rst_n),
         .fifo_write_rst_n (rst_n),

@@ -4,6 +4,7 @@ module encoding_selector #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
 
     input  wire        totals_valid,
     input  wire [8:0]  hits_total,

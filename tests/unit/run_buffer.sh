@@ -15,7 +15,7 @@ failed=0
 
 # File lists
 secded_files="rtl/secded_decode_64.v rtl/secded_encode_30.v rtl/secded_decode_30.v"
-link_files="rtl/synchronizer.v rtl/async_fifo.v rtl/beat_serializer.v rtl/output_link.v"
+link_files="tests/unit/sg13g2_slgcp_1.v rtl/clock_gate.v rtl/synchronizer.v rtl/async_fifo.v rtl/beat_serializer.v rtl/output_link.v"
 sram_files="$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v rtl/sram_512x64.v rtl/sram_256x32.v"
 buffer_files="rtl/tmr_voter.v rtl/bist_slice.v rtl/bank_controller.v rtl/frame_table.v rtl/output_framer.v"
 
@@ -38,7 +38,7 @@ run_bench() {
     write_list "$list" "$@" "tests/unit/$bench.sv"
 
     # Verilator
-    if verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module "$bench" \
+    if verilator --binary --timing -j 4 -Wno-LATCH --timescale 1ns/1ps --top-module "$bench" \
             -Mdir "$build/verilator_$bench" -f "$list" > "$build/$bench.build.log" 2>&1 \
         && "$build/verilator_$bench/V$bench" +verilator+seed+"$seed" > "$build/$bench.verilator.log" 2>&1 \
         && grep -q " 0 failed$" "$build/$bench.verilator.log"; then
@@ -65,7 +65,7 @@ run_bench() {
 cd "$root" || exit 1
 run_bench buffer_secded_tb $secded_files
 run_bench buffer_serializer_tb $link_files
-run_bench buffer_assembly_tb $sram_files rtl/synchronizer.v rtl/async_fifo.v rtl/beat_serializer.v rtl/output_link.v $secded_files $buffer_files
+run_bench buffer_assembly_tb $sram_files tests/unit/sg13g2_slgcp_1.v rtl/clock_gate.v rtl/synchronizer.v rtl/async_fifo.v rtl/beat_serializer.v rtl/output_link.v $secded_files $buffer_files
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
