@@ -2,7 +2,7 @@
 
 CI_BUILD ?= build
 CI_LOGS := $(CI_BUILD)/ci-logs
-CI_PIECES := signoff flow equivalence early floorplan floorplan-test scan
+CI_PIECES := signoff flow equivalence equivalence-release early floorplan floorplan-test scan unit
 
 .PHONY: ci $(addprefix ci-,$(CI_PIECES))
 
@@ -76,6 +76,15 @@ ci-equivalence: $(RESULTS)/3_place.odb
 		status=$$?; \
 		grep "Verdict" eqcheck.out | cut -c1-300; \
 		exit $$status
+
+# The synthesized netlist against the release 1.1 RTL
+ci-equivalence-release:
+	$(MAKE) --no-print-directory equivalence-release-1.1
+
+# Unit benches
+ci-unit:
+	$(MAKE) --no-print-directory unit > $(CI_LOGS)/unit.log 2>&1 || (tail -30 $(CI_LOGS)/unit.log; exit 1)
+	tail -n 25 $(CI_LOGS)/unit.log
 
 # Sign-off's early check on the placed DEF
 ci-early: $(PLACED_DEF)
