@@ -50,6 +50,9 @@ include mk/unit.mk
 # Landing checks
 include tools/ci.mk
 
+# Equivalence with release 1.1
+include tools/equivalence.mk
+
 # Whole sign-off, outside CI
 include mk/signoff.mk
 

@@ -22,6 +22,7 @@ signoff-run:
 # The own checks read the sign-off run's extracted parasitics, and the IR drop check runs
 # both modes' workloads on the routed netlist.
 signoff-own:
+	$(MAKE) --no-print-directory equivalence-release-1.1
 	$(MAKE) --no-print-directory scan-check SCAN_DEF=$(FINAL_DEF)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ROUTED_NETLIST)
 	$(MAKE) --no-print-directory own-checks \
