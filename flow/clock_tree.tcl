@@ -212,6 +212,30 @@ foreach net $phase_nets {
 
 detailed_placement
 
+# Clock gates
+# Each gate moves to the middle of the registers that it drives, so that its branch is
+# short and the tree builder can balance it against the ungated registers nearby. The
+# legalizer then finds the nearest free site.
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [input_loads [[$inst findITerm GCLK] getNet]] {
+        lassign [pin_location $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr loads
+    }
+    if {$loads > 0} {
+        move_cell $inst [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+    }
+}
+
+detailed_placement
+
 # Trunk protection
 # The tree is built from the clock pads. The builder leaves the trunks, the test_clk buffer
 # and their nets alone when they are dont_touch, and builds only below the muxes.
