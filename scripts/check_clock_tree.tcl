@@ -201,6 +201,7 @@ proc gate_sinks {inst clock_pins} {
                 set name [string map {\\ {}} "[[$load getInst] getName]/[[$load getMTerm] getName]"]
                 if {[dict exists $clock_pins $name]} {
                     lappend sinks $name
+                    dict set ::sink_cells $name [$load getInst]
                     continue
                 }
                 set master [[[$load getInst] getMaster] getName]
@@ -215,8 +216,13 @@ proc gate_sinks {inst clock_pins} {
     return $sinks
 }
 
+# Lockup latches take the sender's clock, behind its gate too, on the falling edge. They
+# count as clocked sinks but stay out of the latency spread, as above.
 set clock_pin_clock {}
 foreach name [dict keys $derated] {
+    foreach pin [all_registers -fall_clock $name -clock_pins] {
+        dict set clock_pin_clock [string map {\\ {}} [get_full_name $pin]] [list $name ""]
+    }
     foreach pin [all_registers -rise_clock $name -clock_pins] {
         dict set clock_pin_clock [string map {\\ {}} [get_full_name $pin]] [list $name $pin]
     }
@@ -232,6 +238,8 @@ set unclocked {}
 set empty_gates {}
 set gated_arrivals {}
 set gated_sinks {}
+set gate_distances {}
+set sink_cells {}
 foreach inst $gates {
     # A gate behind another gate is traced from the outer one.
     set clock_in [[$inst findITerm CLK] getNet]
@@ -245,6 +253,24 @@ foreach inst $gates {
     if {[llength $sinks] == 0} {
         lappend empty_gates [$inst getName]
     }
+    # Distance from the gate to the middle of its registers
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach sink $sinks {
+        if {![string match "unclocked *" $sink]} {
+            set box [[dict get $::sink_cells $sink] getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+    }
+    if {$count > 0} {
+        set box [$inst getBBox]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        lappend gate_distances [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $sum_x / $count)
+            + abs(([$box yMin] + [$box yMax]) / 2.0 - $sum_y / $count)) / $dbu}]
+    }
     foreach sink $sinks {
         if {[string match "unclocked *" $sink]} {
             lappend unclocked [string range $sink 10 end]
@@ -254,6 +280,9 @@ foreach inst $gates {
             incr gated_total
         }
         lassign [dict get $clock_pin_clock $sink] clock pin
+        if {$pin eq ""} {
+            continue
+        }
         set arrival [get_property $pin arrival_max_rise]
         dict lappend gated_arrivals $clock [list $arrival [$inst getName]]
         dict set gated_sinks $sink 1
@@ -262,6 +291,11 @@ foreach inst $gates {
 set register_pins [dict size $clock_pin_clock]
 puts [format "clock gates: %d, with %d of %d register clock pins behind them" \
     [llength $gates] $gated_total $register_pins]
+if {[llength $gate_distances]} {
+    set sorted [lsort -real $gate_distances]
+    puts [format "clock gates: distance to the middle of their registers %.1f um median, %.1f um at most" \
+        [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end]]
+}
 judge [expr {[llength $unclocked] == 0}] \
     "every register behind a clock gate carries a clock of mode $mode ([llength $unclocked] do not[expr {[llength $unclocked] ? ", such as [lindex $unclocked 0]" : ""}])"
 judge [expr {[llength $empty_gates] == 0}] \
