@@ -494,6 +494,90 @@ a shift group. The tree is built to a 0.3 ns target, so that derate on the unsha
 input registers on the west and north edges and the output registers on the east edge within
 0.4 ns of their mean arrival, which sign-off requires of port registers.
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 2.0 gates the clocks of every register group that loads in a small share of the
+cycles. At the functional workload release 1.1 drew 53.1 mW in the core, and 94% of it was
+clock: 34.0 mW at the register clock pins and 15.9 mW in the tree, while only the region
+buffer rows were gated (``runs/power_release_1_1.rst``). The workload's activity shows that
+most registers load rarely. The selector's queue loads in no cycle of the dense burst, the
+status counters in 0.3% and the frame table's valid flags in 0.2%, the lane FIFO entries in
+6% of the link cycles, and the packer's registers in 6 to 12%.
+
+Every gate is the clock gate wrapper on the kit's latch-based integrated clock gate, and
+``test_mode`` opens it through its test enable, so every scan flop shifts and captures.
+The registers keep their own load conditions, and a gate's enable is that condition or a
+simple superset of it. A register therefore takes the same sequence of values as in release
+1.1 in every mode, including test mode and behind a gate that fails open, and the
+synthesized netlist is proved equal to the release 1.1 RTL (``make equivalence-release-1.1``).
+A gate in front of flops with a reset also opens while the reset is asserted. A reset that is
+low from the start of a simulation has no falling edge, so the flop models clear only on a
+clock edge, and a closed gate would keep their random start.
+
+The gates follow the data path:
+
+====================================== ====== ========== ====== ====================== =================
+Group                                  Flops  Load       Gates  Granularity            Saving (mW)
+====================================== ====== ========== ====== ====================== =================
+selector queue (four lanes)            704    0%         64     one entry of 11 bits   3.31
+lane FIFO memories                     640    6% (link)  64     one entry of 10 bits   0.96
+beat FIFO memory                       136    5% (link)  8      one entry of 17 bits   0.48
+FIFO head registers                    57     43 to 87%  5      the head word          0.07
+assembler byte, count, sum, totals     344    0 to 21%   24     a stage                1.03
+assembler row and address buffers      2,240  0.7%       136    a row or an address    0 (gated in 1.1)
+readout fetch, raw and row stages      460    0 to 12%   12     a stage                2.16
+packer offset, partial, merged, word   760    6 to 12%   20     a register             2.68
+selector decision registers            184    1%         12     a stage                0.78
+bank frame and count records           188    under 1%   12     a record               0.81
+bank close queue                       392    under 1%   8      an entry               1.92
+frame table valid flags                256    0.2%       32     eight frames of a lane 1.18
+frame table access and return          123    2 to 3%    3      a register group       0.55
+framer entry, word, return, counters   306    1 to 20%   7      a register group       1.04
+serializer buffer                      64     25%        1      the buffer             0.09
+status counters                        304    0.3%       19     one counter            1.42
+configuration copies                   108    0%         3      one copy               0.53
+self-test controller state             87     0%         3      one copy               0.43
+SPI command, read data, request        65     0%         3      a register group       0.19
+====================================== ====== ========== ====== ====================== =================
+total                                  7,418             436                           19.63
+====================================== ====== ========== ====== ====================== =================
+
+Loads are the shares of core cycles (link cycles where marked) in which the group's load
+condition holds during the workload's dense burst. In all, 436 gates hold 7,418 of the
+10,037 flops. The saving is the fall in the group's own power, its flops and gates, from
+release 1.1 to the power trial P3 of the run record, at the same workload and window. The
+groups save 19.6 mW together, and the clock tree below the gates another 7.0 mW, so the
+core falls by 26.7 mW, twice the 13.3 mW that the target asks. A gate costs
+about as much as half an ungated flop's clock pin, so a gate takes at least about eight
+flops. The one exception is the packer's 6-bit offset, which holds through every idle cycle.
+
+Each copy of the triplicated configuration and self-test state has its own gate, and its
+enable is built in its own copy from its own voter, so one upset or one faulty gate reaches
+one copy only. The copies reload from their voter at every clock to repair an upset. A
+copy's gate therefore opens on a write (or the end of an error injection, or a self-test
+start) and whenever its voter sees the copies disagree, which keeps the repair at the next
+edge.
+
+No gate stands on a synchronizer, on the Gray and binary pointers of the FIFOs, on the bank
+buffers' write, release and read pointers, on the port registers of the sensor links, the
+output link and the SPI pins, or in the clock and reset block with its phase generator.
+
+Some registers load in every cycle and have no load condition to gate with: the bank
+controllers' SRAM read registers and write stage (3.1 mW in release 1.1), the packer's shift
+stage and the readout's field registers, which move only while a region passes but are
+written every cycle, and the readout's next-row search. A condition would have to be made up
+for them, which changes their sequence of values, so release 2.0 leaves them. A disabled lane
+needs no gate of its own: its receiver drops the link input, so none of its registers loads
+and its gates stay closed.
+
+The tree builder balances each gate's branch against the ungated sinks of its clock, and
+placement puts the gates beside their flops, since a gate's output net reaches only them.
+A gate drives at most eight loads, so a gate with more flops gets a small tree of its own.
+Below a closed gate that whole branch stops, which is where the tree's own share falls.
+The own clock check traces every gate's sinks, requires each to carry the clock of its mode,
+and holds gated and ungated sinks to the skew limit together.
+
 Scan
 ----
 
