@@ -40,3 +40,21 @@ mode-reports:
 	mkdir -p build/reports
 	python3 scripts/timing_excerpt.py $(SIGNOFF_OUT) --count 10 \
 		--source "$(SIGNOFF_OUT), commit $(shell git rev-parse --short HEAD)" > build/reports/timing_by_mode.txt
+
+# The kit's DRC with its extra and recommended rules on the final GDS, outside sign-off
+# The extra-rules deck runs on about one core for some three hours at this size. Density
+# is left out, since sign-off's DRC checks it on the same GDS.
+EXTRA_DRC_GDS ?= $(FINAL_GDS)
+EXTRA_DRC := build/extra-drc
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+
+.PHONY: extra-drc
+extra-drc: $(EXTRA_DRC_GDS)
+	rm -rf $(EXTRA_DRC)
+	mkdir -p $(EXTRA_DRC)
+	cp $< $(EXTRA_DRC)/ijroc.gds
+	python3 $(KIT_DRC)/run_drc.py --path=$(EXTRA_DRC)/ijroc.gds --topcell=ijroc \
+		--run_dir=$(EXTRA_DRC) --mp=4 --no_density > $(EXTRA_DRC)/run_drc.log 2>&1; \
+	status=$$?; \
+	tail -5 $(EXTRA_DRC)/run_drc.log; \
+	exit $$status
