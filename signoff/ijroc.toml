@@ -30,3 +30,12 @@ figure = "macro_power_mw"
 
 [[goal]]
 figure = "pad_power_mw"
+
+# Self-test status: BIST_STATUS and VOTE_STATUS after a clean self-test, which the locked
+# bench does not read
+
+[[extra_bench]]
+top = "ijroc_status_tb"
+files = ["tests/extra/ijroc_status_tb.sv"]
+plusargs = ["+start=edge", "+start=reset"]
+timescale = "1ns/1ps"
