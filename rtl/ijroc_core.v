@@ -346,7 +346,6 @@ module ijroc_core (
     spi_slave u_spi_slave (
         .clk             (spi_clk),
         .rst_n           (spi_reset_n),
-        .test_mode       (test_mode),
         .cs_n            (spi_cs_n),
         .mosi            (spi_mosi),
         .miso            (spi_miso),

@@ -7,7 +7,6 @@
 module spi_slave (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        test_mode,
     input  wire        cs_n,
     input  wire        mosi,
     output wire        miso,
@@ -63,34 +62,20 @@ module spi_slave (
     assign miso = transmit_shift[15];
 
     // Requests
-    wire read_request;
-    wire write_request;
-    wire request_clk;
-
-    assign read_request = (bit_count == 6'd7) & receive_shift[6];
-    assign write_request = (bit_count == 6'd23) & ~receive_shift[22];
-
-    clock_gate u_request_gate (
-        .clk         (clk),
-        .enable      (read_request | write_request),
-        .test_enable (test_mode),
-        .gated_clk   (request_clk)
-    );
-
-    always @(posedge request_clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             request_toggle <= 1'b0;
             request_write <= 1'b0;
             request_address <= 7'd0;
             request_data <= 16'd0;
         end else begin
-            if (read_request) begin
+            if (bit_count == 6'd7 && receive_shift[6]) begin
                 request_toggle <= ~request_toggle;
                 request_write <= 1'b0;
                 request_address <= {receive_shift[5:0], mosi};
             end
 
-            if (write_request) begin
+            if (bit_count == 6'd23 && !receive_shift[22]) begin
                 request_toggle <= ~request_toggle;
                 request_write <= 1'b1;
                 request_address <= receive_shift[21:15];
