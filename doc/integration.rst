@@ -326,7 +326,8 @@ Test mode and scan
 ------------------
 
 All 10,029 flip-flops outside the shift phase generator are scan flops, and the generator's
-two flops and the lockup latches are the only storage outside the chains. The scan flops form
+two flops, the lockup latches and the latch inside each clock gate cell are the only storage
+outside the chains. The scan flops form
 four shift groups. Group
 g holds lane g and its bank controller, plus a share of the common logic that balances the
 groups within 2% of their mean. Group 0 takes the configuration registers, group 1 the frame
@@ -380,7 +381,10 @@ four groups never switch together. Numbering the rising edges of ``test_clk`` fr
 Each shift clock is high for 25 ns. Each group has a clock mux for every functional clock it
 holds, and in test mode the mux passes the group's shift clock. ``test_mode`` also opens every
 clock gate, bypasses the reset synchronizers, holds the SRAM enables low and switches
-``out_data`` to the chain outputs.
+``out_data`` to the chain outputs. The gated registers keep their own load conditions, so an
+open gate changes nothing for them. The region buffer rows and addresses have none, so they
+load at every shift clock edge, and a region waiting in a lane's buffer is lost in test mode.
+Stop the sensor traffic and let the lanes drain before ``test_mode`` rises.
 
 Chains
 ~~~~~~

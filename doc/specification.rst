@@ -494,6 +494,12 @@ a shift group. The tree is built to a 0.3 ns target, so that derate on the unsha
 input registers on the west and north edges and the output registers on the east edge within
 0.4 ns of their mean arrival, which sign-off requires of port registers.
 
+In release 2.0 three quarters of the registers sit behind a clock gate. The kit's only gate
+with a test enable (``sg13g2_slgcp_1``) takes 0.29 to 0.47 ns from its clock to its output at
+the slow corner, against the 0.2 ns of the estimate, and a gate with more than eight flops
+adds a buffer level below it. The measured insertion delays are in the README's table of
+targets; the shift clocks keep about 0.2 ns to the limit.
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -510,7 +516,11 @@ Every gate is the clock gate wrapper on the kit's latch-based integrated clock g
 The registers keep their own load conditions, and a gate's enable is that condition or a
 simple superset of it. A register therefore takes the same sequence of values as in release
 1.1 in every mode, including test mode and behind a gate that fails open, and the
-synthesized netlist is proved equal to the release 1.1 RTL (``make equivalence-release-1.1``).
+synthesized netlist is proved equal to the release 1.1 RTL with the test pins low
+(``make equivalence-release-1.1``). The region buffer rows and addresses are the exception.
+They have been gated since release 1.1 with no condition of their own, so in test mode they
+load at every shift clock edge, as they did in release 1.1, and a region waiting in a buffer
+does not survive a visit to test mode.
 A gate in front of flops with a reset also opens while the reset is asserted. A reset that is
 low from the start of a simulation has no falling edge, so the flop models clear only on a
 clock edge, and a closed gate would keep their random start.
@@ -522,7 +532,7 @@ Group                                  Flops  Load       Gates  Granularity     
 ====================================== ====== ========== ====== ====================== =================
 selector queue (four lanes)            704    0%         64     one entry of 11 bits   3.31
 lane FIFO memories                     640    6% (link)  64     one entry of 10 bits   0.96
-beat FIFO memory                       136    5% (link)  8      one entry of 17 bits   0.48
+beat FIFO memory                       136    5%         8      one entry of 17 bits   0.48
 FIFO head registers                    57     43 to 87%  5      the head word          0.07
 assembler byte, count, sum, totals     344    0 to 21%   24     a stage                1.03
 assembler row and address buffers      2,240  0.7%       136    a row or an address    0 (gated in 1.1)
@@ -533,8 +543,8 @@ bank frame and count records           188    under 1%   12     a record        
 bank close queue                       392    under 1%   8      an entry               1.92
 frame table valid flags                256    0.2%       32     eight frames of a lane 1.18
 frame table access and return          123    2 to 3%    3      a register group       0.55
-framer entry, word, return, counters   306    1 to 20%   7      a register group       1.04
-serializer buffer                      64     25%        1      the buffer             0.09
+framer entry, word, return, counters   306    1 to 100%  7      a register group       1.04
+serializer buffer                      64     49%        1      the buffer             0.09
 status counters                        304    0.3%       19     one counter            1.42
 configuration copies                   108    0%         3      one copy               0.53
 self-test controller state             87     0%         3      one copy               0.43
@@ -554,20 +564,27 @@ flops. The one exception is the packer's 6-bit offset, which holds through every
 
 Each copy of the triplicated configuration and self-test state has its own gate, and its
 enable is built in its own copy from its own voter, so one upset or one faulty gate reaches
-one copy only. The copies reload from their voter at every clock to repair an upset. A
-copy's gate therefore opens on a write (or the end of an error injection, or a self-test
-start) and whenever its voter sees the copies disagree, which keeps the repair at the next
-edge.
+one copy only. The copies reload from their voter to repair an upset. A copy's gate therefore
+opens on a write (or the end of an error injection, or a self-test start) and whenever its
+voter sees the copies disagree. An upset is then repaired at the next edge, or one edge
+later when it comes so late in the cycle (about the last 1.5 ns at the slow corner) that
+the disagreement cannot reach the gate's latch in time.
 
 No gate stands on a synchronizer, on the Gray and binary pointers of the FIFOs, on the bank
-buffers' write, release and read pointers, on the port registers of the sensor links, the
-output link and the SPI pins, or in the clock and reset block with its phase generator.
+controllers' write and release pointers, on the port registers of the sensor links, the
+output link and the SPI pins, or in the clock and reset block with its phase generator. The
+framer's frame start and word count, which form the bank read address, load once a frame and
+once a word, and they are gated with the framer's other registers.
 
 Some registers load in every cycle and have no load condition to gate with: the bank
 controllers' SRAM read registers and write stage (3.1 mW in release 1.1), the packer's shift
 stage and the readout's field registers, which move only while a region passes but are
-written every cycle, and the readout's next-row search. A condition would have to be made up
-for them, which changes their sequence of values, so release 2.0 leaves them. A disabled lane
+written every cycle. A condition would have to be made up for them, which changes their
+sequence of values, so release 2.0 leaves them. The readout's next-row search
+(``next_row``, ``next_pick``, 0.95 mW) loads whenever no row is pending, which is every idle
+cycle, so a gate on its own condition would stay open. A narrower enable that adds
+``rows_left != 0`` keeps its sequence and would save about 0.9 mW, which release 2.0 does
+not need. A disabled lane
 needs no gate of its own: its receiver drops the link input, so none of its registers loads
 and its gates stay closed.
 
@@ -589,8 +606,8 @@ BIST controller, the SPI slave and the reset synchronizers (442), which puts eve
 within 2% of the mean. Each group has one clock mux per functional clock domain it contains.
 A two-flop Johnson counter on test_clk makes the four phases. It leaves its clear state on
 the first rising edge of test_clk after ``test_mode`` rises. So shift_clk0 rises on that edge,
-shift_clk g on edge g + 1, and each again four edges later. The counter and the lockup latches
-are the only storage outside the chains.
+shift_clk g on edge g + 1, and each again four edges later. The counter, the lockup latches
+and the latch inside each clock gate cell are the only storage outside the chains.
 
 There are 16 chains, four a group, balanced within one flop. Chain c belongs to group c / 4,
 shifts in from ``sensor(c/4)_data[c%4]`` and out on ``out_data[c]``. The shift period is
@@ -749,7 +766,9 @@ Triplication
 
 The configuration registers (``CONTROL``, ``TIMEOUT``, ``ECC_INJECT``) and the state machines
 of the framer and the BIST controller are held in three copies. Each copy has its own voter
-and reloads from it at every clock, so one upset is corrected at the next edge. The copies
+and reloads from it, so one upset is corrected at the next edge. Since release 2.0 the copies
+of the configuration and of the BIST state reload through their own clock gates, which open
+whenever the voter sees the copies disagree (section Clock gating). The copies
 share no cell, which is the independence property of *Impeccable Circuits III*, Section III-B,
 so that one upset reaches one copy only. Synthesis keeps the copies and their registers apart.
 Each voter group sets a sticky bit in ``VOTE_STATUS`` when its copies disagree:
