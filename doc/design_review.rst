@@ -7,7 +7,8 @@ they could show. Rows R1 to R14 are their findings. Rows R15 to R19 are the five
 a second review of the plan, and their fixes are part of the *IJsselmeer-ROC interface*. Runs
 are named by the top-level testbench's ``+test`` argument, unit benches by their module name
 and the project's own checks by their make target. Later changes to the architecture are
-reviewed the same way and added here.
+reviewed the same way and added here. Rows R20 to R25 are the findings of a review of the
+clock gating plan of release 2.0, before its first whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +186,54 @@ reviewed the same way and added here.
      - ``full_buffer`` (first drop at region 211), and ``workload`` (200 dense regions a lane
        in frames of 25, none dropped). The burst figures for short frames are derived and not
        measured by any run.
+   * - R20
+     - The region buffer rows and addresses, gated since release 1.1, have no load condition
+       of their own. With ``test_mode`` high every shift clock edge loads all rows with the
+       last counted row, so a region waiting in a buffer is lost, silently, since its words
+       get valid check bits.
+     - minor
+     - No RTL change, since release 2.0 keeps release 1.1's function. The specification and
+       the integration notes state it, and the lanes must be drained before test mode.
+     - ``spi`` with its test-mode episode (``+test_mode_first``), which enters test mode with
+       idle lanes, and ``make equivalence-release-1.1``, which proves the function with the
+       test pins low
+   * - R21
+     - The SPI request registers sample ``spi_mosi`` straight from the pin behind a clock
+       gate, against the rule that port registers keep an ungated clock.
+     - minor
+     - The gate was removed (``9e289ad``). The framer's read address registers are gated and
+       the specification now says so.
+     - sign-off's clocks check (port registers within their skew) and ``spi``
+   * - R22
+     - The savings table could not be traced to a run, and three loads were wrong: the
+       serializer loads in 49% of cycles, the beat FIFO is written on the core clock, and the
+       framer's timer loads in nearly every busy cycle. The workload sends raw bitmaps only,
+       so the readout's gates stay shut; a dense address-list region would open them and
+       add about 1 to 1.5 mW.
+     - minor
+     - The table is corrected and each figure names its run in the run record. The workload
+       stays release 1.1's, as the power target sets, and the address-list case is listed
+       as a weakness with its estimate.
+     - sign-off's power check on the workload run, ``runs/release_2_0.rst``
+   * - R23
+     - The plan's 0.2 ns for the gate level is low: the kit's gate takes 0.29 to 0.47 ns at
+       the slow corner, so the shift clocks keep about 0.2 ns of the 3.5 ns limit, not 0.6.
+     - minor
+     - Gates are placed at the middle of their registers before the tree is built, and the
+       measured insertion is in the README.
+     - ``make own-clock`` on the final layout, and its bad case with one gate's branch left
+       1 ns late
+   * - R24
+     - An upset of a triplicated copy late in the cycle is repaired one edge later than in
+       release 1.1, since the disagreement must reach the copy's gate before the edge.
+     - minor
+     - Accepted and stated in the specification (section Triplication).
+     - ``ctrl_spi_tb`` and ``ctrl_bist_tb`` (upsets of single copies), ``make unit``
+   * - R25
+     - A mutant that widens a gate's enable changes nothing by construction, and one that
+       narrows the enable of one triplicated copy is hidden by the voter.
+     - minor
+     - Widened enables are proved equivalent by the mutant check and replaced. A copy's
+       narrowed enable shows in ``VOTE_STATUS``, which the extra bench reads after a
+       self-test.
+     - ``tests/extra/ijroc_status_tb.sv`` (catches the self-test state gate's mutant)
