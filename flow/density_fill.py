@@ -3,7 +3,9 @@
 # The kit's filler script fills the top metals well, but its Activ and GatPoly step takes far
 # longer on a die this size, and its Metal1 to Metal5 pattern (squares 1.5 to 2 um apart)
 # leaves the logic's 800 um windows at 15 to 23%, under the 25% minimum. These layers are
-# filled here instead, with tighter patterns. Front-end fill goes only where no cell lies,
+# filled here instead, with tighter patterns. Where routing leaves only narrow channels, as
+# in the lanes' windows of release 2.0 (22.9% on Metal2 with squares alone), bars along the
+# channels bring the windows back over 25%. Front-end fill goes only where no cell lies,
 # since no device layer may be drawn over a cell. All fill stays inside the seal ring.
 
 import klayout.db as db
@@ -43,6 +45,14 @@ METAL_TILES = [
 ]
 ROW_TILE = {"name": "rows", "size": 2.4, "gap": 0.6}
 METAL_SPACE = 0.42
+FILL_SPACE = 0.42
+CHANNEL_TILES = [
+    {"name": "bar_upright", "width": 1.0, "height": 6.0},
+    {"name": "bar_across", "width": 6.0, "height": 1.0},
+    {"name": "short_upright", "width": 1.0, "height": 2.5},
+    {"name": "short_across", "width": 2.5, "height": 1.0},
+    {"name": "square", "width": 1.0, "height": 1.0},
+]
 TRANS_SPACE = 1.0
 RAIL_WIDTH = 0.44
 
@@ -165,6 +175,21 @@ for name, layer in METAL_LAYERS.items():
         pitch = um(size["size"] + size["gap"])
         tiles.append((cell, db.Box(0, 0, pitch, pitch)))
     fill_tiles(free, tiles, origin)
+
+    # Bars and squares between routed wires
+    # The grid's squares leave long channels between wires of the preferred direction.
+    # Bars along them, then squares off the grid, fill those channels, each placed where
+    # it fits best and kept the filler spacing from every shape placed before.
+    for shape in CHANNEL_TILES:
+        cell = layout.create_cell(f"ijroc_fill_{name.lower()}_{shape['name']}")
+        cell.shapes(layout.layer(layer, FILL_DATATYPE)).insert(
+            db.Box(0, 0, um(shape["width"]), um(shape["height"])))
+        pitch_box = db.Box(0, 0, um(shape["width"] + FILL_SPACE), um(shape["height"] + FILL_SPACE))
+        placed = layer_region(layer, FILL_DATATYPE)
+        placed.flatten()
+        fill_tiles(free - placed.sized(um(FILL_SPACE)), [(cell, pitch_box)], None)
+        if tile_count(cell) == 0:
+            layout.delete_cell(cell.cell_index())
 
 options = db.SaveLayoutOptions()
 options.write_context_info = False
