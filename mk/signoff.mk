@@ -58,3 +58,20 @@ extra-drc: $(EXTRA_DRC_GDS)
 	status=$$?; \
 	tail -5 $(EXTRA_DRC)/run_drc.log; \
 	exit $$status
+
+# The same rules on a window of the final GDS, flat, for a quick look at one area
+# EXTRA_DRC_WINDOW gives the window in um as x1,y1,x2,y2.
+EXTRA_DRC_WINDOW ?= 400,800,1600,1600
+EXTRA_DRC_CUT := build/extra-drc-window
+
+.PHONY: extra-drc-window
+extra-drc-window: $(EXTRA_DRC_GDS)
+	rm -rf $(EXTRA_DRC_CUT)
+	mkdir -p $(EXTRA_DRC_CUT)
+	klayout -b -r scripts/clip_gds.py -rd input=$< -rd output=$(EXTRA_DRC_CUT)/ijroc.gds \
+		-rd box=$(EXTRA_DRC_WINDOW) > $(EXTRA_DRC_CUT)/clip.log 2>&1
+	python3 $(KIT_DRC)/run_drc.py --path=$(EXTRA_DRC_CUT)/ijroc.gds --topcell=ijroc \
+		--run_dir=$(EXTRA_DRC_CUT) --mp=1 --density_thr=1 --no_density > $(EXTRA_DRC_CUT)/run_drc.log 2>&1; \
+	status=$$?; \
+	tail -5 $(EXTRA_DRC_CUT)/run_drc.log; \
+	exit $$status
