@@ -172,10 +172,12 @@ Inside the ring, TopMetal1 and TopMetal2 straps 4 um wide at a 75.6 um pitch fee
 rails, and Metal5 straps cross the SRAMs' supply pins. The pad ring takes its own supplies by
 abutment from the IOVDD and IOVSS pads.
 
-In the whole sign-off run S5 on the released layout R5, the functional workload drew 70.8 mW,
-53.1 mW of it in the core, and the static drop at that power was 0.42% on VDD and 0.38% on
-VSS. At 1.25 times each mode's power the project's IR check reads 0.52% and 0.47% in func and
-0.35% and 0.32% in shift (39.7 mW of core power), against 2%. The SRAMs' share of the power
+In release 2.0 (sign-off run S12 on layout R7) the functional workload draws 44.9 mW, 27.2 mW
+of it in the core, against 70.8 mW and 53.1 mW in releases 1.0 and 1.1, since three quarters
+of the registers sit behind clock gates. The static drop at that power is 0.25% on VDD and
+0.21% on VSS. At 1.25 times each mode's power the project's IR check reads 0.31% and 0.26% in
+func and 0.37% and 0.33% in shift (40.9 mW of core power), against 2%. The shift workload's
+power is not lowered by the gates, since test mode opens all of them. The SRAMs' share of the power
 rests on the kit's abstract models and is an estimate.
 
 Clocks
@@ -392,7 +394,8 @@ Chains
 There are 16 chains, four a group, balanced within one flop. Chain c shifts in from
 ``sensor(c/4)_data[c%4]`` and out on ``out_data[c]``. The chains are stitched by location after
 global placement, so their lengths and crossings follow the layout. The table below is the
-stitching report of run R5, the released layout.
+stitching report of layout R7, release 2.0's. Release 1.0's R5 had the same lengths and
+crossings, on chains 7, 8 and 15.
 
 ===== ===== =================== ================ ====== ====================================
 Chain Group Scan in             Scan out         Length Crossings
@@ -401,14 +404,14 @@ Chain Group Scan in             Scan out         Length Crossings
 1     0     ``sensor0_data[1]`` ``out_data[1]``  627    none
 2     0     ``sensor0_data[2]`` ``out_data[2]``  627    none
 3     0     ``sensor0_data[3]`` ``out_data[3]``  627    none
-4     1     ``sensor1_data[0]`` ``out_data[4]``  627    none
+4     1     ``sensor1_data[0]`` ``out_data[4]``  627    1 to 0, 0 to 1 (25 flops of group 0)
 5     1     ``sensor1_data[1]`` ``out_data[5]``  627    none
 6     1     ``sensor1_data[2]`` ``out_data[6]``  627    none
-7     1     ``sensor1_data[3]`` ``out_data[7]``  627    1 to 0, 0 to 1 (25 flops of group 0)
-8     2     ``sensor2_data[0]`` ``out_data[8]``  627    2 to 1, 1 to 2 (35 flops of group 1)
+7     1     ``sensor1_data[3]`` ``out_data[7]``  627    none
+8     2     ``sensor2_data[0]`` ``out_data[8]``  627    none
 9     2     ``sensor2_data[1]`` ``out_data[9]``  627    none
 10    2     ``sensor2_data[2]`` ``out_data[10]`` 627    none
-11    2     ``sensor2_data[3]`` ``out_data[11]`` 627    none
+11    2     ``sensor2_data[3]`` ``out_data[11]`` 627    2 to 1, 1 to 2 (35 flops of group 1)
 12    3     ``sensor3_data[0]`` ``out_data[12]`` 627    none
 13    3     ``sensor3_data[1]`` ``out_data[13]`` 626    none
 14    3     ``sensor3_data[2]`` ``out_data[14]`` 626    none
@@ -558,8 +561,10 @@ the chains in the DEF against it.
 Open items
 ----------
 
-The chip is not signed off. The whole sign-off run S5 of release 1.0 ends open with one
-failing check, a fault of the sign-off command that the pad ring meets. It counts the signal
-ports on the bond pads' TopMetal2 as routing above Metal5. The project's own check finds no
-routed signal or clock wire above Metal5. Every other check of the command, and every check
-of the project, passes on R5.
+The chip is not signed off. The whole sign-off run S12 of release 2.0 ends open with two
+checks under the pending list. One is a fault of the sign-off command that the pad ring meets:
+it counts the signal ports on the bond pads' TopMetal2 as routing above Metal5, and the
+project's own check finds no routed signal or clock wire above Metal5. The other is the
+mutant bar, 25 of 30 against 26 on the release 2.0 RTL, whose survivors change no pin within
+the interface. Every other check of the command, and every check of the project, passes on
+R7. Releases 1.0 and 1.1 ended open with the first alone.

@@ -532,12 +532,12 @@ Group                                  Flops  Load       Gates  Granularity     
 ====================================== ====== ========== ====== ====================== =================
 selector queue (four lanes)            704    0%         64     one entry of 11 bits   3.31
 lane FIFO memories                     640    6% (link)  64     one entry of 10 bits   0.96
-beat FIFO memory                       136    5%         8      one entry of 17 bits   0.48
+beat FIFO memory                       136    5%         8      one entry of 17 bits   0.47
 FIFO head registers                    57     43 to 87%  5      the head word          0.07
-assembler byte, count, sum, totals     344    0 to 21%   24     a stage                1.03
+assembler byte, count, sum, totals     344    0 to 21%   24     a stage                1.02
 assembler row and address buffers      2,240  0.7%       136    a row or an address    0 (gated in 1.1)
 readout fetch, raw and row stages      460    0 to 12%   12     a stage                2.16
-packer offset, partial, merged, word   760    6 to 12%   20     a register             2.68
+packer offset, partial, merged, word   760    6 to 12%   20     a register             2.67
 selector decision registers            184    1%         12     a stage                0.78
 bank frame and count records           188    under 1%   12     a record               0.81
 bank close queue                       392    under 1%   8      an entry               1.92
@@ -548,19 +548,19 @@ serializer buffer                      64     49%        1      the buffer      
 status counters                        304    0.3%       19     one counter            1.42
 configuration copies                   108    0%         3      one copy               0.53
 self-test controller state             87     0%         3      one copy               0.43
-SPI command, read data, request        65     0%         3      a register group       0.19
+held SPI command and read data         40     0%         2      a register group       0.19
 ====================================== ====== ========== ====== ====================== =================
-total                                  7,418             436                           19.63
+total                                  7,393             435                           19.59
 ====================================== ====== ========== ====== ====================== =================
 
 Loads are the shares of core cycles (link cycles where marked) in which the group's load
-condition holds during the workload's dense burst. In all, 436 gates hold 7,418 of the
+condition holds during the workload's dense burst. In all, 435 gates hold 7,393 of the
 10,037 flops. The saving is the fall in the group's own power, its flops and gates, from
-release 1.1 to the power trial P3 of the run record, at the same workload and window. The
-groups save 19.6 mW together, and the clock tree below the gates another 7.0 mW, so the
-core falls by 26.7 mW, twice the 13.3 mW that the target asks. A gate costs
-about as much as half an ungated flop's clock pin, so a gate takes at least about eight
-flops. The one exception is the packer's 6-bit offset, which holds through every idle cycle.
+release 1.1 (run S8, whose figures equal S7's) to release 2.0 (run S10), at the same
+workload and window. The groups save 19.6 mW together and the clock tree 6.4 mW, since the
+leaf buffers below a closed gate stop too, so the core falls by 25.9 mW to 27.2 mW, twice
+the 13.3 mW that the target asks. A gate costs about as much as half an ungated flop's
+clock pin, so a gate takes at least about eight flops. The one exception is the packer's 6-bit offset, which holds through every idle cycle.
 
 Each copy of the triplicated configuration and self-test state has its own gate, and its
 enable is built in its own copy from its own voter, so one upset or one faulty gate reaches
@@ -1073,7 +1073,9 @@ not as a new implementation. The RTL, constraints and flow scripts of release 1.
 they are, and ``make gds final-def`` still rebuilds the release layout with its final DEF
 byte for byte. The RTL and bench changes are patches in ``eco/``, which make applies to a
 copy under ``build/eco``. The copy is synthesized with the release's script, and its
-netlist is the reference for the ECO's equivalence check.
+netlist is the reference for the ECO's equivalence check. These files and targets belong to
+commit ``1cb30e7``, the last before release 2.0 folded release 1.1 into the main line, and
+``make release-1.1`` runs them in an export of that commit.
 
 The ECO stage (``eco/function_eco.tcl``) works on a copy of the release's final database:
 
@@ -1100,3 +1102,19 @@ registers that they read. The ECO has its own sign-off configuration, which keep
 pins, pin order, outline, clock tree and placement from the release database, lists the
 removed cells, and bounds the cells added and removed and the nets rerouted by the size of
 the change.
+
+Release 2.0
+-----------
+
+Release 2.0 cuts the core's power at the functional workload by clock gating, with the
+function of release 1.1 unchanged (section Clock gating). The frame status patch of release
+1.1 is part of the RTL, and its bench is the bench of release 2.0, unchanged. The layout is
+built again from the gated netlist on release 1.0's floorplan, pad ring, SRAM places and
+clock structure, with each clock gate placed at the middle of its registers before the tree
+is built.
+
+The die stays at 2,870 um. The gates add 435 cells of 30.8 um2 (0.013 mm2) and remove no
+enable logic, since every register keeps its condition, so the cells and SRAMs fill the
+same 4.442 mm2 core to 53.6% against 53.2% in release 1.0, within the outline that
+53% utilization sets. The die area stays 8.237 mm2 against the locked 8.26 mm2.
+
