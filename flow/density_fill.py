@@ -45,14 +45,17 @@ METAL_TILES = [
 ]
 ROW_TILE = {"name": "rows", "size": 2.4, "gap": 0.6}
 METAL_SPACE = 0.42
+# Channel tiles stay under the filler's 5 um maximum width.
 FILL_SPACE = 0.42
 CHANNEL_TILES = [
-    {"name": "bar_upright", "width": 1.0, "height": 6.0},
-    {"name": "bar_across", "width": 6.0, "height": 1.0},
-    {"name": "short_upright", "width": 1.0, "height": 2.5},
-    {"name": "short_across", "width": 2.5, "height": 1.0},
+    {"name": "bar_upright", "width": 1.0, "height": 4.8},
+    {"name": "bar_across", "width": 4.8, "height": 1.0},
+    {"name": "short_upright", "width": 1.0, "height": 2.4},
+    {"name": "short_across", "width": 2.4, "height": 1.0},
     {"name": "square", "width": 1.0, "height": 1.0},
 ]
+DRAWING_GRID = 0.005
+SNAP_ROOM = 0.01
 TRANS_SPACE = 1.0
 RAIL_WIDTH = 0.44
 
@@ -178,16 +181,27 @@ for name, layer in METAL_LAYERS.items():
 
     # Bars and squares between routed wires
     # The grid's squares leave long channels between wires of the preferred direction.
-    # Bars along them, then squares off the grid, fill those channels, each placed where
-    # it fits best and kept the filler spacing from every shape placed before.
+    # Bars along them, then squares, fill those channels, each placed where it fits best
+    # and kept the filler spacing from every shape placed before. Such a tile lands off the
+    # 5 nm drawing grid, so it keeps 10 nm more than the spacing and is then moved down and
+    # left onto the grid.
     for shape in CHANNEL_TILES:
         cell = layout.create_cell(f"ijroc_fill_{name.lower()}_{shape['name']}")
         cell.shapes(layout.layer(layer, FILL_DATATYPE)).insert(
             db.Box(0, 0, um(shape["width"]), um(shape["height"])))
-        pitch_box = db.Box(0, 0, um(shape["width"] + FILL_SPACE), um(shape["height"] + FILL_SPACE))
+        pitch_box = db.Box(0, 0, um(shape["width"] + FILL_SPACE + SNAP_ROOM),
+                           um(shape["height"] + FILL_SPACE + SNAP_ROOM))
         placed = layer_region(layer, FILL_DATATYPE)
         placed.flatten()
-        fill_tiles(free - placed.sized(um(FILL_SPACE)), [(cell, pitch_box)], None)
+        channels = (free - placed.sized(um(FILL_SPACE + SNAP_ROOM))).sized(-um(SNAP_ROOM))
+        fill_tiles(channels, [(cell, pitch_box)], None)
+        grid = um(DRAWING_GRID)
+        for parent in list(cell.each_parent_inst()):
+            instance = parent.inst()
+            trans = instance.trans
+            shift = db.Vector(trans.disp.x - (trans.disp.x // grid) * grid,
+                              trans.disp.y - (trans.disp.y // grid) * grid)
+            instance.transform(db.Trans(-shift))
         if tile_count(cell) == 0:
             layout.delete_cell(cell.cell_index())
 
