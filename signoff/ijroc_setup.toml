@@ -1,5 +1,4 @@
-# Settings that release 1.0 and its ECO share: modes, corners, macros, ports, scan and
-# crossings
+# Settings of the implementation: modes, corners, macros, ports, scan and crossings
 
 # The kit's extra DRC rules run on one core for over an hour at this size, and a
 # release leaves them out as well.
