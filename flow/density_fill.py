@@ -195,15 +195,21 @@ for name, layer in METAL_LAYERS.items():
         placed.flatten()
         channels = (free - placed.sized(um(FILL_SPACE + SNAP_ROOM))).sized(-um(SNAP_ROOM))
         fill_tiles(channels, [(cell, pitch_box)], None)
+
+        # The tiles become plain boxes of the top cell, each moved onto the grid.
         grid = um(DRAWING_GRID)
-        for parent in list(cell.each_parent_inst()):
-            instance = parent.inst()
-            trans = instance.trans
-            shift = db.Vector(trans.disp.x - (trans.disp.x // grid) * grid,
-                              trans.disp.y - (trans.disp.y // grid) * grid)
-            instance.transform(db.Trans(-shift))
-        if tile_count(cell) == 0:
-            layout.delete_cell(cell.cell_index())
+        tile = cell.bbox()
+        boxes = []
+        for parent in cell.each_parent_inst():
+            for trans in parent.child_inst().cell_inst.each_trans():
+                box = tile.transformed(trans)
+                shift = db.Vector(box.left % grid, box.bottom % grid)
+                boxes.append(box.moved(-shift))
+        layout.delete_cell(cell.cell_index())
+        fill_shapes = top.shapes(layout.layer(layer, FILL_DATATYPE))
+        for box in boxes:
+            fill_shapes.insert(box)
+        print(f"density fill: {len(boxes)} tiles of {shape['name']} on {name}", flush=True)
 
 options = db.SaveLayoutOptions()
 options.write_context_info = False
