@@ -549,7 +549,6 @@ status counters                        304    0.3%       19     one counter     
 configuration copies                   108    0%         3      one copy               0.53
 self-test controller state             87     0%         3      one copy               0.43
 held SPI command and read data         40     0%         2      a register group       0.19
-====================================== ====== ========== ====== ====================== =================
 total                                  7,393             435                           19.59
 ====================================== ====== ========== ====== ====================== =================
 
