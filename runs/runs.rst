@@ -189,3 +189,43 @@ own count after detailed routing. Area is the standard-cell area.
      - 0
      - 1.06
      - ``release_1_1.rst``
+   * - P3 release 2.0 trial, the gated RTL through the whole flow, power checked
+     - ``c55af0b`` with ``de6dd5d``
+     - GDS
+     - met
+     - 0
+     - +0.040
+     - 102 edges
+     - 0
+     - 1.07
+     - ``release_2_0.rst``
+   * - G1 gates placed at the middle of their registers
+     - ``3a443bf``
+     - GDS
+     - met
+     - 0
+     - +0.042
+     - 144 edges
+     - 0
+     - 1.07
+     - ``release_2_0.rst``
+   * - S9 first whole run of release 2.0, stopped after 18 minutes for the SPI gate's removal
+     - ``4fa7f7b``
+     - GDS, sign-off in part
+     - met
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - ``release_2_0.rst``
+   * - R7 release 2.0, built from clean checkouts (sign-off S10, S12, S13)
+     - ``669f4df``, ``3b4c15c``, ``2469a5b``
+     - GDS and views
+     - met
+     - 0
+     - +0.056
+     - 1,082 edges
+     - 0
+     - 1.08
+     - ``release_2_0.rst``

@@ -107,3 +107,36 @@ its checks came out as in S7, 28 passing and routing open. Its record check fail
 clone's ``runs/signoff.csv`` lacked the ``ijroc_eco`` rows that S7 had written and that were
 committed after it; each of its 19 figures equals S7's. The own checks passed 8 of 8, and the
 shift simulation all 16 chains in both simulators (``release_1_1.rst``).
+
+Release 2.0
+-----------
+
+S9 was the first whole run of release 2.0 (``4fa7f7b``), stopped after 18 minutes when the
+SPI request gate was taken off; every check it had run so far passed.
+
+S10 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of ``669f4df`` on the layout R7
+that it built. The sign-off command took 46 minutes with eight tool jobs and ended in SIGNOFF
+FAIL: 26 checks passed, routing and mutants were open under their pending rows, and DRC
+failed on Metal2 and Metal3 density in two windows of the lanes. S11 streamed R7 with a new
+fill and ran DRC and LVS, and S12 repeated the whole run on ``3b4c15c`` with the same DEF; both
+found the new fill over the filler's maximum width and off the drawing grid
+(``release_2_0.rst``). Their other figures equal S10's.
+
+S13 is the release run, ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+``2469a5b``, followed by ``make views``. It took 56 minutes with the views, rebuilt R7 with the
+same DEF, and ended in SIGNOFF FAIL with 26 checks passing::
+
+    OPEN  routing      5 of 6 items passed (top_layer: 67 nets above Metal5, the bond pads)
+    OPEN  mutants      1 of 2 items passed (83.333 %, 25 of 30, control 85%)
+    FAIL  drc          3 of 4 items passed
+            fail rule/metal1_filler_Offgrid: 252 of '3.1 metal1_filler_Offgrid ...'
+    PASS  lvs          21 of 21 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        6 of 6 items passed
+    PASS  goals        4 of 4 items passed
+    figures: power_mw=44.941 core_power_mw=27.224 hold_slack_ns=0.055627
+             utilisation_pct=53.63 synth_cells=44779 placed_cells=56691 ir_drop_pct=0.2465
+
+S14 ran sign-off's DRC and LVS on the GDS that ``9d3ec69`` streams from the same DEF, whose
+fill puts every tile on the drawing grid: DRC passed 3 of 3. Its figures are S13's in
+``runs/signoff.csv``.
