@@ -130,9 +130,8 @@ channel tiles are now written as plain boxes of the top cell, each moved onto th
 
 S14 streamed R7 with that fill in the clone of S10 and ran sign-off's DRC and LVS on it:
 DRC passed 3 of 3, density included, with the same 956
-markers inside the kit's pad cells as every release, not counted. LVS of the same GDS was
-still running when this record was written; S13's LVS passed 21 of 21 on the same DEF, and
-the fill adds only unconnected metal.
+markers inside the kit's pad cells as every release, not counted. LVS passed 21 of 21 in
+2,212 s, as in S13 on the same DEF.
 
 Own checks
 ----------

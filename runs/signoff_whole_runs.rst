@@ -138,5 +138,5 @@ same DEF, and ended in SIGNOFF FAIL with 26 checks passing::
              utilisation_pct=53.63 synth_cells=44779 placed_cells=56691 ir_drop_pct=0.2465
 
 S14 ran sign-off's DRC and LVS on the GDS that ``9d3ec69`` streams from the same DEF, whose
-fill puts every tile on the drawing grid: DRC passed 3 of 3. Its figures are S13's in
+fill puts every tile on the drawing grid: DRC passed 3 of 3 and LVS 21 of 21. Its figures are S13's in
 ``runs/signoff.csv``.
