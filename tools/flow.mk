@@ -51,8 +51,11 @@ floorplan: $(RESULTS)/1_2_yosys.v
 
 place: $(RESULTS)/3_place.odb
 
-# The ECO script follows the routed design, not placement.
+# The ECO script follows the routed design, not placement. The flow's own make follows only
+# the netlist, so the first floorplan database is removed whenever a hook or a setting
+# changes, and every stage after it runs again.
 $(RESULTS)/3_place.odb: $(RESULTS)/1_2_yosys.v $(filter-out $(ECO_SCRIPT),$(wildcard $(PROJECT_DIR)/flow/*.tcl $(PROJECT_DIR)/flow/config.mk))
+	rm -f $(RESULTS)/2_1_floorplan.odb
 	$(ORFS) place
 
 # Clock tree, routing and finishing
