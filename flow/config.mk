@@ -42,11 +42,12 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# Scan
-# Flip-flops become scan flip-flops at the floorplan, ahead of the power grid, and the
-# chains are stitched by location once global placement has placed them.
+# Scan and spare cells
+# Flip-flops become scan flip-flops at the floorplan, ahead of the power grid. Once global
+# placement has placed them, the chains are stitched by location and the spare cells go in
+# beside the logic.
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 
 # Macros
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
