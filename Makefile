@@ -33,6 +33,22 @@ pad-order: $(PAD_ORDER_DEF)
 pad-order-check: $(PAD_ORDER_DEF)
 	python3 scripts/pad_order.py $(PAD_ORDER_ARGS) --pinout doc/interface.rst --compare $(PAD_ORDER)
 
+# Spare cells of the final layout, with the checks that keep them spare
+# SPARE_LIST_SOURCE names the layout in the generated file, as PAD_ORDER_SOURCE does.
+SPARE_LIST := doc/spare_cells.rst
+SPARE_LIST_SOURCE ?= layout of commit $(shell git rev-parse --short HEAD)
+
+.PHONY: spare-list
+spare-list: $(FINAL_DEF)
+	python3 scripts/spare_list.py --def $(FINAL_DEF) --write $(SPARE_LIST) --source "$(SPARE_LIST_SOURCE)"
+
+# The hand-off views carry the same list
+views: $(VIEWS_DIR)/ijroc_spares.rst
+
+$(VIEWS_DIR)/ijroc_spares.rst: $(FINAL_DEF) scripts/spare_list.py
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/spare_list.py --def $(FINAL_DEF) --write $@ --source "$(SPARE_LIST_SOURCE)"
+
 # Own checks of the targets beside the sign-off command
 include mk/own_checks.mk
 

@@ -27,7 +27,8 @@ FUNC_SCOPE ?= ijroc_tb/dut
 
 PYTHON_EXE ?= python3
 OWN_BUILD := $(PROJECT_DIR)/build/own-checks
-OWN_CHECKS := own-reset own-clock own-utilization own-ir own-topmetal2 own-cells own-signal-layers own-pad-order
+OWN_CHECKS := own-reset own-clock own-utilization own-ir own-topmetal2 own-cells own-signal-layers own-pad-order \
+	own-spares
 
 .PHONY: own-checks own-checks-test $(OWN_CHECKS)
 
@@ -53,6 +54,10 @@ own-reset:
 own-clock:
 	CLOCK_BUILD_DIR=$(PROJECT_DIR)/build/own-clock \
 		bash $(PROJECT_DIR)/scripts/check_clock_tree.sh $(LAYOUT_DEF) $(LAYOUT_SPEF_SLOW) $(LAYOUT_SPEF_FAST)
+
+# Spare cells tied, open and outside the SRAM keep-outs
+own-spares:
+	python3 $(PROJECT_DIR)/scripts/spare_list.py --def $(LAYOUT_DEF)
 
 # Core utilization
 own-utilization:

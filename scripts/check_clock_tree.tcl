@@ -340,6 +340,24 @@ dict for {name figures} $derated {
         $spread $max_skew_ns $worst_gate]
 }
 
+# Spare flip-flops
+# Their clock pins are tied low, so they count as no sink of any clock.
+set spares 0
+set clocked_spares {}
+foreach cell [get_cells -quiet spare_c*] {
+    if {![string match sg13g2_sdf* [get_property $cell ref_name]]} {
+        continue
+    }
+    incr spares
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] ref_name] ne "sg13g2_tielo"} {
+        lappend clocked_spares [get_full_name $cell]
+    }
+}
+judge [expr {[llength $clocked_spares] == 0}] \
+    "spare flip-flops: $spares, each with its clock pin tied low and counted as no sink ([llength $clocked_spares] otherwise[expr {[llength $clocked_spares] ? ", such as [lindex $clocked_spares 0]" : ""}])"
+
 # Clock slew
 # Measured only where the constraints limit it on clock paths.
 set handle [open $::env(CLOCK_SDC)]

@@ -15,6 +15,8 @@ BUFFER = re.compile(r"^sg13g2_(buf|dlygate|clkbuf)")
 INVERTER = re.compile(r"^sg13g2_(inv|clkinv)")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp")
 GROUP_MUX = re.compile(r"g_group\\?\[(\d)\\?\]\.u_core_clk_mux")
+SPARE = re.compile(r"^spare_c\d+_")
+TIE_LOW = "sg13g2_tielo"
 
 
 # Chain report
@@ -199,7 +201,7 @@ class Design:
         return found
 
 
-def chains_from_def(design, problems):
+def chains_from_def(design, problems, notes):
     # Group phases, by the core_clk mux of each group
     phases = {}
     for instance in design.components:
@@ -210,6 +212,16 @@ def chains_from_def(design, problems):
         problems.append(f"found {len(phases)} of the {GROUP_COUNT} group clock muxes")
 
     scan_flops = [name for name, component in design.components.items() if SCAN_FLOP.match(component["master"])]
+
+    # Spare flip-flops stay out of the chains, with SCE, SCD and CLK tied low
+    spare_flops = [name for name in scan_flops if SPARE.match(name)]
+    scan_flops = [name for name in scan_flops if not SPARE.match(name)]
+    for name in spare_flops:
+        for pin in ("SCE", "SCD", "CLK"):
+            driver = design.driver.get(design.pin_net(name, pin))
+            if driver is None or design.master(driver[0]) != TIE_LOW:
+                problems.append(f"spare {name}: {pin} is not tied low")
+    notes.append(f"{len(spare_flops)} spare flip-flops outside the chains, SCE, SCD and CLK tied low")
     plain_flops = [name for name, component in design.components.items() if PLAIN_FLOP.match(component["master"])]
     latches = [name for name, component in design.components.items() if LATCH.match(component["master"])]
     group_of = {}
@@ -381,7 +393,8 @@ def main():
     if reported is not None:
         check_chains(reported, problems, notes)
     if arguments.def_file:
-        traced, wire = chains_from_def(Design(arguments.def_file), problems)
+        spare_notes = []
+        traced, wire = chains_from_def(Design(arguments.def_file), problems, spare_notes)
         trace_notes = []
         lengths = check_chains(traced, problems, trace_notes)
         if reported is None:
@@ -391,6 +404,7 @@ def main():
                 if [cell[2] for cell in entry["cells"]] != [cell[2] for cell in traced_entry["cells"]]:
                     problems.append(f"chain {traced_entry['chain']}: the layout's order differs from the report")
         notes.append(f"traced {sum(lengths)} flip-flops, chain wire {wire / 1000.0:.0f} um between cells")
+        notes += spare_notes
 
     for note in notes:
         print(f"      {note}")

@@ -46,10 +46,12 @@ def main():
     # Cells and macros
     cell_area = 0.0
     cell_count = 0
+    spare_area = 0.0
+    spare_count = 0
     macro_area = 0.0
     macro_count = 0
     unknown = set()
-    for component in design["components"].values():
+    for name, component in design["components"].items():
         master = macros.get(component["master"])
         if master is None:
             unknown.add(component["master"])
@@ -58,6 +60,9 @@ def main():
         if master["class"] == "CORE" and not component["master"].startswith(PHYSICAL_ONLY):
             cell_area += width * height
             cell_count += 1
+            if name.startswith("spare_c"):
+                spare_area += width * height
+                spare_count += 1
         elif master["class"] == "BLOCK":
             macro_area += width * height
             macro_count += 1
@@ -69,6 +74,8 @@ def main():
     utilization = 100.0 * (cell_area + macro_area) / core_area
     print(f"core {right - left:.2f} x {top - bottom:.2f} um = {core_area / 1e6:.4f} mm2")
     print(f"{cell_count} standard cells {cell_area / 1e6:.4f} mm2, {macro_count} macros {macro_area / 1e6:.4f} mm2")
+    print(f"{spare_count} spare and tie cells of the spare clusters {spare_area / 1e6:.4f} mm2, utilization "
+          f"{100.0 * (cell_area - spare_area + macro_area) / core_area:.2f}% without them")
     message = f"utilization {utilization:.2f}%, target {TARGET_PCT:.0f} +/- {TOLERANCE_PCT:.0f}%"
     if cell_count and macro_count and abs(utilization - TARGET_PCT) <= TOLERANCE_PCT:
         print(f"ok    {message}")

@@ -1,7 +1,8 @@
 #!/bin/sh
 # The chain check must pass correct chains and reject a 0-to-3 crossing; given a DEF
 # (and its chain report), it must pass that DEF and reject copies of it with a lockup
-# latch of the wrong polarity and with an inverter on a scan path.
+# latch of the wrong polarity, with a chained flip-flop named as a spare and with an
+# inverter on a scan path.
 cd "$(dirname "$0")/../.."
 layout=${1:-$SCAN_DEF}
 report=${2:-$SCAN_REPORT}
@@ -68,6 +69,21 @@ if [ -n "$latch" ] && [ $status -ne 0 ] && echo "$output" | grep -q "^FAIL  chai
 else
     echo "$output" | grep "^FAIL" | head -20
     echo "wrong-polarity lockup latch '$latch': not rejected (exit $status)"
+    failed=$((failed + 1))
+fi
+
+# A chained flip-flop named as a spare
+flop=$(grep -m 1 -E -- "^ *- u_core\.[A-Za-z0-9_.\$]+ sg13g2_sdfrbpq_1 " "$layout" | awk '{print $2}')
+FLOP="$flop" python3 -c 'import os, sys; sys.stdout.write(sys.stdin.read().replace(" " + os.environ["FLOP"] + " ", " spare_c99_sdfrbpq_1_0 "))' \
+    < "$layout" > "$work/spare.def"
+output=$(python3 scripts/check_scan.py --def "$work/spare.def")
+status=$?
+if [ -n "$flop" ] && [ $status -ne 0 ] && echo "$output" | grep -q "^FAIL  spare spare_c99_sdfrbpq_1_0: SCE is not tied low"; then
+    echo "chained flip-flop $flop named as a spare: rejected"
+    passed=$((passed + 1))
+else
+    echo "$output" | grep "^FAIL" | head -20
+    echo "chained flip-flop '$flop' named as a spare: not rejected (exit $status)"
     failed=$((failed + 1))
 fi
 
