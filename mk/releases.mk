@@ -7,7 +7,12 @@ RELEASE_1_0_SHA256 := 463b7f5cc02f43150a8bdc044583f1e7cd7e31c966a9c334cf0e8a2c3f
 # sha256 of release 1.1's final DEF, the ECO's
 RELEASE_1_1_SHA256 := 86b19cf9ee4704f70476a6220ab640240ed8970781ae2f83634319344cbc2c18
 
+# Commit of release 2.0, and the sha256 of its final DEF
+RELEASE_2_0_COMMIT := 11bfb4a
+RELEASE_2_0_SHA256 := 3126d7edbfeedd0e955ce2bc40744e25d5ed637194f1131a46c268c5f9ded9bf
+
 RELEASE_TREE := $(PROJECT_DIR)/build/release-$(RELEASE_COMMIT)
+RELEASE_2_0_TREE := $(PROJECT_DIR)/build/release-$(RELEASE_2_0_COMMIT)
 
 # Layout runs repeat exactly only at the thread count they were recorded with, which was 8.
 RELEASE_CORES := 8
@@ -15,19 +20,28 @@ RELEASE_CORES := 8
 # The old tree reads its own simulator settings, which this tree's make would otherwise
 # hand down in the environment. The export holds no repository, so git must not find the
 # checkout around it when the old tree labels its reports with a commit.
-RELEASE_MAKE = env -u SIMULATE -u ACTIVITY_SIMULATE -u SIMULATE_RANDOM \
+RELEASE_MAKE_IN = env -u SIMULATE -u ACTIVITY_SIMULATE -u SIMULATE_RANDOM \
 	GIT_CEILING_DIRECTORIES=$(realpath $(PROJECT_DIR)/build) \
-	$(MAKE) -C $(RELEASE_TREE) NUM_CORES=$(RELEASE_CORES)
+	$(MAKE) -C $(1) NUM_CORES=$(RELEASE_CORES)
+RELEASE_MAKE = $(call RELEASE_MAKE_IN,$(RELEASE_TREE))
 
-.PHONY: release-export release-1.0 release-1.1 release-1.0-signoff release-1.1-signoff
+.PHONY: release-export release-2.0-export release-1.0 release-1.1 release-2.0 \
+	release-1.0-signoff release-1.1-signoff release-2.0-signoff
 
-# Export of the commit, with a build folder of its own
+# Export of a commit into a tree with a build folder of its own
+define export_commit
+	@git -C $(PROJECT_DIR) cat-file -e $(1)^{commit} 2>/dev/null \
+		|| (echo "commit $(1) is missing from this clone, which may be shallow (git fetch --unshallow)"; exit 1)
+	rm -rf $(2)
+	mkdir -p $(2)/build
+	git -C $(PROJECT_DIR) archive $(1) | tar -x -C $(2)
+endef
+
 release-export:
-	@git -C $(PROJECT_DIR) cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null \
-		|| (echo "commit $(RELEASE_COMMIT) is missing from this clone, which may be shallow (git fetch --unshallow)"; exit 1)
-	rm -rf $(RELEASE_TREE)
-	mkdir -p $(RELEASE_TREE)/build
-	git -C $(PROJECT_DIR) archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_TREE)
+	$(call export_commit,$(RELEASE_COMMIT),$(RELEASE_TREE))
+
+release-2.0-export:
+	$(call export_commit,$(RELEASE_2_0_COMMIT),$(RELEASE_2_0_TREE))
 
 # Both releases build in the one export, so release 1.1 follows release 1.0 when both are
 # asked for, also under -j.
@@ -56,9 +70,17 @@ release-1.1: release-export
 	$(RELEASE_MAKE) eco-def
 	$(call check_sha256,$(RELEASE_TREE)/build/eco/ijroc.def,$(RELEASE_1_1_SHA256))
 
+# Release 2.0: the gated design's layout to GDS and its final DEF
+release-2.0: release-2.0-export
+	$(call RELEASE_MAKE_IN,$(RELEASE_2_0_TREE)) gds final-def
+	$(call check_sha256,$(RELEASE_2_0_TREE)/build/flow/ijroc.def,$(RELEASE_2_0_SHA256))
+
 # Whole sign-off of each release in the export, outside CI
 release-1.0-signoff: release-export
 	$(RELEASE_MAKE) signoff
 
 release-1.1-signoff: release-export
 	$(RELEASE_MAKE) eco-signoff
+
+release-2.0-signoff: release-2.0-export
+	$(call RELEASE_MAKE_IN,$(RELEASE_2_0_TREE)) signoff
