@@ -42,6 +42,15 @@ SPARE_LIST_SOURCE ?= layout of commit $(shell git rev-parse --short HEAD)
 spare-list: $(FINAL_DEF)
 	python3 scripts/spare_list.py --def $(FINAL_DEF) --write $(SPARE_LIST) --source "$(SPARE_LIST_SOURCE)"
 
+# Picture of the final layout with the clusters marked
+SPARES_PNG := $(FLOW_BUILD)/ijroc_spares.png
+
+.PHONY: picture-spares
+picture-spares: $(FINAL_DEF)
+	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_BUILD)/ijroc_spares_plain.png PICTURE_RESOLUTION=4 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/picture_spares.log 2>&1
+	python3 scripts/mark_clusters.py --def $< --picture $(FLOW_BUILD)/ijroc_spares_plain.png --output $(SPARES_PNG)
+
 # The hand-off views carry the same list
 views: $(VIEWS_DIR)/ijroc_spares.rst
 

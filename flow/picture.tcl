@@ -15,4 +15,9 @@ set resolution 2.0
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
     set resolution $::env(PICTURE_RESOLUTION)
 }
-save_image -resolution $resolution $::env(PICTURE_PNG)
+# The picture covers the die exactly, so that marks can be put on it by place
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+save_image -area $area -resolution $resolution $::env(PICTURE_PNG)
