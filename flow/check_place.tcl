@@ -25,11 +25,12 @@ foreach line [split $messages "\n"] {
 # Unconstrained endpoints and unclocked registers
 # The timer also lists a synchronizer input that only set_max_delay bounds, because its
 # path starts at a port with no clock. Such a pin passes when every path to it is held by
-# that bound.
+# that bound. A spare flip-flop is unclocked by design, with its clock pin tied low.
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 set report [utl::teeStringEnd]
 set warning ""
+set spare_clocks 0
 foreach line [split $report "\n"] {
     if {[regexp {^Warning: (.*)$} $line -> warning]} {
         continue
@@ -37,6 +38,13 @@ foreach line [split $report "\n"] {
     set name [string trim $line]
     if {$name eq "" || $warning eq ""} {
         continue
+    }
+    if {[string match "*unclocked*" $warning] && [string match spare_c*/CLK $name]} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+        if {[llength $driver] == 1 && [get_property [get_cells -of_objects $driver] ref_name] eq "sg13g2_tielo"} {
+            incr spare_clocks
+            continue
+        }
     }
     if {[string match "*unconstrained endpoint*" $warning]} {
         set pin [sta::find_pin $name]
@@ -60,6 +68,8 @@ foreach line [split $report "\n"] {
     }
     lappend failures "timing: $warning $name"
 }
+
+puts "spare flip-flops with their clock tied low: $spare_clocks"
 
 # Macros
 set block [ord::get_db_block]
