@@ -9,6 +9,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# Legal places
+# Global placement leaves some cells on blockages and macros, which detailed placement then
+# moves by up to a few hundred um, so the clusters are chosen from legal places.
+detailed_placement
+
 # Mix of one cluster
 # Each entry is the cell, how many, and the level of each input.
 set spare_mix {
@@ -30,7 +35,7 @@ set tie_pin(high) L_HI
 
 # Clusters and units
 # 28 clusters are shared out over the units in proportion to their cells, by largest
-# remainder. The other 8 go where the logic lies farthest from those 28, which is mostly
+# remainder, so a small unit may get none. The other 8 go where the logic lies farthest from those 28, which is mostly
 # along the SRAMs' pins, where each bank's output registers sit. 36 clusters of 17 spares
 # make about 1% of release 2.0's 56,682 cells.
 set shared_count 28
@@ -95,7 +100,7 @@ set assigned 0
 set remainders {}
 foreach {unit pattern} $units {
     set share [expr {double($size($unit)) * $shared_count / $unit_total}]
-    set clusters($unit) [expr {max(1, int($share))}]
+    set clusters($unit) [expr {int($share)}]
     incr assigned $clusters($unit)
     lappend remainders [list $unit [expr {$share - int($share)}]]
 }
@@ -109,8 +114,8 @@ foreach entry [lsort -real -decreasing -index 1 $remainders] {
 
 # Cluster centres
 # k-means over each unit's cells, started from the cell nearest the unit's centre and then
-# each cell farthest from the centres so far. A centre is moved onto its nearest cell, so it
-# lies where cells may be placed, never on a macro, its halo or a blockage.
+# each cell farthest from the centres so far. A centre is moved onto its nearest cell, whose
+# legal place is never on a macro, its halo or a blockage.
 proc nearest_index {x y xs ys} {
     set best 0
     set best_distance 1e30
@@ -200,14 +205,34 @@ proc unit_centres {xs ys k} {
     return $centres
 }
 
-# A cluster joins the placement group of the cell on its centre, since detailed placement
-# would otherwise push it out of that group's region.
+# A cluster joins the placement group of the region it starts in, since detailed placement
+# would otherwise push it out of that region.
+proc region_group {block x y} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x * $dbu >= [$box xMin] && $x * $dbu < [$box xMax]
+                && $y * $dbu >= [$box yMin] && $y * $dbu < [$box yMax]} {
+                foreach group [$block getGroups] {
+                    if {[$group getRegion] eq $region} {
+                        return $group
+                    }
+                }
+            }
+        }
+    }
+    return NULL
+}
+
 set centres {}
 foreach {unit pattern} $units {
+    if {!$clusters($unit)} {
+        puts [format "spare cells: %-12s %6d cells, no cluster" $unit $size($unit)]
+        continue
+    }
     foreach centre [unit_centres $unit_x($unit) $unit_y($unit) $clusters($unit)] {
         lassign $centre index x y
-        set group [[lindex $unit_inst($unit) $index] getGroup]
-        lappend centres [list $unit $x $y $group]
+        lappend centres [list $unit $x $y [region_group $block $x $y]]
     }
     puts [format "spare cells: %-12s %6d cells, %d clusters" $unit $size($unit) $clusters($unit)]
 }
@@ -250,7 +275,7 @@ while {[llength $centres] < $cluster_count} {
     set index [nearest_index [expr {$sum_x / $count}] [expr {$sum_y / $count}] $logic_x $logic_y]
     set x [lindex $logic_x $index]
     set y [lindex $logic_y $index]
-    lappend centres [list farthest $x $y [[lindex $logic_inst $index] getGroup]]
+    lappend centres [list farthest $x $y [region_group $block $x $y]]
     puts [format "spare cells: farthest logic %.0f um from a cluster at (%.1f, %.1f)" $far_gap $fx $fy]
     set updated {}
     foreach px $logic_x py $logic_y value $gap {
