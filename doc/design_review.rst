@@ -8,7 +8,9 @@ a second review of the plan, and their fixes are part of the *IJsselmeer-ROC int
 are named by the top-level testbench's ``+test`` argument, unit benches by their module name
 and the project's own checks by their make target. Later changes to the architecture are
 reviewed the same way and added here. Rows R20 to R25 are the findings of a review of the
-clock gating plan of release 2.0, before its first whole sign-off run.
+clock gating plan of release 2.0, before its first whole sign-off run. Rows R26 to R38 are the
+findings of a review of the spare-cell plan of release 2.1, read against the release's
+request and the trial layout T4 before the final layout was built.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +239,102 @@ clock gating plan of release 2.0, before its first whole sign-off run.
        narrowed enable shows in ``VOTE_STATUS``, which the extra bench reads after a
        self-test.
      - ``tests/extra/ijroc_status_tb.sv`` (catches the self-test state gate's mutant)
+   * - R26
+     - In the synthesized netlist the three copies of each of the 65 configuration and
+       BIST-state bits take their next state from one shared cell (``control_copy[0]`` of
+       all three copies from one a22oi), and the three configuration copy gates share one
+       enable. A transient in that cone at an open edge reaches all three copies, against
+       the independence the specification claims. The plan's configuration-bit example
+       built on per-copy voters that do not exist.
+     - serious
+     - None in release 2.1, whose functional netlist must stay release 2.0's. The
+       specification (section Triplication) now says what the netlist holds, the example
+       follows the shared structure, and the weakness is listed in the README until the
+       next netlist change keeps each copy's logic apart.
+     - reading of the synthesized netlist; no test injects a transient into a shared cone
+   * - R27
+     - The own clock and scan checks failed any spare flip-flop that is not tied low, so a
+       spare used by a metal-only change would fail them by name.
+     - minor
+     - The checks judge a spare by its connection: one whose output is open must have its
+       clock, scan enable and scan input tied low; a used one counts as a register, a
+       clock sink and a chain member like any other.
+     - ``make own-checks-test`` (a spare with an open output clocked from a functional net
+       fails), ``make scan-check-test``
+   * - R28
+     - Section Scan still said that only the counter, the lockup latches and the gate
+       latches are outside the chains, and the configuration fix used the spare
+       flip-flops' scan multiplexer, so they could never join a chain.
+     - minor
+     - Section Scan names the spare flip-flops. The fix now takes its write select from
+       the mux2, so the flip-flops' scan inputs stay free.
+     - specification, section Spare cells
+   * - R29
+     - Two trial clusters did not land where the plan said: one started on an SRAM, where
+       global placement had left logic, and one started in lane 2's region with no group
+       and was pushed 357 um out of it. The reach grew from 351 to 617 um mostly through
+       such moves, not through the tree and repair, and lane 3's bank channel had no
+       cluster.
+     - minor
+     - The stage legalizes the placement before it chooses centres, and a cluster joins
+       the region it starts in. In T5 no cluster moved more than 25 um in detailed
+       placement and the reach is 425 um.
+     - ``make own-spares`` (keep-out and reach on the final DEF), run T5
+   * - R30
+     - The configuration bit needed three clusters, but only the distance to the nearest
+       was stated.
+     - minor
+     - The bit now fits in one cluster, so the nearest cluster's distance is the one that
+       counts.
+     - specification, section Spare cells
+   * - R31
+     - The plan said a spare adds a few fF to a clock leaf, but a distant leaf of drive 1
+       gets about 45 fF, about 0.19 ns at the slow corner, and breaks the 150 ps clock-pin
+       slew at the typical corner.
+     - minor
+     - The spare list gives each cluster's leaf with its cell, distance and added load,
+       and the specification says when a change must take a nearer or stronger leaf.
+     - ``make spare-list``, sign-off's timing and the own clock check on any changed layout
+   * - R32
+     - No free reset load was listed, and the bank-channel clusters had none within
+       280 um.
+     - minor
+     - The spare list names each cluster's nearest reset buffer with room for a load, and
+       a register with no reset may take the cluster's tie-high.
+     - ``make spare-list``
+   * - R33
+     - The plan said the clusters add front-end layers and Metal1 only, but the tie nets
+       are routed on Metal2 and Metal3, and 17 clusters lie in the two windows whose Metal2
+       density is 0.8% over the minimum.
+     - minor
+     - Corrected. Density is judged by sign-off's DRC on the final GDS.
+     - sign-off's drc (density) on release 2.1's GDS
+   * - R34
+     - The plan left the timing and routing cost around the clusters to the run record,
+       although the trial T4 existed.
+     - minor
+     - The plan quotes T4's timing and routing, and the run record gives the final ones.
+     - run T4, the whole sign-off of release 2.1
+   * - R35
+     - A cluster cannot build both fixes, since together they need three a21o.
+     - minor
+     - The plan says a cluster builds either fix, and the counter fix uses a NOR and an
+       inverter.
+     - specification, section Spare cells
+   * - R36
+     - The share of clusters was not proportional: the core's own logic (820 cells) got two
+       clusters like control (3,068), through a floor of one per unit.
+     - minor
+     - The floor is gone; clusters go by largest remainder only.
+     - the stage's log in each run
+   * - R37
+     - The plan gave one copy a flip-flop per cluster as the reason for three flip-flops,
+       yet put the copies in different clusters.
+     - minor
+     - The bit's three copies now come from one cluster, which is the reason given.
+     - specification, section Spare cells
+   * - R38
+     - The spare list counted 19 cells a cluster, ties included, and the plan 17.
+     - minor
+     - Both now say 17 spares and 2 tie cells.
+     - ``doc/spare_cells.rst``

@@ -605,8 +605,9 @@ BIST controller, the SPI slave and the reset synchronizers (442), which puts eve
 within 2% of the mean. Each group has one clock mux per functional clock domain it contains.
 A two-flop Johnson counter on test_clk makes the four phases. It leaves its clear state on
 the first rising edge of test_clk after ``test_mode`` rises. So shift_clk0 rises on that edge,
-shift_clk g on edge g + 1, and each again four edges later. The counter, the lockup latches
-and the latch inside each clock gate cell are the only storage outside the chains.
+shift_clk g on edge g + 1, and each again four edges later. The counter, the lockup latches,
+the latch inside each clock gate cell and the spare flip-flops (section Spare cells), held in
+reset, are the only storage outside the chains.
 
 There are 16 chains, four a group, balanced within one flop. Chain c belongs to group c / 4,
 shifts in from ``sensor(c/4)_data[c%4]`` and out on ``out_data[c]``. The shift period is
@@ -768,8 +769,15 @@ of the framer and the BIST controller are held in three copies. Each copy has it
 and reloads from it, so one upset is corrected at the next edge. Since release 2.0 the copies
 of the configuration and of the BIST state reload through their own clock gates, which open
 whenever the voter sees the copies disagree (section Clock gating). The copies
-share no cell, which is the independence property of *Impeccable Circuits III*, Section III-B,
-so that one upset reaches one copy only. Synthesis keeps the copies and their registers apart.
+share no cell in the RTL, which is the independence property of *Impeccable Circuits III*,
+Section III-B, so that one upset reaches one copy only. Synthesis keeps the registers apart,
+but it merges logic that computes the same function: in the netlist of releases 2.0 and 2.1
+the three copies of each configuration and BIST-state bit (65 bits) take their next state
+from one shared cone, and the three copy gates of the configuration share one enable. An
+upset of a register is still corrected at the next edge, but a transient in a shared cone at
+an open edge reaches all three copies. The netlist of release 2.1 is release 2.0's, so this
+stays until the next netlist change keeps each copy's voter and enable apart (design review
+R26).
 Each voter group sets a sticky bit in ``VOTE_STATUS`` when its copies disagree:
 
 === ================
@@ -799,6 +807,108 @@ A full run takes 4 x 5,120 + 2,560 = 23,040 operations, about 0.2 ms at 115 MHz.
 in func mode with functional traffic stopped, and leaves the memory contents undefined. It
 must pass on the final netlist. That run uses the macros' behavioural models, so it checks the
 controller, the slices and their wiring rather than the memory cells.
+
+Spare cells
+-----------
+
+A change that keeps every base layer and alters only metal and via masks can use only cells
+that the base already holds. The layout therefore carries spare cells, added by the flow
+after global placement (flow/spare_cells.tcl), so that detailed placement, the clock tree,
+repair, routing and fill all see them. They sit in 36 clusters of 17 spares and a pair of
+tie cells, 612 spares in all, about 1% of release 2.0's 56,682 standard cells. Every cluster
+holds the same mix:
+
+=================== ============================== ===== ==================================
+Cell                Function                       Count Inputs tied
+=================== ============================== ===== ==================================
+sg13g2_sdfrbpq_1    scan flip-flop, reset low      3     all low: held in reset, clock low
+sg13g2_mux2_1       2:1 multiplexer                1     low
+sg13g2_xor2_1       XOR                            1     low
+sg13g2_xnor2_1      XNOR                           1     high
+sg13g2_a21o_1       AND-OR, A1 A2 + B1             2     high
+sg13g2_o21ai_1      OR-AND-invert, !((A1 + A2) B1) 1     high
+sg13g2_nand2_1      NAND                           2     high
+sg13g2_nor2_1       NOR                            2     high
+sg13g2_inv_1        inverter                       3     high
+sg13g2_buf_4        buffer                         1     high
+sg13g2_tielo/tiehi  tie cells                      1+1   (drive the 20 and 23 tied inputs)
+=================== ============================== ===== ==================================
+
+The gates are the smallest drive, since a fix joins nets that lie close together and the
+smallest cells leak least. The buffer has drive 4, so that one spare can carry a net over the
+few hundred um to a cluster. The library has no non-inverting OR-AND, so that one comes as
+o21ai with an inverter. The flip-flops are the design's own register, a scan flip-flop with
+asynchronous reset, so that a new register can be stitched into a scan chain by metal and its
+logic stays testable. Three go into each cluster because the configuration bit below, in the
+design's triplicated style, needs three.
+
+We weighed the mix against two fixes. Each fits in one cluster:
+
+* A status counter that also counts a new event. Each counter counts a registered event
+  pulse, and its clock gate opens on that pulse (section Clock gating). A spare flip-flop
+  registers the new event near its source, the buffer carries it over, and a NOR with an
+  inverter ORs it into the pulse register's D, so the gate and the counter follow unchanged.
+  That is 4 spares. An event that coincides with the old one counts once.
+* A configuration bit behind SPI with its read-back, bit 4 of ``CONTROL``. It follows the
+  netlist as synthesized, where the three copies of a bit share one next-state cone and the
+  copies of a register share one gate enable (section Triplication). Three flip-flops on the
+  three copies' gated clocks take one next state: the mux2 picks ``command_data[4]`` on the
+  net that selects the write data for the other ``CONTROL`` bits, and the copies' own
+  majority (o21ai, an inverter and an a21o) otherwise. The disagreement, (c0 ^ c1) |
+  (c1 ^ c2), is an XOR, an XNOR, an inverter and a NAND, and a NOR with an inverter ORs it
+  into the shared disagreement net that opens the copies' gates and sets ``VOTE_STATUS``
+  bit 0. The read-back is an a21o in front of bit 4 of the read data, selected by the
+  ``CONTROL`` address, where that bit now reads 0. That is 14 spares, 3 of them flip-flops,
+  and the flip-flops' scan inputs stay free, so they can join a chain.
+
+A cluster builds either fix, not both.
+
+Twenty-eight clusters are shared out over the units in proportion to their cells, by largest
+remainder (lane 0 five, the other lanes four, each bank controller one, the frame table,
+output and control two each, and the core's own logic one), with centres found by k-means
+over each unit's cells. Eight more go where the logic lies farthest from those, mostly along
+the SRAMs' pins, where the banks' read registers sit, and near the pads. The stage first
+legalizes the placement, since global placement leaves some cells on blockages and macros,
+and chooses the centres from legal places. A centre is moved onto its nearest cell, so no
+cluster starts on an SRAM, its 5 um keep-out or a blockage, and a cluster that starts inside
+a lane's placement region joins that region's group, so detailed placement keeps it there.
+In the final layout of run T5 every logic cell of the netlist lies within 425 um of a
+cluster's centre along the axes (the limit we hold it to is 450 um), and 99.9% within
+336 um. The buffers that repair adds along the long nets to the pads reach 645 um. The list
+of spares in the hand-off views (``doc/spare_cells.rst``) gives each cell's place and
+cluster.
+
+Each cluster's inputs are tied by its own pair of tie cells. The tie nets are constant, so
+the fanout limit of 8, which bounds switching nets, does not bind them, and sign-off's
+electrical check passes them. Their load, 20 or 23 inputs on at most 45 um of wire, is far
+under the tie cells' capacitance limit of 0.3 pF. Outputs stay open, so no spare drives
+anything that an output reads. Gates, tie cells and their nets are dont_touch, so repair
+keeps them. The flip-flops are left free, because a dont_touch flip-flop stops the tree
+builder. Their clock pin is tied low and no clock reaches it, so they are no sinks of the
+tree, and they stay outside the scan chains. The own scan check and clock check hold every
+spare whose output is open to those ties.
+
+A metal-only change connects a spare flip-flop's CLK to a clock net of its domain near the
+cluster: a leaf of the ungated core_clk tree that drives fewer than 8 loads, or the gated net
+of the group it joins. RESET_B goes the same way to a buffer of the domain's reset tree, or
+to the cluster's tie-high for a register with no reset. The spare list names, for each
+cluster, the nearest such clock leaf and reset buffer, with the load that the spare adds:
+its pin and about 0.15 fF per um of wire. The clock leaves lie 9 to 314 um away and most
+add under 30 fF. A leaf of drive 1 or 2 slows by about 4 ps per fF at the slow corner, so a
+distant or weak leaf can move its other sinks by 0.1 to 0.2 ns and break the 150 ps
+clock-pin slew at the typical corner. The change then takes a nearer or stronger leaf, or
+puts the cluster's buffer in as a new leaf on a free branch. The skew is judged on the
+changed layout as on any layout: sign-off's timing check at both corners with extracted
+parasitics, and the own clock check, which counts a used spare as a sink of its clock and
+holds it within 0.6 ns of the clock's other sinks.
+
+The spares add 0.0125 mm2 of cells, which raises the core's utilization from 53.6% to
+53.9%, and about 0.15 uW of leakage at the typical corner. The tie nets are routed on
+Metal2 and Metal3, and 17 clusters lie in the two 800 um windows whose Metal2 density the
+channel fill holds just over its 25% minimum, so sign-off's density check judges the final
+GDS. In the trial layout T4 timing met in both modes at both corners, with hold at +0.064 ns
+in func and +0.092 ns in shift at the fast corner, and the router left no violation. The
+final figures are in the run record of release 2.1.
 
 Verification
 ------------

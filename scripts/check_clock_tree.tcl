@@ -341,11 +341,17 @@ dict for {name figures} $derated {
 }
 
 # Spare flip-flops
-# Their clock pins are tied low, so they count as no sink of any clock.
+# An unused spare, whose output is open, has its clock pin tied low and counts as no sink. A
+# spare that a change has put to use is a register like any other.
 set spares 0
 set clocked_spares {}
 foreach cell [get_cells -quiet spare_c*] {
     if {![string match sg13g2_sdf* [get_property $cell ref_name]]} {
+        continue
+    }
+    set output [get_pins -of_objects $cell -filter "lib_pin_name == Q"]
+    set output_net [get_nets -quiet -of_objects $output]
+    if {[llength $output_net] && [llength [get_pins -quiet -of_objects $output_net]] > 1} {
         continue
     }
     incr spares
@@ -356,7 +362,7 @@ foreach cell [get_cells -quiet spare_c*] {
     }
 }
 judge [expr {[llength $clocked_spares] == 0}] \
-    "spare flip-flops: $spares, each with its clock pin tied low and counted as no sink ([llength $clocked_spares] otherwise[expr {[llength $clocked_spares] ? ", such as [lindex $clocked_spares 0]" : ""}])"
+    "unused spare flip-flops: $spares, each with its clock pin tied low and counted as no sink ([llength $clocked_spares] otherwise[expr {[llength $clocked_spares] ? ", such as [lindex $clocked_spares 0]" : ""}])"
 
 # Clock slew
 # Measured only where the constraints limit it on clock paths.

@@ -213,15 +213,20 @@ def chains_from_def(design, problems, notes):
 
     scan_flops = [name for name, component in design.components.items() if SCAN_FLOP.match(component["master"])]
 
-    # Spare flip-flops stay out of the chains, with SCE, SCD and CLK tied low
-    spare_flops = [name for name in scan_flops if SPARE.match(name)]
-    scan_flops = [name for name in scan_flops if not SPARE.match(name)]
+    # Spare flip-flops whose output is open stay out of the chains, with SCE, SCD and CLK
+    # tied low. A spare that a change has put to use counts as any other flip-flop.
+    def open_output(name):
+        net = design.pin_net(name, "Q")
+        return net is None or len(design.nets.get(net, [])) <= 1
+
+    spare_flops = [name for name in scan_flops if SPARE.match(name) and open_output(name)]
+    scan_flops = [name for name in scan_flops if name not in set(spare_flops)]
     for name in spare_flops:
         for pin in ("SCE", "SCD", "CLK"):
             driver = design.driver.get(design.pin_net(name, pin))
             if driver is None or design.master(driver[0]) != TIE_LOW:
                 problems.append(f"spare {name}: {pin} is not tied low")
-    notes.append(f"{len(spare_flops)} spare flip-flops outside the chains, SCE, SCD and CLK tied low")
+    notes.append(f"{len(spare_flops)} unused spare flip-flops outside the chains, SCE, SCD and CLK tied low")
     plain_flops = [name for name, component in design.components.items() if PLAIN_FLOP.match(component["master"])]
     latches = [name for name, component in design.components.items() if LATCH.match(component["master"])]
     group_of = {}

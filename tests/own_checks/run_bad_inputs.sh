@@ -52,11 +52,11 @@ expect clock_tree_gate "^FAIL  core_clk: .* sinks behind gates at .*u_row_gate" 
     env CLOCK_BUILD_DIR="$build/clock_gate" CLOCK_SDC="$cases/clock_tree_unbalanced_gate.sdc" \
     bash "$root/scripts/check_clock_tree.sh" "$layout"
 
-# A spare flip-flop clocked from a functional flip-flop's clock net
+# An unused spare flip-flop clocked from a functional flip-flop's clock net
 clocked_flop=$(grep -m 1 -E -- "^ *- u_core\.[A-Za-z0-9_.\$]+ sg13g2_sdfrbpq_1 " "$layout" | awk '{print $2}')
 python3 "$root/tests/own_checks/move_pin.py" "$layout" "$build/spare_clocked.def" \
     spare_c00_sdfrbpq_1_0 CLK "$clocked_flop" CLK
-expect clock_tree_spare "^FAIL  spare flip-flops: .* (1 otherwise, such as spare_c00_sdfrbpq_1_0)" \
+expect clock_tree_spare "^FAIL  unused spare flip-flops: .* (1 otherwise, such as spare_c00_sdfrbpq_1_0)" \
     env CLOCK_BUILD_DIR="$build/clock_spare" bash "$root/scripts/check_clock_tree.sh" "$build/spare_clocked.def"
 
 # A spare inverter driving a functional flip-flop's data net

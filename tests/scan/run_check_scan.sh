@@ -1,7 +1,7 @@
 #!/bin/sh
 # The chain check must pass correct chains and reject a 0-to-3 crossing; given a DEF
 # (and its chain report), it must pass that DEF and reject copies of it with a lockup
-# latch of the wrong polarity, with a chained flip-flop named as a spare and with an
+# latch of the wrong polarity, with an unused spare flip-flop on scan_en and with an
 # inverter on a scan path.
 cd "$(dirname "$0")/../.."
 layout=${1:-$SCAN_DEF}
@@ -72,18 +72,17 @@ else
     failed=$((failed + 1))
 fi
 
-# A chained flip-flop named as a spare
+# An unused spare flip-flop with its scan enable on scan_en
 flop=$(grep -m 1 -E -- "^ *- u_core\.[A-Za-z0-9_.\$]+ sg13g2_sdfrbpq_1 " "$layout" | awk '{print $2}')
-FLOP="$flop" python3 -c 'import os, sys; sys.stdout.write(sys.stdin.read().replace(" " + os.environ["FLOP"] + " ", " spare_c99_sdfrbpq_1_0 "))' \
-    < "$layout" > "$work/spare.def"
+python3 tests/own_checks/move_pin.py "$layout" "$work/spare.def" spare_c00_sdfrbpq_1_0 SCE "$flop" SCE
 output=$(python3 scripts/check_scan.py --def "$work/spare.def")
 status=$?
-if [ -n "$flop" ] && [ $status -ne 0 ] && echo "$output" | grep -q "^FAIL  spare spare_c99_sdfrbpq_1_0: SCE is not tied low"; then
-    echo "chained flip-flop $flop named as a spare: rejected"
+if [ -n "$flop" ] && [ $status -ne 0 ] && echo "$output" | grep -q "^FAIL  spare spare_c00_sdfrbpq_1_0: SCE is not tied low"; then
+    echo "unused spare flip-flop with SCE on scan_en: rejected"
     passed=$((passed + 1))
 else
     echo "$output" | grep "^FAIL" | head -20
-    echo "chained flip-flop '$flop' named as a spare: not rejected (exit $status)"
+    echo "unused spare flip-flop with SCE on scan_en: not rejected (exit $status)"
     failed=$((failed + 1))
 fi
 
