@@ -140,3 +140,26 @@ same DEF, and ended in SIGNOFF FAIL with 26 checks passing::
 S14 ran sign-off's DRC and LVS on the GDS that ``9d3ec69`` streams from the same DEF, whose
 fill puts every tile on the drawing grid: DRC passed 3 of 3 and LVS 21 of 21. Its figures are S13's in
 ``runs/signoff.csv``.
+
+S15 is the release run of release 2.0: ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+clone of ``11bfb4a``, whose flow is that of ``9d3ec69``, followed by ``make views``. It took
+57 minutes with the views and rebuilt R7 with the same final DEF (sha256 ``3126d7ed...``). The
+GDS it streamed has sha256 ``14b09ab4...``. It ended in SIGNOFF OPEN, with 27 checks passing
+and only the two pending rows open::
+
+    OPEN  routing      5 of 6 items passed (top_layer: 67 nets above Metal5, the bond pads)
+    OPEN  mutants      1 of 2 items passed (83.333 %, 25 of 30, control 85%)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          21 of 21 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  goals        4 of 4 items passed
+    figures: power_mw=44.941 core_power_mw=27.224 hold_slack_ns=0.055627
+             utilisation_pct=53.63 synth_cells=44779 placed_cells=56691 ir_drop_pct=0.2465
+
+Every figure equals S13's, so the record check wrote the same rows. The own steps passed:
+the synthesized netlist against the release 1.1 RTL (EQUIVALENT), the scan check, the shift
+simulation of all 16 chains in both simulators, and the 8 own checks.
+
+``make release-2.0`` from a clean clone of ``e53b595`` rebuilt the same final DEF, sha256
+``3126d7ed...``, in 14.5 minutes with the GDS. Its GDS differs from S15's only in the
+timestamps of the library and cell headers: every other GDS record is equal.
