@@ -10,7 +10,7 @@ import zlib
 import numpy
 
 SPARE = re.compile(r"^spare_c(\d+)_")
-MARK_UM = 24.0
+MARK_UM = 40.0
 COLOUR = (255, 255, 0, 255)
 
 
