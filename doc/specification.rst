@@ -872,8 +872,8 @@ legalizes the placement, since global placement leaves some cells on blockages a
 and chooses the centres from legal places. A centre is moved onto its nearest cell, so no
 cluster starts on an SRAM, its 5 um keep-out or a blockage, and a cluster that starts inside
 a lane's placement region joins that region's group, so detailed placement keeps it there.
-In the final layout of run T5 every logic cell of the netlist lies within 425 um of a
-cluster's centre along the axes (the limit we hold it to is 450 um), and 99.9% within
+In the final layout (T5, and R8 with the same placement) every logic cell of the netlist lies
+within 425 um of a cluster's centre along the axes (the limit we hold it to is 450 um), and 99.9% within
 336 um. The buffers that repair adds along the long nets to the pads reach 645 um. The list
 of spares in the hand-off views (``doc/spare_cells.rst``) gives each cell's place and
 cluster.
@@ -893,8 +893,9 @@ cluster: a leaf of the ungated core_clk tree that drives fewer than 8 loads, or 
 of the group it joins. RESET_B goes the same way to a buffer of the domain's reset tree, or
 to the cluster's tie-high for a register with no reset. The spare list names, for each
 cluster, the nearest such clock leaf and reset buffer, with the load that the spare adds:
-its pin and about 0.15 fF per um of wire. The clock leaves lie 9 to 314 um away and most
-add under 30 fF. A leaf of drive 1 or 2 slows by about 4 ps per fF at the slow corner, so a
+its pin and about 0.15 fF per um of wire. In layout R8 the clock leaves lie 11 to 314 um
+away and 35 of 36 add under 30 fF (the farthest is a drive-16 buffer, which takes 50 fF
+easily), and the reset buffers lie 4 to 581 um away. A leaf of drive 1 or 2 slows by about 4 ps per fF at the slow corner, so a
 distant or weak leaf can move its other sinks by 0.1 to 0.2 ns and break the 150 ps
 clock-pin slew at the typical corner. The change then takes a nearer or stronger leaf, or
 puts the cluster's buffer in as a new leaf on a free branch. The skew is judged on the
