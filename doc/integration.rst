@@ -543,6 +543,10 @@ Hand-off views
        each of the slow, typical and fast corners
    * - ``make pad-order``
      - the *Pad order* table, from the final DEF
+   * - ``make spare-list``
+     - ``doc/spare_cells.rst``, the spare cells with their places, clusters and tie cells,
+       and for each cluster its nearest free clock leaf and reset buffer; ``make views``
+       writes the same list as ``build/flow/views/ijroc_spares.rst``
    * - ``make signoff``
      - the whole flow to GDS, then the sign-off command, whose reports land in
        ``build/signoff/ijroc``, and the project's own checks, which leave the static IR
@@ -557,6 +561,17 @@ from the router's own extraction, with one nominal set of rules for all three co
 gives each corner its own. The chain report of the layout is
 ``build/flow/reports/ihp-sg13g2/ijroc/base/scan_chains.txt``, and ``make scan-check`` traces
 the chains in the DEF against it.
+
+Spare cells
+-----------
+
+Since release 2.1 the core holds 612 spare cells in 36 clusters of 17, for fixes made by
+metal and via masks alone (specification, section Spare cells). Their inputs are tied, their
+outputs are open and their flip-flops are held in reset, so they change no function, timing
+path or clock. In the netlist and the GDS they appear as ordinary kit cells named
+``spare_cNN_CELL_K``, with their tie cells ``spare_cNN_tielow`` and ``spare_cNN_tiehigh``.
+A metal-only change keeps every base layer, which sign-off's frozen check can hold against
+the release's final DEF, and takes its cells from the cluster nearest the logic it changes.
 
 Open items
 ----------
