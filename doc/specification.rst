@@ -118,6 +118,12 @@ A 56-bit word takes 3.5 beats of 20 ns on the output link, 70 ns or 8.05 core cy
 framer reads about one word every 8 core cycles. Words are corrected on the way out, cut into
 beats in the framer, and cross to the link domain through the beat FIFO.
 
+Besides the word that the serializer is cutting into beats, the framer keeps up to two words
+read from the banks, waiting or still in flight. While the output link is the limit both are
+held, so the bank reads run ahead of the link. Counted from the frame header on ``out_data``,
+the bank reads of a lane's words stay at least three words ahead of the lane's words that
+have left, from its fourth word on.
+
 Rates and capacity
 ------------------
 
@@ -661,6 +667,11 @@ Reset              Effect
 ``spi_cs_n`` high  Clears the SPI bit counter and shift register.
 ================== ==========================================================================
 
+The lanes see a link reset as a pulse of one core cycle, made from ``link_rst_n`` through a
+two-flop synchronizer on core_clk when the pad falls. The pulse cuts the region being filled.
+The core side of the lane FIFOs is held in reset straight from the pad, so nothing more
+reaches the assemblers until the reset ends.
+
 No port accepts a transfer while the logic behind it is in reset. The receivers ignore the
 sensor links during either reset, ``out_valid`` is low during either reset, and an SPI frame
 during ``core_rst_n`` has no effect (a read returns 0). core_clk and link_clk must run while a
@@ -974,6 +985,15 @@ controllers, frame table, framer and output link with words and trailers and hol
 of the protocol decisions. The table code is checked with every single and double error in
 ``buffer_secded_tb``, and the beat order and last-beat notice in ``buffer_serializer_tb``.
 The SPI bench (``ctrl_spi_tb``) counts exactly one core write strobe for each SPI write.
+
+Two more benches of the chip run in sign-off's mutant and coverage checks beside the
+top-level testbench. ``ijroc_status_tb`` reads ``BIST_STATUS`` and ``VOTE_STATUS`` after a
+clean self-test. ``ijroc_memory_tb`` watches the pins of the ten SRAMs. Every word written
+into a frame table SRAM must be a codeword of the table code, and a frame of 525 words on
+each lane sets bit 9 of the word count (data bit 19 of the pointer word). The lane bank
+reads must stay three words ahead of the output link as section Buffer and output says.
+Frames are then closed on every lane in test mode with ``scan_en`` low, and no SRAM may be
+enabled at a clock edge while ``test_mode`` is high.
 
 Assertions in the RTL hold the commit latency, that a lane's write pointer never passes its
 release pointer, that no lane FIFO or close queue overflows, and that the framer gets a

@@ -39,3 +39,12 @@ top = "ijroc_status_tb"
 files = ["tests/extra/ijroc_status_tb.sv"]
 plusargs = ["+start=edge", "+start=reset"]
 timescale = "1ns/1ps"
+
+# SRAM pins: every frame table word is a codeword of the table code, the framer's bank reads
+# stay three words ahead of out_data while the link is the limit, and no SRAM is enabled in
+# test mode
+
+[[extra_bench]]
+top = "ijroc_memory_tb"
+files = ["tests/extra/ijroc_memory_tb.sv"]
+timescale = "1ns/1ps"
