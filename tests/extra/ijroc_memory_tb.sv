@@ -3,6 +3,7 @@
 
 package memory_watch;
 
+    bit armed = 1'b0;
     bit test_mode_high = 1'b0;
     int failures = 0;
     int table_writes = 0;
@@ -71,6 +72,8 @@ module memory_enable_watch (
 endmodule
 
 // Functional writes into a frame table SRAM
+// Writes count from the end of the first reset. From a random start, the access registers
+// can write a random word at the first clock edges, before the reset has acted on them.
 module table_word_watch (
     input wire        A_CLK,
     input wire        A_MEN,
@@ -81,7 +84,7 @@ module table_word_watch (
 );
 
     always @(posedge A_CLK) begin
-        if (A_BIST_EN === 1'b0 && A_MEN === 1'b1 && A_WEN === 1'b1) begin
+        if (memory_watch::armed && A_BIST_EN === 1'b0 && A_MEN === 1'b1 && A_WEN === 1'b1) begin
             memory_watch::table_writes++;
             if (A_DIN[19] === 1'b1) begin
                 memory_watch::table_writes_bit_19++;
@@ -249,6 +252,22 @@ module ijroc_memory_tb;
         link_byte(lane, 1'b0, 8'd0);
     endtask
 
+    // Each lane sends from its own process, since a fork in a long initial block does not
+    // build in every Verilator setting.
+    bit       frames_started = 1'b0;
+    reg [3:0] frames_done = 4'b0000;
+
+    genvar lane_index;
+    generate
+        for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1) begin : g_lane
+            initial begin
+                wait (frames_started);
+                long_frame(lane_index);
+                frames_done[lane_index] = 1'b1;
+            end
+        end
+    endgenerate
+
     // Half a test_clk period after the rising edge of shift_clk(group)
     task automatic wait_shift_phase(input integer group);
         do begin
@@ -309,15 +328,12 @@ module ijroc_memory_tb;
         #1.0;
         spi_cs_n = 1'b1;
         reset_chip();
+        memory_watch::armed = 1'b1;
         read_ahead_armed = 1'b1;
 
         // Long frame on every lane
-        fork
-            long_frame(0);
-            long_frame(1);
-            long_frame(2);
-            long_frame(3);
-        join
+        frames_started = 1'b1;
+        wait (frames_done == 4'b1111);
         #5000.0;
         if (memory_watch::table_writes != TABLE_WRITES) begin
             memory_watch::fail($sformatf("%0d frame table writes after four closes, expected %0d",
