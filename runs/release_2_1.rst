@@ -167,3 +167,45 @@ The outline stays release 2.0's: a die of 2,870 um (8.237 mm2 against 8.26) and 
 utilization is 53.83% with them and 53.55% without (own check on R8; release 2.0 53.63%).
 Global routing left 1,036 edges over the router's derated capacity, none short of tracks
 (R7: 1,082), and the router 0 violations, with 3.82 m of wire (R7 3.81 m).
+
+Mutants
+-------
+
+The RTL is release 2.0's, so sign-off draws the same 30 mutants. Release 2.0's bench and its
+extra bench on the self-test status caught 25. A second extra bench,
+``tests/extra/ijroc_memory_tb.sv``, watches the pins of the ten SRAMs through ``bind`` on the
+two RAM wrappers, which stay separate instances in the flat mutated design. It simulates
+86 us in 0.3 s and passes from a random start in both simulators. Each new check is the
+specification's rule at that point, and each fails on its mutant, in sign-off's mutated build
+and with the change made by hand:
+
+========= ============================================================ =========== ==========
+Survivor  Check                                                        Design      Mutant
+========= ============================================================ =========== ==========
+3         the framer's bank reads stay at least three words ahead of   pass (3)    fail (2)
+          lane 0's words on ``out_data`` while the link is the limit
+14        every functional write to a frame-table SRAM is a codeword   pass (8     fail (4 bad
+          of the table code (a 525-word frame on each lane sets bit    writes)     words)
+          19 of the pointer word)
+30        no SRAM is enabled at a clock edge while ``test_mode`` is    pass        fail
+          high
+========= ============================================================ =========== ==========
+
+With it the count is 28 of 30 (93.3%, bar 85%), control 17 of 20, in 637 s at four jobs,
+and the mutant row leaves the pending list. Two survive with neither a test nor a proof:
+
+* Mutant 4 inverts bit 1 of the selector's count of decided regions, which drops the region
+  wait for odd-numbered regions. At the design clock that wait never decides alone: a region
+  ahead that was committed has sent its trailer before the engine goes idle, and the double
+  buffer and the 33-byte record keep a dropped region ahead from meeting a selected next one
+  within two cycles. The lane bench with assertions at a 17 ns core clock passes on it too.
+* Mutant 24 inverts ``link_running_last``, so the lanes' link reset pulse starts a core
+  cycle later and lasts through the reset. The lane FIFOs are held in reset from the pad
+  meanwhile, so the same region is cut and counted; only the moment of the count moves by a
+  cycle, which the interface does not time.
+
+No equivalence proof can close either: with free resets and free clock ratios both differ
+(a reset shorter than two core cycles gives no pulse, and slow core clocks make the selector
+lag), and the equivalence tool takes held constants and a reset sequence but no assumption
+on the inputs, so a proof would end NOT-EQUIVALENT or undecided. Both stay listed in the
+README. At a ``--release`` run only the locked main bench counts, which catches 80%.

@@ -229,3 +229,44 @@ own count after detailed routing. Area is the standard-cell area.
      - 0
      - 1.08
      - ``release_2_0.rst``
+   * - T3 spare cells, 48 clusters of 12 (sign-off's logic, timing and layout checks)
+     - working tree before ``78f91ba``
+     - final DEF
+     - met
+     - 0
+     - +0.008
+     - -
+     - 0
+     - 1.09
+     - ``release_2_1.rst``
+   * - T4 spare cells, 36 clusters of 17, one tie pair each (timing checks)
+     - ``78f91ba``
+     - final DEF
+     - met
+     - 0
+     - +0.064
+     - -
+     - 0
+     - 1.09
+     - ``release_2_1.rst``
+   * - T5 clusters chosen from legal places
+     - ``4f6efed``
+     - final DEF
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 1.09
+     - ``release_2_1.rst``
+   * - R8 release 2.1, with the shift group 3 step (trial sign-off, then S16 from a clean
+       checkout)
+     - ``7f8f863``, ``4f0abd6``
+     - GDS and views
+     - met
+     - 0
+     - +0.033
+     - 1,036 edges
+     - 0
+     - 1.09
+     - ``release_2_1.rst``
