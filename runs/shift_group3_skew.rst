@@ -99,5 +99,10 @@ The worst flip-flop setup end in func mode is still an SRAM read, at +0.523 ns a
 +0.446 ns (an estimate on the SRAM's abstract model), and in shift mode an output port, at
 +3.136 ns against +3.208 ns.
 
-Not checked on the new layout: the rest of sign-off (DRC, LVS, IR drop, gate simulation),
-the scan shift simulation and the other own checks. The GDS was built but not judged.
+On the new GDS and DEF, ``signoff run signoff/ijroc.toml --only
+placement,routing,antenna,equiv,structure,lvs,drc -j 8`` passed placement, structure,
+antenna, equivalence, DRC (3 of 3, without the kit's extra rules) and LVS (21 of 21). Routing
+stays open on its pending row, the 67 ports on the bond pads' TopMetal2.
+
+Not checked on the new layout: power, IR drop, crossings, the gate simulation, the record
+check, the scan shift simulation and the own checks other than the clock check.
