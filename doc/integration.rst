@@ -576,10 +576,9 @@ the release's final DEF, and takes its cells from the cluster nearest the logic 
 Open items
 ----------
 
-The chip is not signed off. The whole sign-off run S12 of release 2.0 ends open with two
-checks under the pending list. One is a fault of the sign-off command that the pad ring meets:
-it counts the signal ports on the bond pads' TopMetal2 as routing above Metal5, and the
-project's own check finds no routed signal or clock wire above Metal5. The other is the
-mutant bar, 25 of 30 against 26 on the release 2.0 RTL, whose survivors change no pin within
-the interface. Every other check of the command, and every check of the project, passes on
-R7. Releases 1.0 and 1.1 ended open with the first alone.
+The chip is not signed off. The whole sign-off run S16 of release 2.1 ends open with one
+check under the pending list, a fault of the sign-off command that the pad ring meets: it
+counts the signal ports on the bond pads' TopMetal2 as routing above Metal5, and the
+project's own check finds no routed signal or clock wire above Metal5. Every other check of
+the command, and every check of the project, passes on R8. Releases 1.0 and 1.1 ended open
+with the same row alone, and release 2.0 with it and the mutant bar.
