@@ -1248,3 +1248,16 @@ enable logic, since every register keeps its condition, so the cells and SRAMs f
 same 4.442 mm2 core to 53.6% against 53.2% in release 1.0, within the outline that
 53% utilization sets. The die area stays 8.237 mm2 against the locked 8.26 mm2.
 
+
+Release 2.1
+-----------
+
+Release 2.1 readies release 2.0's layout for changes made by metal and via masks alone. Its
+RTL, netlist, bench, floorplan, pad ring, SRAM places, clock structure and clock gates are
+release 2.0's, and the flow adds 612 spare cells in 36 clusters after global placement
+(section Spare cells). The spares and their tie cells add 0.0125 mm2, so the core is 53.8%
+full with them and 53.6% without, on the same 2,870 um die. After the clock tree the flow
+now levels shift group 3, whose SPI and output-link branches had reached their registers
+early and late: two delay cells go in before the SPI tree and the output link's branch takes
+a lighter delay cell, which brings the group's spread at the slow corner from 0.57 to
+0.22 ns, within the other groups' 0.24 to 0.32 ns.
