@@ -163,3 +163,29 @@ simulation of all 16 chains in both simulators, and the 8 own checks.
 ``make release-2.0`` from a clean clone of ``e53b595`` rebuilt the same final DEF, sha256
 ``3126d7ed...``, in 14.5 minutes with the GDS. Its GDS differs from S15's only in the
 timestamps of the library and cell headers: every other GDS record is equal.
+
+Release 2.1
+-----------
+
+S16 is the release run of release 2.1: ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+clone of ``4f0abd6``, followed by ``make views VIEWS_SPEF_FROM=build/signoff/ijroc/parasitics``.
+It took 63 minutes with the views and built layout R8, whose final DEF (sha256
+``299ac519...``) is the one the working tree built from ``7f8f863``; its GDS has sha256
+``7e290948...``. It ended in SIGNOFF OPEN, with 28 checks passing and only the routing
+check's ``tool:`` row open::
+
+    OPEN  routing      5 of 6 items passed (top_layer: 67 nets above Metal5, the bond pads)
+    PASS  mutants      2 of 2 items passed (93.333 %, 28 of 30, control 85%)
+    PASS  coverage     3 of 3 items passed (lines 98.837 %, branches 97.581 %)
+    PASS  drc          3 of 3 items passed (591 rules, density)
+    PASS  lvs          21 of 21 items passed (210820 instances, 57985 nets, 71 ports)
+    PASS  gatesim      24 of 24 items passed
+    PASS  goals        4 of 4 items passed (core_power_mw 26.928, at most 39.8)
+    figures: power_mw=44.644 core_power_mw=26.928 hold_slack_ns=0.033007
+             utilisation_pct=53.83 synth_cells=44779 placed_cells=57297 ir_drop_pct=0.2254
+
+The own steps passed: the synthesized netlist against the release 1.1 RTL (EQUIVALENT), the
+scan check (10,029 flip-flops in 16 chains, 108 unused spare flip-flops outside them), the
+shift simulation of all 16 chains in both simulators, and the 9 own checks, the spare check
+among them. The views include the spare list, equal to ``doc/spare_cells.rst`` but for its
+source line. ``runs/signoff.csv`` takes S16's figures.
