@@ -5,7 +5,9 @@ Release 2.1 puts 612 spare cells into release 2.0's layout, so that a later fix 
 by metal and via masks alone. The RTL, the synthesized netlist, the locked bench and every
 target of release 2.0 stay as they were. The plan is in the specification, section Spare
 cells, and its review in the design review, rows R26 to R38. The layout is R8, built by the
-flow of ``7f8f863`` and rebuilt by the release run S16.
+flow of ``7f8f863`` and rebuilt byte for byte by the release run S16 in a clean clone of
+``4f0abd6``, which ended in SIGNOFF OPEN with 28 checks passing and only the routing check's
+``tool:`` row open (``runs/signoff_whole_runs.rst``).
 
 Spare plan
 ----------
@@ -89,7 +91,7 @@ Timing
 ------
 
 Slacks of the worst flip-flop or port end in ns, from sign-off's tables of S15 (release 2.0,
-R7) and of the trial run on R8. Six lockup latch ends borrow time and read 0 in setup, and
+R7) and S16 (release 2.1, R8). Six lockup latch ends borrow time and read 0 in setup, and
 are left out.
 
 ===== ======= ====================== ====================== ======================
@@ -140,10 +142,10 @@ Power
 -----
 
 Core power at the functional workload by class, from sign-off's per-instance table
-(``scripts/power_table.py``), in mW.
+(``scripts/power_table.py``), in mW. S16's table equals the trial run's on R8.
 
 ============================================ ============= =============
-Class                                        2.0 (S15)     2.1 (R8)
+Class                                        2.0 (S15)     2.1 (S16)
 ============================================ ============= =============
 clock buffers, inverters and delay cells     9.53          9.26
 clock muxes                                  0.04          0.04
@@ -158,6 +160,22 @@ pads (outside the core)                      17.72         17.72
 
 The spares switch nothing and leak about 0.15 uW. The tree is 0.27 mW lighter in R8, a
 difference of the tree that the builder made, not of the spares.
+
+IR drop
+-------
+
+Static drop of each rail from the own IR check in S16, on the routed netlist's activity of
+each mode's worst workload, against 2% of the supply at 1.25 times the workload:
+
+===== ============= ============= =============== ===============
+Mode  Power (core)  VDD           VSS             At 1.25 times
+===== ============= ============= =============== ===============
+func  26.91 mW      0.23%         0.20%           0.28%, 0.24%
+shift 40.68 mW      0.29%         0.27%           0.36%, 0.33%
+===== ============= ============= =============== ===============
+
+Release 2.0 (S15) read 0.25% and 0.21% in func and 0.29% and 0.27% in shift. Sign-off's own
+drop check gives 0.225% and 0.196% in func.
 
 Cells and area
 --------------
@@ -209,3 +227,22 @@ No equivalence proof can close either: with free resets and free clock ratios bo
 lag), and the equivalence tool takes held constants and a reset sequence but no assumption
 on the inputs, so a proof would end NOT-EQUIVALENT or undecided. Both stay listed in the
 README. At a ``--release`` run only the locked main bench counts, which catches 80%.
+
+Landing checks
+--------------
+
+``.ci/run`` with an empty HOME in a clean clone of ``a33c8e4`` passed 9 of 9 pieces in 16.9
+minutes, while S16 and the extra DRC ran beside it: sign-off's lock, design, bench, coverage
+and mutants (576 s, mutants 2 of 2), the flow through placement with its checks (the spare
+flip-flops pass as unclocked where a tie-low drives their clock), equivalence of the placed
+netlist with the RTL and of the synthesized netlist with the release 1.1 RTL, the early
+sign-off, the floorplan and scan checks, and the unit benches. From a clean clone of
+``0d2245a``, ``make release-1.0 release-1.1`` rebuilt both final DEFs byte for byte in 5.5
+minutes, and from one of ``e53b595`` ``make release-2.0`` rebuilt release 2.0's.
+The own checks' bad inputs all failed as they should on R8 (``make own-checks-test``), the
+new ones among them: an unused spare flip-flop clocked from a functional net, a spare
+inverter driving a functional net, and an unused spare flip-flop with its scan enable on
+``scan_en``. The kit's density rules alone passed on R8's GDS in 9 minutes.
+
+Not done at this commit: the kit's extra-rules deck on R8's GDS (``make extra-drc``, started
+before S16) was still running; release 2.0's full run found only the kit cells' own markers.
