@@ -560,7 +560,9 @@ total                                  7,393             435                    
 
 Loads are the shares of core cycles (link cycles where marked) in which the group's load
 condition holds during the workload's dense burst. In all, 435 gates hold 7,393 of the
-10,037 flops. The saving is the fall in the group's own power, its flops and gates, from
+10,037 flops. The 108 spare flip-flops of release 2.1 (section Spare cells) are held in
+reset with their clock tied low, and are not counted here. The saving is the fall in the
+group's own power, its flops and gates, from
 release 1.1 (run S8, whose figures equal S7's) to release 2.0 (run S10), at the same
 workload and window. The groups save 19.6 mW together and the clock tree 6.4 mW, since the
 leaf buffers below a closed gate stop too, so the core falls by 25.9 mW to 27.2 mW, twice
