@@ -244,5 +244,29 @@ new ones among them: an unused spare flip-flop clocked from a functional net, a 
 inverter driving a functional net, and an unused spare flip-flop with its scan enable on
 ``scan_en``. The kit's density rules alone passed on R8's GDS in 9 minutes.
 
-Not done at this commit: the kit's extra-rules deck on R8's GDS (``make extra-drc``, started
-before S16) was still running; release 2.0's full run found only the kit cells' own markers.
+Kit's extra rules
+-----------------
+
+``make extra-drc`` ran the kit's DRC with its extra and recommended rules on R8's GDS, which
+equals S16's record for record apart from the header timestamps, in 3 h 32 min (the
+extra-rules deck 12,688 s in deep mode on about one core, up to 21 GB). It exits 1 on the same
+markers as releases 1.1 and 2.0, all in the kit's SRAM and pad cells or their joints, and on
+none of the spares, the tie nets or the channel fill::
+
+    Rule Pad.d1R: 4 error(s)
+    Rule Pad.kR: 576 error(s)
+    Violated rules are : {'Pad.fR_TM2', 'metal1_pin_Offgrid', 'Pad.fR_M5', 'Pad.fR_M4',
+                          'Pad.fR_TM1', 'Pad.d1R', 'Pad.kR', 'Pad.fR_M3', 'Pad.fR_M2'}
+
+=============================== ========== ========== ==========================================
+Rule                            2.0 (R7)   2.1 (R8)   Where
+=============================== ========== ========== ==========================================
+metal1_pin_Offgrid              9,216      9,216      the SRAMs' own pins
+Pad.fR (M2 to TM2)              956        956        each bond pad's joint with its I/O cell
+Pad.kR                          576        576        TopVia2 under the opening in the bond pad
+Pad.d1R                         4          4          I/O cells within 11.2 um of an opening
+=============================== ========== ========== ==========================================
+
+Release 2.0's full run was on R7 as first streamed, with square fill alone, so this is the
+first run of the extra deck over the channel fill, and it finds nothing in it. The markers
+are recorded as findings and not mended, as in releases 1.1 and 2.0.
