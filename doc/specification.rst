@@ -779,31 +779,139 @@ Triplication
 
 The configuration registers (``CONTROL``, ``TIMEOUT``, ``ECC_INJECT``) and the state machines
 of the framer and the BIST controller are held in three copies. Each copy has its own voter
-and reloads from it, so one upset is corrected at the next edge. Since release 2.0 the copies
-of the configuration and of the BIST state reload through their own clock gates, which open
-whenever the voter sees the copies disagree (section Clock gating). The copies
-share no cell in the RTL, which is the independence property of *Impeccable Circuits III*,
-Section III-B, so that one upset reaches one copy only. Synthesis keeps the registers apart,
-but it merges logic that computes the same function: in the netlist of releases 2.0 and 2.1
-the three copies of each configuration and BIST-state bit (65 bits) take their next state
-from one shared cone, and the three copy gates of the configuration share one enable. An
-upset of a register is still corrected at the next edge, but a transient in a shared cone at
-an open edge reaches all three copies. The netlist of release 2.1 is release 2.0's, so this
-stays until the next netlist change keeps each copy's voter and enable apart (design review
-R26).
+and reloads from it, so an upset of one copy is corrected at the next edge at which that
+copy's clock is enabled. We want the independence property of *Impeccable Circuits III*,
+Section III-B, to hold in the final netlist: no cell is shared between the copies, so one
+fault reaches one copy only. Section III-C of that paper extends it to the control signals
+that a state machine derives from its state, which must be derived in each copy as well.
+
 Each voter group sets a sticky bit in ``VOTE_STATUS`` when its copies disagree:
 
-=== ================
-Bit Voter group
-=== ================
-0   ``CONTROL``
-1   ``TIMEOUT``
-2   ``ECC_INJECT``
-3   framer state
-4   BIST state
-=== ================
+=== ================ ==== ========================= ===============================================
+Bit Voter group      Bits Copy instance             Copy register
+=== ================ ==== ========================= ===============================================
+0   ``CONTROL``      4    ``config_copy``           ``u_config_registers.g_copy[k].u_copy.control``
+1   ``TIMEOUT``      16   ``config_copy``           ``...u_copy.timeout``
+2   ``ECC_INJECT``   16   ``config_copy``           ``...u_copy.ecc_inject``
+3   framer state     14   ``framer_sequence_copy``  ``u_output_framer.g_sequence[k].u_copy.sequence``
+4   BIST state       29   ``bist_state_copy``       ``u_bist_controller.g_copy[k].u_copy.state``
+=== ================ ==== ========================= ===============================================
 
-Counters and the data path are not triplicated. The stored words are protected by their ECC.
+In all, 79 bits are held three times. Counters and the data path are not triplicated, and the
+stored words are protected by their ECC.
+
+What a copy owns
+~~~~~~~~~~~~~~~~
+
+Each copy is one instance of a module of its own, and everything that decides its next value
+lies inside that instance:
+
+* its register;
+* its voter, the bitwise majority of the three registers, and the voter's disagreement flag;
+* its next-state logic: for the configuration, the address decode of ``CONTROL``,
+  ``TIMEOUT`` and ``ECC_INJECT``, the write-data select and the clearing of the ``ECC_INJECT``
+  arm bit; for the BIST state, the whole March C- sequencer step; for the framer, the
+  sequencer step;
+* its clock gate and the gate's enable logic (configuration and BIST state; the framer's copies
+  are clocked in every cycle);
+* the control signals derived from its state that its next state reads. This is the framer's
+  ``entry_done`` condition, which reads the current lane. In releases 2.0 and 2.1 it was formed
+  once from copy 0's voter, so a fault in that voter reached all three copies. Each copy now
+  forms it from its own voter.
+
+Copy 0's voter also drives the rest of the design (``lane_enable``, ``timeout``,
+``ecc_inject``, the framer's state, lane and frame, and the BIST bus). That logic is not
+triplicated, so a fault there acts like a fault of the data path. It reaches the copies only
+through registers of the data path, which are shared sources below.
+
+What the copies share
+~~~~~~~~~~~~~~~~~~~~~
+
+The copies read sources that are not triplicated:
+
+============== ==================================================================================
+Group          Shared sources
+============== ==================================================================================
+configuration  the SPI write strobe, command address and data (registers of the SPI command),
+               ``ecc_inject_done`` (four bank-controller registers ORed), reset, clock, test mode
+framer state   the start, freeze, serializer, data, link and restart conditions, each formed
+               from registers of the framer, the serializer and the output link; reset, clock
+BIST state     the synchronized ``bist_start`` level, the registered slice fail flags, reset,
+               clock, test mode
+============== ==================================================================================
+
+A fault in one of these is a fault of a single source, which triplication never covered.
+Besides the sources themselves, the cones of two copies of a bit may share only these cells:
+
+1. cells of the clock path (tree buffers and inverters, the clock muxes, the clock pad);
+2. a buffer or inverter, or a chain of them, that one register alone drives. Where that
+   register is a copy, its fault equals an upset of that copy, which the voters repair. Where
+   it is a source register, it is part of that source;
+3. logic whose whole fan-in, back to registers and ports, holds no register of the voter
+   group. It computes a shared source, such as the write strobe or the OR of the inject flags.
+
+Any other shared cell is a fault of the netlist. The independence check
+(``make check-independence``, scripts/check_independence.py) traces the fan-in cones of the
+three copies of every bit, from the register's data, scan and reset pins and from its clock pin
+back through the clock path to its own gate's enable, and fails on any shared cell outside
+these classes. It runs in CI on the synthesized netlist and in sign-off on the final one.
+
+Synthesis and layout
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis merges logic that computes the same function, and in releases 2.0 and 2.1 it did
+so across the copies: the three copies of each configuration and BIST-state bit (65 bits) took
+their next state from one cone and the three configuration gates one enable (design review
+R26). Since release 2.2 the three copy modules are kept with the ports of the text, so no
+logic passes their borders and the three instances are built apart (the synthesis settings are
+in tools/). Placement, repair and resizing then change cell sizes and add buffers, but merge
+no logic. The independence check on the final netlist holds them to that.
+
+Separation
+~~~~~~~~~~
+
+The chip sits in a heavy-ion beam, and one ion can upset several neighbouring cells. The charge
+of a track at near-normal incidence is collected within a few micrometres of it, which already
+spans neighbouring cells in the same or the next row. We therefore keep the cells of two
+copies at least 40 um apart, edge to edge, more than ten rows of 3.78 um. This counts the copy
+registers and every cell that only one copy's cone holds, including a buffer driven by one
+copy's register. A track at grazing incidence can cross more than that; the distance makes a
+double hit of two copies rare, not impossible.
+
+The layout holds it by placement regions. Before global placement, flow/copy_regions.tcl finds
+the cells of each copy instance by name and gives each copy a region of its own, small and near
+the unit that it serves, with more than 40 um between the regions of one group. The separation
+check (``make check-separation``, scripts/check_separation.py) measures the least distance
+between cells of two copies in the final DEF.
+
+Disagreement flags
+~~~~~~~~~~~~~~~~~~
+
+Each copy's voter flags a disagreement of its own inputs, (c0 != c1) | (c1 != c2) over the
+group's bits, and that flag opens the copy's gate, so an upset copy reloads at the next edge.
+For each group, one status register ORs the three copies' flags and sets its sticky bit in
+``VOTE_STATUS`` a cycle later. This register is not triplicated: a fault in it gives a false flag
+or misses one, but leaves the configuration and the state machines right.
+
+Cost
+~~~~
+
+Three voters and three decodes in place of one shared cone cost about 8 cells a triplicated bit
+in all, some 600 cells (1% of the netlist). These cells switch only when a copy is written,
+corrected or, in the framer, advanced, so their power is a small fraction of a milliwatt. The
+release 2.2 record gives the measured cells, area and power against release 2.1.
+
+Tests of the property
+~~~~~~~~~~~~~~~~~~~~~
+
+The fault-injection bench (``make fault-injection``) forces a wrong value for one cycle on a
+cell of one copy's next-state cone, at an edge where that copy's gate is open: at an SPI write
+of the register, or at the edge that corrects an upset of another copy (for the framer, while
+a frame is sent; for the BIST state, during a self-test). It checks that the voted value and
+every output stay right against a second instance without the fault, that the copy is
+repaired at its next open edge, and that the group's ``VOTE_STATUS`` bit sets. It runs on the
+RTL and on the final netlist. On release 2.1's netlist, the same injection on a shared cell
+makes all three copies take the wrong value.
 
 Memory self-test
 ----------------
@@ -852,8 +960,9 @@ smallest cells leak least. The buffer has drive 4, so that one spare can carry a
 few hundred um to a cluster. The library has no non-inverting OR-AND, so that one comes as
 o21ai with an inverter. The flip-flops are the design's own register, a scan flip-flop with
 asynchronous reset, so that a new register can be stitched into a scan chain by metal and its
-logic stays testable. Three go into each cluster because the configuration bit below, in the
-design's triplicated style, needs three.
+logic stays testable. Release 2.1 put three into each cluster because the configuration bit below was then built
+in one cluster. Since release 2.2 each copy builds its share in its own cluster and takes one
+of them, and two are left for other registers.
 
 We weighed the mix against two fixes. Each fits in one cluster:
 
@@ -862,19 +971,19 @@ We weighed the mix against two fixes. Each fits in one cluster:
   registers the new event near its source, the buffer carries it over, and a NOR with an
   inverter ORs it into the pulse register's D, so the gate and the counter follow unchanged.
   That is 4 spares. An event that coincides with the old one counts once.
-* A configuration bit behind SPI with its read-back, bit 4 of ``CONTROL``. It follows the
-  netlist as synthesized, where the three copies of a bit share one next-state cone and the
-  copies of a register share one gate enable (section Triplication). Three flip-flops on the
-  three copies' gated clocks take one next state: the mux2 picks ``command_data[4]`` on the
-  net that selects the write data for the other ``CONTROL`` bits, and the copies' own
-  majority (o21ai, an inverter and an a21o) otherwise. The disagreement, (c0 ^ c1) |
-  (c1 ^ c2), is an XOR, an XNOR, an inverter and a NAND, and a NOR with an inverter ORs it
-  into the shared disagreement net that opens the copies' gates and sets ``VOTE_STATUS``
-  bit 0. The read-back is an a21o in front of bit 4 of the read data, selected by the
-  ``CONTROL`` address, where that bit now reads 0. That is 14 spares, 3 of them flip-flops,
-  and the flip-flops' scan inputs stay free, so they can join a chain.
+* A configuration bit behind SPI with its read-back, bit 4 of ``CONTROL``. Each copy builds
+  its share from the cluster nearest to it, so the copies of the new bit stay as far apart as
+  the copies themselves (section Triplication). A spare flip-flop on the copy's gated clock
+  holds the bit. The mux2 picks ``command_data[4]`` on the copy's own ``CONTROL`` write
+  select, and the copy's own majority (o21ai, an inverter and an a21o) otherwise. The
+  disagreement, (c0 ^ c1) | (c1 ^ c2), is an XOR, an XNOR, an inverter and a NAND, and a NOR
+  with an inverter ORs it into the copy's ``CONTROL`` disagreement net, which opens the copy's
+  gate and feeds ``VOTE_STATUS`` bit 0. That is 11 spares of one cluster, one of them a
+  flip-flop, whose scan input stays free. The read-back is an a21o in front of bit 4 of the
+  read data, selected by the ``CONTROL`` address, where that bit now reads 0. It takes a
+  twelfth spare from copy 0's cluster. In all 34 spares from three clusters.
 
-A cluster builds either fix, not both.
+A cluster builds the counter fix or one copy's share of the configuration bit.
 
 Twenty-eight clusters are shared out over the units in proportion to their cells, by largest
 remainder (lane 0 five, the other lanes four, each bank controller one, the frame table,
