@@ -11,8 +11,13 @@ RELEASE_1_1_SHA256 := 86b19cf9ee4704f70476a6220ab640240ed8970781ae2f83634319344c
 RELEASE_2_0_COMMIT := 11bfb4a
 RELEASE_2_0_SHA256 := 3126d7edbfeedd0e955ce2bc40744e25d5ed637194f1131a46c268c5f9ded9bf
 
+# Commit of release 2.1, and the sha256 of its final DEF
+RELEASE_2_1_COMMIT := 4f0abd6
+RELEASE_2_1_SHA256 := 299ac51901ef3e48747e8fbe8c51acce60cd2e34dcd4763149582e423f06a2e5
+
 RELEASE_TREE := $(PROJECT_DIR)/build/release-$(RELEASE_COMMIT)
 RELEASE_2_0_TREE := $(PROJECT_DIR)/build/release-$(RELEASE_2_0_COMMIT)
+RELEASE_2_1_TREE := $(PROJECT_DIR)/build/release-$(RELEASE_2_1_COMMIT)
 
 # Layout runs repeat exactly only at the thread count they were recorded with, which was 8.
 RELEASE_CORES := 8
@@ -25,8 +30,9 @@ RELEASE_MAKE_IN = env -u SIMULATE -u ACTIVITY_SIMULATE -u SIMULATE_RANDOM \
 	$(MAKE) -C $(1) NUM_CORES=$(RELEASE_CORES)
 RELEASE_MAKE = $(call RELEASE_MAKE_IN,$(RELEASE_TREE))
 
-.PHONY: release-export release-2.0-export release-1.0 release-1.1 release-2.0 \
-	release-1.0-signoff release-1.1-signoff release-2.0-signoff
+.PHONY: release-export release-2.0-export release-2.1-export release-1.0 release-1.1 \
+	release-2.0 release-2.1 release-1.0-signoff release-1.1-signoff release-2.0-signoff \
+	release-2.1-signoff
 
 # Export of a commit into a tree with a build folder of its own
 define export_commit
@@ -42,6 +48,9 @@ release-export:
 
 release-2.0-export:
 	$(call export_commit,$(RELEASE_2_0_COMMIT),$(RELEASE_2_0_TREE))
+
+release-2.1-export:
+	$(call export_commit,$(RELEASE_2_1_COMMIT),$(RELEASE_2_1_TREE))
 
 # Both releases build in the one export, so release 1.1 follows release 1.0 when both are
 # asked for, also under -j.
@@ -75,6 +84,11 @@ release-2.0: release-2.0-export
 	$(call RELEASE_MAKE_IN,$(RELEASE_2_0_TREE)) gds final-def
 	$(call check_sha256,$(RELEASE_2_0_TREE)/build/flow/ijroc.def,$(RELEASE_2_0_SHA256))
 
+# Release 2.1: release 2.0's netlist with the spare cells, to GDS and its final DEF
+release-2.1: release-2.1-export
+	$(call RELEASE_MAKE_IN,$(RELEASE_2_1_TREE)) gds final-def
+	$(call check_sha256,$(RELEASE_2_1_TREE)/build/flow/ijroc.def,$(RELEASE_2_1_SHA256))
+
 # Whole sign-off of each release in the export, outside CI
 release-1.0-signoff: release-export
 	$(RELEASE_MAKE) signoff
@@ -84,3 +98,6 @@ release-1.1-signoff: release-export
 
 release-2.0-signoff: release-2.0-export
 	$(call RELEASE_MAKE_IN,$(RELEASE_2_0_TREE)) signoff
+
+release-2.1-signoff: release-2.1-export
+	$(call RELEASE_MAKE_IN,$(RELEASE_2_1_TREE)) signoff
