@@ -10,7 +10,10 @@ and the project's own checks by their make target. Later changes to the architec
 reviewed the same way and added here. Rows R20 to R25 are the findings of a review of the
 clock gating plan of release 2.0, before its first whole sign-off run. Rows R26 to R38 are the
 findings of a review of the spare-cell plan of release 2.1, read against the release's
-request and the trial layout T4 before the final layout was built.
+request and the trial layout T4 before the final layout was built. Rows R39 to R47 are the
+findings of a review of the triplication plan of release 2.2, read against the release's
+request, release 2.1's RTL and layout, and the first synthesized netlist of the new RTL,
+before that RTL was committed.
 
 .. list-table::
    :header-rows: 1
@@ -338,3 +341,90 @@ request and the trial layout T4 before the final layout was built.
      - minor
      - Both now say 17 spares and 2 tie cells.
      - ``doc/spare_cells.rst``
+   * - R39
+     - The framer's beat-taken condition was the serializer's ``in_ready``, which selects on
+       ``in_is_word``, decoded from copy 0's voted state, and all three copies read it. In
+       LANE_HEAD_0 with one byte left after an odd-length lane, a one-cycle flip of copy 0's
+       voted state (LANE_HEAD_0 to DATA) gives ``in_ready`` 1, copies 1 and 2 step on to
+       LANE_HEAD_1, and the lane's first header beat is never sent. The first synthesized
+       netlist of the new RTL had 28 cells in the cones of all three copies of bits 8 to 13.
+     - serious
+     - The copies read the serializer's empty flag, which its registers alone decide. It
+       equals ``in_ready`` in the single-beat states, the only ones where the copies read it.
+     - ``make check-independence`` on the synthesized and final netlists (no shared framer
+       cell after the fix)
+   * - R40
+     - In the synthesized netlist, 208 buffers and inverters that one copy register alone
+       drives lie outside the copy instances, such as the buffer that carries copy 0's
+       ``timeout[0]`` to copy 2's voter. A placement step that finds copies by instance name
+       leaves them free, so one can land beside copy 1, and one ion on it and on copy 1's
+       register gives copy 2's voter two wrong inputs. Buffers that repair adds on those
+       nets are free as well.
+     - moderate
+     - Such a cell belongs to the copy whose register drives it. The placement step collects
+       these cells by their connections into that copy's region and keeps the nets from the
+       copy registers to the voters from repair. The separation check finds each copy's
+       cells by cone, not by name.
+     - ``make check-separation`` on the final DEF, and its bad case
+   * - R41
+     - The plan put the cost at about 8 cells a bit, some 600 cells, and gave no area. The
+       first synthesized netlist of the new RTL had 2,893 cells and 0.026 mm2 more than
+       release 2.1's. Each self-test copy holds the whole March C- step.
+     - moderate
+     - Section Triplication gives the measured cells and area, and the release record the
+       final cells, utilization and power against release 2.1.
+     - ``own-utilization``, sign-off's power check, the release 2.2 record
+   * - R42
+     - In release 2.1's layout the three configuration copies sit within 3 um of each other,
+       and their nearest spare clusters are 143, 167 and 406 um away. "The cluster nearest
+       to it" names one cluster for two or three copies, while a cluster holds one share,
+       and a share 400 um from its copy's gate adds about 60 fF to a gate leaf.
+     - moderate
+     - The spare list names three different clusters, chosen together, with their distances.
+       A share far from its copy's gate is clocked from a free core_clk leaf near its
+       cluster, since the copy reloads from its own voter.
+     - ``make spare-list`` on the final layout
+   * - R43
+     - The fault-injection bench required every output to stay right, but copy 0's voter
+       drives the design: a one-cycle flip of its voted state in HEADER drops the
+       serializer's valid and loses the header beat, although the copies stay independent.
+     - moderate
+     - The bench checks that at each edge at most one copy differs from a fault-free
+       instance and that the copies agree again at the next open edge. Outputs are compared
+       for faults in the next-state logic, not in copy 0's voter.
+     - ``make fault-injection`` on the RTL and the final netlist
+   * - R44
+     - The plan named no bad input for the two checks. Release 2.1's netlist names its
+       copies otherwise, so a check that looks for the new instances finds no copy there,
+       and could pass.
+     - minor
+     - Both checks require exactly three copies of each of the 79 bits, take release 2.1's
+       names as well, and are seen to fail on release 2.1's netlists and layout.
+     - the checks' bad cases (``make own-checks-test``)
+   * - R45
+     - Section Triplication cited *Impeccable Circuits III*, Section III-C, for control
+       signals derived in each copy; that section covers the correction and detection
+       point, and control signals are in Section III-F.
+     - minor
+     - The specification cites Section III-F for the control signals and Sections III-C and
+       III-D for the voter at each copy's input.
+     - specification, section Triplication
+   * - R46
+     - The framer's start condition reads ``lane_enable``, copy 0's ``CONTROL`` voter, without
+       a register. A one-cycle flip of its bit 3 while lane 3 has not closed frame S starts
+       all three framer copies early. The plan listed only framer, serializer and link
+       registers as the framer's sources.
+     - minor
+     - ``lane_enable`` and ``timeout`` are listed as framer sources. A fault of copy 0's
+       configuration voter counts as a fault of that source, which class 3 allows.
+     - ``make check-independence`` (reports the class of each shared cell)
+   * - R47
+     - One inverter of the reset tree drives the reset pins of all 108 configuration copy
+       registers, the counters and the held command. A transient on it resets the
+       configuration to its defaults at any time and clears ``VOTE_STATUS``, while a fault
+       of the reset source itself would reset the whole core.
+     - minor
+     - None in this release: the reset tree is built by the layout's repair and is not split
+       by copy. Section Triplication states the effect: the copies reset together to safe
+       defaults, no disagreement is flagged, and a read-back of the configuration shows it.
+     - specification, section Triplication (a listed limit)

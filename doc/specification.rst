@@ -782,8 +782,9 @@ of the framer and the BIST controller are held in three copies. Each copy has it
 and reloads from it, so an upset of one copy is corrected at the next edge at which that
 copy's clock is enabled. We want the independence property of *Impeccable Circuits III*,
 Section III-B, to hold in the final netlist: no cell is shared between the copies, so one
-fault reaches one copy only. Section III-C of that paper extends it to the control signals
-that a state machine derives from its state, which must be derived in each copy as well.
+fault reaches one copy only. Section III-F of that paper extends it to the control signals
+that a state machine derives from its state, which must be derived in each copy as well, and
+Sections III-C and III-D put a voter at the input of each copy.
 
 Each voter group sets a sticky bit in ``VOTE_STATUS`` when its copies disagree:
 
@@ -793,7 +794,7 @@ Bit Voter group      Bits Copy instance             Copy register
 0   ``CONTROL``      4    ``config_copy``           ``u_config_registers.g_copy[k].u_copy.control``
 1   ``TIMEOUT``      16   ``config_copy``           ``...u_copy.timeout``
 2   ``ECC_INJECT``   16   ``config_copy``           ``...u_copy.ecc_inject``
-3   framer state     14   ``framer_sequence_copy``  ``u_output_framer.g_sequence[k].u_copy.sequence``
+3   framer state     14   ``framer_sequence_copy``  ``u_output_framer.g_sequence[k].u_copy.sequencer``
 4   BIST state       29   ``bist_state_copy``       ``u_bist_controller.g_copy[k].u_copy.state``
 === ================ ==== ========================= ===============================================
 
@@ -819,6 +820,12 @@ lies inside that instance:
   once from copy 0's voter, so a fault in that voter reached all three copies. Each copy now
   forms it from its own voter.
 
+The framer's beat-taken condition was the serializer's ready flag, which also depends on
+copy 0's state, since a data word is loaded under another rule than a single beat. The copies
+read the condition only in the single-beat states, where the flag equals the serializer's empty
+flag (no byte left). They now read the empty flag, which the serializer's registers alone
+decide (design review R39).
+
 Copy 0's voter also drives the rest of the design (``lane_enable``, ``timeout``,
 ``ecc_inject``, the framer's state, lane and frame, and the BIST bus). That logic is not
 triplicated, so a fault there acts like a fault of the data path. It reaches the copies only
@@ -834,8 +841,10 @@ Group          Shared sources
 ============== ==================================================================================
 configuration  the SPI write strobe, command address and data (registers of the SPI command),
                ``ecc_inject_done`` (four bank-controller registers ORed), reset, clock, test mode
-framer state   the start, freeze, serializer, data, link and restart conditions, each formed
-               from registers of the framer, the serializer and the output link; reset, clock
+framer state   the start, freeze, serializer-empty, data, link and restart conditions, each
+               formed from registers of the framer, the serializer and the output link, and
+               through the start condition ``lane_enable`` and ``timeout`` (copy 0's voters of
+               ``CONTROL`` and ``TIMEOUT``); reset, clock
 BIST state     the synchronized ``bist_start`` level, the registered slice fail flags, reset,
                clock, test mode
 ============== ==================================================================================
@@ -845,12 +854,21 @@ Besides the sources themselves, the cones of two copies of a bit may share only 
 
 1. cells of the clock path (tree buffers and inverters, the clock muxes, the clock pad);
 2. a buffer or inverter, or a chain of them, that one register alone drives. Where that
-   register is a copy, its fault equals an upset of that copy, which the voters repair. Where
-   it is a source register, it is part of that source;
+   register is a copy, its fault equals an upset of that copy, which the voters repair, and
+   the cell belongs to that copy. Where it is a source register, such as the reset
+   synchronizer, it is part of that source;
 3. logic whose whole fan-in, back to registers and ports, holds no register of the voter
    group. It computes a shared source, such as the write strobe or the OR of the inject flags.
 
-Any other shared cell is a fault of the netlist. The independence check
+Any other shared cell is a fault of the netlist. The check requires exactly three copies of
+each of the 79 bits and fails on any other count.
+
+The reset tree is such a source. A transient on a reset buffer that reaches the copies of a
+group resets them together to their reset values, as a reset does, and the voters see no
+disagreement, so ``VOTE_STATUS`` does not show it (design review R47). The reset values are
+the safe defaults (all lanes enabled, the default timeout, no injection), and a read-back of
+the configuration shows the change. The tree is built by the layout's repair and is not split
+by copy. The independence check
 (``make check-independence``, scripts/check_independence.py) traces the fan-in cones of the
 three copies of every bit, from the register's data, scan and reset pins and from its clock pin
 back through the clock path to its own gate's enable, and fails on any shared cell outside
@@ -879,10 +897,13 @@ copy's register. A track at grazing incidence can cross more than that; the dist
 double hit of two copies rare, not impossible.
 
 The layout holds it by placement regions. Before global placement, flow/copy_regions.tcl finds
-the cells of each copy instance by name and gives each copy a region of its own, small and near
-the unit that it serves, with more than 40 um between the regions of one group. The separation
-check (``make check-separation``, scripts/check_separation.py) measures the least distance
-between cells of two copies in the final DEF.
+the cells of each copy instance by name, and the buffers and inverters that a copy's register
+alone drives by their connections, and gives each copy a region of its own, small and near the
+unit that it serves, with more than 40 um between the regions of one group. The nets from a
+copy's register to the voters are kept from repair, so no buffer is added on them outside the
+regions. The separation check (``make check-separation``, scripts/check_separation.py) finds
+each copy's cells by its cone, not by name, and measures the least distance between cells of
+two copies in the final DEF.
 
 Disagreement flags
 ~~~~~~~~~~~~~~~~~~
@@ -896,10 +917,13 @@ or misses one, but leaves the configuration and the state machines right.
 Cost
 ~~~~
 
-Three voters and three decodes in place of one shared cone cost about 8 cells a triplicated bit
-in all, some 600 cells (1% of the netlist). These cells switch only when a copy is written,
-corrected or, in the framer, advanced, so their power is a small fraction of a milliwatt. The
-release 2.2 record gives the measured cells, area and power against release 2.1.
+Three voters, three disagreement flags and three next-state cones in place of one shared cone
+cost 2,901 cells and 0.026 mm2 of cell area in the synthesized netlist (47,707 cells against
+release 2.1's 44,806), about 37 cells a triplicated bit, 6.5% of the cells and 2.4% of the
+cell area. Most of it is the self-test sequencer step and the configuration decode and voters,
+now built three times. These cells switch only when a copy is written, corrected or, in the
+framer and the self-test, advanced, so their power is small. The release 2.2 record gives the
+final cells, utilization and power against release 2.1 (design review R41).
 
 Tests of the property
 ~~~~~~~~~~~~~~~~~~~~~
@@ -907,11 +931,13 @@ Tests of the property
 The fault-injection bench (``make fault-injection``) forces a wrong value for one cycle on a
 cell of one copy's next-state cone, at an edge where that copy's gate is open: at an SPI write
 of the register, or at the edge that corrects an upset of another copy (for the framer, while
-a frame is sent; for the BIST state, during a self-test). It checks that the voted value and
-every output stay right against a second instance without the fault, that the copy is
-repaired at its next open edge, and that the group's ``VOTE_STATUS`` bit sets. It runs on the
-RTL and on the final netlist. On release 2.1's netlist, the same injection on a shared cell
-makes all three copies take the wrong value.
+a frame is sent; for the BIST state, during a self-test). It checks that at each edge at most
+one copy differs from a second instance without the fault, that the copy is repaired at its
+next open edge, that the group's ``VOTE_STATUS`` bit sets and that every output stays right.
+Copy 0's voter also drives the design, so a fault there can change an output without breaking
+independence; the outputs are compared for faults in the next-state logic, not in that voter
+(design review R43). It runs on the RTL and on the final netlist. On release 2.1's netlist,
+the same injection on a shared cell makes all three copies take the wrong value.
 
 Memory self-test
 ----------------
@@ -972,9 +998,12 @@ We weighed the mix against two fixes. Each fits in one cluster:
   inverter ORs it into the pulse register's D, so the gate and the counter follow unchanged.
   That is 4 spares. An event that coincides with the old one counts once.
 * A configuration bit behind SPI with its read-back, bit 4 of ``CONTROL``. Each copy builds
-  its share from the cluster nearest to it, so the copies of the new bit stay as far apart as
-  the copies themselves (section Triplication). A spare flip-flop on the copy's gated clock
-  holds the bit. The mux2 picks ``command_data[4]`` on the copy's own ``CONTROL`` write
+  its share from a cluster of its own, so the copies of the new bit stay as far apart as the
+  copies themselves (section Triplication). The spare list names the three clusters, chosen
+  together for the least largest distance, with their distances (design review R42). A spare
+  flip-flop holds the bit, on the copy's gated clock where a leaf of that gate is within
+  reach, else on a free core_clk leaf near its cluster, which serves as well because the
+  copy reloads from its own voter. The mux2 picks ``command_data[4]`` on the copy's own ``CONTROL`` write
   select, and the copy's own majority (o21ai, an inverter and an a21o) otherwise. The
   disagreement, (c0 ^ c1) | (c1 ^ c2), is an XOR, an XNOR, an inverter and a NAND, and a NOR
   with an inverter ORs it into the copy's ``CONTROL`` disagreement net, which opens the copy's
