@@ -34,6 +34,11 @@ set_design_rules -same_polarity
 # Every cell is named after the module that it serves, which the placement regions go by,
 # while logic is still optimised across module borders.
 set_keep_hierarchy -all -across
+
+# Each copy of the triplicated state is kept with the ports of its text, so no logic passes
+# its border and the three copies share no cell. Kept modules are built once, apart from
+# the rest (the tool's notes on copies under dont_touch: FLOW-082).
+set_keep_hierarchy -ports {config_copy bist_state_copy framer_sequence_copy}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 # Design
