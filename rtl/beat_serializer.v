@@ -9,6 +9,7 @@ module beat_serializer (
     input  wire        in_last,
     input  wire [55:0] in_data,
     output wire        in_ready,
+    output wire        empty,
     output wire        out_valid,
     output wire [15:0] out_data,
     output wire        out_last,
@@ -36,6 +37,7 @@ module beat_serializer (
     assign consume = out_valid & out_ready;
 
     assign in_ready = in_is_word ? (bytes <= 4'd1) : (bytes == 4'd0);
+    assign empty = (bytes == 4'd0);
     assign load_word = in_valid & in_is_word & (bytes <= 4'd1);
     assign load_beat = in_valid & ~in_is_word & (bytes == 4'd0);
 

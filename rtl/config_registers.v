@@ -2,8 +2,8 @@
 // A change of the synchronized request toggle captures the held command, and the next
 // cycle writes a register or loads the held read data for the SPI side. The edge detector
 // follows the toggle even in reset, so a reset neither creates nor replays a request.
-// CONTROL, TIMEOUT and ECC_INJECT are held in three copies, each refreshed from its own
-// voter; a disagreement sets a sticky bit in VOTE_STATUS.
+// CONTROL, TIMEOUT and ECC_INJECT are held in three copies (config_copy), each refreshed
+// from its own voters; a disagreement sets a sticky bit in VOTE_STATUS.
 module config_registers (
     input  wire        clk,
     input  wire        rst_n,
@@ -51,9 +51,6 @@ module config_registers (
     localparam [6:0] ADDRESS_LAST_COUNTER = 7'h22;
 
     localparam [15:0] CHIP_ID = 16'h4A52;
-    localparam [3:0] CONTROL_RESET = 4'hF;
-    localparam [15:0] TIMEOUT_RESET = 16'h1000;
-    localparam [15:0] ECC_INJECT_RESET = 16'h0000;
 
     wire                    toggle_sync;
     reg                     toggle_seen;
@@ -141,45 +138,30 @@ module config_registers (
     genvar copy;
     generate
         for (copy = 0; copy < 3; copy = copy + 1) begin : g_copy
-            reg  [3:0]  control_copy;
-            reg  [15:0] timeout_copy;
-            reg  [15:0] ecc_inject_copy;
             wire [3:0]  control_voted;
             wire [15:0] timeout_voted;
             wire [15:0] ecc_inject_voted;
 
-            assign control_copies[copy*4 +: 4] = control_copy;
-            assign timeout_copies[copy*16 +: 16] = timeout_copy;
-            assign ecc_inject_copies[copy*16 +: 16] = ecc_inject_copy;
-
-            tmr_voter #(
-                .WIDTH (4)
-            ) u_control_voter (
-                .copy_0   (control_copies[3:0]),
-                .copy_1   (control_copies[7:4]),
-                .copy_2   (control_copies[11:8]),
-                .voted    (control_voted),
-                .disagree (control_disagree[copy])
-            );
-
-            tmr_voter #(
-                .WIDTH (16)
-            ) u_timeout_voter (
-                .copy_0   (timeout_copies[15:0]),
-                .copy_1   (timeout_copies[31:16]),
-                .copy_2   (timeout_copies[47:32]),
-                .voted    (timeout_voted),
-                .disagree (timeout_disagree[copy])
-            );
-
-            tmr_voter #(
-                .WIDTH (16)
-            ) u_ecc_inject_voter (
-                .copy_0   (ecc_inject_copies[15:0]),
-                .copy_1   (ecc_inject_copies[31:16]),
-                .copy_2   (ecc_inject_copies[47:32]),
-                .voted    (ecc_inject_voted),
-                .disagree (ecc_inject_disagree[copy])
+            config_copy u_copy (
+                .clk                 (clk),
+                .rst_n               (rst_n),
+                .test_mode           (test_mode),
+                .write_strobe        (write_strobe),
+                .command_address     (command_address),
+                .command_data        (command_data),
+                .ecc_inject_done     (ecc_inject_done),
+                .control_copies      (control_copies),
+                .timeout_copies      (timeout_copies),
+                .ecc_inject_copies   (ecc_inject_copies),
+                .control             (control_copies[copy*4 +: 4]),
+                .timeout             (timeout_copies[copy*16 +: 16]),
+                .ecc_inject          (ecc_inject_copies[copy*16 +: 16]),
+                .control_voted       (control_voted),
+                .timeout_voted       (timeout_voted),
+                .ecc_inject_voted    (ecc_inject_voted),
+                .control_disagree    (control_disagree[copy]),
+                .timeout_disagree    (timeout_disagree[copy]),
+                .ecc_inject_disagree (ecc_inject_disagree[copy])
             );
 
             // Copy 0's voter drives the design
@@ -187,54 +169,6 @@ module config_registers (
                 assign lane_enable = control_voted;
                 assign timeout = timeout_voted;
                 assign ecc_inject = ecc_inject_voted;
-            end
-
-            // A copy reloads its voter's output every cycle, which changes it only while
-            // the copies disagree. So its gate opens on a write, on the injection's clear
-            // or on a disagreement seen by this copy's own voters.
-            wire copy_write;
-            wire copy_clk;
-
-            assign copy_write = request_valid & command_write
-                              & ((command_address == ADDRESS_CONTROL)
-                                 | (command_address == ADDRESS_TIMEOUT)
-                                 | (command_address == ADDRESS_ECC_INJECT));
-
-            clock_gate u_copy_gate (
-                .clk         (clk),
-                .enable      (copy_write | ecc_inject_done | control_disagree[copy]
-                              | timeout_disagree[copy] | ecc_inject_disagree[copy] | ~rst_n),
-                .test_enable (test_mode),
-                .gated_clk   (copy_clk)
-            );
-
-            always @(posedge copy_clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    control_copy <= CONTROL_RESET;
-                    timeout_copy <= TIMEOUT_RESET;
-                    ecc_inject_copy <= ECC_INJECT_RESET;
-                end else begin
-                    if (write_strobe && command_address == ADDRESS_CONTROL) begin
-                        control_copy <= command_data[3:0];
-                    end else begin
-                        control_copy <= control_voted;
-                    end
-
-                    if (write_strobe && command_address == ADDRESS_TIMEOUT) begin
-                        timeout_copy <= command_data;
-                    end else begin
-                        timeout_copy <= timeout_voted;
-                    end
-
-                    // The arm bit clears once the lane has used the injection
-                    if (write_strobe && command_address == ADDRESS_ECC_INJECT) begin
-                        ecc_inject_copy <= command_data;
-                    end else if (ecc_inject_done) begin
-                        ecc_inject_copy <= {1'b0, ecc_inject_voted[14:0]};
-                    end else begin
-                        ecc_inject_copy <= ecc_inject_voted;
-                    end
-                end
             end
         end
     endgenerate

@@ -66,11 +66,10 @@ module output_framer (
     localparam [3:0] RELEASE     = 4'd10;
     localparam [3:0] RESTART     = 4'd11;
 
-    // Sequencer: {state, lane, frame}, held in three copies
+    // Sequencer: {state, lane, frame}, held in three copies (framer_sequence_copy)
     wire [41:0] sequence_copies;
     wire [13:0] sequence_voted [0:2];
     wire [2:0]  sequence_disagree;
-    wire [7:0]  sequence_condition;
     wire [3:0]  state;
     wire [1:0]  lane;
     wire [7:0]  frame;
@@ -102,7 +101,6 @@ module output_framer (
     reg  [10:0] lane_release [0:3];
     reg  [3:0]  lane_missing;
     wire        entry_ok;
-    wire        entry_done;
     wire [1:0]  entry_status;
 
     // Word reads
@@ -136,137 +134,30 @@ module output_framer (
     reg         serializer_last;
     reg  [55:0] serializer_data;
     wire        serializer_ready;
+    wire        serializer_empty;
     wire        serializer_clear;
 
-    // Sequencer next state
-    function automatic [13:0] sequence_next;
-        input [13:0] current;
-        input [7:0]  condition;
-        reg   [3:0]  next_state;
-        reg   [1:0]  next_lane;
-        reg   [7:0]  next_frame;
-        reg          start;
-        reg          frozen;
-        reg          beat_taken;
-        reg          entry_read;
-        reg          lane_sent;
-        reg          left;
-        reg          restart;
-        reg          drained;
-        begin
-            next_state = current[13:10];
-            next_lane = current[9:8];
-            next_frame = current[7:0];
-            start = condition[0];
-            frozen = condition[1];
-            beat_taken = condition[2];
-            entry_read = condition[3];
-            lane_sent = condition[4];
-            left = condition[5];
-            restart = condition[6];
-            drained = condition[7];
-
-            case (current[13:10])
-                IDLE: begin
-                    if (start) begin
-                        next_state = FREEZE;
-                    end
-                end
-                FREEZE: begin
-                    if (frozen) begin
-                        next_state = HEADER;
-                    end
-                end
-                HEADER: begin
-                    if (beat_taken) begin
-                        next_state = ENTRY;
-                        next_lane = 2'd0;
-                    end
-                end
-                ENTRY: begin
-                    if (entry_read) begin
-                        next_state = LANE_HEAD_0;
-                    end
-                end
-                LANE_HEAD_0: begin
-                    if (beat_taken) begin
-                        next_state = LANE_HEAD_1;
-                    end
-                end
-                LANE_HEAD_1: begin
-                    if (beat_taken) begin
-                        next_state = DATA;
-                    end
-                end
-                DATA: begin
-                    if (lane_sent) begin
-                        next_state = (current[9:8] == 2'd3) ? TRAILER_0 : ENTRY;
-                        next_lane = current[9:8] + 2'd1;
-                    end
-                end
-                TRAILER_0: begin
-                    if (beat_taken) begin
-                        next_state = TRAILER_1;
-                    end
-                end
-                TRAILER_1: begin
-                    if (beat_taken) begin
-                        next_state = DRAIN;
-                    end
-                end
-                DRAIN: begin
-                    if (left) begin
-                        next_state = RELEASE;
-                    end
-                end
-                RELEASE: begin
-                    next_state = IDLE;
-                    next_frame = current[7:0] + 8'd1;
-                end
-                RESTART: begin
-                    if (drained) begin
-                        next_state = HEADER;
-                    end
-                end
-                default: begin
-                    next_state = IDLE;
-                end
-            endcase
-
-            // A link reset sends the frame again from its header.
-            if (restart && current[13:10] != IDLE && current[13:10] != FREEZE && current[13:10] != RELEASE) begin
-                next_state = RESTART;
-            end
-
-            sequence_next = {next_state, next_lane, next_frame};
-        end
-    endfunction
-
-    assign sequence_condition = {restart_drained, link_restart, frame_left, data_done, entry_done, serializer_ready, freeze_done, start_ok};
 
     genvar copy;
     generate
         for (copy = 0; copy < 3; copy = copy + 1) begin : g_sequence
-            reg [13:0] sequence_copy;
-
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    sequence_copy <= {IDLE, 2'd0, 8'd0};
-                end else begin
-                    sequence_copy <= sequence_next(sequence_voted[copy], sequence_condition);
-                end
-            end
-
-            assign sequence_copies[14*copy +: 14] = sequence_copy;
-
-            tmr_voter #(
-                .WIDTH (14)
-            ) u_voter (
-                .copy_0   (sequence_copies[13:0]),
-                .copy_1   (sequence_copies[27:14]),
-                .copy_2   (sequence_copies[41:28]),
-                .voted    (sequence_voted[copy]),
-                .disagree (sequence_disagree[copy])
+            framer_sequence_copy u_copy (
+                .clk               (clk),
+                .rst_n             (rst_n),
+                .start_ok          (start_ok),
+                .freeze_done       (freeze_done),
+                .serializer_empty  (serializer_empty),
+                .lane_present      (lane_present),
+                .table_issued      (table_issued),
+                .table_outstanding (table_outstanding),
+                .data_done         (data_done),
+                .frame_left        (frame_left),
+                .link_restart      (link_restart),
+                .restart_drained   (restart_drained),
+                .sequence_copies   (sequence_copies),
+                .sequencer         (sequence_copies[14*copy +: 14]),
+                .voted             (sequence_voted[copy]),
+                .disagree          (sequence_disagree[copy])
             );
         end
     endgenerate
@@ -374,7 +265,6 @@ module output_framer (
     assign table_read_request = (state == ENTRY) & lane_present[lane] & ~table_issued;
     assign table_read_index = {frame[5:0], lane};
     assign table_invalidate = (state == RELEASE);
-    assign entry_done = ~lane_present[lane] | (table_issued & ~table_outstanding);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -709,6 +599,7 @@ module output_framer (
         .in_last    (serializer_last),
         .in_data    (serializer_data),
         .in_ready   (serializer_ready),
+        .empty      (serializer_empty),
         .out_valid  (beat_valid),
         .out_data   (beat_data),
         .out_last   (beat_last),

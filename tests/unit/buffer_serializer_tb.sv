@@ -11,6 +11,7 @@ module buffer_serializer_tb;
     logic        in_last = 0;
     logic [55:0] in_data = '0;
     logic        in_ready;
+    logic        empty;
     logic        beat_valid;
     logic [15:0] beat_data;
     logic        beat_last;
@@ -33,6 +34,7 @@ module buffer_serializer_tb;
         .in_last    (in_last),
         .in_data    (in_data),
         .in_ready   (in_ready),
+        .empty      (empty),
         .out_valid  (beat_valid),
         .out_data   (beat_data),
         .out_last   (beat_last),
@@ -120,6 +122,17 @@ module buffer_serializer_tb;
                 if (want[15:8] == 8'hEE) begin
                     last_beats_seen++;
                 end
+            end
+        end
+    end
+
+    // The framer's copies read the empty flag for a single beat, so it must equal in_ready there
+    always @(posedge core_clk) begin
+        if (rst_n && !in_is_word) begin
+            checks++;
+            if (empty !== in_ready) begin
+                errors++;
+                $display("FAIL empty %b while in_ready %b for a single beat at %0t", empty, in_ready, $time);
             end
         end
     end

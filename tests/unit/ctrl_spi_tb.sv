@@ -281,10 +281,10 @@ module ctrl_spi_tb;
         check_count("strobes for a cut frame", core_writes - writes_before, 0);
 
         // Voter flags are sticky and cleared by writing ones
-        force u_config_registers.g_copy[1].timeout_copy = 16'h0000;
+        force u_config_registers.g_copy[1].u_copy.timeout = 16'h0000;
         @(negedge core_clk);
         @(negedge core_clk);
-        release u_config_registers.g_copy[1].timeout_copy;
+        release u_config_registers.g_copy[1].u_copy.timeout;
         spi_read(7'h02, value);
         check("TIMEOUT outvotes one copy", value, 16'hBEEF);
         @(negedge core_clk);

@@ -18,8 +18,8 @@ memories="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $kit/
 
 declare -A sources
 sources[ctrl_clock_reset_tb]="rtl/clock_mux.v rtl/synchronizer.v rtl/shift_phase_generator.v rtl/reset_bypass.v rtl/clock_reset.v tests/unit/ctrl_clock_reset_tb.sv"
-sources[ctrl_spi_tb]="rtl/clock_gate.v rtl/clock_mux.v rtl/synchronizer.v rtl/shift_phase_generator.v rtl/reset_bypass.v rtl/clock_reset.v rtl/tmr_voter.v rtl/spi_slave.v rtl/config_registers.v tests/unit/ctrl_spi_tb.sv"
-sources[ctrl_bist_tb]="rtl/clock_gate.v rtl/tmr_voter.v rtl/sram_512x64.v rtl/sram_256x32.v rtl/bist_slice.v rtl/bist_controller.v tests/unit/ctrl_bist_tb.sv"
+sources[ctrl_spi_tb]="rtl/clock_gate.v rtl/clock_mux.v rtl/synchronizer.v rtl/shift_phase_generator.v rtl/reset_bypass.v rtl/clock_reset.v rtl/tmr_voter.v rtl/spi_slave.v rtl/config_copy.v rtl/config_registers.v tests/unit/ctrl_spi_tb.sv"
+sources[ctrl_bist_tb]="rtl/clock_gate.v rtl/tmr_voter.v rtl/sram_512x64.v rtl/sram_256x32.v rtl/bist_slice.v rtl/bist_state_copy.v rtl/bist_controller.v tests/unit/ctrl_bist_tb.sv"
 
 sources[ctrl_chip_tb]="$(cd "$root" && ls rtl/*.v | tr '\n' ' ') tests/unit/ctrl_chip_tb.sv"
 
