@@ -28,7 +28,7 @@ FUNC_SCOPE ?= ijroc_tb/dut
 PYTHON_EXE ?= python3
 OWN_BUILD := $(PROJECT_DIR)/build/own-checks
 OWN_CHECKS := own-reset own-clock own-utilization own-ir own-topmetal2 own-cells own-signal-layers own-pad-order \
-	own-spares
+	own-spares own-independence own-separation
 
 .PHONY: own-checks own-checks-test $(OWN_CHECKS)
 
@@ -58,6 +58,32 @@ own-clock:
 # Spare cells tied, open and outside the SRAM keep-outs
 own-spares:
 	python3 $(PROJECT_DIR)/scripts/spare_list.py --def $(LAYOUT_DEF)
+
+# Independence of the triplicated copies
+# The synthesized netlist by default, the layout's netlist in the own checks. The cone file
+# of the layout's DEF gives the separation check each copy's cells.
+INDEPENDENCE_NETLIST ?= $(SYNTH_NETLIST)
+SEPARATION_DEF ?= $(LAYOUT_DEF)
+TRIPLICATION_BUILD := $(PROJECT_DIR)/build/triplication
+
+.PHONY: check-independence check-separation
+
+check-independence:
+	python3 $(PROJECT_DIR)/scripts/check_independence.py $(INDEPENDENCE_NETLIST)
+
+check-separation:
+	mkdir -p $(TRIPLICATION_BUILD)
+	python3 $(PROJECT_DIR)/scripts/check_independence.py $(SEPARATION_DEF) \
+		--cones $(TRIPLICATION_BUILD)/cones.json > $(TRIPLICATION_BUILD)/cones.log 2>&1 \
+		|| (tail -5 $(TRIPLICATION_BUILD)/cones.log; exit 1)
+	python3 $(PROJECT_DIR)/scripts/check_separation.py $(SEPARATION_DEF) \
+		--cones $(TRIPLICATION_BUILD)/cones.json --distance 40
+
+own-independence:
+	$(MAKE) --no-print-directory check-independence INDEPENDENCE_NETLIST=$(LAYOUT_NETLIST)
+
+own-separation:
+	$(MAKE) --no-print-directory check-separation SEPARATION_DEF=$(LAYOUT_DEF)
 
 # Core utilization
 own-utilization:
@@ -118,4 +144,9 @@ own-pad-order:
 
 # Each check on a bad input
 own-checks-test:
-	LAYOUT_DEF=$(LAYOUT_DEF) PYTHON_EXE=$(PYTHON_EXE) bash $(PROJECT_DIR)/tests/own_checks/run_bad_inputs.sh
+	@status=0; \
+	LAYOUT_DEF=$(LAYOUT_DEF) PYTHON_EXE=$(PYTHON_EXE) bash $(PROJECT_DIR)/tests/own_checks/run_bad_inputs.sh \
+		|| status=1; \
+	SYNTH_NETLIST=$(SYNTH_NETLIST) LAYOUT_DEF=$(LAYOUT_DEF) \
+		bash $(PROJECT_DIR)/tests/own_checks/run_independence_bad.sh || status=1; \
+	exit $$status
