@@ -2,7 +2,7 @@
 
 CI_BUILD ?= build
 CI_LOGS := $(CI_BUILD)/ci-logs
-CI_PIECES := signoff flow equivalence equivalence-release early floorplan floorplan-test scan unit
+CI_PIECES := signoff flow triplication equivalence equivalence-release early floorplan floorplan-test scan unit
 
 .PHONY: ci $(addprefix ci-,$(CI_PIECES))
 
@@ -48,6 +48,13 @@ ci-flow:
 		grep -E "^(FAIL|PASS) " $(CI_LOGS)/check_place_$$mode.log; \
 		test $$status -eq 0 || exit 1; \
 	done
+
+# Independence of the triplicated copies in the synthesized netlist, and both triplication
+# checks on their bad inputs
+ci-triplication: $(PLACED_DEF)
+	$(MAKE) --no-print-directory check-independence
+	SYNTH_NETLIST=$(SYNTH_NETLIST) LAYOUT_DEF=$(PLACED_DEF) OWN_TESTS_BUILD_DIR=$(CI_BUILD)/own-tests \
+		bash $(PROJECT_DIR)/tests/own_checks/run_independence_bad.sh
 
 # Equivalence of the placed netlist with the RTL
 # eqcheck refuses a path through a link and inputs in its own folder, so it runs in the
