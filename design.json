@@ -23,11 +23,14 @@
     "rtl/beat_serializer.v",
     "rtl/bank_controller.v",
     "rtl/frame_table.v",
+    "rtl/framer_sequence_copy.v",
     "rtl/output_framer.v",
     "rtl/output_link.v",
     "rtl/bist_slice.v",
+    "rtl/bist_state_copy.v",
     "rtl/bist_controller.v",
     "rtl/spi_slave.v",
+    "rtl/config_copy.v",
     "rtl/config_registers.v",
     "rtl/shift_phase_generator.v",
     "rtl/reset_bypass.v",
