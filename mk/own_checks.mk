@@ -28,7 +28,7 @@ FUNC_SCOPE ?= ijroc_tb/dut
 PYTHON_EXE ?= python3
 OWN_BUILD := $(PROJECT_DIR)/build/own-checks
 OWN_CHECKS := own-reset own-clock own-utilization own-ir own-topmetal2 own-cells own-signal-layers own-pad-order \
-	own-spares own-independence own-separation
+	own-spares own-independence own-separation own-fault
 
 .PHONY: own-checks own-checks-test $(OWN_CHECKS)
 
@@ -78,6 +78,25 @@ check-separation:
 		|| (tail -5 $(TRIPLICATION_BUILD)/cones.log; exit 1)
 	python3 $(PROJECT_DIR)/scripts/check_separation.py $(SEPARATION_DEF) \
 		--cones $(TRIPLICATION_BUILD)/cones.json --distance 40
+
+# Fault injection into the triplicated state
+# One case per voter group at a write and at the correction of an upset, on the RTL and on
+# a netlist, each against a fault-free second chip.
+FAULT_NETLIST ?= $(SYNTH_NETLIST)
+FAULT_BUILD := $(PROJECT_DIR)/build/fault
+
+.PHONY: fault-injection
+
+fault-injection:
+	@status=0; \
+	FAULT_BUILD_DIR=$(FAULT_BUILD)/rtl bash $(PROJECT_DIR)/tests/tmr/run_fault.sh rtl $(PROJECT_DIR)/rtl \
+		|| status=1; \
+	FAULT_BUILD_DIR=$(FAULT_BUILD)/netlist bash $(PROJECT_DIR)/tests/tmr/run_fault.sh netlist $(FAULT_NETLIST) \
+		|| status=1; \
+	exit $$status
+
+own-fault:
+	$(MAKE) --no-print-directory fault-injection FAULT_NETLIST=$(LAYOUT_NETLIST)
 
 own-independence:
 	$(MAKE) --no-print-directory check-independence INDEPENDENCE_NETLIST=$(LAYOUT_NETLIST)

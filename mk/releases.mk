@@ -101,3 +101,31 @@ release-2.0-signoff: release-2.0-export
 
 release-2.1-signoff: release-2.1-export
 	$(call RELEASE_MAKE_IN,$(RELEASE_2_1_TREE)) signoff
+
+# Release 2.1's synthesized netlist, on which both the independence check and the fault
+# injection at a shared cell must fail, since its copies share their next-state logic
+TRIPLICATION_2_1 := $(PROJECT_DIR)/build/triplication-release-2.1
+
+.PHONY: release-2.1-synth triplication-release-2.1
+
+release-2.1-synth: release-2.1-export
+	$(call RELEASE_MAKE_IN,$(RELEASE_2_1_TREE)) synth
+
+triplication-release-2.1: release-2.1-synth
+	mkdir -p $(TRIPLICATION_2_1)
+	@python3 $(PROJECT_DIR)/scripts/check_independence.py $(RELEASE_2_1_TREE)/build/flow/synth/ijroc.v \
+		> $(TRIPLICATION_2_1)/independence.log 2>&1; \
+	status=$$?; \
+	tail -n 12 $(TRIPLICATION_2_1)/independence.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^INDEPENDENCE FAIL" $(TRIPLICATION_2_1)/independence.log; then \
+		echo "FAIL: the independence check passed release 2.1's netlist"; exit 1; \
+	fi
+	@FAULT_BUILD_DIR=$(TRIPLICATION_2_1)/fault bash $(PROJECT_DIR)/tests/tmr/run_fault.sh shared \
+		$(RELEASE_2_1_TREE)/build/flow/synth/ijroc.v > $(TRIPLICATION_2_1)/fault.log 2>&1; \
+	status=$$?; \
+	grep -E "^(pass|FAIL|FAULT)" $(TRIPLICATION_2_1)/fault.log; \
+	cases=$$(grep -c "^FAIL  " $(TRIPLICATION_2_1)/fault.log); \
+	if [ $$status -eq 0 ] || [ "$$cases" -ne 10 ] || ! grep -q "3 copies took the wrong value" $(TRIPLICATION_2_1)/fault.log; then \
+		echo "FAIL: the shared-cell injection did not fail all 10 cases on release 2.1's netlist"; exit 1; \
+	fi; \
+	echo "release 2.1: the independence check and all 10 shared-cell injections fail, as expected"
