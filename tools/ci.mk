@@ -49,10 +49,11 @@ ci-flow:
 		test $$status -eq 0 || exit 1; \
 	done
 
-# Independence of the triplicated copies in the synthesized netlist, and both triplication
-# checks on their bad inputs
+# Independence of the triplicated copies in the synthesized netlist, fault injection on the
+# RTL and that netlist, and both triplication checks on their bad inputs
 ci-triplication: $(PLACED_DEF)
 	$(MAKE) --no-print-directory check-independence
+	$(MAKE) --no-print-directory fault-injection
 	SYNTH_NETLIST=$(SYNTH_NETLIST) LAYOUT_DEF=$(PLACED_DEF) OWN_TESTS_BUILD_DIR=$(CI_BUILD)/own-tests \
 		bash $(PROJECT_DIR)/tests/own_checks/run_independence_bad.sh
 
