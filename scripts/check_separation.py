@@ -131,6 +131,36 @@ def main():
         return 1
     print(f"{arguments.def_file}: {len(components)} components, cones of {report.get('netlist')}")
 
+    # Groups held in one copy instance (CONTROL, TIMEOUT and ECC_INJECT) are one unit: a cell
+    # belongs to a copy for all of them, and a cell that two copies' cones hold in different
+    # groups belongs to none, since one fault in it reaches one copy of each group.
+    units = []
+    for group in report["groups"]:
+        instance = {cell for owned in group["owners"].values() for cell, owner in owned.items()
+                    if owner["reason"] == "instance"}
+        for unit in units:
+            if unit["instance"] & instance:
+                unit["groups"].append(group)
+                unit["instance"] |= instance
+                break
+        else:
+            units.append({"groups": [group], "instance": instance})
+    for unit in units:
+        merged = {copy: {} for copy in ("0", "1", "2")}
+        cones = {copy: set() for copy in merged}
+        for group in unit["groups"]:
+            for copy in merged:
+                merged[copy].update(group["owners"][copy])
+            for bit in group["bits"]:
+                for number, copy in enumerate(bit["copies"]):
+                    cones[str(number)].update(copy["cells"], copy["clock_path"])
+        for copy in merged:
+            others = set().union(*(set(merged[other]) | cones[other] for other in merged if other != copy))
+            merged[copy] = {cell: owner for cell, owner in merged[copy].items()
+                            if cell not in others or owner["reason"] == "instance"}
+        for group in unit["groups"]:
+            group["owners"] = merged
+
     failures = []
     rows = []
     for group in report["groups"]:
