@@ -47,16 +47,63 @@ proc move_cell {inst x y} {
     place_inst -name [$inst getName] -location [list $left $bottom] -status PLACED
 }
 
-# Lane regions
+# Regions
 # The lane regions have done their work in global placement. Tree and repair buffers join
 # no region, and the legalizer keeps such cells out of one, up to hundreds of microns from
-# their loads, so the regions are removed before the tree is built.
-foreach region [$block getRegions] {
-    foreach group [$region getGroups] {
-        odb::dbGroup_destroy $group
+# their loads, so the regions are removed before the tree is built. The copy regions are
+# only lifted, for the tree here and for the repair behind it in post_cts.tcl, which sets
+# them up again with their members. With lock, the members are locked in place meanwhile.
+proc lift_regions {lock} {
+    set block [ord::get_db_block]
+    set lifted {}
+    foreach region [$block getRegions] {
+        set copy [string match *_copy?_region [$region getName]]
+        foreach group [$region getGroups] {
+            set members {}
+            set locked {}
+            foreach inst [$group getInsts] {
+                lappend members [$inst getName]
+                if {$copy && $lock && [$inst getPlacementStatus] eq "PLACED"} {
+                    $inst setPlacementStatus LOCKED
+                    lappend locked [$inst getName]
+                }
+            }
+            if {$copy} {
+                set box [lindex [$region getBoundaries] 0]
+                lappend lifted [list [$region getName] [$group getName] \
+                    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $members $locked]
+            }
+            odb::dbGroup_destroy $group
+        }
+        odb::dbRegion_destroy $region
     }
-    odb::dbRegion_destroy $region
+    return $lifted
 }
+
+proc restore_regions {lifted} {
+    set block [ord::get_db_block]
+    foreach entry $lifted {
+        lassign $entry region_name group_name box members locked
+        set region [odb::dbRegion_create $block $region_name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region {*}$box
+        set group [odb::dbGroup_create $region $group_name]
+        foreach name $members {
+            set inst [$block findInst $name]
+            if {$inst ne "NULL"} {
+                $group addInst $inst
+            }
+        }
+        foreach name $locked {
+            set inst [$block findInst $name]
+            if {$inst ne "NULL"} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+    }
+}
+
+set ::copy_regions_lifted [lift_regions 0]
 
 # Clock sources
 # The group muxes are found on the nets of the clock pads, the Johnson counter on the

@@ -64,6 +64,11 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# A cell that one triplicated copy alone holds and that lies near another copy joins its
+# copy's region before detailed placement, so the copies stay apart. The clock tree, global
+# route and ECO stages do the same for the cells that they add.
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/copy_buffers.tcl
+
 # Clock tree
 # The Liberty fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE = 8
@@ -83,4 +88,5 @@ export SETUP_SLACK_MARGIN = 0.0
 # Routing
 # Filler only, since decap cells break the Metal1 spacing rule (M1.b).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -178,7 +178,11 @@ report_worst_slack -min
 report_worst_slack -max
 set ends [report_hold $hold_corner $margin]
 set electrical [report_electrical $electrical_corners]
-if {[llength $ends] == 0 && [dict size $electrical] == 0} {
+
+# Copy cells near another copy
+source [file join [file dirname [info script]] copy_buffers.tcl]
+set regrouped $copy_buffers_changed
+if {[llength $ends] == 0 && [dict size $electrical] == 0 && [llength $regrouped] == 0} {
     puts "eco: nothing to repair"
     write_results
     exit
@@ -313,8 +317,14 @@ dict for {name fanout_limit} [electrical_nets $electrical] {
 puts "eco: [llength $resized] drivers resized, [llength $buffered] buffers inserted"
 report_electrical $electrical_corners
 
-# Legalisation of the new and resized cells alone
-set moved [concat $inserted $resized $buffered]
+# Legalisation of the new, resized and regrouped cells alone
+# The new cells of a copy join its group first, so that they are placed in its region.
+source [file join [file dirname [info script]] copy_buffers.tcl]
+lappend regrouped {*}$copy_buffers_changed
+foreach instance $regrouped {
+    lappend touched {*}[signal_nets $instance]
+}
+set moved [lsort -unique [concat $inserted $resized $buffered $regrouped]]
 set locked {}
 foreach instance [$block getInsts] {
     if {[lsearch -exact $moved $instance] < 0 && [$instance getPlacementStatus] eq "PLACED"} {

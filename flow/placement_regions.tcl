@@ -49,3 +49,5 @@ dict for {lane box} $lane_regions {
     }
     puts "lane $lane: $members cells in region $box"
 }
+
+source [file join [file dirname [info script]] copy_regions.tcl]

@@ -1,5 +1,12 @@
 # Timing repair on the built clock tree
 
+# Copy regions
+# The regions of the triplicated copies return after the tree, and the tree's buffers that
+# one copy alone holds join its group, so the legalizer moves them into its region.
+restore_regions $::copy_regions_lifted
+source [file join [file dirname [info script]] copy_buffers.tcl]
+detailed_placement
+
 proc mean_rise_arrival {pins} {
     set sum 0.0
     foreach pin $pins {
@@ -155,7 +162,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair
+# The copy regions are lifted again for the repair, with the copies' cells locked in place,
+# since the repair shortens no wire around a region. Then they return, and the cells that the
+# repair added to a copy join its group before legalization.
+set lifted [lift_regions 1]
 repair_timing_helper
+restore_regions $lifted
+source [file join [file dirname [info script]] copy_buffers.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
