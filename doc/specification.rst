@@ -897,13 +897,22 @@ copy's register. A track at grazing incidence can cross more than that; the dist
 double hit of two copies rare, not impossible.
 
 The layout holds it by placement regions. Before global placement, flow/copy_regions.tcl finds
-the cells of each copy instance by name, and the buffers and inverters that a copy's register
-alone drives by their connections, and gives each copy a region of its own, small and near the
-unit that it serves, with more than 40 um between the regions of one group. The nets from a
-copy's register to the voters are kept from repair, so no buffer is added on them outside the
-regions. The separation check (``make check-separation``, scripts/check_separation.py) finds
-each copy's cells by its cone, not by name, and measures the least distance between cells of
-two copies in the final DEF.
+the cells of each copy instance by name and gives each copy a region of its own, sized for
+the copy at half fill. The three configuration regions stand in a column west of the frame
+tables, the three self-test regions in the strip between the tables and the bank column, and
+the three framer regions in a row under the lower table, with 50 um between the regions of a
+unit (40 um and a row of margin on each side for the legalizer). Every stage that adds or
+moves cells then runs flow/copy_buffers.tcl: before detailed placement, after the clock tree
+and its repair, after global route and in the ECO. It finds the cells that one copy alone
+holds by their connections (buffers of its registers, leaves of the reset, scan-enable and
+clock trees), puts each that lies within 50 um of another copy into its copy's region, and the
+legalizer moves it there. The tree and the repair behind it run with the regions lifted, the
+copies' own cells locked in place, since the legalizer would otherwise keep their buffers out
+of the regions far from their loads. The separation check (``make check-separation``,
+scripts/check_separation.py) finds each copy's cells by its cone, not by name, and measures
+the least distance between cells of two copies in the final DEF. The three configuration
+groups share a copy instance and count as one unit there, so a reset buffer that two copies
+hold in different groups belongs to neither.
 
 Disagreement flags
 ~~~~~~~~~~~~~~~~~~
@@ -1015,17 +1024,22 @@ We weighed the mix against two fixes. Each fits in one cluster:
 A cluster builds the counter fix or one copy's share of the configuration bit.
 
 Twenty-eight clusters are shared out over the units in proportion to their cells, by largest
-remainder (lane 0 five, the other lanes four, each bank controller one, the frame table,
-output and control two each, and the core's own logic one), with centres found by k-means
-over each unit's cells. Eight more go where the logic lies farthest from those, mostly along
-the SRAMs' pins, where the banks' read registers sit, and near the pads. The stage first
+remainder (in release 2.2 four to each lane, one to each bank controller, two to the frame
+table and three each to output and control), with centres found by k-means over each unit's
+cells. Of eight more, up to five go onto the SRAMs' single control pins (the enables), pins
+within 150 um forming a group. The repair after the clock tree moves the inverters that
+drive those pins beside them, into the channels between the SRAMs of a pair, where
+placement left no logic and no cluster. The rest go where the logic lies farthest from the
+clusters before them. The stage first
 legalizes the placement, since global placement leaves some cells on blockages and macros,
-and chooses the centres from legal places. A centre is moved onto its nearest cell, so no
-cluster starts on an SRAM, its 5 um keep-out or a blockage, and a cluster that starts inside
-a lane's placement region joins that region's group, so detailed placement keeps it there.
-In the final layout (T5, and R8 with the same placement) every logic cell of the netlist lies
-within 425 um of a cluster's centre along the axes (the limit we hold it to is 450 um), and 99.9% within
-336 um. The buffers that repair adds along the long nets to the pads reach 645 um. The list
+and chooses the centres from legal places. A logic centre is moved onto its nearest cell, so
+no such cluster starts on an SRAM, its 5 um keep-out or a blockage. A centre on an SRAM pin
+starts on the keep-out, and detailed placement moves its spares onto the nearest free rows
+of the channel. A cluster that starts inside a placement region joins that region's group,
+so detailed placement keeps it there. In release 2.1's final layout R8 every logic cell of
+the netlist lay within 425 um of a cluster's centre along the axes (the limit we hold it to
+is 450 um), and the buffers that repair adds along the long nets to the pads within 645 um.
+The release 2.2 record gives its figures. The list
 of spares in the hand-off views (``doc/spare_cells.rst``) gives each cell's place and
 cluster.
 
@@ -1126,14 +1140,30 @@ of the protocol decisions. The table code is checked with every single and doubl
 ``buffer_secded_tb``, and the beat order and last-beat notice in ``buffer_serializer_tb``.
 The SPI bench (``ctrl_spi_tb``) counts exactly one core write strobe for each SPI write.
 
-Two more benches of the chip run in sign-off's mutant and coverage checks beside the
+Three more benches of the chip run in sign-off's mutant and coverage checks beside the
 top-level testbench. ``ijroc_status_tb`` reads ``BIST_STATUS`` and ``VOTE_STATUS`` after a
-clean self-test. ``ijroc_memory_tb`` watches the pins of the ten SRAMs. Every word written
-into a frame table SRAM must be a codeword of the table code, and a frame of 525 words on
-each lane sets bit 9 of the word count (data bit 19 of the pointer word). The lane bank
-reads must stay three words ahead of the output link as section Buffer and output says.
-Frames are then closed on every lane in test mode with ``scan_en`` low, and no SRAM may be
-enabled at a clock edge while ``test_mode`` is high.
+clean self-test, and ``VOTE_STATUS`` again after a frame with one region on every lane has
+left the output link. In that frame the framer waits in its entry state for each lane's
+table read, and its three copies must stay in step.
+
+``ijroc_memory_tb`` watches the pins of the ten SRAMs. Every word written into a frame
+table SRAM must be a codeword of the table code, and a frame of 525 words on each lane sets
+bit 9 of the word count (data bit 19 of the pointer word). The lane bank reads must stay
+three words ahead of the output link as section Buffer and output says. Frames are then
+closed on every lane in test mode with ``scan_en`` low, and no SRAM may be enabled at a
+clock edge while ``test_mode`` is high.
+
+``ijroc_order_tb`` runs the core clock at 17 ns, as the lane stress run does, with the
+design's assertions off, because regions then commit up to 15 cycles after their last byte.
+Every lane sends a region of 32 hits with the trailer of frame 0 right behind it, the
+trailers of eight empty frames, a record of two bytes, the trailer of frame 9 and then
+region B. The selector drains its queue more slowly than the link fills it, so B is selected
+while the trailer of frame 9 still waits behind the cut. That trailer leaves at the first
+cycle in which B could be decided, and only the region-wait rule holds B back. The bench
+decodes every output frame and checks the lane headers and data bits, so B must appear in
+frame 10 and the cut only as a dropped region of frame 9. At the design clock the queue is
+empty long before a region is selected (see Trailer rate), so the rule never decides alone
+there.
 
 Assertions in the RTL hold the commit latency, that a lane's write pointer never passes its
 release pointer, that no lane FIFO or close queue overflows, and that the framer gets a

@@ -35,8 +35,8 @@ set tie_pin(high) L_HI
 
 # Clusters and units
 # 28 clusters are shared out over the units in proportion to their cells, by largest
-# remainder, so a small unit may get none. The other 8 go where the logic lies farthest from those 28, which is mostly
-# along the SRAMs' pins, where each bank's output registers sit. 36 clusters of 17 spares
+# remainder, so a small unit may get none. Of the other 8, up to five go beside the SRAMs'
+# control pins and the rest where the logic lies farthest from the clusters before them. 36 clusters of 17 spares
 # make about 1% of release 2.0's 56,682 cells.
 set shared_count 28
 set cluster_count 36
@@ -235,6 +235,65 @@ foreach {unit pattern} $units {
         lappend centres [list $unit $x $y [region_group $block $x $y]]
     }
     puts [format "spare cells: %-12s %6d cells, %d clusters" $unit $size($unit) $clusters($unit)]
+}
+
+# SRAM control pins
+# Repair after the clock tree moves the cells that drive an SRAM's single control pins (its
+# enables) beside the pins, into the channel between the two SRAMs of a pair, where
+# placement left no logic. So centres first go onto such pins, pins within 150 um forming a
+# group, the group farthest from every centre first, up to five. Detailed placement moves the
+# spares off the SRAM's halo onto the nearest free rows of the channel.
+set pin_x {}
+set pin_y {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [string match {*\[*} $pin]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend pin_x [expr {double($x) / $dbu}]
+            lappend pin_y [expr {double($y) / $dbu}]
+        }
+    }
+}
+set pin_groups 5
+set served {}
+foreach x $pin_x {
+    lappend served 0
+}
+while {[llength $centres] < $cluster_count && $pin_groups > 0 && [lsearch $served 0] >= 0} {
+    set far -1
+    set far_gap -1.0
+    set index 0
+    foreach px $pin_x py $pin_y done $served {
+        if {!$done} {
+            set nearest 1e30
+            foreach centre $centres {
+                lassign $centre unit cx cy
+                set nearest [expr {min($nearest, abs($px - $cx) + abs($py - $cy))}]
+            }
+            if {$nearest > $far_gap} {
+                set far_gap $nearest
+                set far $index
+            }
+        }
+        incr index
+    }
+    set fx [lindex $pin_x $far]
+    set fy [lindex $pin_y $far]
+    lappend centres [list farthest $fx $fy [region_group $block $fx $fy]]
+    puts [format "spare cells: SRAM control pins %.0f um from a cluster at (%.1f, %.1f)" $far_gap $fx $fy]
+    set updated {}
+    foreach px $pin_x py $pin_y done $served {
+        lappend updated [expr {$done || abs($px - $fx) + abs($py - $fy) < 150.0}]
+    }
+    set served $updated
+    incr pin_groups -1
 }
 
 # Farthest logic
