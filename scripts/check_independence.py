@@ -26,8 +26,8 @@ REGISTER_SUFFIX = r"(?:_reg)?\[(\d+)\](?:_reg)?(?:\$\S*)?$"
 
 SEQUENTIAL_GROUPS = {"ff", "ff_bank", "latch", "latch_bank", "statetable", "memory"}
 
-# Bond pads carry no logic and have no Liberty view
-PHYSICAL_CELLS = {"bondpad_70x70"}
+# Bond pads and the pad ring's corner and filler cells carry no logic and have no Liberty view
+PHYSICAL_CELLS = re.compile(r"^(bondpad_70x70|sg13g2_Corner|sg13g2_Filler\d+)$")
 
 
 # Liberty
@@ -367,6 +367,8 @@ class Design:
         self.top_inputs = set()
 
     def add_cell(self, name, cell_type, pins):
+        if PHYSICAL_CELLS.match(cell_type):
+            return
         if cell_type in self.types:
             self.cell_names.append(name)
             self.cell_types.append(self.types[cell_type])
@@ -485,7 +487,7 @@ def read_def(path, design):
                     base = re.sub(r"\[\d+\]$", "", pin)
                     pins[instance][1].setdefault(base, []).append(net)
     for name, (cell_type, connected) in pins.items():
-        if cell_type in PHYSICAL_CELLS:
+        if PHYSICAL_CELLS.match(cell_type):
             continue
         cell = design.types.get(cell_type)
         if cell is not None:

@@ -122,6 +122,10 @@ def read_liberty(paths):
     return cells
 
 
+# Bond pads and the pad ring's corner and filler cells carry no logic and have no Liberty view
+PHYSICAL = re.compile(r"^(bondpad_70x70|sg13g2_Corner|sg13g2_Filler\d+)$")
+
+
 # Netlist
 # A bit of a declared bus is kept as "name [index]", so that it differs from an escaped name
 # that holds brackets.
@@ -140,7 +144,8 @@ class Netlist:
         text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
         text = re.sub(r"//[^\n]*", " ", text)
         self._read(TOKEN.findall(text))
-        unknown = sorted({cell["type"] for cell in self.cells.values()} - set(library))
+        unknown = sorted({cell["type"] for cell in self.cells.values()} - set(library)
+                         - {cell["type"] for cell in self.cells.values() if PHYSICAL.match(cell["type"])})
         if unknown:
             raise ValueError("cell types missing from the Liberty files: " + ", ".join(unknown))
 
