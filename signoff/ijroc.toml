@@ -31,8 +31,8 @@ figure = "macro_power_mw"
 [[goal]]
 figure = "pad_power_mw"
 
-# Self-test status: BIST_STATUS and VOTE_STATUS after a clean self-test, which the locked
-# bench does not read
+# Status registers: BIST_STATUS and VOTE_STATUS after a clean self-test and VOTE_STATUS after
+# a frame of traffic, which the locked bench does not read
 
 [[extra_bench]]
 top = "ijroc_status_tb"
@@ -47,4 +47,12 @@ timescale = "1ns/1ps"
 [[extra_bench]]
 top = "ijroc_memory_tb"
 files = ["tests/extra/ijroc_memory_tb.sv"]
+timescale = "1ns/1ps"
+
+# Region and trailer order with a 17 ns core clock, at which a region waits for the trailer
+# of the frame before it. The bench sets its own core clock and leaves +period_ns unused.
+
+[[extra_bench]]
+top = "ijroc_order_tb"
+files = ["tests/extra/ijroc_order_tb.sv"]
 timescale = "1ns/1ps"

@@ -1,4 +1,5 @@
-// Memory self-test status of the chip: BIST_STATUS and VOTE_STATUS after a clean March C- run
+// Status registers of the chip: BIST_STATUS and VOTE_STATUS after a clean March C- run and
+// after a frame of fault-free traffic
 `timescale 1ns/1ps
 
 module ijroc_status_tb;
@@ -10,14 +11,21 @@ module ijroc_status_tb;
     localparam real FRAME_GAP = 1000.0;
     localparam real START_PULSE = 100.0;
     localparam real BIST_LIMIT = 1000000.0;
+    localparam real FRAME_LIMIT = 20000.0;
     localparam real WATCHDOG = 3000000.0;
 
     localparam [6:0] ADDRESS_ID = 7'h00;
     localparam [6:0] ADDRESS_VOTE_STATUS = 7'h04;
     localparam [6:0] ADDRESS_BIST_STATUS = 7'h05;
+    localparam [6:0] ADDRESS_FRAMES_SENT = 7'h22;
 
     localparam [15:0] CHIP_ID = 16'h4A52;
     localparam [15:0] BIST_PASSED = 16'h0001;
+
+    // Frame 0 with one region a lane, an address list of 3 hits in one 56-bit word
+    localparam [7:0]  REGION_ADDRESS = 8'h5A;
+    localparam [7:0]  TRAFFIC_FRAME = 8'd0;
+    localparam int    FRAME_BEATS = 27;
 
     reg         core_clk = 1'b0;
     reg         link_clk = 1'b0;
@@ -189,6 +197,57 @@ module ijroc_status_tb;
         expect_register(ADDRESS_BIST_STATUS, BIST_PASSED, "BIST_STATUS again");
     endtask
 
+    // One byte on every sensor link, changed on the falling edge of link_clk
+    task automatic link_byte(input bit strobe, input [7:0] value);
+        @(negedge link_clk);
+        sensor_frame = {4{strobe}};
+        sensor_data = {4{value}};
+    endtask
+
+    // Beats on out_data, counted from the frame header once the traffic starts
+    integer beats = 0;
+    bit     beats_armed = 1'b0;
+    bit     header_seen = 1'b0;
+
+    always @(posedge link_clk) begin
+        if (beats_armed && out_valid === 1'b1) begin
+            if (!header_seen && out_data !== {8'hFA, TRAFFIC_FRAME}) begin
+                fail($sformatf("first beat %04h, expected the header of frame %0d", out_data, TRAFFIC_FRAME));
+            end
+            header_seen = 1'b1;
+            beats = beats + 1;
+        end
+    end
+
+    // A frame of fault-free traffic
+    // Every lane sends one region and the trailer of frame 0, and the frame must leave whole.
+    // While the framer waits for a lane's table entry, all three copies of its state must stay
+    // in step, so VOTE_STATUS still reads 0.
+    task automatic traffic_frame();
+        real started;
+        reg [15:0] value;
+        beats_armed = 1'b1;
+        link_byte(1'b1, REGION_ADDRESS);
+        for (integer index = 0; index < 32; index = index + 1) begin
+            link_byte(1'b1, (index == 0) ? 8'h05 : (index == 30) ? 8'h80 : 8'h00);
+        end
+        link_byte(1'b1, TRAFFIC_FRAME);
+        link_byte(1'b0, 8'h00);
+        started = $realtime;
+        while (beats < FRAME_BEATS && $realtime - started <= FRAME_LIMIT) begin
+            @(posedge link_clk);
+        end
+        repeat (20) @(posedge link_clk);
+        if (beats != FRAME_BEATS) begin
+            fail($sformatf("%0d beats on out_data, expected a frame of %0d", beats, FRAME_BEATS));
+        end
+        spi_read(ADDRESS_FRAMES_SENT, value);
+        if (value !== 16'd1) begin
+            fail($sformatf("FRAMES_SENT reads %04h after one frame", value));
+        end
+        expect_register(ADDRESS_VOTE_STATUS, 16'h0000, "VOTE_STATUS after a frame");
+    endtask
+
     initial begin
         if (!$value$plusargs("start=%s", start_mode)) begin
             start_mode = "edge";
@@ -228,6 +287,8 @@ module ijroc_status_tb;
         end
         expect_register(ADDRESS_BIST_STATUS, 16'h0000, "BIST_STATUS after a core reset");
         expect_register(ADDRESS_VOTE_STATUS, 16'h0000, "VOTE_STATUS after a core reset");
+
+        traffic_frame();
 
         if (failures == 0) begin
             $display("BENCH PASS");
