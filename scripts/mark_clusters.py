@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Mark the spare-cell clusters of a DEF on a picture of its whole die."""
+"""Mark the spare-cell clusters and the copies' placement regions of a DEF on a picture of its whole die."""
 
 import argparse
 import re
@@ -12,6 +12,8 @@ import numpy
 SPARE = re.compile(r"^spare_c(\d+)_")
 MARK_UM = 40.0
 COLOUR = (255, 255, 0, 255)
+REGION_COLOUR = (0, 255, 255, 255)
+COPY_REGION = re.compile(r"^\w+_copy\d_region$")
 
 
 def read_png(path):
@@ -106,6 +108,43 @@ def cluster_centres(path):
     return centres, [value / dbu for value in die]
 
 
+def copy_regions(path):
+    """Boxes of the triplicated copies' placement regions, in um."""
+    dbu = None
+    boxes = []
+    section = False
+    statement = []
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "UNITS":
+            dbu = float(words[3])
+        elif words[0] == "REGIONS":
+            section = True
+        elif words[:2] == ["END", "REGIONS"]:
+            break
+        elif section:
+            statement.extend(words)
+            if statement[-1] == ";":
+                if len(statement) > 1 and COPY_REGION.match(statement[1]):
+                    values = [float(value) / dbu for value in re.findall(r"-?\d+", " ".join(statement[2:]))]
+                    boxes.append(values[:4])
+                statement = []
+    return boxes
+
+
+def draw_box(picture, colour, left, top, right, bottom):
+    height, width = picture.shape[:2]
+    top, bottom = max(0, top), min(height - 1, bottom)
+    left, right = max(0, left), min(width - 1, right)
+    for thickness in range(2):
+        picture[max(0, top + thickness), left:right + 1] = colour
+        picture[min(height - 1, bottom - thickness), left:right + 1] = colour
+        picture[top:bottom + 1, max(0, left + thickness)] = colour
+        picture[top:bottom + 1, min(width - 1, right - thickness)] = colour
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
@@ -123,15 +162,14 @@ def main():
     for x, y in centres.values():
         column = int(round((x - die[0]) * scale_x))
         row = int(round((die[3] - y) * scale_y))
-        top, bottom = max(0, row - half), min(height - 1, row + half)
-        left, right = max(0, column - half), min(width - 1, column + half)
-        for thickness in range(2):
-            picture[max(0, top + thickness), left:right + 1] = colour
-            picture[min(height - 1, bottom - thickness), left:right + 1] = colour
-            picture[top:bottom + 1, max(0, left + thickness)] = colour
-            picture[top:bottom + 1, min(width - 1, right - thickness)] = colour
+        draw_box(picture, colour, column - half, row - half, column + half, row + half)
+    regions = copy_regions(arguments.def_path)
+    region_colour = numpy.array(REGION_COLOUR[:channels], dtype=numpy.uint8)
+    for x1, y1, x2, y2 in regions:
+        draw_box(picture, region_colour, int(round((x1 - die[0]) * scale_x)), int(round((die[3] - y2) * scale_y)),
+                 int(round((x2 - die[0]) * scale_x)), int(round((die[3] - y1) * scale_y)))
     write_png(arguments.output, picture)
-    print(f"marked {len(centres)} clusters on {arguments.output}")
+    print(f"marked {len(centres)} clusters and {len(regions)} copy regions on {arguments.output}")
 
 
 if __name__ == "__main__":
