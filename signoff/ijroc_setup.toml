@@ -171,7 +171,7 @@ reason = "SPI request held from before its toggle until the next frame, captured
 [[crossing]]
 scheme = "static"
 modes = ["func"]
-from = ["u_core.u_config_registers.g_copy[*].control_copy"]
+from = ["u_core.u_config_registers.g_copy[*].u_copy.control"]
 to = ["u_core.g_lane[*].u_enable_sync.stage"]
 reason = "lane enable bits change only by an SPI write, at most once a frame of 2.4 us, and stay for thousands of link cycles; the voter's output passes a two-flop synchronizer into the link domain"
 
