@@ -270,3 +270,44 @@ own count after detailed routing. Area is the standard-cell area.
      - 0
      - 1.09
      - ``release_2_1.rst``
+   * - T6 release 2.2, copy regions at placement only
+     - working tree on ``875ab5f``
+     - final DEF
+     - met (flow extraction)
+     - 0
+     - +0.058 (flow)
+     - 1,062 tracks
+     - 0
+     - 1.11
+     - ``release_2_2.rst``
+   * - T7 copy regions kept through every stage
+     - working tree on ``875ab5f``
+     - final DEF
+     - met (flow extraction)
+     - 0
+     - +0.065 (flow)
+     - 1,017 tracks
+     - 0
+     - 1.11
+     - ``release_2_2.rst``
+   * - T8 spare clusters on the SRAMs' control pins
+     - working tree on ``875ab5f``
+     - final DEF
+     - met (flow extraction)
+     - 0
+     - +0.069 (flow)
+     - -
+     - 0
+     - 1.11
+     - ``release_2_2.rst``
+   * - R9 release 2.2, grouping loop mended (S17 stopped on a stale crossing name, then S18
+       from a clean checkout)
+     - ``f4ebfd9``, ``0bb5940``
+     - GDS and views
+     - met
+     - 0
+     - +0.024
+     - 1,130 tracks on 688 edges
+     - 0
+     - 1.11
+     - ``release_2_2.rst``

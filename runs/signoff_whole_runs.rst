@@ -189,3 +189,40 @@ scan check (10,029 flip-flops in 16 chains, 108 unused spare flip-flops outside 
 shift simulation of all 16 chains in both simulators, and the 9 own checks, the spare check
 among them. The views include the spare list, equal to ``doc/spare_cells.rst`` but for its
 source line. ``runs/signoff.csv`` takes S16's figures.
+
+S17 was the first whole run of release 2.2, ``make signoff SIGNOFF_FLAGS=--record`` in a
+clean clone of ``fe8871d``. Its crossing check failed, 8 of 10::
+
+    FAIL  crossings    8 of 10 items passed
+            fail unlisted/func: 12 crossings with no [[crossing]] entry: u_core.u_config_registers.g_copy[2].u_copy.control[3] (core_clk) to u_core.g_lane[3].u_enable_sync.stage[0] (link_clk)
+            fail static/u_core.u_config_registers.g_copy[*].control_copy: ... matches no crossing
+
+The crossing list still named release 2.1's register for the lane enables. The run was
+stopped after its timing checks had passed, and ``0bb5940`` names the new register; the
+crossing check then passed 10 of 10 on the same layout.
+
+S18 is the release run of release 2.2: ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+clone of ``0bb5940``, followed by ``make views VIEWS_SPEF_FROM=build/signoff/ijroc/parasitics``,
+56 minutes in all. It built layout R9, whose final DEF (sha256 ``8c9a7877...``) is the one
+the working tree built; its GDS has sha256 ``de356b4b...``. It ended in SIGNOFF OPEN, with 27
+checks passing and only the routing check's ``tool:`` row open; the lock check had nothing to
+compare in the clean clone (it passes in the working tree)::
+
+    OPEN  routing      5 of 6 items passed (top_layer: 67 nets above Metal5, the bond pads)
+    PASS  mutants      2 of 2 items passed (96.7 %, 29 of 30, control 85%)
+    PASS  coverage     3 of 3 items passed (lines 98.836 %, branches 97.581 %)
+    PASS  crossings    10 of 10 items passed
+    PASS  drc          3 of 3 items passed (density)
+    PASS  lvs          21 of 21 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  goals        4 of 4 items passed (core_power_mw 27.36, at most 39.8)
+    figures: power_mw=45.083 core_power_mw=27.36 hold_slack_ns=0.023712 utilisation_pct=54.29
+             synth_cells=47680 placed_cells=59227 ir_drop_pct=0.2444
+
+The own steps passed: the synthesized netlist against the release 1.1 RTL (EQUIVALENT), the
+scan check (10,029 flip-flops in 16 chains, 108 unused spare flip-flops outside them), the
+shift simulation of all 16 chains in both simulators, and the 12 own checks, with the new
+independence, separation and fault-injection checks among them. The views include the spare
+list, equal to ``doc/spare_cells.rst`` but for its source line. ``runs/signoff.csv`` takes
+S18's figures.
+
