@@ -250,11 +250,12 @@ before that RTL was committed.
        the independence the specification claims. The plan's configuration-bit example
        built on per-copy voters that do not exist.
      - serious
-     - None in release 2.1, whose functional netlist must stay release 2.0's. The
-       specification (section Triplication) now says what the netlist holds, the example
-       follows the shared structure, and the weakness is listed in the README until the
-       next netlist change keeps each copy's logic apart.
-     - reading of the synthesized netlist; no test injects a transient into a shared cone
+     - None in release 2.1, whose functional netlist must stay release 2.0's. Release 2.2
+       keeps each copy's voter, next-state logic, gate and enable in a kept module of its
+       own and places the copies 40 um apart (specification, section Triplication; review
+       rows R39 to R47).
+     - ``make check-independence`` (fails on all 79 bits of release 2.1's netlists, passes
+       on release 2.2's), ``make fault-injection``, ``make triplication-release-2.1``
    * - R27
      - The own clock and scan checks failed any spare flip-flop that is not tied low, so a
        spare used by a metal-only change would fail them by name.
