@@ -352,6 +352,9 @@ in the working tree (3 of 3). The own steps passed: equivalence with release 1.1
 the shift simulation of all 16 chains in both simulators, and all 12 own checks, among them
 the independence, separation and fault-injection checks.
 
+The landing checks (``.ci/run`` with an empty HOME) passed 10 of 10 in clean clones of
+``fe8871d`` (1,057 s) and ``287c1db`` (890 s), the triplication piece among them (26 s).
+
 What was not run: the kit's DRC with its extra and recommended rules on R9's GDS (about
 three and a half hours; sign-off's DRC with density passed), and the fault injection in the
 two-state simulator.
