@@ -269,9 +269,11 @@ The lanes keep these rules:
 * One frame is in flight at a time. The words of S are freed only after the last beat of
   S has left ``out_data``. The framer then clears the valid bits of S's table entries, and
   only after that does S become S + 1, which moves the window and lets S + 1 start.
-* A single-bit error in a frame table entry is corrected and counted nowhere. An
-  uncorrectable entry makes that lane missing in its frame, and the lane keeps the frame's
-  words until the next ``core_rst_n``, because their count cannot be trusted.
+* A single-bit error in a frame table word is corrected. An uncorrectable entry makes that
+  lane missing in its frame, and the lane keeps the frame's words until the next
+  ``core_rst_n``, because their count cannot be trusted. While ``CONTROL`` bit 4 is set,
+  each entry that the framer reads is counted by its outcome (section Table error counts).
+  With the bit clear, as after reset, table errors are counted nowhere, as in release 2.2.
 
 Frames are known by their 8-bit number alone. Empty frames can be closed faster than the
 output link sends them, and a lane that runs a whole turn of 256 frames ahead of S may
@@ -378,7 +380,8 @@ Registers
      - ``CONTROL``
      - RW
      - 0x000F
-     - bits 3:0 lane enable. Bits 15:4 read 0, and a write to them has no effect.
+     - bits 3:0 lane enable, bit 4 count frame table errors (release 2.3). Bits 15:5 read
+       0, and a write to them has no effect.
    * - 0x02
      - ``TIMEOUT``
      - RW
@@ -439,12 +442,14 @@ Registers
      - ``ECC_CORRECTED``
      - RC
      - 0
-     - words corrected on read
+     - words corrected on read, and frame table entries corrected on read while
+       ``CONTROL`` bit 4 is set
    * - 0x21
      - ``ECC_UNCORRECTABLE``
      - RC
      - 0
-     - words with an uncorrectable error
+     - words with an uncorrectable error, and frame table entries with one while
+       ``CONTROL`` bit 4 is set
    * - 0x22
      - ``FRAMES_SENT``
      - RC
@@ -468,12 +473,44 @@ When requests meet on one register in one core cycle, the outcome is fixed:
      - the written value stands
    * - a lane's word write and the framer's read of the same bank
      - the write goes first and the read is retried in the next cycle
+   * - a word error and a frame table error of the same kind (release 2.3)
+     - counted once
    * - closing writes of several lanes to the frame table
      - taken one at a time with the lanes in turn, ahead of the framer's table read, which
        waits
 
 The configuration registers (``CONTROL``, ``TIMEOUT``, ``ECC_INJECT``) are held in three
 copies, each with its own voter.
+
+Table error counts
+~~~~~~~~~~~~~~~~~~
+
+Release 2.3 counts the errors of the frame table beside those of the lane words, so that a
+beam test sees the tables being hit. A table entry is the pair of words at one index, one in
+the pointer table and one in the count table, and the framer reads both at once. While
+``CONTROL`` bit 4 is set, each entry read adds one to a counter by its outcome:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pointer word and count word
+     - Counted in
+   * - both without error
+     - nothing
+   * - one or both corrected, neither uncorrectable
+     - ``ECC_CORRECTED``
+   * - one or both uncorrectable
+     - ``ECC_UNCORRECTABLE``
+
+The bit is sampled in the core cycle in which the entry's read data returns. The framer
+reads the entry of each lane that wrote one once each time it starts to send the frame. A
+stored error is therefore counted once per send, again when a link reset makes the frame go
+out a second time, and no more once the frame is released and the entry is rewritten for a
+later frame. An error in an entry that the framer never reads, such as that of a frame
+closed as missing, is not counted. The counters keep their 16 bits, saturation and clear by
+write. A lane word error and a table error of the same kind in the same core cycle add one,
+not two, and the write that clears the counter still wins over both. The frame trailer's
+per-frame counts stay those of the lane words alone.
 
 Frame status
 ~~~~~~~~~~~~
