@@ -1,4 +1,4 @@
-// One copy of the triplicated configuration: CONTROL, TIMEOUT and ECC_INJECT. The copy
+// One copy of the triplicated configuration: CONTROL (5 bits), TIMEOUT and ECC_INJECT. The copy
 // decodes the SPI write itself and otherwise reloads from its own voters, and its clock gate
 // opens on a write, on the injection's clear or on a disagreement seen by its own voters.
 module config_copy (
@@ -9,13 +9,13 @@ module config_copy (
     input  wire [6:0]  command_address,
     input  wire [15:0] command_data,
     input  wire        ecc_inject_done,
-    input  wire [11:0] control_copies,
+    input  wire [14:0] control_copies,
     input  wire [47:0] timeout_copies,
     input  wire [47:0] ecc_inject_copies,
-    output reg  [3:0]  control,
+    output reg  [4:0]  control,
     output reg  [15:0] timeout,
     output reg  [15:0] ecc_inject,
-    output wire [3:0]  control_voted,
+    output wire [4:0]  control_voted,
     output wire [15:0] timeout_voted,
     output wire [15:0] ecc_inject_voted,
     output wire        control_disagree,
@@ -27,7 +27,7 @@ module config_copy (
     localparam [6:0] ADDRESS_TIMEOUT = 7'h02;
     localparam [6:0] ADDRESS_ECC_INJECT = 7'h03;
 
-    localparam [3:0] CONTROL_RESET = 4'hF;
+    localparam [4:0] CONTROL_RESET = 5'h0F;
     localparam [15:0] TIMEOUT_RESET = 16'h1000;
     localparam [15:0] ECC_INJECT_RESET = 16'h0000;
 
@@ -38,11 +38,11 @@ module config_copy (
 
     // Voters
     tmr_voter #(
-        .WIDTH (4)
+        .WIDTH (5)
     ) u_control_voter (
-        .copy_0   (control_copies[3:0]),
-        .copy_1   (control_copies[7:4]),
-        .copy_2   (control_copies[11:8]),
+        .copy_0   (control_copies[4:0]),
+        .copy_1   (control_copies[9:5]),
+        .copy_2   (control_copies[14:10]),
         .voted    (control_voted),
         .disagree (control_disagree)
     );
@@ -90,7 +90,7 @@ module config_copy (
             ecc_inject <= ECC_INJECT_RESET;
         end else begin
             if (control_write) begin
-                control <= command_data[3:0];
+                control <= command_data[4:0];
             end else begin
                 control <= control_voted;
             end

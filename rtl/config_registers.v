@@ -19,6 +19,9 @@ module config_registers (
     input  wire [3:0]  frame_lost,
     input  wire        ecc_corrected,
     input  wire        ecc_uncorrectable,
+    input  wire        table_read_valid,
+    input  wire        table_read_corrected,
+    input  wire        table_read_error,
     input  wire        frame_sent,
     input  wire        framer_vote_disagree,
     input  wire        bist_vote_disagree,
@@ -71,7 +74,10 @@ module config_registers (
     wire [4:0]              vote_clear;
     reg  [15:0]             read_value;
 
-    wire [11:0] control_copies;
+    wire [14:0] control_copies;
+    wire        table_count;
+    wire        table_corrected;
+    wire        table_uncorrectable;
     wire [47:0] timeout_copies;
     wire [47:0] ecc_inject_copies;
     wire [2:0]  control_disagree;
@@ -138,7 +144,7 @@ module config_registers (
     genvar copy;
     generate
         for (copy = 0; copy < 3; copy = copy + 1) begin : g_copy
-            wire [3:0]  control_voted;
+            wire [4:0]  control_voted;
             wire [15:0] timeout_voted;
             wire [15:0] ecc_inject_voted;
 
@@ -153,7 +159,7 @@ module config_registers (
                 .control_copies      (control_copies),
                 .timeout_copies      (timeout_copies),
                 .ecc_inject_copies   (ecc_inject_copies),
-                .control             (control_copies[copy*4 +: 4]),
+                .control             (control_copies[copy*5 +: 5]),
                 .timeout             (timeout_copies[copy*16 +: 16]),
                 .ecc_inject          (ecc_inject_copies[copy*16 +: 16]),
                 .control_voted       (control_voted),
@@ -166,7 +172,8 @@ module config_registers (
 
             // Copy 0's voter drives the design
             if (copy == 0) begin : g_output
-                assign lane_enable = control_voted;
+                assign lane_enable = control_voted[3:0];
+                assign table_count = control_voted[4];
                 assign timeout = timeout_voted;
                 assign ecc_inject = ecc_inject_voted;
             end
@@ -191,12 +198,19 @@ module config_registers (
         end
     end
 
-    // Event pulses, registered once near the counters
+    // Frame table events, counted while CONTROL bit 4 is set. Each table read returns one
+    // entry, and its outcome stands beside the read data for the cycle of read_valid.
+    assign table_corrected = table_count & table_read_valid & table_read_corrected;
+    assign table_uncorrectable = table_count & table_read_valid & table_read_error;
+
+    // Event pulses, registered once near the counters. A table event in the same cycle as a
+    // lane word event of the same kind counts once.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             event_pulse <= {COUNTERS{1'b0}};
         end else begin
-            event_pulse <= {frame_sent, ecc_uncorrectable, ecc_corrected, frame_lost,
+            event_pulse <= {frame_sent, ecc_uncorrectable | table_uncorrectable,
+                            ecc_corrected | table_corrected, frame_lost,
                             framing_error, region_dropped, region_accepted};
         end
     end
@@ -244,7 +258,7 @@ module config_registers (
         read_value = 16'd0;
         case (command_address)
             ADDRESS_ID: read_value = CHIP_ID;
-            ADDRESS_CONTROL: read_value = {12'd0, lane_enable};
+            ADDRESS_CONTROL: read_value = {11'd0, table_count, lane_enable};
             ADDRESS_TIMEOUT: read_value = timeout;
             ADDRESS_ECC_INJECT: read_value = ecc_inject;
             ADDRESS_VOTE_STATUS: read_value = {11'd0, vote_status};

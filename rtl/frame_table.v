@@ -24,6 +24,7 @@ module frame_table (
     output reg  [23:0] read_pointer_word,
     output reg  [23:0] read_count_word,
     output reg         read_error,
+    output reg         read_corrected,
     input  wire        invalidate,
     input  wire [5:0]  invalidate_frame,
 
@@ -69,6 +70,8 @@ module frame_table (
     reg  [31:0]  count_dout;
     wire [23:0]  pointer_decoded;
     wire [23:0]  count_decoded;
+    wire         pointer_corrected;
+    wire         count_corrected;
     wire         pointer_uncorrectable;
     wire         count_uncorrectable;
 
@@ -269,14 +272,14 @@ module frame_table (
     secded_decode_30 u_pointer_decode (
         .word          (pointer_dout),
         .data          (pointer_decoded),
-        .corrected     (),
+        .corrected     (pointer_corrected),
         .uncorrectable (pointer_uncorrectable)
     );
 
     secded_decode_30 u_count_decode (
         .word          (count_dout),
         .data          (count_decoded),
-        .corrected     (),
+        .corrected     (count_corrected),
         .uncorrectable (count_uncorrectable)
     );
 
@@ -309,10 +312,14 @@ module frame_table (
             read_pointer_word <= 24'd0;
             read_count_word <= 24'd0;
             read_error <= 1'b0;
+            read_corrected <= 1'b0;
         end else if (read_stage_3) begin
             read_pointer_word <= pointer_decoded;
             read_count_word <= count_decoded;
             read_error <= pointer_uncorrectable | count_uncorrectable;
+            // An entry is corrected when a word was and neither is uncorrectable
+            read_corrected <= (pointer_corrected | count_corrected)
+                              & ~(pointer_uncorrectable | count_uncorrectable);
         end
     end
 

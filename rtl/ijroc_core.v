@@ -93,6 +93,7 @@ module ijroc_core (
     wire [23:0]  table_pointer_word;
     wire [23:0]  table_count_word;
     wire         table_read_error;
+    wire         table_read_corrected;
     wire         table_invalidate;
     wire         beat_valid;
     wire [15:0]  beat_data;
@@ -265,6 +266,7 @@ module ijroc_core (
         .read_pointer_word  (table_pointer_word),
         .read_count_word    (table_count_word),
         .read_error         (table_read_error),
+        .read_corrected     (table_read_corrected),
         .invalidate         (table_invalidate),
         .invalidate_frame   (send_frame[5:0]),
         .bist_select        (bist_select[4]),
@@ -371,6 +373,9 @@ module ijroc_core (
         .frame_lost           (frame_lost),
         .ecc_corrected        (ecc_corrected),
         .ecc_uncorrectable    (ecc_uncorrectable),
+        .table_read_valid     (table_read_valid),
+        .table_read_corrected (table_read_corrected),
+        .table_read_error     (table_read_error),
         .frame_sent           (frame_sent),
         .framer_vote_disagree (framer_vote_disagree),
         .bist_vote_disagree   (bist_vote_disagree),
