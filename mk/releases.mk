@@ -15,9 +15,14 @@ RELEASE_2_0_SHA256 := 3126d7edbfeedd0e955ce2bc40744e25d5ed637194f1131a46c268c5f9
 RELEASE_2_1_COMMIT := 4f0abd6
 RELEASE_2_1_SHA256 := 299ac51901ef3e48747e8fbe8c51acce60cd2e34dcd4763149582e423f06a2e5
 
+# Commit of release 2.2, and the sha256 of its final DEF
+RELEASE_2_2_COMMIT := 0bb5940
+RELEASE_2_2_SHA256 := 8c9a7877b2376410b68787ecea188f1e42879091603db81ff139d0b175b49e23
+
 RELEASE_TREE := $(PROJECT_DIR)/build/release-$(RELEASE_COMMIT)
 RELEASE_2_0_TREE := $(PROJECT_DIR)/build/release-$(RELEASE_2_0_COMMIT)
 RELEASE_2_1_TREE := $(PROJECT_DIR)/build/release-$(RELEASE_2_1_COMMIT)
+RELEASE_2_2_TREE := $(PROJECT_DIR)/build/release-$(RELEASE_2_2_COMMIT)
 
 # Layout runs repeat exactly only at the thread count they were recorded with, which was 8.
 RELEASE_CORES := 8
@@ -30,9 +35,9 @@ RELEASE_MAKE_IN = env -u SIMULATE -u ACTIVITY_SIMULATE -u SIMULATE_RANDOM \
 	$(MAKE) -C $(1) NUM_CORES=$(RELEASE_CORES)
 RELEASE_MAKE = $(call RELEASE_MAKE_IN,$(RELEASE_TREE))
 
-.PHONY: release-export release-2.0-export release-2.1-export release-1.0 release-1.1 \
-	release-2.0 release-2.1 release-1.0-signoff release-1.1-signoff release-2.0-signoff \
-	release-2.1-signoff
+.PHONY: release-export release-2.0-export release-2.1-export release-2.2-export release-1.0 \
+	release-1.1 release-2.0 release-2.1 release-2.2 release-1.0-signoff release-1.1-signoff \
+	release-2.0-signoff release-2.1-signoff release-2.2-signoff
 
 # Export of a commit into a tree with a build folder of its own
 define export_commit
@@ -51,6 +56,9 @@ release-2.0-export:
 
 release-2.1-export:
 	$(call export_commit,$(RELEASE_2_1_COMMIT),$(RELEASE_2_1_TREE))
+
+release-2.2-export:
+	$(call export_commit,$(RELEASE_2_2_COMMIT),$(RELEASE_2_2_TREE))
 
 # Both releases build in the one export, so release 1.1 follows release 1.0 when both are
 # asked for, also under -j.
@@ -89,6 +97,20 @@ release-2.1: release-2.1-export
 	$(call RELEASE_MAKE_IN,$(RELEASE_2_1_TREE)) gds final-def
 	$(call check_sha256,$(RELEASE_2_1_TREE)/build/flow/ijroc.def,$(RELEASE_2_1_SHA256))
 
+# Release 2.2: the triplicated copies kept apart, to GDS and its final DEF. Release 2.3 is a
+# metal-only change on this layout.
+release-2.2: release-2.2-export
+	$(call RELEASE_MAKE_IN,$(RELEASE_2_2_TREE)) gds final-def
+	$(call check_sha256,$(RELEASE_2_2_TREE)/build/flow/ijroc.def,$(RELEASE_2_2_SHA256))
+
+# Release 2.2's final DEF alone, the start of release 2.3's change, built once in its export
+RELEASE_2_2_DEF := $(RELEASE_2_2_TREE)/build/flow/ijroc.def
+
+$(RELEASE_2_2_DEF):
+	$(call export_commit,$(RELEASE_2_2_COMMIT),$(RELEASE_2_2_TREE))
+	$(call RELEASE_MAKE_IN,$(RELEASE_2_2_TREE)) final-def
+	$(call check_sha256,$@,$(RELEASE_2_2_SHA256))
+
 # Whole sign-off of each release in the export, outside CI
 release-1.0-signoff: release-export
 	$(RELEASE_MAKE) signoff
@@ -101,6 +123,9 @@ release-2.0-signoff: release-2.0-export
 
 release-2.1-signoff: release-2.1-export
 	$(call RELEASE_MAKE_IN,$(RELEASE_2_1_TREE)) signoff
+
+release-2.2-signoff: release-2.2-export
+	$(call RELEASE_MAKE_IN,$(RELEASE_2_2_TREE)) signoff
 
 # Release 2.1's synthesized netlist, on which both the independence check and the fault
 # injection at a shared cell must fail, since its copies share their next-state logic
