@@ -502,7 +502,7 @@ the pointer table and one in the count table, and the framer reads both at once.
    * - one or both uncorrectable
      - ``ECC_UNCORRECTABLE``
 
-The bit is sampled in the core cycle in which the entry's read data returns. The framer
+The bit is sampled in the core cycle in which the entry is decoded, the cycle before the framer takes it. The framer
 reads the entry of each lane that wrote one once each time it starts to send the frame. A
 stored error is therefore counted once per send, again when a link reset makes the frame go
 out a second time, and no more once the frame is released and the entry is rewritten for a

@@ -19,9 +19,6 @@ module config_registers (
     input  wire [3:0]  frame_lost,
     input  wire        ecc_corrected,
     input  wire        ecc_uncorrectable,
-    input  wire        table_read_valid,
-    input  wire        table_read_corrected,
-    input  wire        table_read_error,
     input  wire        frame_sent,
     input  wire        framer_vote_disagree,
     input  wire        bist_vote_disagree,
@@ -34,7 +31,8 @@ module config_registers (
     input  wire        ecc_inject_done,
     output wire [3:0]  lane_enable,
     output wire [15:0] timeout,
-    output wire [15:0] ecc_inject
+    output wire [15:0] ecc_inject,
+    output wire        table_count
 );
 
     localparam COUNTERS = 19;
@@ -75,9 +73,6 @@ module config_registers (
     reg  [15:0]             read_value;
 
     wire [14:0] control_copies;
-    wire        table_count;
-    wire        table_corrected;
-    wire        table_uncorrectable;
     wire [47:0] timeout_copies;
     wire [47:0] ecc_inject_copies;
     wire [2:0]  control_disagree;
@@ -198,19 +193,12 @@ module config_registers (
         end
     end
 
-    // Frame table events, counted while CONTROL bit 4 is set. Each table read returns one
-    // entry, and its outcome stands beside the read data for the cycle of read_valid.
-    assign table_corrected = table_count & table_read_valid & table_read_corrected;
-    assign table_uncorrectable = table_count & table_read_valid & table_read_error;
-
-    // Event pulses, registered once near the counters. A table event in the same cycle as a
-    // lane word event of the same kind counts once.
+    // Event pulses, registered once near the counters
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             event_pulse <= {COUNTERS{1'b0}};
         end else begin
-            event_pulse <= {frame_sent, ecc_uncorrectable | table_uncorrectable,
-                            ecc_corrected | table_corrected, frame_lost,
+            event_pulse <= {frame_sent, ecc_uncorrectable, ecc_corrected, frame_lost,
                             framing_error, region_dropped, region_accepted};
         end
     end

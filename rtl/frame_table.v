@@ -24,7 +24,8 @@ module frame_table (
     output reg  [23:0] read_pointer_word,
     output reg  [23:0] read_count_word,
     output reg         read_error,
-    output reg         read_corrected,
+    output wire        decode_corrected,
+    output wire        decode_uncorrectable,
     input  wire        invalidate,
     input  wire [5:0]  invalidate_frame,
 
@@ -283,6 +284,12 @@ module frame_table (
         .uncorrectable (count_uncorrectable)
     );
 
+    // Outcome of the entry being decoded, for the error counters. An entry is corrected when
+    // a word was and neither is uncorrectable.
+    assign decode_corrected = read_stage_3 & (pointer_corrected | count_corrected)
+                              & ~(pointer_uncorrectable | count_uncorrectable);
+    assign decode_uncorrectable = read_stage_3 & (pointer_uncorrectable | count_uncorrectable);
+
     // Read return, four cycles after the grant
     wire return_clk;
 
@@ -312,14 +319,10 @@ module frame_table (
             read_pointer_word <= 24'd0;
             read_count_word <= 24'd0;
             read_error <= 1'b0;
-            read_corrected <= 1'b0;
         end else if (read_stage_3) begin
             read_pointer_word <= pointer_decoded;
             read_count_word <= count_decoded;
             read_error <= pointer_uncorrectable | count_uncorrectable;
-            // An entry is corrected when a word was and neither is uncorrectable
-            read_corrected <= (pointer_corrected | count_corrected)
-                              & ~(pointer_uncorrectable | count_uncorrectable);
         end
     end
 

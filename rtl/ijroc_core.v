@@ -93,7 +93,9 @@ module ijroc_core (
     wire [23:0]  table_pointer_word;
     wire [23:0]  table_count_word;
     wire         table_read_error;
-    wire         table_read_corrected;
+    wire         table_decode_corrected;
+    wire         table_decode_uncorrectable;
+    wire         table_count;
     wire         table_invalidate;
     wire         beat_valid;
     wire [15:0]  beat_data;
@@ -266,7 +268,8 @@ module ijroc_core (
         .read_pointer_word  (table_pointer_word),
         .read_count_word    (table_count_word),
         .read_error         (table_read_error),
-        .read_corrected     (table_read_corrected),
+        .decode_corrected   (table_decode_corrected),
+        .decode_uncorrectable (table_decode_uncorrectable),
         .invalidate         (table_invalidate),
         .invalidate_frame   (send_frame[5:0]),
         .bist_select        (bist_select[4]),
@@ -308,6 +311,9 @@ module ijroc_core (
         .table_pointer_word (table_pointer_word),
         .table_count_word   (table_count_word),
         .table_read_error   (table_read_error),
+        .table_count        (table_count),
+        .table_decode_corrected (table_decode_corrected),
+        .table_decode_uncorrectable (table_decode_uncorrectable),
         .table_invalidate   (table_invalidate),
         .beat_valid         (beat_valid),
         .beat_data          (beat_data),
@@ -373,9 +379,6 @@ module ijroc_core (
         .frame_lost           (frame_lost),
         .ecc_corrected        (ecc_corrected),
         .ecc_uncorrectable    (ecc_uncorrectable),
-        .table_read_valid     (table_read_valid),
-        .table_read_corrected (table_read_corrected),
-        .table_read_error     (table_read_error),
         .frame_sent           (frame_sent),
         .framer_vote_disagree (framer_vote_disagree),
         .bist_vote_disagree   (bist_vote_disagree),
@@ -386,6 +389,7 @@ module ijroc_core (
         .send_busy            (send_busy),
         .expected_frame       (expected_frame),
         .ecc_inject_done      (|lane_inject_done),
+        .table_count          (table_count),
         .lane_enable          (lane_enable),
         .timeout              (timeout),
         .ecc_inject           (ecc_inject)

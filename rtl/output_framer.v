@@ -35,6 +35,9 @@ module output_framer (
     input  wire [23:0]  table_pointer_word,
     input  wire [23:0]  table_count_word,
     input  wire         table_read_error,
+    input  wire         table_count,
+    input  wire         table_decode_corrected,
+    input  wire         table_decode_uncorrectable,
     output wire         table_invalidate,
 
     // Output link
@@ -525,8 +528,11 @@ module output_framer (
             ecc_corrected <= 1'b0;
             ecc_uncorrectable <= 1'b0;
         end else begin
-            ecc_corrected <= word_push & decoded_corrected;
-            ecc_uncorrectable <= word_push & decoded_uncorrectable;
+            // A table entry's error, counted while CONTROL bit 4 is set, joins the word's
+            ecc_corrected <= (word_push & decoded_corrected)
+                             | (table_count & table_decode_corrected);
+            ecc_uncorrectable <= (word_push & decoded_uncorrectable)
+                                 | (table_count & table_decode_uncorrectable);
         end
     end
 
