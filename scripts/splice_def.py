@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+"""Put the routed wires of the changed nets into the patched DEF of a metal-only change.
+
+The patched DEF holds the new connections, the changed nets without wires and every other
+net with its wires as before. The routing session's DEF holds the changed nets routed. Only
+the changed nets' entries are taken from it, so no other net's wires can differ.
+"""
+
+import argparse
+import re
+import sys
+
+
+def split_nets(text):
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    header_end = text.index("\n", start + 1)
+    body = text[header_end + 1:end + 1]
+    entries = re.split(r"(?m)^(?=\s*- )", body)
+    named = {}
+    order = []
+    for entry in entries:
+        if not entry.strip():
+            continue
+        name = entry.split()[1]
+        named[name] = entry
+        order.append(name)
+    return text[:start + 1], text[start + 1:header_end + 1], order, named, text[end + 1:]
+
+
+def vias(text):
+    start = text.index("\nVIAS ")
+    end = text.index("\nEND VIAS", start)
+    return text[start:end]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--patched", required=True)
+    parser.add_argument("--routed", required=True)
+    parser.add_argument("--nets", required=True, help="names of the changed nets, one a line")
+    parser.add_argument("--drc", required=True, help="the router's report of what it left")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    patched = open(args.patched).read()
+    routed = open(args.routed).read()
+    changed = [line.strip() for line in open(args.nets) if line.strip()]
+
+    # The report also lists faults among the held wires, which the session drew from their
+    # shapes and which go back unchanged. A fault that names a changed net stops the splice.
+    report = open(args.drc).read()
+    faults = re.findall(r"violation type: (.*?)\n\s*srcs: (.*?)\n\s*bbox = (.*?)\n", report)
+    if report.strip() and not faults:
+        sys.exit(f"FAIL: cannot read {args.drc}")
+    names = set(changed)
+    bad = [f for f in faults if any(src.split(":", 1)[-1] in names for src in f[1].split())]
+    for kind, sources, box in bad:
+        print(f"FAIL: {kind} of {sources} at {box}")
+    if bad:
+        sys.exit(1)
+    print(f"{len(faults)} faults left among the held wires, none on a changed net")
+
+    if vias(patched) != vias(routed):
+        sys.exit("FAIL: the routing session added vias; the splice takes only net entries")
+
+    head, count_line, order, entries, tail = split_nets(patched)
+    _, _, _, routed_entries, _ = split_nets(routed)
+    unrouted = []
+    for name in changed:
+        if name not in entries or name not in routed_entries:
+            sys.exit(f"FAIL: net {name} is missing from one of the DEFs")
+        entry = routed_entries[name]
+        if "+ ROUTED" not in entry and len(re.findall(r"\( \S+ \S+ \)", entry.split("+")[0])) > 1:
+            unrouted.append(name)
+        entries[name] = entry
+    if unrouted:
+        sys.exit(f"FAIL: {len(unrouted)} changed nets are not routed: {' '.join(unrouted[:10])}")
+
+    with open(args.output, "w") as out:
+        out.write(head)
+        out.write(count_line)
+        for name in order:
+            out.write(entries[name])
+        out.write(tail)
+    print(f"spliced {len(changed)} routed nets into {len(order)}")
+
+
+if __name__ == "__main__":
+    main()
