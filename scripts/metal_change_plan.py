@@ -41,13 +41,21 @@ READ_STAGE_3 = f"{TABLE}.read_stage_3"
 ECC_CORRECTED = f"{FRAMER}.ecc_corrected$_DFF_PN0_"
 ECC_UNCORRECTABLE = f"{FRAMER}.ecc_uncorrectable$_DFF_PN0_"
 
-# Shift group and chain of each copy's register. Chains 13 to 15 of group 3 hold 626
-# flip-flops and the others 627: copy 2 joins chain 14 on a group 3 leaf, copy 1 the group 2
-# part of chain 15, and copy 0 chain 11, which hands one flip-flop to chain 15. Chain 15 then
-# hands one to chain 14, and chain 14 one to chain 13, so every chain ends at 627.
-COPY_GROUP = {0: 2, 1: 2, 2: 3}
-COPY_CHAIN = {0: 11, 1: 15, 2: 14}
-SCAN_MOVES = [(11, 15, 2), (15, 14, 3), (14, 13, 3)]
+# Clock, shift group and chain of each copy's register. A copy reloads its own vote every
+# cycle, so its register may run on a free leaf of any group, or on the copy's gated clock,
+# whose gate opens whenever its vote could change the register. Copy 1's cluster lies on its
+# copy, and the group 2 leaves near it carry Metal5, so it takes the copy's gated clock (group
+# 0). Chains 13 to 15 of group 3 hold 626 flip-flops and the others 627. Copy 2 joins the group
+# 2 part of chain 15, copy 0 chain 11 and copy 1 the group 0 part of chain 6. Flip-flops then
+# move down the chains' crossings: one of group 1 from chain 6 to chain 11, two of group 2 from
+# chain 11 to chain 15, two of group 3 from chain 15 to chain 14, and one from chain 14 to
+# chain 13, so every chain ends at 627.
+COPY_GATED = {0: False, 1: True, 2: False}
+COPY_GROUP = {0: 2, 1: 0, 2: 2}
+COPY_CHAIN = {0: 11, 1: 6, 2: 15}
+SCAN_MOVES = [(6, 11, 1), (11, 15, 2), (11, 15, 2), (15, 14, 3), (15, 14, 3), (14, 13, 3)]
+# A leaf further than this from the register would slow its clock edge past the limit
+CLOCK_REACH = 160
 
 
 # A spare whose pins a held wire of another net covers, so that no way into them is left, and
@@ -256,8 +264,15 @@ def main():
     for k, cluster in COPY_CLUSTER.items():
         flop = spare(cluster, "sdfrbpq_1")
         place = components[flop][1:]
-        options = [n for n, group in leaves.items() if group == COPY_GROUP[k] and free(n)]
+        if COPY_GATED[k]:
+            pattern = f"clknet_leaf_\\d+_u_core_u_config_registers_g_copy_{k}__u_copy__006_$"
+            options = [n for n in nets if re.match(pattern, n) and free(n)]
+        else:
+            options = [n for n, group in leaves.items() if group == COPY_GROUP[k] and free(n)]
         leaf = min(options, key=lambda n: distance(driver_place(n), place))
+        if distance(driver_place(leaf), place) > CLOCK_REACH:
+            errors.append(f"the nearest free clock leaf of copy {k}, {leaf}, is "
+                          f"{distance(driver_place(leaf), place):.0f} um away")
         connect(flop, "CLK", ("old", leaf))
         control = f"{CONFIG}.g_copy\\[{k}\\].u_copy.control\\[0\\]$_DFF_PN1_"
         reset = pin_net[(control, "RESET_B")]
