@@ -791,14 +791,14 @@ Each voter group sets a sticky bit in ``VOTE_STATUS`` when its copies disagree:
 === ================ ==== ========================= ===============================================
 Bit Voter group      Bits Copy instance             Copy register
 === ================ ==== ========================= ===============================================
-0   ``CONTROL``      4    ``config_copy``           ``u_config_registers.g_copy[k].u_copy.control``
+0   ``CONTROL``      5    ``config_copy``           ``u_config_registers.g_copy[k].u_copy.control``
 1   ``TIMEOUT``      16   ``config_copy``           ``...u_copy.timeout``
 2   ``ECC_INJECT``   16   ``config_copy``           ``...u_copy.ecc_inject``
 3   framer state     14   ``framer_sequence_copy``  ``u_output_framer.g_sequence[k].u_copy.sequencer``
 4   BIST state       29   ``bist_state_copy``       ``u_bist_controller.g_copy[k].u_copy.state``
 === ================ ==== ========================= ===============================================
 
-In all, 79 bits are held three times. Counters and the data path are not triplicated, and the
+In all, 80 bits are held three times (79 before release 2.3 added ``CONTROL`` bit 4). Counters and the data path are not triplicated, and the
 stored words are protected by their ECC.
 
 What a copy owns
@@ -861,7 +861,7 @@ Besides the sources themselves, the cones of two copies of a bit may share only 
    group. It computes a shared source, such as the write strobe or the OR of the inject flags.
 
 Any other shared cell is a fault of the netlist. The check requires exactly three copies of
-each of the 79 bits and fails on any other count.
+each of the 80 bits and fails on any other count.
 
 The reset tree is such a source. A transient on a reset buffer that reaches the copies of a
 group resets them together to their reset values, as a reset does, and the voters see no
@@ -1075,6 +1075,125 @@ channel fill holds just over its 25% minimum, so sign-off's density check judges
 GDS. In the trial layout T4 timing met in both modes at both corners, with hold at +0.064 ns
 in func and +0.092 ns in shift at the fast corner, and the router left no violation. The
 final figures are in the run record of release 2.1.
+
+Release 2.3 change
+------------------
+
+Release 2.3 adds ``CONTROL`` bit 4, which lets the ECC counters count frame table errors
+(interface, section Table error counts). It is built as a metal-only change on release 2.2's
+final layout: the spare cells take the new logic, every base layer, the outline and the pins
+stay, and only wires and vias on Metal1 to Metal4 change. The RTL holds the function as a full
+mask set would build it. Its synthesized netlist is the reference that the changed layout
+must equal.
+
+Logic
+~~~~~
+
+Each copy of the configuration builds its share of bit 4 in its own cluster: the register,
+its vote of the three registers, its part of the disagreement flag and its next state.
+
+===================== =========================================================================
+Part                  Spares of the copy's cluster
+===================== =========================================================================
+vote                  XOR (copies 0 and 1 differ) selecting, in a mux2, copy 0 when they agree
+                      and copy 2 when they differ, which is the majority
+disagreement          XNOR (copies 1 and 2 agree), and an inverter, a NOR, a NAND and an
+                      inverter that AND the agreement of bit 4 into the second input of the
+                      copy's ``CONTROL`` voter NAND, whose output is the copy's flag
+next state            inverter and NOR (the vote while no write), and an a21o that takes
+                      ``command_data[4]`` on the copy's own ``CONTROL`` write select
+register              scan flip-flop with reset, reset value 0
+===================== =========================================================================
+
+The flag keeps its net, so it still opens the copy's gate and feeds ``VOTE_STATUS`` bit 0.
+Copy 0's vote drives the design through the buffer of copy 0's cluster. It reaches an a21o
+beside the read data register (cluster 26) that puts bit 4 into a ``CONTROL`` read, and the
+table events in cluster 24, beside the table decoders:
+
+* a NOR of the two words' uncorrectable flags, an o21ai and an inverter give the entry's
+  outcome (corrected when a word was and neither is uncorrectable), and an inverter the
+  uncorrectable outcome;
+* a NAND and an inverter form "entry decoded while bit 4 is set" from a buffered copy of
+  ``read_stage_3`` and the vote;
+* two a21o OR each outcome into the D input of the framer's ECC event register of its kind.
+  Those registers already feed the event pulses and the counters, so a table error and a word
+  error in one cycle count once, and the counters' gates follow unchanged. No new event
+  register is needed.
+
+The nets that the change reads are found by function in release 2.2's final netlist: each
+word decoder's corrected and uncorrectable flags, each copy's ``CONTROL`` write select, the
+copy voter's NAND inputs, the ``CONTROL`` read select and ``command_data[4]``.
+scripts/metal_change_plan.py names them and holds the whole plan. In all 43 spares are used:
+12 of cluster 17 (copy 0, with the buffer), 11 each of clusters 25 and 18, 8 of cluster 24
+and 1 of cluster 26. In cluster 25 an inverter lies under a Metal2 wire of another net that
+covers its pins, so the second NAND with its inputs joined stands in for it.
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The three registers join the scan chains by metal. Before the change chains 13 to 15 (group
+3) held 626 flip-flops and the others 627, so three new flip-flops can leave every chain at
+627 if group 3's chains gain one each. No cluster of the configuration lies near a group 3
+leaf: the nearest free one was 331 um from cluster 18, and a trial on it slowed that clock
+edge to 268 ps against the 150 ps limit. The registers therefore take leaves of groups 0 and
+2, and flip-flops move by metal along the chains' existing crossings, where a chain of one
+group already runs through a stretch of the group before it between its lockup latches:
+
+============= ============================================== ================ ================
+Register      Clock                                          Shift group      Chain
+============= ============================================== ================ ================
+copy 0, c17   free leaf ``clknet_leaf_137`` of group 2, 76 um 2                11
+copy 1, c25   copy 1's gated clock, leaf 5, 28 um             0                6 (group 0 part)
+copy 2, c18   free leaf ``clknet_leaf_86`` of group 2, 155 um 2                15 (group 2 part)
+============= ============================================== ================ ================
+
+Then one flip-flop of group 1 moves from chain 6 into the group 1 part of chain 11, two of group
+2 from chain 11 into the group 2 part of chain 15, two of group 3 from chain 15 to chain 14 and
+one from chain 14 to chain 13. Each move takes the flip-flop and the place that add the least
+scan wire, and no new lockup latch is needed. All 16 chains end at 627.
+
+A copy reloads its own vote in every cycle in which its gate is open, and the gate opens on a
+write of ``CONTROL`` and whenever the copy's voter sees a disagreement. With the gate shut the
+copies agree, so the vote equals the register, and a register on an ungated leaf takes the
+same value in every cycle as one behind the gate. Sign-off's equivalence check proves that
+against the RTL, in which bit 4 sits behind the copy's gate. Each register takes its copy's
+reset buffer (the buffer of that copy's ``CONTROL`` bit 0) and the scan enable of the nearest
+flip-flop whose enable net has room. Every net that gains a load stays within the fanout limit
+of 8, and a clock leaf more than 160 um away is refused.
+
+Layers and routing
+~~~~~~~~~~~~~~~~~~
+
+A net whose pins change is routed again whole. Release 2.2 routed some nets on Metal5, and the
+grid's straps run there, so the plan refuses any net with a wire on Via4 or above. That is
+why the bit 4 disagreement enters at the voter NAND's input and the table events at the ECC
+registers' inputs: the copy 2 flag net and the event pulse inputs run on Metal5. Clock leaves
+and scan places with such wires are passed over.
+
+flow/metal_change.tcl reads release 2.2's final DEF, makes the connections, removes the wires
+of the changed nets, and turns every other net's wires into special wires of that net, so the
+router keeps its distance from them and cannot move them. It routes the changed nets on
+Metal1 to Metal4. scripts/splice_def.py then takes only the changed nets' entries from that
+session into the connected start DEF, so no other wire can differ, and it stops if the
+router's report names a changed net. The held wires come back as they were: the session widens
+an odd-sized shape by one grid step for the router, which sees it only there, and the faults
+that the router reports among the held wires come from that drawing.
+
+============================= ============================================================
+Masks                         Release 2.3
+============================= ============================================================
+base layers, up to Cont       unchanged
+Metal1, Via1 to Via3, Metal2  changed
+to Metal4
+Via4, Metal5, TopVia1,        unchanged, checked by sign-off's frozen check
+TopMetal1, TopVia2, TopMetal2
+============================= ============================================================
+
+The metal fill of the GDS is drawn again from the changed layout by the same scripts.
+Sign-off's frozen check compares the final DEF with release 2.2's, which ``make release-2.2``
+rebuilds from its commit: the cells and their places, the outline, the pins and the wires and
+vias of the held layers. The release 2.3 record gives the cells added, removed, resized and
+moved (none), and the nets routed again.
 
 Verification
 ------------
