@@ -11,6 +11,9 @@ METAL_CHANGE_LEFS := $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
 METAL_CHANGE_VARIANT_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/ijroc/metal_change
 
+# Scan chains of the change, which replace those that the flow stitched
+METAL_CHANGE_CHAINS := $(METAL_CHANGE_BUILD)/scan_chains.txt
+
 .PHONY: metal-change
 
 metal-change: $(METAL_CHANGE_BUILD)/ijroc.def
