@@ -83,3 +83,6 @@ include mk/signoff.mk
 
 # Earlier releases from their own commit
 include mk/releases.mk
+
+# Release 2.3 on release 2.2's layout
+include tools/metal_change.mk

@@ -21,10 +21,11 @@ signoff-run:
 
 # The own checks read the sign-off run's extracted parasitics, and the IR drop check runs
 # both modes' workloads on the routed netlist.
+# Release 2.3 changes the function, so the equivalence with release 1.1's RTL no longer
+# applies; sign-off's equiv and rtl checks compare the changed layout with release 2.3.
 signoff-own:
-	$(MAKE) --no-print-directory equivalence-release-1.1
-	$(MAKE) --no-print-directory scan-check SCAN_DEF=$(FINAL_DEF)
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ROUTED_NETLIST)
+	$(MAKE) --no-print-directory scan-check SCAN_DEF=$(FINAL_DEF) SCAN_REPORT=$(METAL_CHANGE_CHAINS)
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ROUTED_NETLIST) SCAN_REPORT=$(METAL_CHANGE_CHAINS)
 	$(MAKE) --no-print-directory own-checks \
 		LAYOUT_DEF=$(FINAL_DEF) LAYOUT_GDS=$(FINAL_GDS) LAYOUT_NETLIST=$(ROUTED_NETLIST) \
 		LAYOUT_SPEF_SLOW=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
