@@ -133,7 +133,8 @@ def main():
 
     # Groups held in one copy instance (CONTROL, TIMEOUT and ECC_INJECT) are one unit: a cell
     # belongs to a copy for all of them, and a cell that two copies' cones hold in different
-    # groups belongs to none, since one fault in it reaches one copy of each group.
+    # groups belongs to none, since one fault in it reaches one copy of each group. Spares that
+    # a metal-only change gave to a copy stay with it, as the instance's cells do.
     units = []
     for group in report["groups"]:
         instance = {cell for owned in group["owners"].values() for cell, owner in owned.items()
@@ -150,14 +151,15 @@ def main():
         cones = {copy: set() for copy in merged}
         for group in unit["groups"]:
             for copy in merged:
-                merged[copy].update(group["owners"][copy])
+                for cell, owner in group["owners"][copy].items():
+                    merged[copy].setdefault(cell, owner)
             for bit in group["bits"]:
                 for number, copy in enumerate(bit["copies"]):
                     cones[str(number)].update(copy["cells"], copy["clock_path"])
         for copy in merged:
             others = set().union(*(set(merged[other]) | cones[other] for other in merged if other != copy))
             merged[copy] = {cell: owner for cell, owner in merged[copy].items()
-                            if cell not in others or owner["reason"] == "instance"}
+                            if cell not in others or owner["reason"] in ("instance", "role")}
         for group in unit["groups"]:
             group["owners"] = merged
 

@@ -8,8 +8,10 @@ import re
 import sys
 
 GROUPS = ["CONTROL", "TIMEOUT", "ECC_INJECT", "framer", "BIST"]
-WIDTHS = [4, 16, 16, 14, 29]
+WIDTHS = [5, 16, 16, 14, 29]
 RESETS = [0x000F, 0x1000, 0x0000, 0x0000, 0x00000000]
+# CONTROL bit 4 came with release 2.3, so earlier designs hold bits 0 to 3 only
+OPTIONAL_BITS = {(0, 4)}
 
 # Case, group, bit, forced copy, upset copy (-1 for a forced write, run or send edge)
 CASES = [
@@ -23,6 +25,8 @@ CASES = [
     ("framer_upset", 3, 10, 1, 2),
     ("bist_run", 4, 10, 1, -1),
     ("bist_upset", 4, 10, 2, 0),
+    ("control4_write", 0, 4, 1, -1),
+    ("control4_upset", 0, 4, 2, 0),
 ]
 
 # Copy registers by release: 2.2 has a module per copy, 2.1 a register per generate block
@@ -275,6 +279,25 @@ class Netlist:
         return None
 
 
+def widths_of(found):
+    """Bits of each group, where a bit that came later is either in every copy or in none."""
+    widths = []
+    for group, width in enumerate(WIDTHS):
+        while width > 0 and (group, width - 1) in OPTIONAL_BITS \
+                and not any((group, width - 1, copy) in found for copy in range(3)):
+            width -= 1
+        for bit in range(width):
+            for copy in range(3):
+                if (group, bit, copy) not in found:
+                    raise ValueError("no register for %s bit %d copy %d" % (GROUPS[group], bit, copy))
+        widths.append(width)
+    extra = sorted(key for key in found if key[1] >= widths[key[0]])
+    if extra:
+        raise ValueError("%d registers beyond the groups' bits, such as %s bit %d copy %d"
+                         % (len(extra), GROUPS[extra[0][0]], extra[0][1], extra[0][2]))
+    return widths
+
+
 def find_registers(netlist):
     for release, patterns in REGISTERS.items():
         found = {}
@@ -285,13 +308,21 @@ def find_registers(netlist):
                 if match and netlist.sequential(name):
                     found[(group, int(match.group(2)), int(match.group(1)))] = name
         if found:
-            for group, width in enumerate(WIDTHS):
-                for bit in range(width):
-                    for copy in range(3):
-                        if (group, bit, copy) not in found:
-                            raise ValueError("no register for %s bit %d copy %d" % (GROUPS[group], bit, copy))
-            return release, found
+            return release, found, widths_of(found)
     raise ValueError("no copy register of any release found")
+
+
+def cone_registers(netlist, cones):
+    """Copy registers as the independence check found them, spares of a metal-only change included."""
+    found = {}
+    for entry in cones["groups"]:
+        for record in entry["bits"]:
+            for copy, cone in enumerate(record["copies"]):
+                name = cone["register"]
+                if name not in netlist.cells or not netlist.sequential(name):
+                    raise ValueError("register %s of the cones file is no flip-flop of the netlist" % name)
+                found[(entry["index"], record["bit"], copy)] = name
+    return found, widths_of(found)
 
 
 def chain_register(netlist, cell):
@@ -321,12 +352,12 @@ def owned_cells(cones, group, bit):
     raise ValueError("the cones file has no %s bit %d" % (GROUPS[group], bit))
 
 
-def select(netlist, registers, shared, cones, depth):
+def select(netlist, registers, cases, shared, cones, depth):
     group_registers = {}
     for (group, bit, copy), name in registers.items():
         group_registers.setdefault(group, set()).add(name)
     points = []
-    for case, group, bit, copy, upset in CASES:
+    for case, group, bit, copy, upset in cases:
         names = [registers[(group, bit, index)] for index in range(3)]
         data_nets = [netlist.cells[name]["pins"]["D"][0] for name in names]
         traced = [netlist.cone(net) for net in data_nets]
@@ -384,9 +415,9 @@ def select(netlist, registers, shared, cones, depth):
     return points
 
 
-def select_rtl(registers):
+def select_rtl(registers, cases):
     points = []
-    for case, group, bit, copy, upset in CASES:
+    for case, group, bit, copy, upset in cases:
         points.append((case, group, bit, copy, upset, registers[(group, bit, copy)], None, "register",
                        "flipped after the edge"))
     return points
@@ -436,12 +467,14 @@ def observed(point):
     return point[3]
 
 
-def write_include(path, points, registers, inverted, netlist_mode, release, source):
+def write_include(path, points, registers, widths, inverted, netlist_mode, release, source):
     lines = ["// Fault points and copy registers of %s, written by fault_points.py" % source]
     if netlist_mode:
         lines.append("`define FAULT_BEFORE_EDGE")
     lines.append("")
     lines.append("initial begin")
+    for group, width in enumerate(widths):
+        lines.append("    group_width[%d] = %d;" % (group, width))
     for index, (case, group, bit, copy, upset, cell, net, scope, note) in enumerate(points):
         lines.append("    point_case[%d] = \"%s\";" % (index, case))
         lines.append("    point_group[%d] = %d;" % (index, group))
@@ -468,7 +501,7 @@ def write_include(path, points, registers, inverted, netlist_mode, release, sour
         return text
 
     for instance, array in (("dut", "dut_copy"), ("golden", "golden_copy")):
-        for group, width in enumerate(WIDTHS):
+        for group, width in enumerate(widths):
             for copy in range(3):
                 bits = [value(instance, group, bit, copy) for bit in reversed(range(width))]
                 padding = ["%d'd0" % (29 - width)] if width < 29 else []
@@ -532,11 +565,26 @@ def write_include(path, points, registers, inverted, netlist_mode, release, sour
         stream.write("\n".join(lines) + "\n")
 
 
-def rtl_registers(release):
+def rtl_widths(folder, release):
+    """Group widths of the RTL: CONTROL's as the configuration copy declares it."""
+    widths = list(WIDTHS)
+    widths[0] = 4
+    if release == "2.2":
+        text = open(os.path.join(folder, "config_copy.v")).read()
+        match = re.search(r"output\s+reg\s+\[(\d+):0\]\s+control\b", text)
+        if not match:
+            raise ValueError("config_copy.v declares no control register")
+        widths[0] = int(match.group(1)) + 1
+    if widths[0] not in (4, 5):
+        raise ValueError("CONTROL has %d bits in the RTL, the bench knows 4 or 5" % widths[0])
+    return widths
+
+
+def rtl_registers(release, widths):
     registers = {}
     for group, pattern in enumerate(RTL_REGISTERS[release]):
         for copy in range(3):
-            for bit in range(WIDTHS[group]):
+            for bit in range(widths[group]):
                 registers[(group, bit, copy)] = "%s[%d]" % (pattern.format(copy=copy), bit)
     return registers
 
@@ -557,26 +605,36 @@ def main():
     arguments = parser.parse_args()
 
     try:
+        cones = None
+        if arguments.cones:
+            with open(arguments.cones) as stream:
+                cones = json.load(stream)
         if arguments.netlist:
             source = os.path.abspath(arguments.netlist)
             netlist = Netlist(arguments.netlist, read_liberty(arguments.liberty or default_liberty()))
-            release, registers = find_registers(netlist)
+            # The cones name the spare registers of a metal-only change, which have no copy names
+            if cones is not None:
+                release = None
+                origin = "from the cones file"
+                registers, widths = cone_registers(netlist, cones)
+            else:
+                release, registers, widths = find_registers(netlist)
+                origin = "named as in release " + release
         else:
             source = os.path.abspath(arguments.rtl)
             release = "2.2" if os.path.exists(os.path.join(arguments.rtl, "config_copy.v")) else "2.1"
-            registers = rtl_registers(release)
+            widths = rtl_widths(arguments.rtl, release)
+            registers = rtl_registers(release, widths)
+            origin = "named as in release " + release
+        cases = [case for case in CASES if case[2] < widths[case[1]]]
         if arguments.points:
             points = read_points(arguments.points)
         elif arguments.netlist:
-            cones = None
-            if arguments.cones:
-                with open(arguments.cones) as stream:
-                    cones = json.load(stream)
-            points = select(netlist, registers, arguments.shared, cones, arguments.depth)
+            points = select(netlist, registers, cases, arguments.shared, cones, arguments.depth)
         elif arguments.shared:
             raise ValueError("the RTL has no shared cells to force")
         else:
-            points = select_rtl(registers)
+            points = select_rtl(registers, cases)
     except (OSError, ValueError, KeyError) as error:
         print("FAIL  fault points: %s" % error)
         return 1
@@ -586,10 +644,10 @@ def main():
     if arguments.netlist:
         for (group, bit, copy), name in registers.items():
             inverted[(group, bit, copy)] = netlist.resets_high(name) != bool(RESETS[group] >> bit & 1)
-    write_include(arguments.write_include, points, registers, inverted, bool(arguments.netlist), release,
-                  source)
-    print("release %s copy registers, %d points, %d registers hold the complement"
-          % (release, len(points), sum(inverted.values())))
+    write_include(arguments.write_include, points, registers, widths, inverted, bool(arguments.netlist),
+                  release, source)
+    print("copy registers %s, %d bits, %d points, %d registers hold the complement"
+          % (origin, sum(widths), len(points), sum(inverted.values())))
     for case, group, bit, copy, upset, cell, net, scope, note in points:
         print("point %-17s %s[%d] copy %d, %s cell %s (%s)" % (case, GROUPS[group], bit, copy, scope,
                                                              cell or "none", note))

@@ -114,6 +114,7 @@ module ijroc_fault_tb;
     string      point_cell [MAX_POINTS];
     string      point_note [MAX_POINTS];
     int         point_count = 0;
+    int         group_width [GROUPS];
 
 `include "fault_design.svh"
 
@@ -162,16 +163,6 @@ module ijroc_fault_tb;
 
     function automatic logic [28:0] majority(input logic [28:0] a, input logic [28:0] b, input logic [28:0] c);
         return (a & b) | (b & c) | (a & c);
-    endfunction
-
-    function automatic int width(input int group);
-        case (group)
-            0: return 4;
-            1: return 16;
-            2: return 16;
-            3: return 14;
-            default: return 29;
-        endcase
     endfunction
 
     // Voted values and copies against the golden instance
@@ -589,7 +580,7 @@ module ijroc_fault_tb;
                     for (int attempt = 0; attempt < WRITE_TRIES && !injected; attempt++) begin
                         value = golden_copy[group][0][15:0];
                         value = value ^ ((16'h5A5A & ~(16'd1 << point_bit[index])) | (16'd1 << point_bit[index]));
-                        value = value & ((17'd1 << width(group)) - 17'd1);
+                        value = value & ((17'd1 << group_width[group]) - 17'd1);
                         if (group == 2) begin
                             value[15] = 1'b0;
                         end
