@@ -63,6 +63,28 @@ CLOCK_REACH = 160
 BLOCKED = {"spare_c25_inv_1_2": ("spare_c25_nand2_1_1", "Metal2 of net8411 runs over its pins")}
 
 
+# What each named net of release 2.2 must be, by its driver's cell and pin, so that a wrong
+# name stops the plan before anything is connected
+EXPECTED_DRIVERS = {
+    **{COPY_WRITE_SELECT[k]: ("sg13g2_inv_1", "Y") for k in range(3)},
+    **{f"{CONFIG}.g_copy\\[{k}\\].u_copy.u_control_voter._22_": ("sg13g2_nor4_1", "Y") for k in range(3)},
+    COMMAND_DATA_4: ("sg13g2_sdfrbpq_1", "Q"),
+    CONTROL_READ: ("sg13g2_nor2_1", "Y"),
+    POINTER_CORRECTED: ("sg13g2_nand4_1", "Y"),
+    COUNT_CORRECTED: ("sg13g2_nand4_1", "Y"),
+    POINTER_UNCORRECTABLE: ("sg13g2_a21oi_1", "Y"),
+    COUNT_UNCORRECTABLE: ("sg13g2_a21oi_1", "Y"),
+    READ_STAGE_3: ("sg13g2_sdfrbpq_1", "Q"),
+}
+# Cells whose pins the change rewires, by their cell
+EXPECTED_CELLS = {
+    **{COPY_VOTER_FLAG[k]: "sg13g2_nand2_1" for k in range(3)},
+    READ_DATA_4: "sg13g2_sdfrbpq_1",
+    ECC_CORRECTED: "sg13g2_sdfrbpq_1",
+    ECC_UNCORRECTABLE: "sg13g2_sdfrbpq_1",
+}
+
+
 def spare(cluster, cell, index=0):
     return f"spare_c{cluster:02d}_{cell}_{index}"
 
@@ -233,6 +255,14 @@ def main():
             return ("old", min(options, key=lambda n: distance(driver_place(n), place)))
         raise ValueError(ref)
 
+    for net, (cell, pin) in EXPECTED_DRIVERS.items():
+        drivers = [(components[i][0], p) for i, p in nets.get(net, []) if p in OUTPUT_PINS and i in components]
+        if drivers != [(cell, pin)]:
+            errors.append(f"net {net} is driven by {drivers}, not by {cell}/{pin}")
+    for inst, cell in EXPECTED_CELLS.items():
+        if components.get(inst, ("",))[0] != cell:
+            errors.append(f"{inst} is not a {cell}")
+
     connections = []
     roles = []
 
@@ -394,6 +424,10 @@ def main():
             out.write(" ".join(words) + "\n")
             for cell in chain["cells"]:
                 out.write("  " + " ".join(cell) + "\n")
+    for inst, pin, (kind, name) in connections:
+        if pin in ("CLK", "RESET_B", "SCE", "SCD"):
+            after = loads(name) if kind == "old" else None
+            print(f"choice {inst} {pin} {name}" + (f" ({after} loads after)" if after else ""))
     lengths = [sum(1 for c in ch["cells"] if c[0] == "flop") for ch in chains]
     print(f"spares {len(used)}, new nets {len(new_nets)}, connections {len(connections)}, "
           f"old nets changed {len(changed)}")

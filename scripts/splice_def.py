@@ -36,6 +36,7 @@ def vias(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--start", required=True, help="the DEF that the change started from")
     parser.add_argument("--patched", required=True)
     parser.add_argument("--routed", required=True)
     parser.add_argument("--nets", required=True, help="names of the changed nets, one a line")
@@ -46,6 +47,7 @@ def main():
     patched = open(args.patched).read()
     routed = open(args.routed).read()
     changed = [line.strip() for line in open(args.nets) if line.strip()]
+    changed_set = set(changed)
 
     # The report also lists faults among the held wires, which the session drew from their
     # shapes and which go back unchanged. A fault that names a changed net stops the splice.
@@ -63,6 +65,23 @@ def main():
 
     if vias(patched) != vias(routed):
         sys.exit("FAIL: the routing session added vias; the splice takes only net entries")
+
+    # The session wrote the patched DEF from the start. Cells, pins, special nets and every
+    # net that did not change must have come through it unaltered.
+    start = open(args.start).read()
+    for section in ("COMPONENTS", "PINS", "SPECIALNETS", "VIAS", "NONDEFAULTRULES", "BLOCKAGES"):
+        def body(text):
+            begin = text.find(f"\n{section} ")
+            return text[begin:text.index(f"\nEND {section}", begin)] if begin >= 0 else ""
+        if body(start) != body(patched):
+            sys.exit(f"FAIL: section {section} of the patched DEF differs from the start")
+    _, _, start_order, start_entries, _ = split_nets(start)
+    _, _, _, patched_entries, _ = split_nets(patched)
+    moved = [name for name in start_order if name not in changed_set and start_entries[name] != patched_entries.get(name)]
+    if moved:
+        sys.exit(f"FAIL: {len(moved)} nets that did not change differ from the start: {' '.join(moved[:5])}")
+    kept = sum(1 for name in start_order if name not in changed_set)
+    print(f"the patched DEF keeps the start's cells, pins, special nets and {kept} unchanged nets")
 
     head, count_line, order, entries, tail = split_nets(patched)
     _, _, _, routed_entries, _ = split_nets(routed)
