@@ -43,9 +43,10 @@ $(METAL_CHANGE_BUILD)/patched.def $(METAL_CHANGE_BUILD)/routed_scratch.def $(MET
 		|| (tail -20 $(METAL_CHANGE_BUILD)/route.log; exit 1)
 	grep -E "^metal change:|^Total wire length" $(METAL_CHANGE_BUILD)/route.log
 
-$(METAL_CHANGE_BUILD)/ijroc.def: $(METAL_CHANGE_BUILD)/patched.def $(METAL_CHANGE_BUILD)/routed_scratch.def \
+$(METAL_CHANGE_BUILD)/ijroc.def: $(METAL_CHANGE_START) $(METAL_CHANGE_BUILD)/patched.def $(METAL_CHANGE_BUILD)/routed_scratch.def \
 		$(METAL_CHANGE_BUILD)/rerouted.txt $(PROJECT_DIR)/scripts/splice_def.py
-	python3 $(PROJECT_DIR)/scripts/splice_def.py --patched $(METAL_CHANGE_BUILD)/patched.def \
+	python3 $(PROJECT_DIR)/scripts/splice_def.py --start $(METAL_CHANGE_START) \
+		--patched $(METAL_CHANGE_BUILD)/patched.def \
 		--routed $(METAL_CHANGE_BUILD)/routed_scratch.def --nets $(METAL_CHANGE_BUILD)/rerouted.txt \
 		--drc $(METAL_CHANGE_BUILD)/route_drc.rpt --output $@
 
