@@ -474,7 +474,7 @@ When requests meet on one register in one core cycle, the outcome is fixed:
    * - a lane's word write and the framer's read of the same bank
      - the write goes first and the read is retried in the next cycle
    * - a word error and a frame table error of the same kind (release 2.3)
-     - counted once
+     - cannot occur in one cycle (section Table error counts); the two would count once
    * - closing writes of several lanes to the frame table
      - taken one at a time with the lanes in turn, ahead of the framer's table read, which
        waits
@@ -502,15 +502,19 @@ the pointer table and one in the count table, and the framer reads both at once.
    * - one or both uncorrectable
      - ``ECC_UNCORRECTABLE``
 
-The bit is sampled in the core cycle in which the entry is decoded, the cycle before the framer takes it. The framer
-reads the entry of each lane that wrote one once each time it starts to send the frame. A
-stored error is therefore counted once per send, again when a link reset makes the frame go
-out a second time, and no more once the frame is released and the entry is rewritten for a
-later frame. An error in an entry that the framer never reads, such as that of a frame
-closed as missing, is not counted. The counters keep their 16 bits, saturation and clear by
-write. A lane word error and a table error of the same kind in the same core cycle add one,
-not two, and the write that clears the counter still wins over both. The frame trailer's
-per-frame counts stay those of the lane words alone.
+The bit is sampled in the core cycle in which the entry is decoded, the cycle before the
+framer takes it. Each completed read of an entry counts once. The framer reads the entry of
+each lane that wrote one just before that lane's header, once each time it sends the frame,
+so a stored error is counted once per send, and no more once the frame is released and the
+entry is written again for a later frame. When a link reset cuts a frame and it goes out
+again, the entries read before the reset, and one whose read was under way, count again,
+while those of lanes the framer had not reached count once. An error in an entry that the
+framer never reads, such as that of a frame closed as missing, is not counted. The counters
+keep their 16 bits, saturation and clear by write, and the write that clears a counter wins
+over its events. An entry is decoded only while the framer fetches it and a word is counted
+only while the framer sends lane data, so a table error and a word error never fall in the
+same core cycle. Were they to, the two would add one. The frame trailer's per-frame counts
+stay those of the lane words alone.
 
 Frame status
 ~~~~~~~~~~~~

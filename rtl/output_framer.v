@@ -638,4 +638,24 @@ module output_framer (
     assign frame_sent = (state == RELEASE);
     assign frame_lost = (state == RELEASE) ? lane_missing : 4'd0;
 
+    // Assertions armed by the first reset
+    // The assertions wait until a clock edge has seen the reset low, because before that the
+    // state is arbitrary. Synthesis leaves this block out.
+    reg assertions_armed;
+
+    initial begin
+        assertions_armed = 1'b0;
+        @(posedge clk iff !rst_n);
+        assertions_armed = 1'b1;
+    end
+
+    // A table entry is decoded only in ENTRY and a word pushed only in DATA, so the two error
+    // sources of the ECC event registers never meet in one cycle
+    always @(posedge clk) begin
+        if (rst_n && assertions_armed) begin
+            assert (!(word_push && (table_decode_corrected || table_decode_uncorrectable)))
+                else $error("a table entry was decoded in the cycle of a word push");
+        end
+    end
+
 endmodule
