@@ -634,20 +634,10 @@ module output_framer (
                 else $error("frame-left notice outside the drain state");
         end
     end
+
     assign release_count = {lane_release[3], lane_release[2], lane_release[1], lane_release[0]};
     assign frame_sent = (state == RELEASE);
     assign frame_lost = (state == RELEASE) ? lane_missing : 4'd0;
-
-    // Assertions armed by the first reset
-    // The assertions wait until a clock edge has seen the reset low, because before that the
-    // state is arbitrary. Synthesis leaves this block out.
-    reg assertions_armed;
-
-    initial begin
-        assertions_armed = 1'b0;
-        @(posedge clk iff !rst_n);
-        assertions_armed = 1'b1;
-    end
 
     // A table entry is decoded only in ENTRY and a word pushed only in DATA, so the two error
     // sources of the ECC event registers never meet in one cycle
