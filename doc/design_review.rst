@@ -13,7 +13,10 @@ findings of a review of the spare-cell plan of release 2.1, read against the rel
 request and the trial layout T4 before the final layout was built. Rows R39 to R47 are the
 findings of a review of the triplication plan of release 2.2, read against the release's
 request, release 2.1's RTL and layout, and the first synthesized netlist of the new RTL,
-before that RTL was committed.
+before that RTL was committed. Rows R48 to R59 are the findings of a review of the plan of
+release 2.3's metal-only change, read against the release's request, release 2.2's final layout
+and the first trial build of the change. The review followed that trial rather than preceding
+every build, and its fixes went into the layout that the release run signs off.
 
 .. list-table::
    :header-rows: 1
@@ -429,3 +432,95 @@ before that RTL was committed.
        by copy. Section Triplication states the effect: the copies reset together to safe
        defaults, no disagreement is flagged, and a read-back of the configuration shows it.
      - specification, section Triplication (a listed limit)
+   * - R48
+     - A table entry is decoded only while the framer fetches it and a word is pushed only
+       while it sends lane data, so the two error sources of one counter never meet in one
+       cycle. The interface promised an outcome, and the request a test, for a case that
+       cannot occur at the pins.
+     - moderate
+     - The interface and the specification say the case cannot occur, and that the OR at
+       the ECC event register would count it once. An assertion in the framer fails if a
+       table entry is ever decoded in the cycle of a word push.
+     - the assertion in every run of the testbench and of the mutant draw; sign-off's equiv
+       for the OR in the changed netlist
+   * - R49
+     - The registers of copies 0 and 2 run on ungated leaves, so a transient in their bit 4
+       logic is taken at any edge, where the RTL's gated register takes it only at an open
+       edge. The plan's code also chose the clocks by a fixed table that the specification's
+       rule did not describe.
+     - moderate
+     - The specification states the rule that the code follows (a free leaf of the group
+       that balances the chains, the copy's gate where no leaf without Metal5 is in reach)
+       and the difference under a fault, which is still one copy, repaired at the next edge
+       and flagged. Copy 2's gated leaf, 159 um away, would put it in group 0, which the
+       chains' balance cannot take without more moves, so it was not used.
+     - sign-off's equiv and rtl; the fault-injection bench on the final netlist at a write
+       and at a repair (an injection at an idle edge is not in the bench, a listed limit)
+   * - R50
+     - The masks below Via4 and above Metal4 were said to be unchanged from the DEF alone,
+       while the GDS's fill is drawn again.
+     - moderate
+     - ``make masks-release-2.2`` rebuilds release 2.2's stream and compares both releases'
+       final streams layer by layer, fill included, and fails if a layer outside Metal1 to
+       Metal4 and Via1 to Via3 differs.
+     - ``make masks-release-2.2`` in the release run
+   * - R51
+     - The change was built and checked before the review.
+     - moderate
+     - The review is recorded as following the first trial build; its fixes went into the
+       final plan, and the release run signs off the layout with them.
+     - the release run of release 2.3
+   * - R52
+     - The bit 4 registers (about 810 to 850 um of wire, 7 loads), ``command_data[4]``
+       (85 to 992 um) and the copies' voter and write select nets now run hundreds of um
+       from drive-1 cells.
+     - moderate
+     - Slew, capacitance and slack are held by sign-off at both corners; the release record
+       gives the slack of the new ends. No buffer was added while the limits hold.
+     - sign-off's slack and electrical checks in the release run
+   * - R53
+     - The interface said that a link reset recounts a frame's stored errors; only entries
+       read before the reset (and one in flight) count again.
+     - minor
+     - The interface states the rule by completed reads of an entry.
+     - interface, section Table error counts
+   * - R54
+     - The plan gave rules for the reset buffer, scan enable and scan neighbours but not the
+       choices, and did not name the flip-flops that move.
+     - minor
+     - The plan prints its choices with the loads after, and the specification lists them.
+     - the plan's log in the build; specification, section Release 2.3 change
+   * - R55
+     - The clock leaf rule weighs distance only, and the rerouted leaves move their other
+       sinks.
+     - minor
+     - The 160 um reach came from the trials (268 ps and 158 ps of clock slew on farther or
+       weaker leaves). The clock checks judge the result with the new sinks.
+     - sign-off's clocks check and the own clock check in the release run
+   * - R56
+     - The splice accepts the router's faults among held wires by net name, and a spare pin
+       covered by another net's Metal2 was found by sign-off's routing check, not by the
+       plan.
+     - minor
+     - The splice also checks that the patched DEF kept the start's cells, pins, special
+       nets and every unchanged net. The covered pin stays a listed exception in the plan,
+       and sign-off's routing check is the final word.
+     - sign-off's routing check in the release run
+   * - R57
+     - The plan finds release 2.2's nets by the names that synthesis gave them.
+     - minor
+     - The plan checks each named net's driver cell and each rewired cell's type before it
+       connects anything, and is seen to fail on a wrong decoder net.
+     - sign-off's equiv and rtl; the plan's own check
+   * - R58
+     - The spare plan of release 2.1 was not updated with what the change found.
+     - minor
+     - Section Spare cells says what release 2.3 found (Metal5 nets, no group 3 leaf in
+       reach, a covered pin, 43 spares used against 34).
+     - specification, section Spare cells
+   * - R59
+     - No test shows that every new gate of the change toggles, so its stuck-at coverage is
+       unknown.
+     - minor
+     - None in this release; listed as open.
+     - none (a listed limit)

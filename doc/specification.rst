@@ -1023,6 +1023,15 @@ We weighed the mix against two fixes. Each fits in one cluster:
 
 A cluster builds the counter fix or one copy's share of the configuration bit.
 
+Release 2.3 made the second fix and the counter fix on the real layout (section Release 2.3
+change), and the plan above held only in part. The copy 2 flag net and the event pulses'
+inputs run on Metal5, which a metal change below Metal5 cannot reroute, so the disagreement
+enters at the voter NAND's input and the table events at the framer's ECC registers, with no
+new flip-flop. No group 3 leaf lies in reach of the configuration clusters, so the registers
+take other groups' leaves and six flip-flops change chains to keep the chains balanced. One
+spare inverter lies under another net's Metal2 and stands in as a NAND. The change used 43
+spares, against the 34 planned.
+
 Twenty-eight clusters are shared out over the units in proportion to their cells, by largest
 remainder (in release 2.2 four to each lane, one to each bank controller, two to the frame
 table and three each to output and control), with centres found by k-means over each unit's
@@ -1156,10 +1165,32 @@ A copy reloads its own vote in every cycle in which its gate is open, and the ga
 write of ``CONTROL`` and whenever the copy's voter sees a disagreement. With the gate shut the
 copies agree, so the vote equals the register, and a register on an ungated leaf takes the
 same value in every cycle as one behind the gate. Sign-off's equivalence check proves that
-against the RTL, in which bit 4 sits behind the copy's gate. Each register takes its copy's
-reset buffer (the buffer of that copy's ``CONTROL`` bit 0) and the scan enable of the nearest
+against the RTL, in which bit 4 sits behind the copy's gate. The rule is therefore a free leaf
+of the group whose chains the register balances, and the copy's gated clock where no such
+leaf without Metal5 is in reach. Under a fault the two differ: the registers of copies 0 and
+2 load in every cycle, so a transient in their vote or next-state logic is taken at any edge,
+not only at an open one. It is still a fault of one copy, repaired at the next edge and
+flagged in ``VOTE_STATUS`` bit 0 (design review R49). Each register takes its copy's reset
+buffer (the buffer of that copy's ``CONTROL`` bit 0) and the scan enable of the nearest
 flip-flop whose enable net has room. Every net that gains a load stays within the fanout limit
-of 8, and a clock leaf more than 160 um away is refused.
+of 8, and a clock leaf more than 160 um away is refused. The plan prints its choices:
+
+============= ============ ========== ======================================================
+Register      Reset buffer Scan enable Scan neighbours
+============= ============ ========== ======================================================
+copy 0, c17   net14411     net17534   framer copy 1 ``sequencer[7]``, then framer copy 0
+                                      ``sequencer[5]`` (chain 11)
+copy 1, c25   net13768     net12762   lane 0 bank controller ``queue_entry_0[22]``, then
+                                      ``queue_entry_0[23]`` (chain 6)
+copy 2, c18   net14398     net12952   lane 2 bank controller ``queue_entry_1[9]``, then
+                                      ``queue_entry_1[20]`` (chain 15)
+============= ============ ========== ======================================================
+
+The six flip-flops that move are the frame table's ``read_pointer_word[16]`` (chain 6 to 11),
+the serializer's ``buffer[59]`` and lane 2's bank controller ``queue_entry_1[22]`` (chain 11
+to 15), lane 3's bank controller
+``queue_entry_1[9]`` and ``queue_entry_0[11]`` (chain 15 to 14) and lane 3's assembler
+``last_byte_read`` (chain 14 to 13).
 
 Layers and routing
 ~~~~~~~~~~~~~~~~~~
@@ -1193,7 +1224,9 @@ The metal fill of the GDS is drawn again from the changed layout by the same scr
 Sign-off's frozen check compares the final DEF with release 2.2's, which ``make release-2.2``
 rebuilds from its commit: the cells and their places, the outline, the pins and the wires and
 vias of the held layers. The release 2.3 record gives the cells added, removed, resized and
-moved (none), and the nets routed again.
+moved (none), and the 98 nets routed again (43 new, 55 changed). ``make masks-release-2.2``
+compares the final GDS of both releases layer by layer, fill included, and fails if a layer
+outside Metal1 to Metal4 and Via1 to Via3 differs (design review R50).
 
 Verification
 ------------
