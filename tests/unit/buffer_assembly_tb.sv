@@ -85,6 +85,8 @@ module buffer_assembly_tb;
     wire [23:0]  table_pointer_word;
     wire [23:0]  table_count_word;
     wire         table_read_error;
+    wire         table_decode_corrected;
+    wire         table_decode_uncorrectable;
     wire         table_invalidate;
     wire         table_bist_fail;
     wire         beat_valid;
@@ -169,6 +171,8 @@ module buffer_assembly_tb;
         .read_pointer_word  (table_pointer_word),
         .read_count_word    (table_count_word),
         .read_error         (table_read_error),
+        .decode_corrected   (table_decode_corrected),
+        .decode_uncorrectable (table_decode_uncorrectable),
         .invalidate         (table_invalidate),
         .invalidate_frame   (send_frame[5:0]),
         .bist_select        (1'b0),
@@ -209,6 +213,9 @@ module buffer_assembly_tb;
         .table_pointer_word (table_pointer_word),
         .table_count_word   (table_count_word),
         .table_read_error   (table_read_error),
+        .table_count        (1'b0),
+        .table_decode_corrected (table_decode_corrected),
+        .table_decode_uncorrectable (table_decode_uncorrectable),
         .table_invalidate   (table_invalidate),
         .beat_valid         (beat_valid),
         .beat_data          (beat_data),

@@ -24,6 +24,7 @@ module ctrl_spi_tb;
     reg  [4:0]  bist_failing = 5'd0;
     reg         ecc_inject_done = 1'b0;
     wire [3:0]  lane_enable;
+    wire        table_count;
     wire [15:0] timeout;
     wire [15:0] ecc_inject;
 
@@ -105,7 +106,8 @@ module ctrl_spi_tb;
         .ecc_inject_done      (ecc_inject_done),
         .lane_enable          (lane_enable),
         .timeout              (timeout),
-        .ecc_inject           (ecc_inject)
+        .ecc_inject           (ecc_inject),
+        .table_count          (table_count)
     );
 
     // Core write strobes
@@ -235,8 +237,14 @@ module ctrl_spi_tb;
         // RW registers
         spi_write(7'h01, 16'hFFF5);
         spi_read(7'h01, value);
-        check("CONTROL keeps bits 3:0", value, 16'h0005);
+        check("CONTROL keeps bits 4:0", value, 16'h0015);
         check("lane_enable", {12'd0, lane_enable}, 16'h0005);
+        check("table count", {15'd0, table_count}, 16'h0001);
+        spi_write(7'h01, 16'h000F);
+        spi_read(7'h01, value);
+        check("CONTROL bit 4 cleared", value, 16'h000F);
+        check("table count cleared", {15'd0, table_count}, 16'h0000);
+        spi_write(7'h01, 16'hFFF5);
         spi_write(7'h02, 16'hBEEF);
         spi_read(7'h02, value);
         check("TIMEOUT", value, 16'hBEEF);
