@@ -7,6 +7,13 @@ synth = "build/flow/synth/ijroc.v"
 def = "build/flow/ijroc.def"
 gds = "build/flow/ijroc.gds"
 
+# Release 2.3 is a metal-only change on release 2.2's final layout, which make release-2.2
+# rebuilds from its commit. The change routes on Metal1 to Metal4 alone.
+[frozen]
+start = "build/release-0bb5940/build/flow/ijroc.def"
+keep = ["base_layers", "outline", "pins"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
 # Release 2.0 power goal
 # The core's power at the functional worst workload, pads left out, is at most three
 # quarters of release 1.1's 53.1 mW. The classes beside it are recorded without a bound.
@@ -32,7 +39,7 @@ figure = "macro_power_mw"
 figure = "pad_power_mw"
 
 # Status registers: BIST_STATUS and VOTE_STATUS after a clean self-test and VOTE_STATUS after
-# a frame of traffic, which the locked bench does not read
+# a frame of traffic. Since release 2.3 the main bench reads them as well.
 
 [[extra_bench]]
 top = "ijroc_status_tb"
@@ -56,3 +63,9 @@ timescale = "1ns/1ps"
 top = "ijroc_order_tb"
 files = ["tests/extra/ijroc_order_tb.sv"]
 timescale = "1ns/1ps"
+
+# Frame table SRAMs: the project's model, through which the testbench upsets stored table words
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["model/table_sram_model.sv"]

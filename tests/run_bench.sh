@@ -29,7 +29,7 @@ list=$build/bench.f
     echo "$kit/sg13g2_io/verilog/sg13g2_io.v"
     echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-    echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+    echo "$root/model/table_sram_model.sv"
     ls "$rtl"/*.v
     echo "$root/model/ijroc_model_pkg.sv"
     echo "$root/tb/ijroc_tb_pkg.sv"

@@ -23,6 +23,8 @@ yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $bui
     > "$build/cells.log" 2>&1 || { echo "FAIL  cell models: $(tail -1 "$build/cells.log")"; exit 1; }
 
 # File list
+# The frame table memories take the project's model, as in sign-off, since the testbench
+# reaches their stored words through it.
 list=$build/netlist.f
 {
     echo "$build/cells.v"
@@ -31,7 +33,7 @@ list=$build/netlist.f
     echo "$kit/sg13g2_io/verilog/sg13g2_io.v"
     echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-    echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+    echo "$root/model/table_sram_model.sv"
     echo "$netlist"
 } > "$list"
 
