@@ -254,18 +254,11 @@ package ijroc_model_pkg;
     endcase
   endfunction
 
-  function automatic bit register_implemented(bit [6:0] address);
-    return address <= 7'h06 || (address >= 7'h08 && address <= 7'h0B) || (address >= 7'h10 && address <= 7'h22);
-  endfunction
-
-  // Bits of a register that the specification defines
+  // Bits of a register that a read is checked on
+  // Bits that the register map does not name read 0, and so do unused addresses, so every
+  // bit is checked.
   function automatic bit [15:0] register_mask(bit [6:0] address);
-    case (address)
-      ADDRESS_CONTROL: return 16'h000F;
-      ADDRESS_BIST_STATUS: return 16'h007F;
-      ADDRESS_VOTE_STATUS: return 16'h001F;
-      default: return register_implemented(address) ? 16'hFFFF : 16'h0000;
-    endcase
+    return 16'hFFFF;
   endfunction
 
   function automatic int saturate(int value, int limit);

@@ -532,29 +532,45 @@ module ijroc_tb;
     end
   endtask
 
+  // CONTROL bit 4 as the bench last wrote it, cleared by a core reset
+  bit table_counting;
+
+  function automatic bit [15:0] control_value(bit [3:0] enables);
+    return {11'h000, table_counting, enables};
+  endfunction
+
   task automatic set_control(bit [3:0] enables);
     enable_changing = enables ^ lanes_enabled;
-    spi_write(ADDRESS_CONTROL, {12'h000, enables});
+    spi_write(ADDRESS_CONTROL, control_value(enables));
     lanes_enabled = enables;
     enable_changing = '0;
   endtask
 
+  task automatic count_table_errors(bit enabled);
+    table_counting = enabled;
+    spi_write(ADDRESS_CONTROL, control_value(lanes_enabled));
+  endtask
+
+  task automatic check_counter(bit [6:0] address);
+    bit [15:0] got;
+    int low;
+    int high;
+    spi_read(address, got);
+    low = saturate(counter_low[address], 65535);
+    high = saturate(counter_high[address], 65535);
+    if (int'(got) < low || int'(got) > high) begin
+      if (low == high) begin
+        fail($sformatf("counter %02h reads %0d, expected %0d", address, got, low));
+      end
+      else begin
+        fail($sformatf("counter %02h reads %0d, expected %0d to %0d", address, got, low, high));
+      end
+    end
+  endtask
+
   task automatic check_counters();
     for (int address = 7'h10; address <= 7'h22; address++) begin
-      bit [15:0] got;
-      int low;
-      int high;
-      spi_read(7'(address), got);
-      low = saturate(counter_low[address], 65535);
-      high = saturate(counter_high[address], 65535);
-      if (int'(got) < low || int'(got) > high) begin
-        if (low == high) begin
-          fail($sformatf("counter %02h reads %0d, expected %0d", address, got, low));
-        end
-        else begin
-          fail($sformatf("counter %02h reads %0d, expected %0d to %0d", address, got, low, high));
-        end
-      end
+      check_counter(7'(address));
     end
   endtask
 
@@ -565,6 +581,7 @@ module ijroc_tb;
     expected_frames.delete();
     clear_counts();
     lanes_enabled = 4'hF;
+    table_counting = 1'b0;
   endtask
 
   task automatic cut_streams();
@@ -663,6 +680,7 @@ module ijroc_tb;
   // the SPI bit counter at its random start until the first frame ends. With
   // +core_reset_alone only core_rst_n is pulsed.
   task automatic power_up();
+    table_upsets::clear();
     core_rst_n = 1'b1;
     link_rst_n = 1'b1;
     spi_cs_n = 1'b0;
@@ -676,6 +694,7 @@ module ijroc_tb;
     scan_en = 1'b0;
     bist_start = 1'b0;
     lanes_enabled = 4'hF;
+    table_counting = 1'b0;
     clear_counts();
     #200;
     core_rst_n = 1'b1;
@@ -689,6 +708,7 @@ module ijroc_tb;
     wait_link_cycles(200);
     check_counters();
     check_frame_status(1'b1);
+    expect_register(ADDRESS_VOTE_STATUS, 16'h0000);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end
@@ -702,12 +722,13 @@ module ijroc_tb;
   `include "ijroc_tb_tests_reset.svh"
   `include "ijroc_tb_tests_test_mode.svh"
   `include "ijroc_tb_tests_status.svh"
+  `include "ijroc_tb_tests_table.svh"
 
   // Watchdog and test selection
 
   initial begin
     real limit_ns;
-    limit_ns = 3000000.0;
+    limit_ns = $test$plusargs("test=table_saturation") ? 20000000.0 : 3000000.0;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
     #(limit_ns);
     fail($sformatf("watchdog expired after %0.0f ns", limit_ns));
@@ -760,6 +781,7 @@ module ijroc_tb;
       "test_mode": test_test_mode();
       "frame_status": test_frame_status();
       "status_sweeps": test_status_sweeps();
+      "table_saturation": test_table_saturation();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   end

@@ -91,6 +91,7 @@ endtask
 // Regions of every density, with gaps, and a lane disabled in the second half
 task automatic test_mixed();
   int frame;
+  count_table_errors(1'b1);
   frame = 0;
   for (int half = 0; half < 2; half++) begin
     if (half == 1) begin
@@ -136,6 +137,8 @@ task automatic test_encoding();
   int lengths [$];
   bitmap_t bitmap;
   int frame;
+
+  count_table_errors(1'b1);
 
   bitmaps.push_back('0);                        kinds.push_back(KIND_ADDRESS); lengths.push_back(16);
   bitmap = '0; bitmap[0] = 1'b1;
@@ -258,6 +261,8 @@ endtask
 // Records of the wrong length, and trailers that do not match
 task automatic test_framing();
   region_t region;
+
+  count_table_errors(1'b1);
 
   // lane 0: short records between regions
   send_region(0, 0, region_source::random(region_source::mixed()), FATE_REQUIRED);
@@ -394,6 +399,7 @@ task automatic test_full_buffer();
   int dropped [4];
   bitmap_t last_bitmap [4];
 
+  count_table_errors(1'b1);
   spi_write(ADDRESS_TIMEOUT, 16'hFFFF);
   for (int k = 0; k < 4; k++) begin
     held_bits[k] = 0;
@@ -479,6 +485,7 @@ endtask
 
 // A silent lane is sent missing after the timeout; lost trailers make every lane missing
 task automatic test_missing();
+  count_table_errors(1'b1);
   spi_write(ADDRESS_TIMEOUT, 16'h0008);
   for (int f = 0; f < 3; f++) begin
     for (int k = 0; k < 3; k++) begin
@@ -566,6 +573,7 @@ task automatic test_ecc();
     wait_frames_drained(100000.0);
     expect_register(ADDRESS_ECC_INJECT, settings[i] & 16'h7FFF);
   end
+  table_errors();
   finish_run(100000.0);
 endtask
 
@@ -577,7 +585,8 @@ task automatic test_spi();
   end
 
   spi_write(ADDRESS_CONTROL, 16'hFFF5);
-  expect_register(ADDRESS_CONTROL, 16'h0005);
+  expect_register(ADDRESS_CONTROL, 16'h0015);
+  control_bit_4();
   spi_write(ADDRESS_CONTROL, 16'h000A);
   expect_register(ADDRESS_CONTROL, 16'h000A);
   spi_write(ADDRESS_TIMEOUT, 16'hBEEF);
@@ -624,7 +633,7 @@ task automatic test_spi();
   // a write does not come back after a core reset
   spi_write(ADDRESS_TIMEOUT, 16'h1234);
   expect_register(ADDRESS_TIMEOUT, 16'h1234);
-  spi_write(ADDRESS_CONTROL, 16'h0003);
+  spi_write(ADDRESS_CONTROL, 16'h0013);
   pulse_resets(1'b1, 1'b0, 200.0);
   #1000;
   expect_register(ADDRESS_TIMEOUT, 16'h1000);
@@ -634,7 +643,7 @@ task automatic test_spi();
   core_rst_n = 1'b0;
   monitor_hold = 1'b1;
   spi_write(ADDRESS_TIMEOUT, 16'h5555);
-  spi_write(ADDRESS_CONTROL, 16'h0001);
+  spi_write(ADDRESS_CONTROL, 16'h0011);
   core_rst_n = 1'b1;
   monitor_hold = 1'b0;
   #1000;
@@ -738,6 +747,7 @@ task automatic test_bist();
     fail("memory self-test failed");
   end
   expect_register(ADDRESS_BIST_STATUS, 16'h0001);
+  expect_register(ADDRESS_VOTE_STATUS, 16'h0000);
 
   pulse_resets(1'b1, 1'b1, 200.0);
   #1000;
@@ -750,12 +760,14 @@ task automatic test_bist();
     send_region(k, 0, region_source::random(region_source::mixed()), FATE_REQUIRED);
     send_trailer(k, 0, 1'b1);
   end
+  stale_entries(1);
   finish_run(100000.0);
 endtask
 
 // Each reset alone and both together, at the minimum length, swept over clock phases
 task automatic test_resets();
   int frame;
+  count_table_errors(1'b1);
   frame = 0;
   for (int iteration = 0; iteration < 24; iteration++) begin
     bit core;
@@ -847,6 +859,7 @@ endtask
 task automatic test_link_offsets();
   region_record cut [4];
   int frame;
+  count_table_errors(1'b1);
   frame = 0;
   cut_boundary(frame);
   for (int offset = 1; offset <= 32; offset++) begin
@@ -945,6 +958,7 @@ endtask
 // A link reset in the middle of an output frame once the buffer is full and being reused
 task automatic test_resend();
   int start_frames;
+  count_table_errors(1'b1);
   set_control(4'b0011);
   spi_write(ADDRESS_TIMEOUT, 16'hFFFF);
   for (int k = 0; k < 4; k++) begin

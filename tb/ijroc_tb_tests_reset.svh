@@ -423,7 +423,7 @@ task automatic enable_write_with_reset(bit [3:0] enables, int lane, bit core, bi
   wait_frames_below(0, 100000.0);
   release_ns = 0.0;
   fork
-    spi_write(ADDRESS_CONTROL, {12'h000, enables});
+    spi_write(ADDRESS_CONTROL, control_value(enables));
     begin
       repeat (24) @(posedge spi_sclk);
       #(delay_ns);
@@ -441,7 +441,7 @@ task automatic enable_write_with_reset(bit [3:0] enables, int lane, bit core, bi
   if ($realtime < release_ns + 1000.0) begin
     #(release_ns + 1000.0 - $realtime);
   end
-  expect_register(ADDRESS_CONTROL, {12'h000, lanes_enabled});
+  expect_register(ADDRESS_CONTROL, control_value(lanes_enabled));
 endtask
 
 // A region record on the lane and trailers on every lane, each first sampled on the sixth
@@ -480,6 +480,7 @@ task automatic wait_for_bist();
     fail("memory self-test failed");
   end
   expect_register(ADDRESS_BIST_STATUS, 16'h0001);
+  expect_register(ADDRESS_VOTE_STATUS, 16'h0000);
 endtask
 
 task automatic test_trailer_storm();
