@@ -86,6 +86,7 @@ include mk/signoff.mk
 
 # Earlier releases from their own commit
 include mk/releases.mk
+include mk/bench_release.mk
 
 # Release 2.3 on release 2.2's layout
 include tools/metal_change.mk
