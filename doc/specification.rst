@@ -1256,10 +1256,17 @@ full_buffer   5 free words at offsets 24 and 52 followed by a raw region and a t
 missing       a silent lane sent missing after the timeout, late records for frames already
               sent, and a frame whose trailers are lost on every lane
 ecc           single and double errors through ``ECC_INJECT`` on each lane, with the counters
-              and the frame trailer
-spi           all registers, read-only and unused addresses, counter clears, writes before and
-              during a core reset, and an armed injection across a core reset
-bist          a full self-test with its flags, cleared by a core reset
+              and the frame trailer; since release 2.3 also corrected and uncorrectable
+              entries in each table memory (data and check bits, both words, a corrected word
+              beside an uncorrectable one), each counted with ``CONTROL`` bit 4 set and not
+              with it clear, a resend after a link reset, and word and table errors at their
+              nearest approach
+spi           all registers, every bit of read-only and unused addresses, counter clears, writes
+              before and during a core reset, an armed injection across a core reset, and the
+              read-back of ``CONTROL`` bit 4
+bist          a full self-test with its flags and ``VOTE_STATUS`` after it, cleared by a core
+              reset; frames that reuse the numbers of stale table entries after a turn of
+              missing frames
 resets        each reset alone and both together at 200 ns, in mid-traffic over 24 clock phases,
               and a record whose first byte comes on the first link edge after the release
 link_offsets  ``link_rst_n`` released at each byte offset 1 to 32 of back-to-back regions
@@ -1284,6 +1291,15 @@ reset_cases   a record starting on each of link edges 1 to 7 after each reset an
               Sign-off runs it ahead of ``resets`` (``+reset_cases_first``).
 ============= ==================================================================================
 
+Since release 2.3 most runs count table errors with ``CONTROL`` bit 4 set, and every run
+reads ``VOTE_STATUS`` at its end, which must be 0. The frame table memories take the project's
+behavioural model of the kit's SRAM (model/table_sram_model.sv), through which the bench
+places an upset in a stored word, since ``ECC_INJECT`` reaches only lane words. One more run,
+``table_saturation``, drives ``ECC_CORRECTED`` past 65,535 with a check-bit error in every
+count table word over 16,400 empty frames and clears it again. It takes 37 s in Verilator,
+so it stays out of sign-off's run list and runs alone (``tests/run_bench.sh 1
+table_saturation``).
+
 The unit benches test the blocks alone. The lane bench (``lane_tb``) runs byte streams
 against a behavioural encoder at N = 1, 2 and 3, and a slowed selector there must trip the
 commit latency assertion. The buffer assembly bench (``buffer_assembly_tb``) drives the bank
@@ -1293,7 +1309,8 @@ of the protocol decisions. The table code is checked with every single and doubl
 The SPI bench (``ctrl_spi_tb``) counts exactly one core write strobe for each SPI write.
 
 Three more benches of the chip run in sign-off's mutant and coverage checks beside the
-top-level testbench. ``ijroc_status_tb`` reads ``BIST_STATUS`` and ``VOTE_STATUS`` after a
+top-level testbench, though not in a release run's count. The main bench now covers the status
+bench. ``ijroc_status_tb`` reads ``BIST_STATUS`` and ``VOTE_STATUS`` after a
 clean self-test, and ``VOTE_STATUS`` again after a frame with one region on every lane has
 left the output link. In that frame the framer waits in its entry state for each lane's
 table read, and its three copies must stay in step.
