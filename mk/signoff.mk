@@ -9,8 +9,10 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-run signoff-own mode-reports
 
+# The layout no longer follows from the synthesized netlist, which sign-off's equivalence,
+# gate simulation and size checks read, so both are built.
 signoff:
-	$(MAKE) --no-print-directory gds final-def
+	$(MAKE) --no-print-directory synth gds final-def
 	$(MAKE) --no-print-directory signoff-run; \
 	status=$$?; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
@@ -31,7 +33,7 @@ signoff-own:
 		LAYOUT_SPEF_SLOW=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
 		LAYOUT_SPEF_TYPICAL=$(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef \
 		LAYOUT_SPEF_FAST=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
-		FINAL_NETLIST=$(FINAL_DEF)
+		FINAL_NETLIST=$(FINAL_DEF) LAYOUT_CHAINS=$(METAL_CHANGE_CHAINS)
 	$(MAKE) --no-print-directory mode-reports
 
 # Worst setup and hold ends of each mode from the sign-off run's tables. The full path
