@@ -311,3 +311,44 @@ own count after detailed routing. Area is the standard-cell area.
      - 0
      - 1.11
      - ``release_2_2.rst``
+   * - C1 release 2.3's metal-only change, first plan
+     - working tree on ``d52e324``
+     - changed DEF
+     - met
+     - 0
+     - +0.024
+     - -
+     - 1 short (routing check)
+     - 1.11
+     - ``release_2_3.rst``
+   * - C2 events at the ECC registers, held-layer rule, copy 2 on a group 3 leaf
+     - ``232b7e8``
+     - changed DEF
+     - met
+     - 0
+     - +0.024
+     - -
+     - 0
+     - 1.11
+     - ``release_2_3.rst``
+   * - C3 copies on group 2 leaves within 160 um
+     - working tree on ``232b7e8``
+     - changed DEF
+     - met
+     - 0
+     - +0.024
+     - -
+     - 0
+     - 1.11
+     - ``release_2_3.rst``
+   * - R10 release 2.3, copy 1 on its gated clock and six scan moves (S19 stopped on two
+       faults of the make targets, then S20 from a clean checkout)
+     - ``29d383f``, ``e98a6ad``
+     - GDS and views
+     - met
+     - 0
+     - +0.024
+     - -
+     - 0
+     - 1.11
+     - ``release_2_3.rst``

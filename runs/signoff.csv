@@ -6,19 +6,19 @@ ijroc,bench_output_end_ns,294943
 ijroc,bench_region_cycles,33
 ijroc,cell_area_um2,1.11156e+06
 ijroc,core_area_um2,4.44168e+06
-ijroc,core_power_mw,27.3599
+ijroc,core_power_mw,27.3855
 ijroc,die_area_um2,8.2369e+06
-ijroc,excepted_endpoints,12512
+ijroc,excepted_endpoints,12518
 ijroc,exceptions,12
-ijroc,hold_slack_ns,0.023712
+ijroc,hold_slack_ns,0.023711
 ijroc,max_delays_ns,21.195
 ijroc,multicycles,7
 ijroc,period_ns,8.695
-ijroc,power_mw,45.0831
+ijroc,power_mw,45.1086
 ijroc,setup_slack_ns,0
-ijroc,synth_cells,47680
-ijroc,timed_endpoints,53869
-ijroc,wire_length_um,3.84962e+06
+ijroc,synth_cells,47884
+ijroc,timed_endpoints,53887
+ijroc,wire_length_um,3.85807e+06
 ijroc_eco,bench_bist_ns,200000
 ijroc_eco,bench_burst_end_ns,133478
 ijroc_eco,bench_burst_start_ns,1217.6

@@ -226,3 +226,41 @@ independence, separation and fault-injection checks among them. The views includ
 list, equal to ``doc/spare_cells.rst`` but for its source line. ``runs/signoff.csv`` takes
 S18's figures.
 
+
+S19 was the first release run of release 2.3: ``make signoff SIGNOFF_FLAGS=--record`` in a
+clean clone of ``29d383f``, then ``make views``, 55 minutes. It built layout R10, whose final
+DEF (sha256 ``04be669c...``) is the one the working tree built. Sign-off passed 25 checks,
+among them frozen, rtl, drc (density), lvs, slack, clocks, power and mutants, and failed three
+for want of a file: gatesim, size and equiv read the synthesized netlist, which ``make
+signoff`` no longer built once the layout stopped following from it. The own IR check looked
+for the flow's chain report, which the change replaces, and the own cell check for the same
+netlist; the other ten own checks, the scan check and the shift simulation passed. ``e98a6ad``
+builds the netlist in ``make signoff`` and hands the change's chain report to the IR check.
+The same clone then ran ``make masks-release-2.2`` and ``make bench-release-2.2`` on R10.
+
+S20 is the release run of release 2.3: ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+clone of ``e98a6ad``, followed by ``make views``, 84 minutes in all (release 2.2's DEF rebuilt
+from its commit, the change, the stream, sign-off and the own steps). It built layout R10 with
+the same final DEF as S19 and the working tree (sha256 ``04be669c...``); its GDS has sha256
+``4ac3533e...``. It ended in SIGNOFF OPEN, with 28 checks passing and only the routing check's
+``tool:`` row open; the lock check had nothing to compare in the clean clone (it passes in the
+working tree)::
+
+    PASS  frozen       9 of 9 items passed (0 cells added, removed, resized or moved, 98 nets)
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed (96.7 %, 90.0 % by the main bench alone; control 90 %)
+    PASS  coverage     3 of 3 items passed (lines 98.7 %, branches 97.6 % by the main bench)
+    PASS  clocks       25 of 25 items passed
+    PASS  drc          3 of 3 items passed (density)
+    PASS  lvs          21 of 21 items passed
+    PASS  goals        4 of 4 items passed (core_power_mw 27.39, at most 39.8)
+    OPEN  routing      5 of 6 items passed (top_layer: 67 nets above Metal5, the bond pads)
+    figures: power_mw=45.109 core_power_mw=27.385 hold_slack_ns=0.023711 synth_cells=47884
+             wire_length_um=3.8581e+06
+
+The own steps passed: the scan check on the change's chains (10,032 flip-flops in 16 chains of
+627, 105 unused spare flip-flops outside them), the shift simulation of all 16 chains in both
+simulators, and the 12 own checks. The views include the spare list, equal to
+``doc/spare_cells.rst`` but for its source line. ``runs/signoff.csv`` takes S20's figures.
