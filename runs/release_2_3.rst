@@ -302,6 +302,10 @@ Open
   injects at writes and repairs only.
 * No toggle measure of the change's gates (R59).
 * The kit's extra DRC rules were not run on R10's GDS.
+* CI passes 10 of 10 (``.ci/run`` with an empty HOME in a clean clone of ``b165ef3``) but
+  takes 48.5 minutes against its 20-minute aim: the release 2.3 bench builds to one C++ file of
+  40 MB, which Verilator's compiler takes about 13 minutes over in each of the bench, coverage
+  and mutant checks (the sign-off piece took 37 minutes, 7.5 with release 2.2's bench).
 * S19, the first release run, failed sign-off's equiv, gatesim and size checks and the own IR
   and cell checks, because ``make signoff`` no longer built the synthesized netlist and the IR
   check looked for the flow's chain report; ``e98a6ad`` mended both and S20 is the release
