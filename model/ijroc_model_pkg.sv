@@ -1,4 +1,9 @@
 // Reference model of the chip's link formats, used by the testbench as its scoreboard
+//
+// Every loop carries the comment that keeps Verilator from unrolling it: the bench's tasks
+// are copied into each caller, and a region's two 16-step loops, unrolled in each copy,
+// made more than half of the C++ that the bench compiled to. Unrolling or not does not
+// change what a loop computes.
 package ijroc_model_pkg;
 
   typedef bit [255:0] bitmap_t;
@@ -27,6 +32,7 @@ package ijroc_model_pkg;
     int total;
     total = 0;
     for (int i = 0; i < 256; i++) begin
+      /*verilator unroll_disable*/
       total += int'(bitmap[i]);
     end
     return total;
@@ -36,7 +42,9 @@ package ijroc_model_pkg;
     int total;
     total = 0;
     for (int row = 0; row < 16; row++) begin
+      /*verilator unroll_disable*/
       for (int column = 0; column < 16; column++) begin
+        /*verilator unroll_disable*/
         if (bitmap[row * 16 + column] && (column == 0 || !bitmap[row * 16 + column - 1])) begin
           total++;
         end
@@ -75,6 +83,7 @@ package ijroc_model_pkg;
 
   function automatic void append_field(ref bit_queue_t stream, input bit [31:0] value, input int length);
     for (int i = length - 1; i >= 0; i--) begin
+      /*verilator unroll_disable*/
       stream.push_back(value[i]);
     end
   endfunction
@@ -94,6 +103,7 @@ package ijroc_model_pkg;
 
     if (kind == KIND_ADDRESS) begin
       for (int pixel = 0; pixel < 256; pixel++) begin
+        /*verilator unroll_disable*/
         if (region.bitmap[pixel]) begin
           append_field(stream, pixel, 8);
         end
@@ -103,12 +113,15 @@ package ijroc_model_pkg;
     if (kind == KIND_RUN) begin
       for (int row = 0; row < 16; row++) begin
         int column;
+        /*verilator unroll_disable*/
         column = 0;
         while (column < 16) begin
+          /*verilator unroll_disable*/
           if (region.bitmap[row * 16 + column]) begin
             int first;
             first = column;
             while (column < 16 && region.bitmap[row * 16 + column]) begin
+              /*verilator unroll_disable*/
               column++;
             end
             append_field(stream, {row[3:0], first[3:0], 4'(column - first - 1)}, 12);
@@ -123,6 +136,7 @@ package ijroc_model_pkg;
     // Raw bytes in arrival order, two per row, columns 0..7 first
     if (kind == KIND_RAW) begin
       for (int index = 0; index < 32; index++) begin
+        /*verilator unroll_disable*/
         append_field(stream, region.bitmap[index * 8 +: 8], 8);
       end
     end
@@ -166,6 +180,7 @@ package ijroc_model_pkg;
     int found;
     found = 0;
     for (int value = 0; value < 256; value++) begin
+      /*verilator unroll_disable*/
       if ($countones(value[7:0]) == 3) begin
         if (found == index) begin
           return value[7:0];
@@ -180,6 +195,7 @@ package ijroc_model_pkg;
     bit [7:0] check;
     check = '0;
     for (int i = 0; i < 56; i++) begin
+      /*verilator unroll_disable*/
       if (data[i]) begin
         check ^= secded_column(i);
       end
@@ -204,6 +220,7 @@ package ijroc_model_pkg;
       return data;
     end
     for (int i = 0; i < 56; i++) begin
+      /*verilator unroll_disable*/
       if (syndrome == secded_column(i)) begin
         outcome = ECC_CORRECTED;
         data[i] = !data[i];
@@ -283,6 +300,7 @@ package ijroc_model_pkg;
 
     function new();
       for (int k = 0; k < 4; k++) begin
+        /*verilator unroll_disable*/
         lanes[k] = new();
       end
     endfunction
@@ -294,6 +312,7 @@ package ijroc_model_pkg;
         bit_queue_t stream;
         word_queue_t data;
         bit [15:0] beat;
+        /*verilator unroll_disable*/
         result.push_back({k[1:0], lanes[k].status, 1'b0, 11'(lanes[k].words.size())});
         result.push_back({7'(saturate(lanes[k].dropped, 127)), 9'(lanes[k].regions)});
         data = lanes[k].words;
@@ -302,10 +321,13 @@ package ijroc_model_pkg;
           append_field(stream, data[i][31:0], 32);
         end
         while (stream.size() % 16 != 0) begin
+          /*verilator unroll_disable*/
           stream.push_back(1'b0);
         end
         for (int i = 0; i < stream.size(); i += 16) begin
+          /*verilator unroll_disable*/
           for (int b = 0; b < 16; b++) begin
+            /*verilator unroll_disable*/
             beat[15 - b] = stream[i + b];
           end
           result.push_back(beat);
@@ -323,6 +345,7 @@ package ijroc_model_pkg;
     position = 1;
     for (int k = 0; k < 4; k++) begin
       int words;
+      /*verilator unroll_disable*/
       if (beats.size() < position + 1) begin
         return 0;
       end
@@ -344,6 +367,7 @@ package ijroc_model_pkg;
       bit_queue_t stream;
       int words;
       lane_block block;
+      /*verilator unroll_disable*/
       block = image.lanes[k];
       if (beats[position][15:14] != k[1:0]) begin
         return $sformatf("lane header %0d carries lane %0d (beat %04h)", k, beats[position][15:14], beats[position]);
@@ -358,17 +382,21 @@ package ijroc_model_pkg;
       block.regions = int'(beats[position + 1][8:0]);
       position += 2;
       for (int i = 0; i < (words * 7 + 1) / 2; i++) begin
+        /*verilator unroll_disable*/
         append_field(stream, beats[position], 16);
         position++;
       end
       for (int w = 0; w < words; w++) begin
         bit [55:0] word;
+        /*verilator unroll_disable*/
         for (int b = 0; b < 56; b++) begin
+          /*verilator unroll_disable*/
           word[55 - b] = stream[w * 56 + b];
         end
         block.words.push_back(word);
       end
       for (int b = words * 56; b < stream.size(); b++) begin
+        /*verilator unroll_disable*/
         if (stream[b]) begin
           return $sformatf("lane %0d pad bits of the last data beat are not zero", k);
         end
@@ -395,10 +423,12 @@ package ijroc_model_pkg;
       bit [15:0] header;
       region_t region;
       int items;
+      /*verilator unroll_disable*/
       if (position + 16 > stream.size()) begin
         return $sformatf("region %0d of %0d runs past the words", n, count);
       end
       for (int b = 0; b < 16; b++) begin
+        /*verilator unroll_disable*/
         header[15 - b] = stream[position + b];
       end
       position += 16;
@@ -408,10 +438,12 @@ package ijroc_model_pkg;
       if (header[15:14] == KIND_ADDRESS) begin
         for (int i = 0; i < items; i++) begin
           bit [7:0] pixel;
+          /*verilator unroll_disable*/
           if (position + 8 > stream.size()) begin
             return $sformatf("region %0d hit list runs past the words", n);
           end
           for (int b = 0; b < 8; b++) begin
+            /*verilator unroll_disable*/
             pixel[7 - b] = stream[position + b];
           end
           position += 8;
@@ -421,14 +453,17 @@ package ijroc_model_pkg;
       else if (header[15:14] == KIND_RUN) begin
         for (int i = 0; i < items; i++) begin
           bit [11:0] run;
+          /*verilator unroll_disable*/
           if (position + 12 > stream.size()) begin
             return $sformatf("region %0d run list runs past the words", n);
           end
           for (int b = 0; b < 12; b++) begin
+            /*verilator unroll_disable*/
             run[11 - b] = stream[position + b];
           end
           position += 12;
           for (int c = 0; c <= int'(run[3:0]); c++) begin
+            /*verilator unroll_disable*/
             if (int'(run[7:4]) + c < 16) begin
               region.bitmap[int'(run[11:8]) * 16 + int'(run[7:4]) + c] = 1'b1;
             end
@@ -440,7 +475,9 @@ package ijroc_model_pkg;
           return $sformatf("region %0d bitmap runs past the words", n);
         end
         for (int index = 0; index < 32; index++) begin
+          /*verilator unroll_disable*/
           for (int b = 0; b < 8; b++) begin
+            /*verilator unroll_disable*/
             region.bitmap[index * 8 + 7 - b] = stream[position + b];
           end
           position += 8;
@@ -535,6 +572,7 @@ package ijroc_model_pkg;
       number = frame_number;
       duplicate_allowed = 1'b0;
       for (int k = 0; k < 4; k++) begin
+        /*verilator unroll_disable*/
         lanes[k] = new();
       end
     endfunction
@@ -711,6 +749,7 @@ package ijroc_model_pkg;
     corrected = 0;
     uncorrectable = 0;
     for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
       error = check_lane(k, got.lanes[k], expect_frame.lanes[k], corrected, uncorrectable);
       if (error != "") begin
         return $sformatf("frame %0d %s", got.number, error);
@@ -853,6 +892,7 @@ package ijroc_model_pkg;
         end
       end
       for (int i = base; i < changes.size(); i++) begin
+        /*verilator unroll_disable*/
         if (changes[i].time_ns <= to_ns) begin
           add_value(values, {8'd0, changes[i].value});
         end
@@ -880,6 +920,7 @@ package ijroc_model_pkg;
         end
       end
       for (int i = 0; i < base; i++) begin
+        /*verilator unroll_disable*/
         void'(changes.pop_front());
       end
     endfunction

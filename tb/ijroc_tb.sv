@@ -482,34 +482,59 @@ module ijroc_tb;
   endtask
 
   // SPI host, mode 0, 10 MHz
+  //
+  // One process drives every frame; spi_frame hands it the frame, waits until spi_cs_n is
+  // high again and then waits 1 us itself, so a caller sees the same pin timing as if it
+  // drove the frame itself. The simulator copies a task's body into each caller; driven
+  // from one process, the frame's code is compiled once instead of in each of the bench's
+  // some two hundred register accesses. A frame asked for while another is on the pins is
+  // a bench fault and fails the run.
+
+  bit spi_pending = 1'b0;
+  bit [31:0] spi_request_bits;
+  int spi_request_edges;
+  bit [15:0] spi_reply;
+
+  initial begin : spi_host
+    logic sample [1:33];
+    forever begin
+      wait (spi_pending);
+      spi_cs_n = 1'b0;
+      #50;
+      for (int e = 1; e <= spi_request_edges; e++) begin
+        spi_mosi = e <= 32 ? spi_request_bits[32 - e] : 1'b0;
+        #50;
+        sample[e] = spi_miso;
+        spi_sclk = 1'b1;
+        #50;
+        spi_sclk = 1'b0;
+      end
+      #50;
+      spi_cs_n = 1'b1;
+      spi_mosi = 1'b0;
+      spi_reply = '0;
+      if (spi_request_edges == 33) begin
+        for (int b = 0; b < 16; b++) begin
+          if (sample[33 - b] !== 1'b0 && sample[33 - b] !== 1'b1) begin
+            fail($sformatf("spi_miso unknown at read bit %0d", b));
+          end
+          spi_reply[b] = sample[33 - b];
+        end
+      end
+      spi_pending = 1'b0;
+    end
+  end
 
   task automatic spi_frame(input bit [7:0] first, input bit [7:0] second, input bit [7:0] third,
                            input int edges, output bit [15:0] data);
-    bit [31:0] sent;
-    logic sample [1:33];
-    sent = {first, second, third, 8'h00};
-    spi_cs_n = 1'b0;
-    #50;
-    for (int e = 1; e <= edges; e++) begin
-      spi_mosi = e <= 32 ? sent[32 - e] : 1'b0;
-      #50;
-      sample[e] = spi_miso;
-      spi_sclk = 1'b1;
-      #50;
-      spi_sclk = 1'b0;
+    if (spi_pending) begin
+      fail("SPI frame asked for while another frame is on the pins");
     end
-    #50;
-    spi_cs_n = 1'b1;
-    spi_mosi = 1'b0;
-    data = '0;
-    if (edges == 33) begin
-      for (int b = 0; b < 16; b++) begin
-        if (sample[33 - b] !== 1'b0 && sample[33 - b] !== 1'b1) begin
-          fail($sformatf("spi_miso unknown at read bit %0d", b));
-        end
-        data[b] = sample[33 - b];
-      end
-    end
+    spi_request_bits = {first, second, third, 8'h00};
+    spi_request_edges = edges;
+    spi_pending = 1'b1;
+    wait (!spi_pending);
+    data = spi_reply;
     #1000;
   endtask
 
@@ -749,41 +774,239 @@ module ijroc_tb;
     $display("test %s, core clock period %0.3f ns", test_name, core_period_ns);
     power_up();
     if ($test$plusargs("test_mode_first")) begin
-      test_mode_episode();
+      run_process(100);
     end
     if ($test$plusargs("trailer_storm_first")) begin
-      run_first("trailer_storm");
+      run_process(101);
     end
     if ($test$plusargs("reset_cases_first")) begin
-      run_first("reset_cases");
+      run_process(102);
     end
     if ($test$plusargs("frame_status_first")) begin
-      run_first("frame_status");
+      run_process(103);
     end
     if ($test$plusargs("status_sweep_first")) begin
-      run_first("status_sweeps");
+      run_process(104);
     end
     case (test_name)
-      "workload": test_workload();
-      "mixed": test_mixed();
-      "encoding": test_encoding();
-      "framing": test_framing();
-      "full_buffer": test_full_buffer();
-      "missing": test_missing();
-      "ecc": test_ecc();
-      "spi": test_spi();
-      "bist": test_bist();
-      "resets": test_resets();
-      "link_offsets": test_link_offsets();
-      "resend": test_resend();
-      "trailer_storm": test_trailer_storm();
-      "reset_cases": test_reset_cases();
-      "test_mode": test_test_mode();
-      "frame_status": test_frame_status();
-      "status_sweeps": test_status_sweeps();
-      "table_saturation": test_table_saturation();
+      "workload": run_process(0);
+      "mixed": run_process(1);
+      "encoding": run_process(2);
+      "framing": run_process(3);
+      "full_buffer": run_process(4);
+      "missing": run_process(5);
+      "ecc": run_process(6);
+      "spi": run_process(7);
+      "bist": run_process(8);
+      "resets": run_process(9);
+      "link_offsets": run_process(10);
+      "resend": run_process(11);
+      "trailer_storm": run_process(12);
+      "reset_cases": run_process(13);
+      "test_mode": run_process(14);
+      "frame_status": run_process(15);
+      "status_sweeps": run_process(16);
+      "table_saturation": run_process(17);
       default: fail($sformatf("no test named %s", test_name));
     endcase
+  end
+
+  // Each test and each episode run before a test is a process of its own, which the process
+  // above starts and waits for: the simulator copies every task into its caller, and one
+  // process calling all of them compiled to one function of some 500,000 lines. The call
+  // stands inside an if, as one statement: the simulator splits a process's top-level
+  // statements into functions, and split between a fork and the statement before it, the
+  // compiled bench does not build.
+  int started_process = -1;
+  int finished_process = -1;
+
+  task automatic run_process(int index);
+    started_process = index;
+    wait (finished_process == index);
+  endtask
+
+  initial begin
+    wait (started_process == 100);
+    if (started_process == 100) begin
+      test_mode_episode();
+    end
+    finished_process = 100;
+  end
+
+  initial begin
+    wait (started_process == 101);
+    if (started_process == 101) begin
+      run_first("trailer_storm");
+    end
+    finished_process = 101;
+  end
+
+  initial begin
+    wait (started_process == 102);
+    if (started_process == 102) begin
+      run_first("reset_cases");
+    end
+    finished_process = 102;
+  end
+
+  initial begin
+    wait (started_process == 103);
+    if (started_process == 103) begin
+      run_first("frame_status");
+    end
+    finished_process = 103;
+  end
+
+  initial begin
+    wait (started_process == 104);
+    if (started_process == 104) begin
+      run_first("status_sweeps");
+    end
+    finished_process = 104;
+  end
+
+  initial begin
+    wait (started_process == 0);
+    if (started_process == 0) begin
+      test_workload();
+    end
+    finished_process = 0;
+  end
+
+  initial begin
+    wait (started_process == 1);
+    if (started_process == 1) begin
+      test_mixed();
+    end
+    finished_process = 1;
+  end
+
+  initial begin
+    wait (started_process == 2);
+    if (started_process == 2) begin
+      test_encoding();
+    end
+    finished_process = 2;
+  end
+
+  initial begin
+    wait (started_process == 3);
+    if (started_process == 3) begin
+      test_framing();
+    end
+    finished_process = 3;
+  end
+
+  initial begin
+    wait (started_process == 4);
+    if (started_process == 4) begin
+      test_full_buffer();
+    end
+    finished_process = 4;
+  end
+
+  initial begin
+    wait (started_process == 5);
+    if (started_process == 5) begin
+      test_missing();
+    end
+    finished_process = 5;
+  end
+
+  initial begin
+    wait (started_process == 6);
+    if (started_process == 6) begin
+      test_ecc();
+    end
+    finished_process = 6;
+  end
+
+  initial begin
+    wait (started_process == 7);
+    if (started_process == 7) begin
+      test_spi();
+    end
+    finished_process = 7;
+  end
+
+  initial begin
+    wait (started_process == 8);
+    if (started_process == 8) begin
+      test_bist();
+    end
+    finished_process = 8;
+  end
+
+  initial begin
+    wait (started_process == 9);
+    if (started_process == 9) begin
+      test_resets();
+    end
+    finished_process = 9;
+  end
+
+  initial begin
+    wait (started_process == 10);
+    if (started_process == 10) begin
+      test_link_offsets();
+    end
+    finished_process = 10;
+  end
+
+  initial begin
+    wait (started_process == 11);
+    if (started_process == 11) begin
+      test_resend();
+    end
+    finished_process = 11;
+  end
+
+  initial begin
+    wait (started_process == 12);
+    if (started_process == 12) begin
+      test_trailer_storm();
+    end
+    finished_process = 12;
+  end
+
+  initial begin
+    wait (started_process == 13);
+    if (started_process == 13) begin
+      test_reset_cases();
+    end
+    finished_process = 13;
+  end
+
+  initial begin
+    wait (started_process == 14);
+    if (started_process == 14) begin
+      test_test_mode();
+    end
+    finished_process = 14;
+  end
+
+  initial begin
+    wait (started_process == 15);
+    if (started_process == 15) begin
+      test_frame_status();
+    end
+    finished_process = 15;
+  end
+
+  initial begin
+    wait (started_process == 16);
+    if (started_process == 16) begin
+      test_status_sweeps();
+    end
+    finished_process = 16;
+  end
+
+  initial begin
+    wait (started_process == 17);
+    if (started_process == 17) begin
+      test_table_saturation();
+    end
+    finished_process = 17;
   end
 
 endmodule
