@@ -1148,13 +1148,13 @@ edge to 268 ps against the 150 ps limit. The registers therefore take leaves of 
 2, and flip-flops move by metal along the chains' existing crossings, where a chain of one
 group already runs through a stretch of the group before it between its lockup latches:
 
-============= ============================================== ================ ================
-Register      Clock                                          Shift group      Chain
-============= ============================================== ================ ================
-copy 0, c17   free leaf ``clknet_leaf_137`` of group 2, 76 um 2                11
-copy 1, c25   copy 1's gated clock, leaf 5, 28 um             0                6 (group 0 part)
-copy 2, c18   free leaf ``clknet_leaf_86`` of group 2, 155 um 2                15 (group 2 part)
-============= ============================================== ================ ================
+=========== =============================================== =========== =================
+Register    Clock                                           Shift group Chain
+=========== =============================================== =========== =================
+copy 0, c17 free leaf ``clknet_leaf_137`` of group 2, 76 um 2           11
+copy 1, c25 copy 1's gated clock, leaf 5, 28 um             0           6 (group 0 part)
+copy 2, c18 free leaf ``clknet_leaf_86`` of group 2, 155 um 2           15 (group 2 part)
+=========== =============================================== =========== =================
 
 Then one flip-flop of group 1 moves from chain 6 into the group 1 part of chain 11, two of group
 2 from chain 11 into the group 2 part of chain 15, two of group 3 from chain 15 to chain 14 and
@@ -1175,16 +1175,16 @@ buffer (the buffer of that copy's ``CONTROL`` bit 0) and the scan enable of the 
 flip-flop whose enable net has room. Every net that gains a load stays within the fanout limit
 of 8, and a clock leaf more than 160 um away is refused. The plan prints its choices:
 
-============= ============ ========== ======================================================
+============= ============ =========== ======================================================
 Register      Reset buffer Scan enable Scan neighbours
-============= ============ ========== ======================================================
-copy 0, c17   net14411     net17534   framer copy 1 ``sequencer[7]``, then framer copy 0
-                                      ``sequencer[5]`` (chain 11)
-copy 1, c25   net13768     net12762   lane 0 bank controller ``queue_entry_0[22]``, then
-                                      ``queue_entry_0[23]`` (chain 6)
-copy 2, c18   net14398     net12952   lane 2 bank controller ``queue_entry_1[9]``, then
-                                      ``queue_entry_1[20]`` (chain 15)
-============= ============ ========== ======================================================
+============= ============ =========== ======================================================
+copy 0, c17   net14411     net17534    framer copy 1 ``sequencer[7]``, then framer copy 0
+                                       ``sequencer[5]`` (chain 11)
+copy 1, c25   net13768     net12762    lane 0 bank controller ``queue_entry_0[22]``, then
+                                       ``queue_entry_0[23]`` (chain 6)
+copy 2, c18   net14398     net12952    lane 2 bank controller ``queue_entry_1[9]``, then
+                                       ``queue_entry_1[20]`` (chain 15)
+============= ============ =========== ======================================================
 
 The six flip-flops that move are the frame table's ``read_pointer_word[16]`` (chain 6 to 11),
 the serializer's ``buffer[59]`` and lane 2's bank controller ``queue_entry_1[22]`` (chain 11
@@ -1299,6 +1299,17 @@ places an upset in a stored word, since ``ECC_INJECT`` reaches only lane words. 
 count table word over 16,400 empty frames and clears it again. It takes 37 s in Verilator,
 so it stays out of sign-off's run list and runs alone (``tests/run_bench.sh 1
 table_saturation``).
+
+The bench is written for the time that Verilator takes to build it, since sign-off builds it
+for each of its bench, coverage, mutant, activity and gate-simulation checks. Verilator copies
+each task into its caller, and with one process calling every test the release 2.3 bench
+built to one C++ function of some 500,000 lines, about 16 minutes a build. So one process
+drives every SPI frame, which the register tasks hand it (a frame asked for while another is
+on the pins fails the run); each test, and each episode run ahead of a test, is a process of
+its own that the starting process waits for; and the model's loops are not unrolled. A build
+now takes about 2 minutes, and each sign-off run's log is unchanged line for line. A
+process's call stands inside an ``if``: Verilator splits a process's top-level statements
+into functions, and a split between a ``fork`` and the statement before it does not build.
 
 The unit benches test the blocks alone. The lane bench (``lane_tb``) runs byte streams
 against a behavioural encoder at N = 1, 2 and 3, and a slowed selector there must trip the

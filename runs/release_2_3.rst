@@ -5,9 +5,12 @@ Release 2.3 counts the frame table's ECC errors beside the lane words' errors, b
 triplicated configuration bit, ``CONTROL`` bit 4 (interface, section Table error counts). It
 is a metal-only change on release 2.2's final layout R9: spare cells take the new logic, and
 only Metal1 to Metal4 and Via1 to Via3 change. The plan is in the specification, section
-Release 2.3 change, and its review in the design review, rows R48 to R59. The layout is R10,
-built and signed off by the release run S20 (S19, the first, stopped on two faults of the
-make targets, below).
+Release 2.3 change, and its review in the design review, rows R48 to R59. The layout is R10.
+S20 built it and ran the whole sign-off on it (S19, the first, stopped on two faults of the
+make targets, below); S21, the same run after the testbench was rebuilt for its build time
+(section Build time of the bench), is the release run. S21 gave S20's DEF, S20's GDS but for
+its timestamps, the same check results and the same figures, so the figures below name
+either.
 
 Function and RTL
 ----------------
@@ -73,7 +76,7 @@ seconds), then sign-off's frozen, routing, timing and clock checks (about five m
 ===== ======================================================= ===================================
 Run   Plan                                                    Result
 ===== ======================================================= ===================================
-C1    first plan: events into the event pulses' inputs, a    frozen fails: 6 changed nets had
+C1    first plan: events into the event pulses' inputs, a     frozen fails: 6 changed nets had
       register for the corrected outcome, the flag ORed onto  Via4 and Metal5 (two clock leaves,
       the copy's flag net, nearest leaves                     two scan links, the copy 2 flag,
                                                               ``ecc_corrected``); routing: a short
@@ -221,25 +224,26 @@ Tests
 
 Sign-off's function checks in the release run:
 
-* bench: 12 runs, 18 of 18 items, 30.9 s together in Verilator (29.3 s in release 2.2). The
+* bench: 12 runs, 18 of 18 items, 30.9 s together in Verilator in S20 (29.3 s in release
+  2.2), 33.9 s in S21. The
   frame table memories take the project's model, through which the bench places upsets in
   stored words. Most runs count table errors with bit 4 set, and every run reads
   ``VOTE_STATUS`` at its end.
 * coverage: lines 98.7% and branches 97.6% by the main bench alone, which is what binds at a
   release.
-* mutants: 29 of 30 (96.7%) with the extra benches, 27 of 30 (90%) by the main bench alone,
-  which a ``--release`` run counts (bar 85%); control 18 of 20 (90%) either way. The new draw
-  on the 2.3 RTL replaced mutants 6 and 22 as proved equivalent. The main bench now catches
-  mutants 4 (copy 0's bit 4 stuck), 16 (bit 19 of the table code), 21 (a framer copy's entry
-  condition), 29 (the self-test's start) and 95 (a table valid-bit clear), which only the
+* mutants (the same mutants caught and surviving in S20 and S21, the first catching run
+  differing only in order): 29 of 30 (96.7%) with the extra benches, 27 of 30 (90%) by the main
+  bench alone, which a ``--release`` run counts (bar 85%); control 18 of 20 (90%) either way.
+  The new draw on the 2.3 RTL replaced mutants 6 and 22 as proved equivalent. The main bench now
+  catches mutants 4 (copy 0's bit 4 stuck), 16 (bit 19 of the table code), 21 (a framer copy's
+  entry condition), 29 (the self-test's start) and 95 (a table valid-bit clear), which only the
   extra benches or nothing caught before. Mutant 3 (the framer's read-ahead) shows only at the
   SRAM pins and stays with the memory bench; mutant 5 needs a 17 ns core clock and stays with
-  the order bench. Mutant 26 (the link reset pulse's register) survives, as in release 2.2:
-  the longer pulse falls inside the link reset, which clears the FIFO anyway, and no proof can
-  close it with free reset lengths. The control draw's survivors, 105 (the framer's entry
-  register condition, which reloads the same held data) and 106 (the assembler's error-tag
-  condition, which differs only with 14 trailers queued, more than any legal stream makes),
-  have no test.
+  the order bench. Mutant 26 (the link reset pulse's register) survives, as in release 2.2: the
+  longer pulse falls inside the link reset, which clears the FIFO anyway, and no proof can close
+  it with free reset lengths. The control draw's survivors, 105 (the framer's entry register
+  condition, which reloads the same held data) and 106 (the assembler's error-tag condition,
+  which differs only with 14 trailers queued, more than any legal stream makes), have no test.
 * gate simulation 24 of 24 runs on the synthesized and the final netlist, from three random
   starts and all ones, the self-test included; equiv and rtl prove the final netlist equal to
   the 2.3 synthesized netlist and RTL (in func mode, scan held off); size 2 of 2.
@@ -282,6 +286,40 @@ the wrong value), copy 1's register moved beside copy 0's (separation, 2.00 um),
 with an input still tied, and a used flip-flop clocked from a data net (spare check). The
 unit benches pass, the SPI bench with bit 4's read-back.
 
+Build time of the bench
+-----------------------
+
+CI passed 10 of 10 in a clean clone of ``b165ef3`` but took 48.5 minutes against its
+20-minute aim: the sign-off piece took 37 minutes (7.5 with release 2.2's bench). Sign-off
+builds the testbench in Verilator for its bench, coverage and mutant checks, and Verilator
+copies every task into its caller. With one process calling every test, the release 2.3
+bench built to one C++ function of 504,582 lines in a file of 40 MB: each SPI access carried
+the whole frame with its loops unrolled, and each use of the model's region functions their
+two 16-step loops unrolled. Verilator took 143 s and its C++ compiler about 13 minutes over
+that file.
+
+Commit ``8f16230`` changes how the bench is built, not what it does: one process drives every
+SPI frame, which the register tasks hand it, and a frame asked for while another is on the
+pins fails the run; each test, and each episode run ahead of a test, is a process of its own
+that the starting process waits for; and the model's loops carry Verilator's comment that
+keeps them rolled. With sign-off's Verilator command, the build now takes 2 min 5 s in all
+(8 compile jobs), against about 16 minutes. The logs of all 12 sign-off runs are equal to
+S20's line for line, but for the lines with the wall time, so the stimulus, the checks and
+their timing are the same. ``tests/run_bench.sh`` with both simulators passes 27 of 27 (the
+model, the 12 runs in each simulator and the two random-start runs), and the saturation run
+passes (80.5 s in Verilator, with the release run S21 busy beside it). A bad copy of the
+bench that starts a second SPI write 300 ns into a first fails with "SPI frame asked for while
+another frame is on the pins".
+
+Tried and dropped: keeping the model's functions out of their callers (Verilator's
+``no_inline_task``) took the C++ to 23 MB, but Verilator 5.046 then built the stimulus class's
+``dense()``, a ``do``-``while`` loop whose condition calls such a function, so that it returned
+an empty bitmap, and four runs failed on their planned stimulus. Keeping the SPI tasks apart
+the same way was refused by Verilator, since they drive the bench's pins.
+
+CI in a clean clone of ``8f16230`` with an empty HOME: 10 passed, 0 failed, 17 min 19 s; the
+sign-off piece took 456 s (bench 201 s, coverage 198 s, mutants 455 s).
+
 Layout
 ------
 
@@ -302,10 +340,6 @@ Open
   injects at writes and repairs only.
 * No toggle measure of the change's gates (R59).
 * The kit's extra DRC rules were not run on R10's GDS.
-* CI passes 10 of 10 (``.ci/run`` with an empty HOME in a clean clone of ``b165ef3``) but
-  takes 48.5 minutes against its 20-minute aim: the release 2.3 bench builds to one C++ file of
-  40 MB, which Verilator's compiler takes about 13 minutes over in each of the bench, coverage
-  and mutant checks (the sign-off piece took 37 minutes, 7.5 with release 2.2's bench).
 * S19, the first release run, failed sign-off's equiv, gatesim and size checks and the own IR
   and cell checks, because ``make signoff`` no longer built the synthesized netlist and the IR
   check looked for the flow's chain report; ``e98a6ad`` mended both and S20 is the release

@@ -342,8 +342,9 @@ own count after detailed routing. Area is the standard-cell area.
      - 1.11
      - ``release_2_3.rst``
    * - R10 release 2.3, copy 1 on its gated clock and six scan moves (S19 stopped on two
-       faults of the make targets, then S20 from a clean checkout)
-     - ``29d383f``, ``e98a6ad``
+       faults of the make targets, then S20 from a clean checkout, and S21 with the
+       testbench rebuilt for its build time: the same DEF)
+     - ``29d383f``, ``e98a6ad``, ``8f16230``
      - GDS and views
      - met
      - 0

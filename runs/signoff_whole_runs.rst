@@ -264,3 +264,19 @@ The own steps passed: the scan check on the change's chains (10,032 flip-flops i
 627, 105 unused spare flip-flops outside them), the shift simulation of all 16 chains in both
 simulators, and the 12 own checks. The views include the spare list, equal to
 ``doc/spare_cells.rst`` but for its source line. ``runs/signoff.csv`` takes S20's figures.
+
+S21 is the release run of release 2.3 after the testbench was rebuilt for its build time
+(commit ``8f16230``): ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of ``8f16230``,
+followed by ``make views``, 56 minutes in all. It built the same final DEF as S20 (sha256
+``04be669c...``) and a GDS (sha256 ``d1eeb287...``) equal to S20's record for record but for
+the timestamps of its library and structure headers. It ended in SIGNOFF OPEN with the same 28
+checks passing, each with the same item count as in S20, and only the routing check's
+``tool:`` row open. Its figures equal S20's (``runs/signoff.csv`` is unchanged by its
+``--record``): core power 27.39 mW, hold +0.024 ns, lines 98.8% and branches 97.9% with the
+extra benches. The mutant check caught and left the same mutants as in S20; only the test
+named as the first to catch some of them differs (``mixed`` for ``encoding``), since the runs
+finish in a different order. The bench check ended 249 s, coverage 569 s and mutants 1,246 s
+after the start of sign-off, against 1,539, 1,529 and 3,210 s in S20. The own
+steps passed as in S20: the scan check (16 chains of 627), the shift simulation of all 16
+chains in both simulators and the 12 own checks; the spare list equals
+``doc/spare_cells.rst`` but for its source line.
