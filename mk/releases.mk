@@ -19,10 +19,15 @@ RELEASE_2_1_SHA256 := 299ac51901ef3e48747e8fbe8c51acce60cd2e34dcd4763149582e423f
 RELEASE_2_2_COMMIT := 0bb5940
 RELEASE_2_2_SHA256 := 8c9a7877b2376410b68787ecea188f1e42879091603db81ff139d0b175b49e23
 
+# Commit of release 2.3, the metal-only change on release 2.2, and the sha256 of its final DEF
+RELEASE_2_3_COMMIT := c714b91
+RELEASE_2_3_SHA256 := 04be669c781204e786813b9685a2d557bfec9739a7b62897dbdb4c8e6e7ce531
+
 RELEASE_TREE := $(PROJECT_DIR)/build/release-$(RELEASE_COMMIT)
 RELEASE_2_0_TREE := $(PROJECT_DIR)/build/release-$(RELEASE_2_0_COMMIT)
 RELEASE_2_1_TREE := $(PROJECT_DIR)/build/release-$(RELEASE_2_1_COMMIT)
 RELEASE_2_2_TREE := $(PROJECT_DIR)/build/release-$(RELEASE_2_2_COMMIT)
+RELEASE_2_3_TREE := $(PROJECT_DIR)/build/release-$(RELEASE_2_3_COMMIT)
 
 # Layout runs repeat exactly only at the thread count they were recorded with, which was 8.
 RELEASE_CORES := 8
@@ -35,9 +40,9 @@ RELEASE_MAKE_IN = env -u SIMULATE -u ACTIVITY_SIMULATE -u SIMULATE_RANDOM \
 	$(MAKE) -C $(1) NUM_CORES=$(RELEASE_CORES)
 RELEASE_MAKE = $(call RELEASE_MAKE_IN,$(RELEASE_TREE))
 
-.PHONY: release-export release-2.0-export release-2.1-export release-2.2-export release-1.0 \
-	release-1.1 release-2.0 release-2.1 release-2.2 release-1.0-signoff release-1.1-signoff \
-	release-2.0-signoff release-2.1-signoff release-2.2-signoff
+.PHONY: release-export release-2.0-export release-2.1-export release-2.2-export release-2.3-export \
+	release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-2.3 release-1.0-signoff \
+	release-1.1-signoff release-2.0-signoff release-2.1-signoff release-2.2-signoff release-2.3-signoff
 
 # Export of a commit into a tree with a build folder of its own
 define export_commit
@@ -111,6 +116,30 @@ $(RELEASE_2_2_DEF):
 	$(call RELEASE_MAKE_IN,$(RELEASE_2_2_TREE)) final-def
 	$(call check_sha256,$@,$(RELEASE_2_2_SHA256))
 
+# Release 2.3's export holds no repository, so its make cannot export release 2.2 for itself.
+# Release 2.2's DEF is built here and handed to it, and its tree is linked where release
+# 2.3's sign-off looks for the start DEF.
+RELEASE_2_3_MAKE = $(call RELEASE_MAKE_IN,$(RELEASE_2_3_TREE)) \
+	RELEASE_2_2_TREE=$(RELEASE_2_2_TREE) RELEASE_2_2_DEF=$(RELEASE_2_2_DEF)
+
+# With release 2.2 asked for too, release 2.3 waits for it and starts from its build, also
+# under -j, since the DEF's own rule would export the same tree again.
+ifneq ($(filter release-2.2,$(MAKECMDGOALS)),)
+RELEASE_2_3_START := release-2.2
+else
+RELEASE_2_3_START := $(RELEASE_2_2_DEF)
+endif
+
+release-2.3-export: $(RELEASE_2_3_START)
+	$(call check_sha256,$(RELEASE_2_2_DEF),$(RELEASE_2_2_SHA256))
+	$(call export_commit,$(RELEASE_2_3_COMMIT),$(RELEASE_2_3_TREE))
+	ln -s $(RELEASE_2_2_TREE) $(RELEASE_2_3_TREE)/build/release-$(RELEASE_2_2_COMMIT)
+
+# Release 2.3: the metal-only change on release 2.2's final DEF, to GDS and its final DEF
+release-2.3: release-2.3-export
+	$(RELEASE_2_3_MAKE) gds final-def
+	$(call check_sha256,$(RELEASE_2_3_TREE)/build/flow/ijroc.def,$(RELEASE_2_3_SHA256))
+
 # Masks of release 2.3 against release 2.2, layer by layer on the final streams, fill
 # included. Only Metal1 to Metal4 and Via1 to Via3 (GDS layers 8, 19, 10, 29, 30, 49, 50) may
 # differ.
@@ -144,6 +173,9 @@ release-2.1-signoff: release-2.1-export
 
 release-2.2-signoff: release-2.2-export
 	$(call RELEASE_MAKE_IN,$(RELEASE_2_2_TREE)) signoff
+
+release-2.3-signoff: release-2.3-export
+	$(RELEASE_2_3_MAKE) signoff
 
 # Release 2.1's synthesized netlist, on which both the independence check and the fault
 # injection at a shared cell must fail, since its copies share their next-state logic
