@@ -1228,6 +1228,158 @@ moved (none), and the 98 nets routed again (43 new, 55 changed). ``make masks-re
 compares the final GDS of both releases layer by layer, fill included, and fails if a layer
 outside Metal1 to Metal4 and Via1 to Via3 differs (design review R50).
 
+Release 3.0 speed grade
+-----------------------
+
+Release 3.0 is release 2.3's chip at a core clock of 135 MHz (7.407 ns) at the slow corner,
+1.08 V and 125 C. Function, registers, pad order, die, pad ring, grid, the link, SPI and test
+clocks and their port budgets all stay. It is a full mask set built from the RTL by the whole
+flow, so ``CONTROL`` bit 4 is made by synthesis inside each configuration copy like the other
+bits, on its copy's gated clock. Release 2.3 stays the 115 MHz grade and is built from its own
+commit (``make release-2.3``). The faster clock shortens the time that a lane spends on a
+region, while the link rates stay.
+
+Clock budget
+~~~~~~~~~~~~
+
+The budget of one core cycle is 7.407 ns less 0.261 ns of setup uncertainty (3% of the 115 MHz
+period, which the specification keeps and which is more than 3% of 7.407 ns), with the 5% late
+derate on every cell and wire. The table gives each path class's slack in release 2.3 at
+8.695 ns in its release run (S21, extracted, propagated clocks), at 7.407 ns on release 2.3's
+RTL after placement (trial T9, placement parasitics, ideal clocks), and what release 3.0 does
+about it. A class whose S21 slack is below 1.29 ns fails at 7.407 ns with the same layout.
+
+=============================== ========= ======== =============================================
+Path class                      S21 slack T9 slack Release 3.0
+=============================== ========= ======== =============================================
+bank SRAM read (A_CLK to the    +0.568    -0.754   reads take two cycles
+read register)
+table SRAM read                 +1.058    +0.895   reads take two cycles
+bank SRAM inputs (the framer's  +0.880    +0.907   requests queue in the bank controller, so
+word request to A_MEN)                             every SRAM input comes from a local register
+lane close to the frame table   +0.848    -1.428   the table arbitrates from registered request
+(close queue to valid flags and                    flags
+table codes)
+lane admission (``expected`` to +0.963    -0.656   window rule evaluated for each candidate in
+``admit``)                                         parallel
+table read and ECC decode       >+1.3     +1.459   none
+framer sequence state to the    +1.165    +0.093   watched at the next trial
+framer's counters
+lanes' readout and selector     >+1.3     +1.145   none
+clock-gate enables              >+1.3     >+2.5    none
+crossings' synchronizers        >+1.3     >+2.5    bound follows the period (7.407 ns)
+=============================== ========= ======== =============================================
+
+The bank read is the reason for the change. The 512x64 macro's A_CLK to A_DOUT is 6.42 to
+6.56 ns at the slow corner in the kit's Liberty view, 6.84 ns with the 5% derate. With the
+scan flip-flop's setup of 0.44 ns and the uncertainty that is 7.54 ns before any wire, more
+than the period. Clocking the SRAMs early would need about 0.4 ns of the 0.6 ns skew limit,
+which counts the SRAM clock pins as ``core_clk`` sinks, and with release 2.3's spread of 0.30
+ns among the registers that leaves nothing. The 256x32 macro needs 5.39 ns derated, which
+leaves 1.3 ns for wire and skew, but release 2.3 already spent 1.0 ns of that on the wire from
+A_DOUT and the clock of its read register, so its reads take two cycles as well and the table
+and the banks share one read scheme and one proof.
+
+Two-cycle reads
+~~~~~~~~~~~~~~~
+
+Every SRAM read, functional or self-test, follows the same three cycles. In the access cycle
+the read is on the macro's pins and the macro samples it at the following edge. The next
+cycle is a wait cycle, in which no access of any kind reaches that macro. The read register at
+the pins captures A_DOUT at the edge after the wait cycle, so A_DOUT has two periods (14.8 ns)
+to settle, and it holds through the wait cycle because the macro is not enabled then. The
+kit's model shows both facts: A_DOUT is a register that changes only at a clock edge with
+A_MEN and A_REN high, and keeps its value otherwise. The read register's clock gate opens only
+at the capturing edge, so it never loads the half-settled value at the wait cycle's edge.
+
+The constraints give the path from each SRAM's clock to its read registers two cycles for
+setup and keep the hold check at the launching edge (``set_multicycle_path -setup 2`` and
+``-hold 1``). The multicycle path holds because of three rules, which assertions in the bank
+controllers and the frame table check in every simulation: a read register loads only two
+edges after an access with read enable, no access reaches the macro in the cycle between, and
+the read register holds at every other edge.
+
+A bank controller now keeps two write registers. The lane's word enters the stage register as
+before, and the write register behind it writes the SRAM one cycle later, so the controller
+knows both the write at the next edge and the one after it from its own registers. A read of
+bank b may start only when neither write register holds a word for bank b and bank b is not in
+its wait cycle. The framer no longer waits for a grant. Its requests enter a two-entry queue
+in the bank controller, which starts the head read as soon as the rule allows, and returns the
+word three cycles after the read starts. The framer keeps at most two words between its
+requests and the serializer, as before, so the queue cannot overflow, which an assertion also
+checks.
+
+The frame table grants a lane's close or the framer's table read as before, but a table read
+blocks every access in the cycle after its access cycle, and the table returns the decoded
+entry one cycle later than before.
+
+The self-test inserts a wait cycle after each read. A march element that reads and writes one
+address now takes three cycles there: read, wait, write. The slices compare one cycle later.
+
+=================================== =========== =========== ===================================
+Item                                Release 2.3 Release 3.0 Notes
+=================================== =========== =========== ===================================
+framer word, request to return      3 cycles    5 cycles    up to six more while its lane
+                                                            writes a burst to that bank
+frame table entry, grant to entry   4 cycles    5 cycles    one table read a lane a frame
+table write, grant to SRAM edge     2 cycles    2 cycles    unchanged
+lane close, queued to granted       0 cycles    1 cycle     request flags registered at the
+                                                            table
+self-test, cycles per address       10          15          about 256 us for all ten SRAMs at
+                                                            7.407 ns (release 2.3: 200 us)
+=================================== =========== =========== ===================================
+
+Bank bandwidth
+~~~~~~~~~~~~~~
+
+Each lane writes at most one word a cycle, and a region makes at most five words plus the
+trailer's flush. At the full region rate of one region every 33 link cycles (660 ns, 89 core
+cycles at 7.407 ns) that is at most 7% of the cycles. The output link carries 16 bits every
+20 ns, so a 64-bit word with 56 data bits leaves every 70 ns, one word every 9.5 core cycles,
+10.5% of the cycles, all from the lane whose frame is being sent. A read holds its bank for
+two cycles and is held back only by writes to its bank in the next two cycles, so a read waits
+only while its lane writes a burst of words, at most six cycles, and then starts. With two
+reads in flight and five cycles from request to word, the framer can take a word every three
+cycles, three times the link's rate, and the two words that wait in the framer cover a delay of
+six cycles. Writes are never held back, so the lanes see no change: a region is still
+accepted every 33 link cycles while the banks have room. The self-test runs one group at a
+time, and a framer read that is pending while its bank's group is under self-test waits in the
+queue until that group's self-test ends.
+
+Other changes
+~~~~~~~~~~~~~
+
+The lane's close requests reach the frame table from across the die and, in release 2.3,
+went through the arbitration into 256 valid flags and both table codes in one cycle. The
+table now registers the four request flags, arbitrates from them, and skips the lane that it
+granted in the cycle before, whose flag is one cycle old then. The close words themselves
+come from registers that hold still while their request is pending. A close takes one more
+cycle to be granted; the framer already waits for empty close queues before it looks at a
+frame.
+
+The admission decision for the next cycle compared the trailer against ``expected``, chose
+the next newest frame from the result and only then applied the window rule. It now applies
+the rule to each of the three cases (no trailer, a trailer that closes, a trailer that
+discards) in parallel from registers and selects the result with the trailer compare. The
+function is unchanged, which a formal comparison of the new admission logic with release
+2.3's expression shows.
+
+None of these changes moves a lane's commit. A region's encoding is still committed at most
+6 core cycles after its last byte leaves the FIFO, planned at 4, and the lanes' logic is as in
+release 2.3.
+
+Floorplan, clock and repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan, the copy regions and the 612 spare cells in 36 clusters of release 2.2 stay.
+The read registers already sit at the macros' pins, and with two cycles the wire from A_DOUT
+no longer counts. The clock tree keeps the SRAM clock pins among the ``core_clk`` sinks and
+aims at the same skew. The SRAM input hold ends were left at +0.024 ns in release 2.3 because
+the flow's own extraction reads hold at the SRAM data pins about 20 ps better than sign-off's,
+so a repair to 50 ps by the flow's figures left half of it. The hold ECO now repairs from
+sign-off's own parasitics of the routed layout, so its margin of 50 ps is the one that
+sign-off sees.
+
 Verification
 ------------
 
