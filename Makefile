@@ -40,8 +40,7 @@ SPARE_LIST_SOURCE ?= layout of commit $(shell git rev-parse --short HEAD)
 
 .PHONY: spare-list
 spare-list: $(FINAL_DEF)
-	python3 scripts/spare_list.py --def $(FINAL_DEF) --roles $(CHANGE_ROLES) --write $(SPARE_LIST) \
-		--source "$(SPARE_LIST_SOURCE)"
+	python3 scripts/spare_list.py --def $(FINAL_DEF) --write $(SPARE_LIST) --source "$(SPARE_LIST_SOURCE)"
 
 # Picture of the final layout with the clusters marked
 SPARES_PNG := $(FLOW_BUILD)/ijroc_spares.png
@@ -50,16 +49,14 @@ SPARES_PNG := $(FLOW_BUILD)/ijroc_spares.png
 picture-spares: $(FINAL_DEF)
 	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_BUILD)/ijroc_spares_plain.png PICTURE_RESOLUTION=4 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/picture_spares.log 2>&1
-	python3 scripts/mark_clusters.py --def $< --picture $(FLOW_BUILD)/ijroc_spares_plain.png --output $(SPARES_PNG) \
-		--roles $(CHANGE_ROLES)
+	python3 scripts/mark_clusters.py --def $< --picture $(FLOW_BUILD)/ijroc_spares_plain.png --output $(SPARES_PNG)
 
 # The hand-off views carry the same list
 views: $(VIEWS_DIR)/ijroc_spares.rst
 
 $(VIEWS_DIR)/ijroc_spares.rst: $(FINAL_DEF) scripts/spare_list.py
 	mkdir -p $(VIEWS_DIR)
-	python3 scripts/spare_list.py --def $(FINAL_DEF) --roles $(CHANGE_ROLES) --write $@ \
-		--source "$(SPARE_LIST_SOURCE)"
+	python3 scripts/spare_list.py --def $(FINAL_DEF) --write $@ --source "$(SPARE_LIST_SOURCE)"
 
 # Own checks of the targets beside the sign-off command
 include mk/own_checks.mk
@@ -87,6 +84,3 @@ include mk/signoff.mk
 # Earlier releases from their own commit
 include mk/releases.mk
 include mk/bench_release.mk
-
-# Release 2.3 on release 2.2's layout
-include tools/metal_change.mk

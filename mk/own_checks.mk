@@ -27,13 +27,6 @@ FUNC_SCOPE ?= ijroc_tb/dut
 
 PYTHON_EXE ?= python3
 OWN_BUILD := $(PROJECT_DIR)/build/own-checks
-
-# Spare roles of the metal-only change
-# Its final DEF and netlist build CONTROL bit 4 from spares, whose copies the checks learn
-# from these roles, so they go with those two files and with no other input.
-CHANGE_ROLES ?= $(METAL_CHANGE_BUILD)/roles.json
-change_roles = $(if $(filter $(abspath $(FINAL_DEF) $(ROUTED_NETLIST)),$(abspath $(1))),$(CHANGE_ROLES))
-
 OWN_CHECKS := own-reset own-clock own-utilization own-ir own-topmetal2 own-cells own-signal-layers own-pad-order \
 	own-spares own-independence own-separation own-fault
 
@@ -62,32 +55,29 @@ own-clock:
 	CLOCK_BUILD_DIR=$(PROJECT_DIR)/build/own-clock \
 		bash $(PROJECT_DIR)/scripts/check_clock_tree.sh $(LAYOUT_DEF) $(LAYOUT_SPEF_SLOW) $(LAYOUT_SPEF_FAST)
 
-# Free spares tied and open, used spares wired into the logic, all outside the SRAM keep-outs
+# Spare cells tied, open and outside the SRAM keep-outs
 own-spares:
-	python3 $(PROJECT_DIR)/scripts/spare_list.py --def $(LAYOUT_DEF) \
-		$(if $(call change_roles,$(LAYOUT_DEF)),--roles $(CHANGE_ROLES))
+	python3 $(PROJECT_DIR)/scripts/spare_list.py --def $(LAYOUT_DEF)
 
 # Independence of the triplicated copies
 # The synthesized netlist by default, the layout's netlist in the own checks. The cone file
 # of the layout's DEF gives the separation check each copy's cells. INDEPENDENCE_BITS is the
 # count of triplicated bits, 79 for a layout of release 2.2 or earlier.
 INDEPENDENCE_NETLIST ?= $(SYNTH_NETLIST)
-INDEPENDENCE_ROLES ?= $(call change_roles,$(INDEPENDENCE_NETLIST))
 INDEPENDENCE_BITS ?=
 SEPARATION_DEF ?= $(LAYOUT_DEF)
-SEPARATION_ROLES ?= $(call change_roles,$(SEPARATION_DEF))
 TRIPLICATION_BUILD := $(PROJECT_DIR)/build/triplication
 
 .PHONY: check-independence check-separation
 
 check-independence:
 	python3 $(PROJECT_DIR)/scripts/check_independence.py $(INDEPENDENCE_NETLIST) \
-		$(if $(INDEPENDENCE_ROLES),--roles $(INDEPENDENCE_ROLES)) $(if $(INDEPENDENCE_BITS),--bits $(INDEPENDENCE_BITS))
+		$(if $(INDEPENDENCE_BITS),--bits $(INDEPENDENCE_BITS))
 
 check-separation:
 	mkdir -p $(TRIPLICATION_BUILD)
 	python3 $(PROJECT_DIR)/scripts/check_independence.py $(SEPARATION_DEF) \
-		$(if $(SEPARATION_ROLES),--roles $(SEPARATION_ROLES)) $(if $(INDEPENDENCE_BITS),--bits $(INDEPENDENCE_BITS)) \
+		$(if $(INDEPENDENCE_BITS),--bits $(INDEPENDENCE_BITS)) \
 		--cones $(TRIPLICATION_BUILD)/cones.json > $(TRIPLICATION_BUILD)/cones.log 2>&1 \
 		|| (tail -5 $(TRIPLICATION_BUILD)/cones.log; exit 1)
 	python3 $(PROJECT_DIR)/scripts/check_separation.py $(SEPARATION_DEF) \
@@ -97,7 +87,6 @@ check-separation:
 # One case per voter group, and for CONTROL bit 4, at a write and at the correction of an
 # upset, on the RTL and on a netlist, each against a fault-free second chip.
 FAULT_NETLIST ?= $(SYNTH_NETLIST)
-FAULT_ROLES ?= $(call change_roles,$(FAULT_NETLIST))
 FAULT_BUILD := $(PROJECT_DIR)/build/fault
 
 .PHONY: fault-injection
@@ -106,8 +95,8 @@ fault-injection:
 	@status=0; \
 	FAULT_BUILD_DIR=$(FAULT_BUILD)/rtl bash $(PROJECT_DIR)/tests/tmr/run_fault.sh rtl $(PROJECT_DIR)/rtl \
 		|| status=1; \
-	FAULT_BUILD_DIR=$(FAULT_BUILD)/netlist FAULT_ROLES=$(FAULT_ROLES) \
-		bash $(PROJECT_DIR)/tests/tmr/run_fault.sh netlist $(FAULT_NETLIST) || status=1; \
+	FAULT_BUILD_DIR=$(FAULT_BUILD)/netlist bash $(PROJECT_DIR)/tests/tmr/run_fault.sh netlist $(FAULT_NETLIST) \
+		|| status=1; \
 	exit $$status
 
 own-fault:
@@ -177,7 +166,6 @@ own-pad-order:
 		--compare $(PROJECT_DIR)/doc/pad_order.rst
 
 # Each check on a bad input
-# The metal-only change's cases run on its final netlist and DEF.
 OWN_TESTS_BUILD := $(PROJECT_DIR)/build/own-tests
 
 own-checks-test:
@@ -185,8 +173,5 @@ own-checks-test:
 	OWN_TESTS_BUILD_DIR=$(OWN_TESTS_BUILD) LAYOUT_DEF=$(LAYOUT_DEF) PYTHON_EXE=$(PYTHON_EXE) \
 		bash $(PROJECT_DIR)/tests/own_checks/run_bad_inputs.sh || status=1; \
 	OWN_TESTS_BUILD_DIR=$(OWN_TESTS_BUILD) SYNTH_NETLIST=$(SYNTH_NETLIST) LAYOUT_DEF=$(LAYOUT_DEF) \
-		LAYOUT_ROLES=$(call change_roles,$(LAYOUT_DEF)) \
 		bash $(PROJECT_DIR)/tests/own_checks/run_independence_bad.sh || status=1; \
-	OWN_TESTS_BUILD_DIR=$(OWN_TESTS_BUILD) CHANGE_NETLIST=$(ROUTED_NETLIST) CHANGE_DEF=$(FINAL_DEF) \
-		CHANGE_ROLES=$(CHANGE_ROLES) bash $(PROJECT_DIR)/tests/own_checks/run_change_bad.sh || status=1; \
 	exit $$status

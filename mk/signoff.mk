@@ -9,10 +9,8 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-run signoff-own mode-reports
 
-# The layout no longer follows from the synthesized netlist, which sign-off's equivalence,
-# gate simulation and size checks read, so both are built.
 signoff:
-	$(MAKE) --no-print-directory synth gds final-def
+	$(MAKE) --no-print-directory gds final-def
 	$(MAKE) --no-print-directory signoff-run; \
 	status=$$?; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
@@ -22,18 +20,17 @@ signoff-run:
 	signoff run signoff/ijroc.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # The own checks read the sign-off run's extracted parasitics, and the IR drop check runs
-# both modes' workloads on the routed netlist.
-# Release 2.3 changes the function, so the equivalence with release 1.1's RTL no longer
-# applies; sign-off's equiv and rtl checks compare the changed layout with release 2.3.
+# both modes' workloads on the routed netlist. CONTROL bit 4 changed the function in release
+# 2.3, so release 1.1's RTL is no longer an equivalent reference.
 signoff-own:
-	$(MAKE) --no-print-directory scan-check SCAN_DEF=$(FINAL_DEF) SCAN_REPORT=$(METAL_CHANGE_CHAINS)
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ROUTED_NETLIST) SCAN_REPORT=$(METAL_CHANGE_CHAINS)
+	$(MAKE) --no-print-directory scan-check SCAN_DEF=$(FINAL_DEF)
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ROUTED_NETLIST)
 	$(MAKE) --no-print-directory own-checks \
 		LAYOUT_DEF=$(FINAL_DEF) LAYOUT_GDS=$(FINAL_GDS) LAYOUT_NETLIST=$(ROUTED_NETLIST) \
 		LAYOUT_SPEF_SLOW=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
 		LAYOUT_SPEF_TYPICAL=$(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef \
 		LAYOUT_SPEF_FAST=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
-		FINAL_NETLIST=$(FINAL_DEF) LAYOUT_CHAINS=$(METAL_CHANGE_CHAINS)
+		FINAL_NETLIST=$(FINAL_DEF)
 	$(MAKE) --no-print-directory mode-reports
 
 # Worst setup and hold ends of each mode from the sign-off run's tables. The full path

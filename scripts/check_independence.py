@@ -27,9 +27,6 @@ REGISTER_SUFFIX = r"(?:_reg)?\[(\d+)\](?:_reg)?(?:\$\S*)?$"
 # CONTROL bit 4 came with release 2.3, so earlier netlists hold one triplicated bit less
 BIT_COUNTS = {80: {}, 79: {"CONTROL": 4}}
 
-# A spare that a metal-only change made a copy's register, as its role names it
-REGISTER_ROLE = re.compile(r"^register: (\S+) bit (\d+)$")
-
 SEQUENTIAL_GROUPS = {"ff", "ff_bank", "latch", "latch_bank", "statetable", "memory"}
 
 # Bond pads and the pad ring's corner and filler cells carry no logic and have no Liberty view
@@ -648,7 +645,7 @@ class GroupReach:
 # Registers by group
 # Release 2.1 named its copy registers in the generate blocks and had no CONTROL bit 4, so
 # its netlists are expected to hold 79 bits unless told otherwise.
-def find_registers(design, roles=(), bits=None):
+def find_registers(design, bits=None):
     found = []
     older = False
     for name, _, instance, patterns in GROUPS:
@@ -667,34 +664,11 @@ def find_registers(design, roles=(), bits=None):
                     break
         found.append((name, instance, copies))
 
-    # Spare registers of a metal-only change
-    by_name = {name: copies for name, _, copies in found}
-    for spare in roles:
-        match = REGISTER_ROLE.match(spare.get("role") or "")
-        if not match:
-            continue
-        group, bit, copy = match.group(1), int(match.group(2)), spare.get("copy")
-        index = design.index.get(spare["instance"])
-        if group not in by_name or copy not in (0, 1, 2):
-            raise ValueError(f"roles: {spare['instance']} is the register of {group} bit {bit} copy {copy}, "
-                             "which is no copy of a voter group")
-        if index is None or not design.cell_types[index].sequential:
-            raise ValueError(f"roles: register {spare['instance']} is not a flip-flop of the netlist")
-        by_name[group].setdefault(bit, {}).setdefault(copy, []).append(index)
-
     if bits is None:
         bits = 79 if older else 80
     widths = BIT_COUNTS[bits]
     return [(name, widths.get(name, count), re.compile("^" + instance), copies)
             for (name, instance, copies), (_, count, _, _) in zip(found, GROUPS)], bits
-
-
-def read_roles(path):
-    """Spares of a metal-only change with their copies; a spare of no copy has copy null."""
-    roles = json.load(open(path)).get("spares")
-    if not isinstance(roles, list) or not all("instance" in spare and "copy" in spare for spare in roles):
-        raise ValueError(f"roles: {path} has no list of spares with instance and copy")
-    return roles
 
 
 def complete(copies, bit_count):
@@ -714,11 +688,9 @@ def classify(design, cones, cell, reach):
     return None
 
 
-def owners_of(design, instance, copies, copy_cells, copy_registers, reach, declared):
-    """Copy that owns each cell: by instance, by role, by a copy register driving a buffer chain, or by cone."""
+def owners_of(design, instance, copies, copy_cells, copy_registers, reach):
+    """Copy that owns each cell: by instance, by a copy register driving a buffer chain, or by cone."""
     owners = {copies[bit][copy][0]: (copy, "register") for bit in copies for copy in range(3)}
-    for index, copy in declared.items():
-        owners.setdefault(index, (copy, "role"))
     for index, name in enumerate(design.cell_names):
         match = instance.match(name.replace("\\", ""))
         if match and index not in owners:
@@ -741,12 +713,9 @@ def owners_of(design, instance, copies, copy_cells, copy_registers, reach, decla
     return owners
 
 
-def check_group(design, bit_count, instance, copies, copy_registers, entry, failures, declared, held):
+def check_group(design, bit_count, instance, copies, copy_registers, entry, failures):
     name = entry["name"]
     registers = {copies[bit][copy][0] for bit in copies for copy in range(3)}
-    for bit in copies:
-        for copy in range(3):
-            held.setdefault(copies[bit][copy][0], set()).add(copy)
     reach = GroupReach(design, registers)
     copy_cells = [set(), set(), set()]
     classes = {"clock": set(), "buffer": set(), "source": set()}
@@ -759,7 +728,6 @@ def check_group(design, bit_count, instance, copies, copy_registers, entry, fail
             copy_cells[copy] |= cone.cells()
             for cell in cone.cells():
                 holders[cell] = holders.get(cell, 0) + 1
-                held.setdefault(cell, set()).add(copy)
         undriven = sorted(set().union(*(cone.undriven for cone in cones)))
         if undriven:
             failures.append(f"FAIL  {name} bit {bit}: {len(undriven)} nets in the cones have no driver, "
@@ -784,7 +752,7 @@ def check_group(design, bit_count, instance, copies, copy_registers, entry, fail
             "clock_path": sorted(design.cell_names[cell] for cell in cone.clock),
         } for cone in cones]})
 
-    owners = owners_of(design, instance, copies, copy_cells, copy_registers, reach, declared)
+    owners = owners_of(design, instance, copies, copy_cells, copy_registers, reach)
     for cell, (copy, reason) in owners.items():
         entry["owners"][str(copy)][design.cell_names[cell]] = {
             "type": design.cell_types[cell].name, "reason": reason}
@@ -801,17 +769,14 @@ def main():
     parser.add_argument("--bits", type=int, choices=sorted(BIT_COUNTS),
                         help="triplicated bits expected: 80 from release 2.3 on, 79 before it "
                              "(default 79 where the copy registers carry release 2.1's names)")
-    parser.add_argument("--roles", help="spare roles of a metal-only change (JSON), which name the spare "
-                                        "registers of each copy and the copy of every other spare")
     arguments = parser.parse_args()
     started = time.time()
 
     try:
         types = read_liberty(arguments.liberty or default_liberty())
         design = read_design(arguments.netlist, arguments.top, types)
-        roles = read_roles(arguments.roles) if arguments.roles else []
-        groups, bits = find_registers(design, roles, arguments.bits)
-    except (OSError, ValueError, IndexError, KeyError) as error:
+        groups, bits = find_registers(design, arguments.bits)
+    except (OSError, ValueError, IndexError) as error:
         print(f"FAIL  {error}")
         print("INDEPENDENCE FAIL")
         return 1
@@ -820,24 +785,9 @@ def main():
                          for bits_found in copies.values() for cells in bits_found.values())
     print(f"copy registers: {register_count} found, 3 x {bits} expected")
 
-    # Spares that the roles give to a copy belong to the copy instance of their register
-    declared = {}
-    for spare in roles:
-        if spare["copy"] is None:
-            continue
-        if spare["copy"] not in (0, 1, 2) or spare["instance"] not in design.index:
-            print(f"FAIL  roles: spare {spare['instance']} of copy {spare['copy']} is not in the netlist")
-            print("INDEPENDENCE FAIL")
-            return 1
-        declared[design.index[spare["instance"]]] = spare["copy"]
-    matches = [REGISTER_ROLE.match(spare.get("role") or "") for spare in roles]
-    declared_groups = {match.group(1) for match in matches if match}
-    declared_instances = {instance.pattern for name, _, instance, _ in groups if name in declared_groups}
-
     # Groups
     failures = []
     rows = []
-    held = {}
     report = {"netlist": os.path.abspath(arguments.netlist), "bits": bits, "groups": []}
     registers_by_instance = {}
     for _, _, instance, copies in groups:
@@ -856,23 +806,7 @@ def main():
             continue
         rows.append((group_index, name, bit_count,
                      check_group(design, bit_count, instance, copies, registers_by_instance[instance.pattern],
-                                 entry, failures,
-                                 declared if instance.pattern in declared_instances else {}, held)))
-
-    # Spares of each copy
-    # A spare that the roles give to copy k must lie in copy k's cones and in no other copy's.
-    for index, copy in sorted(declared.items(), key=lambda item: design.cell_names[item[0]]):
-        holding = held.get(index, set())
-        name = design.cell_names[index]
-        if holding - {copy}:
-            failures.append(f"FAIL  spare {name} of copy {copy} lies in the cones of copies "
-                            f"{', '.join(str(other) for other in sorted(holding))}")
-        elif not holding:
-            failures.append(f"FAIL  spare {name} of copy {copy} lies in no cone of its copy")
-    if declared:
-        print(f"spares of the copies: {len(declared)} by role, "
-              + ", ".join(f"{sum(1 for copy in declared.values() if copy == number)} of copy {number}"
-                          for number in range(3)))
+                                 entry, failures)))
 
     # Summary
     print()

@@ -1,12 +1,7 @@
 #!/usr/bin/env python3
-"""Mark the spare-cell clusters and the copies' placement regions of a DEF on a picture of its whole die.
-
-With the roles of a metal-only change, clusters with used spares are drawn in magenta, with a
-dot on each used spare.
-"""
+"""Mark the spare-cell clusters and the copies' placement regions of a DEF on a picture of its whole die."""
 
 import argparse
-import json
 import re
 import struct
 import sys
@@ -17,7 +12,6 @@ import numpy
 SPARE = re.compile(r"^spare_c(\d+)_")
 MARK_UM = 40.0
 COLOUR = (255, 255, 0, 255)
-USED_COLOUR = (255, 0, 255, 255)
 REGION_COLOUR = (0, 255, 255, 255)
 COPY_REGION = re.compile(r"^\w+_copy\d_region$")
 
@@ -156,7 +150,6 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--picture", required=True, help="picture of the whole die, as flow/picture.tcl saves it")
     parser.add_argument("--output", required=True)
-    parser.add_argument("--roles", help="spare roles of a metal-only change, JSON")
     arguments = parser.parse_args()
 
     picture = read_png(arguments.picture)
@@ -166,26 +159,17 @@ def main():
     scale_y = height / (die[3] - die[1])
     half = max(2, int(round(MARK_UM * scale_x / 2)))
     colour = numpy.array(COLOUR[:channels], dtype=numpy.uint8)
-    used = json.load(open(arguments.roles))["spares"] if arguments.roles else []
-    used_clusters = {spare["cluster"] for spare in used}
-    used_colour = numpy.array(USED_COLOUR[:channels], dtype=numpy.uint8)
-    for cluster, (x, y) in centres.items():
+    for x, y in centres.values():
         column = int(round((x - die[0]) * scale_x))
         row = int(round((die[3] - y) * scale_y))
-        draw_box(picture, used_colour if cluster in used_clusters else colour,
-                 column - half, row - half, column + half, row + half)
-    for spare in used:
-        column = int(round((spare["x"] - die[0]) * scale_x))
-        row = int(round((die[3] - spare["y"]) * scale_y))
-        picture[max(0, row - 1):row + 2, max(0, column - 1):column + 2] = used_colour
+        draw_box(picture, colour, column - half, row - half, column + half, row + half)
     regions = copy_regions(arguments.def_path)
     region_colour = numpy.array(REGION_COLOUR[:channels], dtype=numpy.uint8)
     for x1, y1, x2, y2 in regions:
         draw_box(picture, region_colour, int(round((x1 - die[0]) * scale_x)), int(round((die[3] - y2) * scale_y)),
                  int(round((x2 - die[0]) * scale_x)), int(round((die[3] - y1) * scale_y)))
     write_png(arguments.output, picture)
-    print(f"marked {len(centres)} clusters ({len(used_clusters)} with {len(used)} used spares) "
-          f"and {len(regions)} copy regions on {arguments.output}")
+    print(f"marked {len(centres)} clusters and {len(regions)} copy regions on {arguments.output}")
 
 
 if __name__ == "__main__":

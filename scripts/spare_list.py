@@ -3,7 +3,6 @@
 
 import argparse
 import hashlib
-import json
 import math
 import os
 import re
@@ -16,7 +15,6 @@ TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 SRAM = re.compile(r"^RM_IHPSG13_")
 SRAM_HALO_UM = 5.0
 TREE_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate)")
-CLOCK_GATE = re.compile(r"^sg13g2_slgcp")
 LEAF = re.compile(r"^clkbuf_leaf_")
 CORE_CLOCK_ROOT = re.compile(r"u_core_clk_mux")
 # Cells of the synthesized netlist, as against the buffers that repair adds
@@ -142,8 +140,6 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--write", help="write the list as reStructuredText to this file")
     parser.add_argument("--source", default="", help="run and commit that made the DEF")
-    parser.add_argument("--roles", help="spare roles of a metal-only change (JSON); the used spares must be "
-                                        "exactly those it lists")
     parser.add_argument("--max-reach", type=float, default=450.0,
                         help="largest distance along the axes from a logic cell to a cluster, um")
     args = parser.parse_args()
@@ -177,44 +173,6 @@ def main():
     ties = {name: spare for name, spare in spares.items() if TIE.match(spare["master"])}
     cells = {name: spare for name, spare in spares.items() if name not in ties}
 
-    # Drivers of the nets and the start of each clock tree
-    # A net is followed up through buffers and inverters to the cell that starts its tree.
-    driver_of = {}
-    for net, pins in design["nets"].items():
-        for instance, pin in pins:
-            master = components.get(instance, {}).get("master")
-            if master and directions.get(master, {}).get(pin) == "OUTPUT":
-                driver_of[net] = instance
-
-    def tree_root(instance):
-        seen = set()
-        while instance not in seen:
-            seen.add(instance)
-            master = components[instance]["master"]
-            if not TREE_CELL.match(master):
-                return instance
-            inputs = [pin for pin, direction in directions[master].items() if direction == "INPUT"]
-            net = net_of.get((instance, inputs[0])) if inputs else None
-            if net is None or net not in driver_of:
-                return instance
-            instance = driver_of[net]
-        return instance
-
-    def clock_net(net):
-        instance = driver_of.get(net)
-        if instance is None or instance in spares:
-            return False
-        root = tree_root(instance)
-        return bool(CORE_CLOCK_ROOT.search(root) or CLOCK_GATE.match(components[root]["master"]))
-
-    def tie_driver(net):
-        drivers = [instance for instance, _ in design["nets"].get(net, [])
-                   if TIE.match(components.get(instance, {}).get("master", ""))]
-        return drivers[0] if drivers else None
-
-    # Each spare by its connections
-    # A spare whose output drives a net with loads is used and belongs to the logic, so none of
-    # its inputs may stay tied. Any other spare is free: tied to its own cluster, output open.
     for name, spare in sorted(spares.items()):
         master = spare["master"]
         if master not in directions:
@@ -222,72 +180,28 @@ def main():
             continue
         if spare["x"] is None:
             problems.append(f"{name} is not placed")
-        pins = {pin: direction for pin, direction in directions[master].items() if pin not in ("VDD", "VSS")}
-        if name in ties:
-            for pin, direction in pins.items():
-                if direction != "OUTPUT":
-                    continue
-                others = [entry for entry in design["nets"].get(net_of.get((name, pin)), []) if entry[0] != name]
-                for instance, load in others:
-                    if instance not in cells or cells[instance]["cluster"] != spare["cluster"]:
-                        problems.append(f"tie {name} drives {instance}/{load}, not a spare of its cluster")
-                spare["loads"] = len(others)
-            continue
-
-        outputs = {pin: net_of.get((name, pin)) for pin, direction in pins.items() if direction == "OUTPUT"}
-        loaded = {pin: net for pin, net in outputs.items() if net is not None and len(design["nets"][net]) > 1}
-        spare["used"] = bool(loaded)
-        if spare["used"]:
-            spare["drives"] = sorted(loaded.values())
-            for pin, net in sorted(loaded.items()):
-                drivers = [instance for instance, other in design["nets"][net] if (instance, other) != (name, pin)
-                           and directions.get(components.get(instance, {}).get("master"), {}).get(other) == "OUTPUT"]
-                if drivers:
-                    problems.append(f"{name}/{pin} drives net {net}, which {drivers[0]} drives too")
-            for pin, direction in sorted(pins.items()):
-                if direction == "OUTPUT":
-                    continue
-                net = net_of.get((name, pin))
-                if net is None:
-                    problems.append(f"{name} is used, but its input {pin} is unconnected")
-                elif tie_driver(net):
-                    problems.append(f"{name} is used, but its input {pin} is still tied ({net} of {tie_driver(net)})")
-                elif net not in driver_of and not any(instance == "PIN" for instance, _ in design["nets"][net]):
-                    problems.append(f"{name} is used, but its input {pin} is on net {net}, which nothing drives")
-                elif pin == "CLK" and not clock_net(net):
-                    problems.append(f"{name} is a used flip-flop, but its CLK is on net {net}, which no clock "
-                                    "tree drives")
-            continue
-
-        for pin, direction in sorted(pins.items()):
-            if direction == "OUTPUT":
+        for pin, direction in sorted(directions[master].items()):
+            if pin in ("VDD", "VSS"):
                 continue
             net = net_of.get((name, pin))
+            if direction == "OUTPUT":
+                if name in ties:
+                    others = [entry for entry in design["nets"].get(net, []) if entry[0] != name]
+                    for instance, load in others:
+                        if instance not in cells or cells[instance]["cluster"] != spare["cluster"]:
+                            problems.append(f"tie {name} drives {instance}/{load}, not a spare of its cluster")
+                    spare["loads"] = len(others)
+                elif net is not None and len(design["nets"][net]) > 1:
+                    problems.append(f"{name}/{pin} drives net {net}: a spare's output must stay open")
+                continue
             if net is None:
-                problems.append(f"{name}/{pin} is unconnected: a free spare's input must be tied")
+                problems.append(f"{name}/{pin} is unconnected: a spare's input must be tied")
                 continue
             drivers = [instance for instance, _ in design["nets"][net] if instance in ties]
             if len(drivers) != 1 or ties[drivers[0]]["cluster"] != spare["cluster"]:
                 problems.append(f"{name}/{pin} is on net {net}, which no tie cell of its cluster drives")
                 continue
             spare.setdefault("ties", set()).add(drivers[0])
-
-    # Used spares against the change's roles
-    used = sorted(name for name, spare in cells.items() if spare.get("used"))
-    roles = {}
-    if args.roles:
-        try:
-            roles = {spare["instance"]: spare for spare in json.load(open(args.roles))["spares"]}
-        except (OSError, ValueError, KeyError, TypeError) as error:
-            fail(f"cannot read the roles in {args.roles}: {error}")
-        for name in sorted(roles):
-            if name not in cells:
-                problems.append(f"{name} has a role but is no spare cell of the DEF")
-            elif not cells[name].get("used"):
-                problems.append(f"{name} has a role but drives nothing")
-        for name in used:
-            if name not in roles:
-                problems.append(f"{name} is used but has no role")
 
     # Keep-out of the SRAMs
     keep_out = []
@@ -347,6 +261,28 @@ def main():
         problems.append(f"{farthest} lies {reach:.0f} um from the nearest cluster, over {args.max_reach:.0f} um")
 
     # Clock leaves with room for a spare flip-flop
+    # A leaf buffer's net is followed up through buffers to the cell that starts its tree.
+    driver_of = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            master = components.get(instance, {}).get("master")
+            if master and directions.get(master, {}).get(pin) == "OUTPUT":
+                driver_of[net] = instance
+
+    def tree_root(instance):
+        seen = set()
+        while instance not in seen:
+            seen.add(instance)
+            master = components[instance]["master"]
+            if not TREE_CELL.match(master):
+                return instance
+            inputs = [pin for pin, direction in directions[master].items() if direction == "INPUT"]
+            net = net_of.get((instance, inputs[0])) if inputs else None
+            if net is None or net not in driver_of:
+                return instance
+            instance = driver_of[net]
+        return instance
+
     clock_pin_ff = pin_capacitance_ff(TYPICAL_LIB, SPARE_FLOP, "CLK")
     reset_pin_ff = pin_capacitance_ff(TYPICAL_LIB, SPARE_FLOP, "RESET_B")
 
@@ -440,14 +376,7 @@ def main():
                 bit_clusters.append((copy, cluster, gaps[(copy, cluster)], others))
 
     flops = [name for name, spare in cells.items() if spare["master"].startswith("sg13g2_sdf")]
-    used_flops = [name for name in used if name in flops]
     print(f"spares: {len(cells)} cells ({len(flops)} flip-flops) and {len(ties)} tie cells in {len(clusters)} clusters")
-    if used:
-        print(f"used: {len(used)} spares ({len(used_flops)} flip-flops) in clusters "
-              f"{', '.join(str(cluster) for cluster in sorted({cells[name]['cluster'] for name in used}))}"
-              + (f", {len(roles)} with roles" if args.roles else ""))
-    else:
-        print("used: none")
     print(f"reach: every logic cell within {reach:.0f} um of a cluster along the axes (limit {args.max_reach:.0f} um), "
           f"99.9% within {reach_999:.0f} um; every placed cell, repair buffers included, within {reach_all:.0f} um "
           f"({farthest_all})")
@@ -469,10 +398,8 @@ def main():
         lines += ["", "Spare cells", "===========", ""]
         lines.append(f"The final layout holds {len(cells)} spare cells, {len(flops)} of them flip-flops, in "
                      f"{len(clusters)} clusters of {len(cells) // len(clusters)} spares and "
-                     f"{len(ties) // len(clusters)} tie cells. A free spare has every input on a tie cell of its "
-                     "cluster and its output open. A used spare is part of the logic, so none of its inputs is "
-                     "tied, and a used flip-flop is clocked from a clock tree. Every logic cell of the netlist "
-                     f"lies within {reach:.0f} um of a cluster's centre "
+                     f"{len(ties) // len(clusters)} tie cells. Every input of a spare is tied, and every output "
+                     f"is open. Every logic cell of the netlist lies within {reach:.0f} um of a cluster's centre "
                      f"along the axes, and 99.9% within {reach_999:.0f} um. The buffers that repair adds on "
                      f"long nets reach {reach_all:.0f} um. Places are the lower left corner of the cell, in um "
                      "from the die's lower left corner.")
@@ -482,34 +409,6 @@ def main():
                      "the scan group that starts it, and a buffer of a reset tree, with the cell that starts "
                      "it. The added load is the spare flip-flop's pin and a wire of "
                      f"{WIRE_FF_PER_UM} fF per um over the distance, an estimate before routing.")
-        lines += ["", "Used spares", "-----------", ""]
-        if not used:
-            lines.append("No spare is used.")
-        else:
-            source = ("the role that the change gave it" if args.roles
-                      else "the net that its output drives")
-            lines.append(f"The layout uses {len(used)} spares, {len(used_flops)} of them flip-flops. Each is "
-                         f"listed with {source}, and with the copy of the triplicated configuration that it "
-                         "belongs to, where it belongs to one.")
-            lines.append("")
-            header = ("Cluster", "Instance", "Cell", "Copy", "Function")
-            rows = []
-            for name in sorted(used, key=lambda name: (cells[name]["cluster"], name)):
-                role = roles.get(name, {})
-                copy = role.get("copy")
-                function = role.get("role") or ", ".join(f"drives {net}" for net in cells[name]["drives"])
-                rows.append((str(cells[name]["cluster"]), name, cells[name]["master"],
-                             "" if copy is None else str(copy), function))
-            lines += table(header, rows)
-        lines += ["", "Free spares by cluster", "----------------------", ""]
-        header = ("Cluster", "Used", "Free", "Free flip-flops")
-        rows = []
-        for cluster in sorted(clusters):
-            members = [name for name in clusters[cluster] if name in cells]
-            free = [name for name in members if not cells[name].get("used")]
-            rows.append((str(cluster), str(len(members) - len(free)), str(len(free)),
-                         str(sum(1 for name in free if name in flops))))
-        lines += table(header, rows)
         lines += ["", "Configuration bit", "-----------------", ""]
         lines.append("Each copy of the triplicated configuration builds its share of a new configuration bit "
                      "from its own cluster, chosen together for the least largest distance, each at least "
@@ -541,8 +440,7 @@ def main():
         rows = []
         for name in sorted(spares, key=lambda name: (spares[name]["cluster"], name)):
             spare = spares[name]
-            tied = "(tie)" if name not in cells else "(used)" if spare.get("used") \
-                else " ".join(sorted(spare.get("ties", [])))
+            tied = " ".join(sorted(spare.get("ties", []))) if name in cells else "(tie)"
             rows.append((name, spare["master"], f"{spare['x'] / dbu:.2f}", f"{spare['y'] / dbu:.2f}",
                          str(spare["cluster"]), tied))
         lines += table(header, rows)
@@ -552,8 +450,7 @@ def main():
 
     if problems:
         sys.exit(1)
-    print(f"ok    {len(cells) - len(used)} free spares tied and open, {len(used)} used spares untied, "
-          "all outside the SRAM keep-outs")
+    print("ok    spare cells are tied, open and outside the SRAM keep-outs")
 
 
 def table(header, rows):

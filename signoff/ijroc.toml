@@ -7,13 +7,6 @@ synth = "build/flow/synth/ijroc.v"
 def = "build/flow/ijroc.def"
 gds = "build/flow/ijroc.gds"
 
-# Release 2.3 is a metal-only change on release 2.2's final layout, which make release-2.2
-# rebuilds from its commit. The change routes on Metal1 to Metal4 alone.
-[frozen]
-start = "build/release-0bb5940/build/flow/ijroc.def"
-keep = ["base_layers", "outline", "pins"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-
 # Release 2.0 power goal
 # The core's power at the functional worst workload, pads left out, is at most three
 # quarters of release 1.1's 53.1 mW. The classes beside it are recorded without a bound.

@@ -20,14 +20,12 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--group", default="CONTROL")
     parser.add_argument("--bit", type=int, default=0)
-    parser.add_argument("--roles", help="spare roles of a metal-only change, for its spare registers")
     arguments = parser.parse_args()
 
     text = open(arguments.netlist).read()
     types = independence.read_liberty(independence.default_liberty())
     design = independence.read_design(arguments.netlist, "ijroc", types)
-    roles = independence.read_roles(arguments.roles) if arguments.roles else []
-    groups, _ = independence.find_registers(design, roles)
+    groups, _ = independence.find_registers(design)
     found = {name: copies for name, _, _, copies in groups}
     copies = found[arguments.group][arguments.bit]
 

@@ -59,10 +59,10 @@ python3 "$root/tests/own_checks/move_pin.py" "$layout" "$build/spare_clocked.def
 expect clock_tree_spare "^FAIL  unused spare flip-flops: .* (1 otherwise, such as spare_c00_sdfrbpq_1_0)" \
     env CLOCK_BUILD_DIR="$build/clock_spare" bash "$root/scripts/check_clock_tree.sh" "$build/spare_clocked.def"
 
-# A spare inverter driving a functional flip-flop's data net with its input still tied
+# A spare inverter driving a functional flip-flop's data net
 python3 "$root/tests/own_checks/move_pin.py" "$layout" "$build/spare_driving.def" \
     spare_c00_inv_1_0 Y "$clocked_flop" D
-expect spare_list "^FAIL  spare_c00_inv_1_0 is used, but its input A is still tied" \
+expect spare_list "^FAIL  spare_c00_inv_1_0/Y drives net .*: a spare's output must stay open" \
     python3 "$root/scripts/spare_list.py" --def "$build/spare_driving.def"
 
 # Core a third as full as planned

@@ -1,15 +1,13 @@
 #!/bin/bash
 # The independence and separation checks must reject copies of the netlist and layout with
 # one fault in copy 1 of the CONTROL group.
-# SYNTH_NETLIST names the synthesized netlist and LAYOUT_DEF the placed or routed DEF, and
-# LAYOUT_ROLES the spare roles where that DEF is a metal-only change's.
+# SYNTH_NETLIST names the synthesized netlist and LAYOUT_DEF the placed or routed DEF.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${OWN_TESTS_BUILD_DIR:-$root/build/own-tests}/independence
 netlist=${SYNTH_NETLIST:-$root/build/flow/synth/ijroc.v}
 layout=${LAYOUT_DEF:-$root/build/flow/ijroc_placed.def}
-roles=${LAYOUT_ROLES:-}
 mkdir -p "$build"
 
 passed=0
@@ -49,7 +47,7 @@ expect independence_missing "^FAIL  CONTROL: 14 registers found, expected exactl
 
 # Copy 1's register of CONTROL bit 0 placed 2 um from copy 0's
 python3 "$root/scripts/check_independence.py" "$layout" --cones "$build/layout_cones.json" \
-    ${roles:+--roles "$roles"} > "$build/layout_cones.log" 2>&1
+    > "$build/layout_cones.log" 2>&1
 python3 "$root/tests/own_checks/move_copy_cell.py" "$layout" "$build/moved.def" \
     --cones "$build/layout_cones.json" > "$build/move.log" 2>&1
 expect separation_close "^FAIL  0 CONTROL: [0-2]\.[0-9][0-9] um between" \

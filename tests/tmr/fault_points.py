@@ -313,7 +313,7 @@ def find_registers(netlist):
 
 
 def cone_registers(netlist, cones):
-    """Copy registers as the independence check found them, spares of a metal-only change included."""
+    """Copy registers as the independence check found them."""
     found = {}
     for entry in cones["groups"]:
         for record in entry["bits"]:
@@ -612,7 +612,6 @@ def main():
         if arguments.netlist:
             source = os.path.abspath(arguments.netlist)
             netlist = Netlist(arguments.netlist, read_liberty(arguments.liberty or default_liberty()))
-            # The cones name the spare registers of a metal-only change, which have no copy names
             if cones is not None:
                 release = None
                 origin = "from the cones file"

@@ -4,8 +4,7 @@
 # four-state simulator's command (it takes -f LIST --top TOP and exits non-zero on an error).
 # Mode shared forces a cell that the three copies of a bit share, so it fails on a netlist
 # whose copies share their next-state logic. FAULT_CASE runs one case, and FAULT_DEPTH picks
-# own cells that many cells before the register's D pin. FAULT_ROLES names the spare roles of a
-# metal-only change, whose spare registers carry no copy names.
+# own cells that many cells before the register's D pin.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -28,7 +27,6 @@ case "$mode" in
 esac
 [ -e "$design" ] || give_up "no design at '$design'"
 [ -z "$points" ] || [ -f "$points" ] || give_up "no points file at '$points'"
-[ -z "${FAULT_ROLES:-}" ] || [ -f "$FAULT_ROLES" ] || give_up "no spare roles at '$FAULT_ROLES'"
 [ -n "${SIMULATE:-}" ] || give_up "SIMULATE is not set, so nothing was simulated"
 design=$(realpath "$design")
 points=${points:+$(realpath "$points")}
@@ -39,8 +37,7 @@ rm -f "$build/fault_design.svh" "$build/points.txt" "$build/cones.json"
 # Fault points
 # On a netlist the copy registers and the points come from the independence check's cones
 # where that script is present, or else from a trace of the netlist by the copies' register
-# names. A points file replaces only the points, so the spare registers of a metal-only
-# change, which carry no copy names, are still found.
+# names. A points file replaces only the points.
 select=(--write-points "$build/points.txt" --write-include "$build/fault_design.svh")
 if [ -n "$points" ]; then
     select+=(--points "$points")
@@ -55,7 +52,7 @@ else
     select+=(--depth "${FAULT_DEPTH:-0}")
     if [ -f "$root/scripts/check_independence.py" ]; then
         python3 "$root/scripts/check_independence.py" "$design" --cones "$build/cones.json" \
-            ${FAULT_ROLES:+--roles "$FAULT_ROLES"} > "$build/independence.log" 2>&1
+            > "$build/independence.log" 2>&1
         [ -s "$build/cones.json" ] || give_up "no cones from the independence check, see $build/independence.log"
         echo "independence check: $(tail -n 1 "$build/independence.log")"
         select+=(--cones "$build/cones.json")
