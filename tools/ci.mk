@@ -2,7 +2,7 @@
 
 CI_BUILD ?= build
 CI_LOGS := $(CI_BUILD)/ci-logs
-CI_PIECES := signoff flow triplication equivalence metal-change early floorplan floorplan-test scan unit
+CI_PIECES := signoff flow triplication equivalence early floorplan floorplan-test scan unit
 
 .PHONY: ci $(addprefix ci-,$(CI_PIECES))
 
@@ -84,17 +84,6 @@ ci-equivalence: $(RESULTS)/3_place.odb
 		status=$$?; \
 		grep "Verdict" eqcheck.out | cut -c1-300; \
 		exit $$status
-
-# Release 2.3's metal-only change on release 2.2's layout, rebuilt from its commit: the plan's
-# checks, the router's faults on the changed nets, the scan chains of the change and the
-# independence of the copies in the changed netlist. Release 2.3 changes the function, so the
-# synthesized netlist is no longer compared with release 1.1's RTL.
-ci-metal-change:
-	$(MAKE) --no-print-directory final-def routed-netlist > $(CI_LOGS)/metal_change.log 2>&1 \
-		|| (tail -30 $(CI_LOGS)/metal_change.log; exit 1)
-	grep -E "^(spares|chain lengths|metal change:|spliced|[0-9]+ faults)" $(CI_LOGS)/metal_change.log
-	$(MAKE) --no-print-directory scan-check SCAN_DEF=$(FINAL_DEF) SCAN_REPORT=$(METAL_CHANGE_CHAINS)
-	$(MAKE) --no-print-directory check-independence INDEPENDENCE_NETLIST=$(ROUTED_NETLIST)
 
 # Unit benches
 ci-unit:

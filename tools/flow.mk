@@ -120,13 +120,16 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_1_eco.def
 	$(ORFS) FLOW_VARIANT=eco do-gds
 
 # Final database
-# Release 2.3 is a metal-only change on release 2.2's final layout (tools/metal_change.mk),
-# so the final DEF, database and stream are the change's. The stages above build the full
-# mask set of the RTL, which no release uses.
-METAL_CHANGE_BUILD := $(FLOW_BUILD)/metal_change
-LAST_ODB := $(METAL_CHANGE_BUILD)/ijroc.odb
-LAST_DEF := $(METAL_CHANGE_BUILD)/ijroc.def
-LAST_GDS := $(FLOW_BUILD)/results/ihp-sg13g2/ijroc/metal_change/6_final.gds
+# The last stage's DEF and stream: the ECO's where the flow has one.
+ifneq ($(wildcard $(ECO_SCRIPT)),)
+LAST_ODB := $(RESULTS)/6_1_eco.odb
+LAST_DEF := $(RESULTS)/6_1_eco.def
+LAST_GDS := $(ECO_RESULTS)/6_final.gds
+else
+LAST_ODB := $(RESULTS)/6_final.odb
+LAST_DEF := $(RESULTS)/6_final.def
+LAST_GDS := $(RESULTS)/6_final.gds
+endif
 
 # GDS with seal ring and fill
 # The flow streams the routed DEF with the cells' layouts. The kit's scripts then add the
