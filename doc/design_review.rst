@@ -16,7 +16,11 @@ request, release 2.1's RTL and layout, and the first synthesized netlist of the 
 before that RTL was committed. Rows R48 to R59 are the findings of a review of the plan of
 release 2.3's metal-only change, read against the release's request, release 2.2's final layout
 and the first trial build of the change. The review followed that trial rather than preceding
-every build, and its fixes went into the layout that the release run signs off.
+every build, and its fixes went into the layout that the release run signs off. Rows R60 to
+R68 are the findings of a review of the plan of release 3.0, the 135 MHz speed grade, read
+against the plan, release 2.3's RTL, the kit's SRAM model and Liberty views and the interface.
+It came after the first placement trials of the draft RTL and a first full layout of it (T9 to
+T11), and before that RTL was committed.
 
 .. list-table::
    :header-rows: 1
@@ -524,3 +528,81 @@ every build, and its fixes went into the layout that the release run signs off.
      - minor
      - None in this release; listed as open.
      - none (a listed limit)
+   * - R60
+     - With one registered request flag per lane, the frame table skipped the lane granted in
+       the cycle before even when it still held a second entry. A lane draining trailers every
+       four cycles, with three lanes at the link rate and table reads in the idle slots, got a
+       grant only every five to six cycles, and its third close overflowed the two-entry queue
+       (1,000 of 40,000 runs of a cycle model lost a close).
+     - serious
+     - The table also registers each lane's second-entry flag, and a lane granted in the cycle
+       before stays eligible when it held two entries. The model then loses no close.
+     - the frame table unit bench's four-lane close case and its random run; the bank
+       controllers' close queue assertion in every run
+   * - R61
+     - The plan said a queued framer read waits for the self-test, but not which signal frees
+       it. Freed by the controller's select, it is sampled at the edge where A_BIST_EN falls and
+       the macro drops it; freed by A_BIST_EN, it is sampled at the edge after the change. Table
+       reads in the table's group were not covered.
+     - moderate
+     - Reads are held from the cycle in which the select rises until A_BIST_EN has been low at
+       two edges, in the bank controllers and the frame table, whose access register is also
+       kept off the pins then. An assertion checks the edge after each change.
+     - the self-test case with reads queued on every lane; the assertions in every run
+   * - R62
+     - The plan's edges gave the read one period, not two; the rule of no access in between
+       named no edge; a read-register gate shared by a lane's two banks would load one bank's
+       half-settled A_DOUT when reads alternate; the assertions would fire in test mode; a
+       write with A_REN high writes through to A_DOUT.
+     - moderate
+     - The specification names the edges e(t+1), e(t+2) and e(t+3); one gate per bank macro
+       (the table's two macros are read together); the assertions leave test mode out; an
+       assertion checks that A_REN is low on every write. The exception names the macro cells,
+       whose only outputs are the 576 A_DOUT pins.
+     - the two-cycle read unit benches; the assertions in every run; sign-off's exceptions
+       check
+   * - R63
+     - The framer sequence class had +1.165 ns in release 2.3, below the 1.29 ns that the
+       shorter period takes, and the plan only watched it on an ideal-clock trial.
+     - moderate
+     - The framer's reads no longer wait for a grant, which takes the banks' grant off its
+       counters' cone. The first routed trial at 7.407 ns with propagated clocks is the check.
+     - sign-off's slack check in T11 and in the release run
+   * - R64
+     - The interface gives status timing in ns that was derived at 115 MHz, and the locked
+       testbench codes those windows. At 7.407 ns a status read may be taken earlier, so it
+       can see a value that the bench's window does not allow.
+     - moderate
+     - The interface gives each figure for both grades. The locked bench stays as it is;
+       where its windows no longer hold at 135 MHz the record lists it.
+     - interface, section Frame status; frame_status and status_sweeps runs at 7.407 ns
+   * - R65
+     - The locked limits and the constraints give core_clk 8.695 ns, so sign-off would time
+       the 3.0 build at 115 MHz.
+     - moderate
+     - The constraints take the period from one variable, 7.407 ns, with the crossing and
+       reset bounds; the sign-off configuration carries the speed grade as its own
+       ``[[timing.clock]]`` and design.json gives the same period to the bench.
+     - sign-off's sdc and slack checks (period_ns = 7.407)
+   * - R66
+     - Figures: the 512x64 access is 6.74 to 6.89 ns derated, not 6.84; the table read wire
+       cost 1.55 ns, not 1.0; the base sections still gave single-cycle margins at 8.695 ns;
+       the framer takes two words every five cycles, not one every three.
+     - minor
+     - Corrected in the plan and in sections Memories and read timing, Clocks and modes,
+       Timing budgets and Memory self-test.
+     - specification
+   * - R67
+     - The plan said the parallel admission selects with the trailer compare. A trailer that
+       matches an unwritable expected frame would then take the closing case.
+     - minor
+     - The result is selected by the trailer's outcome (match and writable), as release 2.3
+       decided it.
+     - ``make equivalence-admission``, which also fails on a copy with two outcomes swapped
+   * - R68
+     - ``make equivalence-release-1.1`` proves the synthesized netlist equal to release 1.1,
+       which release 2.3's function and release 3.0's sequences no longer are.
+     - minor
+     - The target is dropped from the main line; release 2.0's commit keeps it for that
+       release.
+     - none needed

@@ -6,7 +6,8 @@ regions from four monolithic sensors over 8-bit, 50 MHz links, encodes each regi
 shortest of three forms, adds an 8-bit SEC-DED check to each 56-bit word, stores the words
 by frame in eight 512x64 SRAMs and sends complete frames over a 16-bit, 50 MHz output link.
 The chip is built in IHP SG13G2 as one flat level, ``ijroc``, with its 84-pad ring, a core
-clock of 115 MHz and about 40,000 standard cells. We keep it flat because a design of this
+clock of 135 MHz (release 3.0; release 2.3 is the 115 MHz grade) and about 50,000 standard
+cells. We keep it flat because a design of this
 size places and routes quickly, and one clock tree is the simplest way to hold a single
 insertion-delay cap and skew limit over the whole die. The four lanes are kept apart by
 placement regions.
@@ -333,24 +334,26 @@ The wrappers tie A_DLY high and the bit masks to ones. Read data is registered a
 pins with no logic in front. The SRAM timing figures below come from the kit's Liberty models
 of the macros and are estimates until the layout's extracted timing replaces them.
 
-The read margin of a lane bank at the slow corner (1.08 V, 125 C), with a clock slew of about
-0.19 ns at A_CLK and about 0.01 pF on each A_DOUT pin, is:
+Every SRAM read takes two core cycles (section Release 3.0 speed grade), so A_DOUT has two
+periods to reach its read register. The read margin of a lane bank at the slow corner
+(1.08 V, 125 C), with a clock slew of about 0.19 ns at A_CLK and about 0.01 pF on each A_DOUT
+pin, is:
 
 ================================================== ======
 Item                                               ns
 ================================================== ======
-core_clk period                                     8.695
-setup uncertainty (3%)                             -0.261
-A_CLK to A_DOUT, 6.50 ns with 5% late derate       -6.82
-setup of the scan flop at the pins                 -0.40
-local skew between A_CLK and the register          -0.10
-slack                                               1.11
+two core_clk periods at 135 MHz                    14.814
+setup uncertainty                                  -0.261
+A_CLK to A_DOUT, 6.56 ns with 5% late derate       -6.89
+setup of the scan flop at the pins                 -0.44
+slack before wire and skew                          7.22
 ================================================== ======
 
 At the worst point of the Liberty table (0.60 ns clock slew, 0.064 pF) the access grows to
-6.73 ns, 7.06 ns with derate. That is why A_DOUT drives one flop over a short wire and the
-tree keeps the clock slew at the macros under 0.2 ns. The frame-table macro needs 5.22 ns,
-which leaves 2.46 ns on the same terms.
+6.73 ns, 7.06 ns with derate, which still leaves 7 ns. The frame-table macro needs 5.39 ns
+derated, which leaves 8.7 ns on the same terms. A single cycle would leave -0.18 ns for the
+banks even without wire, which is why release 2.3 (8.695 ns, with 1.11 ns of margin) read in
+one cycle and release 3.0 cannot.
 
 The macro inputs need more hold than a standard cell. At 0.1 ns slews the address and data
 pins need about 0.85 to 1.0 ns of hold at the slow corner and 0.34 to 0.37 ns at the fast
@@ -433,7 +436,7 @@ Clocks and modes
 ========================= ======================== ====== ==================================
 Clock                     Source                   Period Sinks
 ========================= ======================== ====== ==================================
-core_clk                  pad, southwest corner    8.695  lanes, bank controllers, frame
+core_clk                  pad, southwest corner    7.407  lanes, bank controllers, frame
                                                           table, framer, registers, BIST
 link_clk                  pad, southwest corner    20     receivers, output link
 spi_sclk                  pad, south edge          100    SPI shift register and toggles
@@ -763,8 +766,8 @@ output link             valid 12 ns after link_clk, so 8 ns maximum and 0 minimu
                         into 8 pF, where the 16 mA pad takes about 4 ns of the 11.4 ns left
 SPI                     40 ns input and output delay against the spi_sclk pin, with delay
                         cells closing hold on ``spi_mosi`` and ``spi_cs_n``
-SRAM read               A_DOUT registered at the pins, 1.11 ns slack (512x64) and 2.46 ns
-                        (256x32)
+SRAM read               two cycles, A_DOUT registered at the pins, 7.22 ns before wire and skew
+                        (512x64) and 8.7 ns (256x32)
 insertion delay         at most 3.5 ns from the core_clk and test_clk pads, both modes
 skew                    at most 0.6 ns within a domain or shift group, both modes, and link
                         port registers within 0.4 ns of their mean
@@ -959,7 +962,9 @@ slice drives its pair's BIST ports, compares the registered read data and keeps 
 bit. An idle cycle surrounds each change of A_BIST_EN, as the macro's datasheet asks. Running
 one group at a time keeps the supply current near that of normal operation.
 
-A full run takes 4 x 5,120 + 2,560 = 23,040 operations, about 0.2 ms at 115 MHz. The test runs
+A read is followed by a cycle with no access (section Release 3.0 speed grade), so an address
+takes 15 cycles and a full run 4 x 7,680 + 3,840 = 34,560 cycles, about 0.26 ms at 135 MHz
+(0.30 ms at 115 MHz). The test runs
 in func mode with functional traffic stopped, and leaves the memory contents undefined. It
 must pass on the final netlist. That run uses the macros' behavioural models, so it checks the
 controller, the slices and their wiring rather than the memory cells.
@@ -1263,41 +1268,52 @@ table codes)
 lane admission (``expected`` to +0.963    -0.656   window rule evaluated for each candidate in
 ``admit``)                                         parallel
 table read and ECC decode       >+1.3     +1.459   none
-framer sequence state to the    +1.165    +0.093   watched at the next trial
-framer's counters
+framer sequence state to the    +1.165    +0.093   none; the framer's read no longer waits for a
+framer's counters                                  grant, which takes the bank's grant off its
+                                                   counters' cone
 lanes' readout and selector     >+1.3     +1.145   none
 clock-gate enables              >+1.3     >+2.5    none
 crossings' synchronizers        >+1.3     >+2.5    bound follows the period (7.407 ns)
 =============================== ========= ======== =============================================
 
 The bank read is the reason for the change. The 512x64 macro's A_CLK to A_DOUT is 6.42 to
-6.56 ns at the slow corner in the kit's Liberty view, 6.84 ns with the 5% derate. With the
-scan flip-flop's setup of 0.44 ns and the uncertainty that is 7.54 ns before any wire, more
+6.56 ns at the slow corner in the kit's Liberty view, 6.74 to 6.89 ns with the 5% derate. With
+the scan flip-flop's setup of 0.44 ns and the uncertainty that is 7.59 ns before any wire, more
 than the period. Clocking the SRAMs early would need about 0.4 ns of the 0.6 ns skew limit,
 which counts the SRAM clock pins as ``core_clk`` sinks, and with release 2.3's spread of 0.30
 ns among the registers that leaves nothing. The 256x32 macro needs 5.39 ns derated, which
-leaves 1.3 ns for wire and skew, but release 2.3 already spent 1.0 ns of that on the wire from
-A_DOUT and the clock of its read register, so its reads take two cycles as well and the table
-and the banks share one read scheme and one proof.
+leaves 1.3 ns for wire and skew, but release 2.3 spent 1.55 ns on the wire from A_DOUT and the
+clock of its read register (its slack of 1.058 ns against 2.60 ns without them), which would
+leave -0.23 ns at 7.407 ns. So the table's reads take two cycles as well, and the table and the
+banks share one read scheme and one proof.
 
 Two-cycle reads
 ~~~~~~~~~~~~~~~
 
-Every SRAM read, functional or self-test, follows the same three cycles. In the access cycle
-the read is on the macro's pins and the macro samples it at the following edge. The next
-cycle is a wait cycle, in which no access of any kind reaches that macro. The read register at
-the pins captures A_DOUT at the edge after the wait cycle, so A_DOUT has two periods (14.8 ns)
-to settle, and it holds through the wait cycle because the macro is not enabled then. The
-kit's model shows both facts: A_DOUT is a register that changes only at a clock edge with
-A_MEN and A_REN high, and keeps its value otherwise. The read register's clock gate opens only
-at the capturing edge, so it never loads the half-settled value at the wait cycle's edge.
+Every SRAM read, functional or self-test, follows the same edges. The read is on the macro's
+pins in its access cycle t and is sampled at the edge that ends it, e(t+1), the launch edge.
+In cycle t+1, the wait cycle, no enable of either port is on that macro's pins, so nothing is
+sampled at e(t+2). The read register at the pins loads A_DOUT at e(t+3), two periods (14.8 ns)
+after the launch edge. A new access may be on the pins in cycle t+2 and be sampled at e(t+3),
+which the hold check at the launch edge covers. The kit's model shows why A_DOUT holds through
+the wait cycle: A_DOUT is a register that changes only at a clock edge with A_MEN and A_REN
+high, and a write with A_REN high writes through to it, so the wrappers keep A_REN low on
+writes. The read registers have one clock gate per macro, which opens only for the capturing
+edge, so a register never loads a half-settled A_DOUT, also when reads alternate between a
+lane's two banks. The table's two macros are read together and share one gate.
 
-The constraints give the path from each SRAM's clock to its read registers two cycles for
-setup and keep the hold check at the launching edge (``set_multicycle_path -setup 2`` and
-``-hold 1``). The multicycle path holds because of three rules, which assertions in the bank
-controllers and the frame table check in every simulation: a read register loads only two
-edges after an access with read enable, no access reaches the macro in the cycle between, and
-the read register holds at every other edge.
+The constraints give the paths from the ten macros two cycles for setup and keep the hold
+check at the launching edge (``set_multicycle_path -setup 2`` and ``-hold 1`` from the macro
+cells). A macro's only outputs are its A_DOUT pins, and each drives one read register and
+nothing else, so the exception covers exactly the 576 read paths. The Liberty views have
+A_DOUT arcs from A_CLK alone, and the wrappers put A_CLK and A_BIST_CLK on one net, so
+self-test reads are timed the same way. The multicycle path holds because of three rules.
+A read register loads only at e(t+3) of a read launched at e(t+1), which its clock gate
+ensures. No enable of either port is sampled at e(t+2), and A_REN is low on every write,
+which assertions in the bank controllers and the frame table check in every simulation. The
+self-test's port switch does not fall between launch and capture (see below). In test mode
+every clock gate is open and the read registers load at every shift edge, but the SRAM
+enables are held low, so A_DOUT does not move and the assertions leave test mode out.
 
 A bank controller now keeps two write registers. The lane's word enters the stage register as
 before, and the write register behind it writes the SRAM one cycle later, so the controller
@@ -1313,6 +1329,14 @@ The frame table grants a lane's close or the framer's table read as before, but 
 blocks every access in the cycle after its access cycle, and the table returns the decoded
 entry one cycle later than before.
 
+A_BIST_EN switches a macro between its two ports, and no access may be sampled at the edge
+where it changes or at the edge after. The bank controllers hold read starts, and the frame
+table holds read grants and keeps its access register off the pins, from the cycle in which
+the self-test controller's select for that group rises (a cycle ahead of A_BIST_EN) until
+A_BIST_EN has been low at two edges. Assertions check that no functional read is sampled at
+the edge after a change. The interface asks for traffic to stop during the self-test, so a
+close or a table read that meets a test in progress is lost, as before.
+
 The self-test inserts a wait cycle after each read. A march element that reads and writes one
 address now takes three cycles there: read, wait, write. The slices compare one cycle later.
 
@@ -1324,7 +1348,8 @@ framer word, request to return      3 cycles    5 cycles    up to six more while
 frame table entry, grant to entry   4 cycles    5 cycles    one table read a lane a frame
 table write, grant to SRAM edge     2 cycles    2 cycles    unchanged
 lane close, queued to granted       0 cycles    1 cycle     request flags registered at the
-                                                            table
+                                                            table; at most 5 with three lanes
+                                                            and a table read ahead
 self-test, cycles per address       10          15          about 256 us for all ten SRAMs at
                                                             7.407 ns (release 2.3: 200 us)
 =================================== =========== =========== ===================================
@@ -1339,9 +1364,9 @@ cycles at 7.407 ns) that is at most 7% of the cycles. The output link carries 16
 10.5% of the cycles, all from the lane whose frame is being sent. A read holds its bank for
 two cycles and is held back only by writes to its bank in the next two cycles, so a read waits
 only while its lane writes a burst of words, at most six cycles, and then starts. With two
-reads in flight and five cycles from request to word, the framer can take a word every three
-cycles, three times the link's rate, and the two words that wait in the framer cover a delay of
-six cycles. Writes are never held back, so the lanes see no change: a region is still
+reads in flight and five cycles from request to word, the framer can take two words every five
+cycles, more than twice the link's rate, and the two words that wait in the framer cover a
+delay of six cycles. Writes are never held back, so the lanes see no change: a region is still
 accepted every 33 link cycles while the banks have room. The self-test runs one group at a
 time, and a framer read that is pending while its bank's group is under self-test waits in the
 queue until that group's self-test ends.
@@ -1351,18 +1376,24 @@ Other changes
 
 The lane's close requests reach the frame table from across the die and, in release 2.3,
 went through the arbitration into 256 valid flags and both table codes in one cycle. The
-table now registers the four request flags, arbitrates from them, and skips the lane that it
-granted in the cycle before, whose flag is one cycle old then. The close words themselves
-come from registers that hold still while their request is pending. A close takes one more
-cycle to be granted; the framer already waits for empty close queues before it looks at a
-frame.
+table now registers each lane's request flag (one entry or more) and second-entry flag (two
+entries), and arbitrates from them. The flags are one cycle old, so a lane granted in the
+cycle before stays eligible only if it then held two entries. Skipping it on its request flag
+alone would lose a close, since a lane that drains a backlog of trailers every four cycles
+would then get a grant only every five to six. The grant is one-hot, and the words, the index
+and the valid flags are selected by its bits. Each lane's words are encoded before the grant
+selects them. The close words come from registers that hold still while their request is
+pending. A close takes one more cycle to be granted, and at most five with three other lanes
+and a table read ahead of it. The framer already waits for empty close queues before it looks
+at a frame.
 
 The admission decision for the next cycle compared the trailer against ``expected``, chose
 the next newest frame from the result and only then applied the window rule. It now applies
 the rule to each of the three cases (no trailer, a trailer that closes, a trailer that
-discards) in parallel from registers and selects the result with the trailer compare. The
-function is unchanged, which a formal comparison of the new admission logic with release
-2.3's expression shows.
+discards) in parallel from registers and selects the result with the trailer's outcome (a
+trailer closes when it matches ``expected`` and that frame was writable). The function is
+unchanged, which a formal comparison of the new admission logic with release 2.3's expression
+shows (``make equivalence-admission``, which also fails on a copy with two outcomes swapped).
 
 None of these changes moves a lane's commit. A region's encoding is still committed at most
 6 core cycles after its last byte leaves the FIFO, planned at 4, and the lanes' logic is as in
@@ -1375,9 +1406,12 @@ The floorplan, the copy regions and the 612 spare cells in 36 clusters of releas
 The read registers already sit at the macros' pins, and with two cycles the wire from A_DOUT
 no longer counts. The clock tree keeps the SRAM clock pins among the ``core_clk`` sinks and
 aims at the same skew. The SRAM input hold ends were left at +0.024 ns in release 2.3 because
-the flow's own extraction reads hold at the SRAM data pins about 20 ps better than sign-off's,
-so a repair to 50 ps by the flow's figures left half of it. The hold ECO now repairs from
-sign-off's own parasitics of the routed layout, so its margin of 50 ps is the one that
+the hold ECO's own extraction read them 12 to 25 ps better than sign-off does, so a repair to
+50 ps by the ECO's figures left half of it. Two causes were found. The platform's technology
+gives each via a tenth of the kit's resistance, and the ECO read all three corners at the
+extraction rules' nominal capacitance, where sign-off takes 1.12 times it at the slow corner
+and 0.88 times it at the fast one. The ECO now sets the kit's via resistances before it
+extracts and reads each corner at its own capacitance, so its 50 ps margin is the one that
 sign-off sees.
 
 Verification
