@@ -21,6 +21,7 @@
     "rtl/secded_decode_30.v",
     "rtl/secded_decode_64.v",
     "rtl/beat_serializer.v",
+    "rtl/admission_window.v",
     "rtl/bank_controller.v",
     "rtl/frame_table.v",
     "rtl/framer_sequence_copy.v",
@@ -42,8 +43,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8.695,
-      "target_ns": 8.695
+      "period_ns": 7.407,
+      "target_ns": 7.407
     },
     {
       "port": "link_clk",

@@ -1,7 +1,8 @@
 // One lane's pair of 512x64 banks, its circular word buffer and the state of its open frame.
-// Words from the lane are registered, then written at word address w into bank w[0], row
-// w[9:1]. The framer's reads take the other cycles; a read that meets a write on the same
-// bank is refused and retried. A trailer either closes the open frame, which queues its two
+// Words from the lane pass a stage and a write register, then are written at word address w
+// into bank w[0], row w[9:1]. The framer's reads wait in a two-entry queue and start when
+// neither write register holds a word for their bank; a read takes two cycles, and its bank
+// sees no access in the second. A trailer either closes the open frame, which queues its two
 // frame table words, or discards the frame's words by moving the write pointer back.
 module bank_controller #(
     parameter LANE = 0
@@ -28,12 +29,12 @@ module bank_controller #(
     output wire        holding,
     input  wire        read_request,
     input  wire [9:0]  read_address,
-    output wire        read_grant,
     output wire        read_valid,
     output wire [63:0] read_data,
 
     // Frame table
     output wire        close_request,
+    output wire        close_second,
     output wire [7:0]  close_frame,
     output wire [23:0] close_pointer_word,
     output wire [23:0] close_count_word,
@@ -63,7 +64,6 @@ module bank_controller #(
     // A region takes at most 5 words after a partial word, and the trailer's flush one more.
     localparam [10:0] BUFFER_WORDS = 11'd1024;
     localparam [10:0] ADMIT_USED_MAX = 11'd1018;
-    localparam [7:0]  WINDOW = 8'd64;
 
     // Trailer and framer state, registered on arrival
     reg         trailer_seen;
@@ -73,10 +73,13 @@ module bank_controller #(
     reg         release_now;
     reg  [10:0] release_target;
 
-    // Write stage
+    // Write stage and write register
     reg         stage_valid;
     wire [9:0]  stage_address;
     reg  [63:0] stage_data;
+    reg         write_valid;
+    reg  [9:0]  write_address;
+    reg  [63:0] write_data;
 
     // Buffer pointers, 11 bits so that full and empty differ
     reg  [10:0] write_pointer;
@@ -99,6 +102,7 @@ module bank_controller #(
     reg         newest_valid_next;
     reg         past_next;
     reg         expected_writable;
+    wire        writable_next;
 
     // Close queue, two entries
     reg  [48:0] queue_entry_0;
@@ -112,11 +116,25 @@ module bank_controller #(
     wire        inject_armed;
     wire [63:0] inject_mask;
 
-    // Reads
-    reg         read_pending_1;
-    reg         read_bank_1;
-    reg         read_pending_2;
-    reg         read_bank_2;
+    // Read queue and read pipeline
+    reg  [1:0]  request_valid;
+    reg  [9:0]  request_address_0;
+    reg  [9:0]  request_address_1;
+    wire        head_bank;
+    wire        bank_busy_0;
+    wire        bank_busy_1;
+    wire        read_start;
+    wire        bist_sram_read;
+    reg         bist_enable_last;
+    wire        bist_hold;
+    wire        read_access_0;
+    wire        read_access_1;
+    reg         read_wait_0;
+    reg         read_wait_1;
+    reg         read_capture_0;
+    reg         read_capture_1;
+    reg  [2:0]  return_valid;
+    reg  [2:0]  return_bank;
     reg  [63:0] dout_0;
     reg  [63:0] dout_1;
     wire [63:0] sram_dout_0;
@@ -143,25 +161,6 @@ module bank_controller #(
     wire [10:0] used_rollback;
     wire        admit_room;
 
-    // Window and entry rule for a frame
-    // A frame at or before the lane's newest unsent entry is not writable, so a trailer that
-    // steps back can never write over an entry that has not been sent.
-    function automatic writable_frame;
-        input [7:0] frame;
-        input [7:0] base;
-        input       started;
-        input [7:0] newest_frame;
-        input       newest_present;
-        reg   [7:0] distance;
-        reg   [7:0] newest_distance;
-        begin
-            distance = frame - base;
-            newest_distance = newest_frame - base;
-            writable_frame = (distance < WINDOW)
-                           & ~(started & (distance == 8'd0))
-                           & (~newest_present | (distance > newest_distance));
-        end
-    endfunction
 
     // The lane and the framer sit across the die, so their signals are registered first.
     // A close that misses send_busy by this cycle is caught by the framer's wait for empty
@@ -209,6 +208,36 @@ module bank_controller #(
     end
 
     assign stage_address = write_pointer[9:0];
+
+    // Write register
+    // The SRAM is written from here, one cycle after the stage, so that a read can see from
+    // registers alone whether its bank is written at either of the next two edges.
+    wire write_clk;
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (stage_valid | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (write_clk)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_valid <= 1'b0;
+        end else begin
+            write_valid <= stage_valid;
+        end
+    end
+
+    always @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_address <= 10'd0;
+            write_data <= 64'd0;
+        end else begin
+            write_address <= stage_address;
+            write_data <= stage_data;
+        end
+    end
 
     // Trailer decision
     assign open_words = write_pointer - frame_start;
@@ -303,6 +332,20 @@ module bank_controller #(
                       : (stage_valid | word_valid) ? (used_now <= ADMIT_USED_MAX - 11'd1)
                       : (used_now <= ADMIT_USED_MAX);
 
+    // Window rule for the next cycle
+    admission_window u_admission_window (
+        .trailer_seen      (trailer_seen),
+        .trailer_number    (trailer_number),
+        .expected          (expected),
+        .expected_writable (expected_writable),
+        .newest            (newest),
+        .newest_valid      (newest_valid),
+        .send              (send),
+        .busy              (busy),
+        .release_now       (release_now),
+        .writable_next     (writable_next)
+    );
+
     // Admission for the next cycle
     // The trailer decision uses expected_writable from the cycle before, which keeps the
     // window compare out of the pointer path. The framer's start allows for the lag.
@@ -311,8 +354,8 @@ module bank_controller #(
             expected_writable <= 1'b0;
             admit <= 1'b0;
         end else begin
-            expected_writable <= writable_frame(expected_next, send, busy, newest_next, newest_valid_next);
-            admit <= admit_room & writable_frame(expected_next, send, busy, newest_next, newest_valid_next);
+            expected_writable <= writable_next;
+            admit <= admit_room & writable_next;
         end
     end
 
@@ -459,17 +502,96 @@ module bank_controller #(
     assign holding = newest_valid;
     assign expected_frame = expected;
     assign close_request = (queue_count != 2'd0);
+    assign close_second = (queue_count == 2'd2);
     assign close_pending = (queue_count != 2'd0);
     assign close_frame = queue_entry_0[48:41];
     assign close_pointer_word = {1'b1, queue_entry_0[48:47], queue_entry_0[20:0]};
     assign close_count_word = {4'd0, queue_entry_0[40:21]};
 
+    // Read queue, two entries
+    // The framer keeps at most two reads between its request and its word FIFO, so the
+    // queue never overflows. Its head starts when neither write register holds a word for
+    // the head's bank and that bank is not in the wait cycle of a read.
+    assign head_bank = request_address_0[0];
+    assign bank_busy_0 = (write_valid & ~write_address[0]) | (stage_valid & ~stage_address[0]) | read_wait_0;
+    assign bank_busy_1 = (write_valid & write_address[0]) | (stage_valid & stage_address[0]) | read_wait_1;
+    assign read_start = request_valid[0] & ~bist_hold & ~(head_bank ? bank_busy_1 : bank_busy_0);
+
+    // Self-test interlock
+    // A_BIST_EN switches the macros' ports, and no access may be sampled at the edge where it
+    // changes or at the edge after. Reads are held from the cycle in which the controller's
+    // select rises, a cycle ahead of A_BIST_EN, until A_BIST_EN has been low at two edges.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_enable_last <= 1'b0;
+        end else begin
+            bist_enable_last <= bist_enable;
+        end
+    end
+
+    assign bist_hold = bist_select | bist_enable | bist_enable_last;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_valid <= 2'b00;
+        end else begin
+            case ({read_request, read_start})
+                2'b10: begin
+                    request_valid <= {request_valid[0], 1'b1};
+                end
+                2'b01: begin
+                    request_valid <= {1'b0, request_valid[1]};
+                end
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    wire request_clk;
+
+    clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (read_request | read_start | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (request_clk)
+    );
+
+    always @(posedge request_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_address_0 <= 10'd0;
+            request_address_1 <= 10'd0;
+        end else begin
+            case ({read_request, read_start})
+                2'b10: begin
+                    if (!request_valid[0]) begin
+                        request_address_0 <= read_address;
+                    end else begin
+                        request_address_1 <= read_address;
+                    end
+                end
+                2'b01: begin
+                    request_address_0 <= request_address_1;
+                end
+                2'b11: begin
+                    if (request_valid[1]) begin
+                        request_address_0 <= request_address_1;
+                        request_address_1 <= read_address;
+                    end else begin
+                        request_address_0 <= read_address;
+                    end
+                end
+                default: begin
+                end
+            endcase
+        end
+    end
+
     // Bank ports
-    assign read_grant = read_request & ~(stage_valid & (stage_address[0] == read_address[0]));
-    assign write_0 = stage_valid & ~stage_address[0];
-    assign write_1 = stage_valid & stage_address[0];
-    assign read_0 = read_grant & ~read_address[0];
-    assign read_1 = read_grant & read_address[0];
+    assign write_0 = write_valid & ~write_address[0];
+    assign write_1 = write_valid & write_address[0];
+    assign read_0 = read_start & ~head_bank;
+    assign read_1 = read_start & head_bank;
 
     sram_512x64 u_bank_0 (
         .clk               (clk),
@@ -477,8 +599,8 @@ module bank_controller #(
         .mem_enable        (write_0 | read_0),
         .write_enable      (write_0),
         .read_enable       (read_0),
-        .address           (write_0 ? stage_address[9:1] : read_address[9:1]),
-        .write_data        (stage_data),
+        .address           (write_0 ? write_address[9:1] : request_address_0[9:1]),
+        .write_data        (write_data),
         .read_data         (sram_dout_0),
         .bist_enable       (bist_enable),
         .bist_mem_enable   (bist_sram_mem_enable),
@@ -494,8 +616,8 @@ module bank_controller #(
         .mem_enable        (write_1 | read_1),
         .write_enable      (write_1),
         .read_enable       (read_1),
-        .address           (write_1 ? stage_address[9:1] : read_address[9:1]),
-        .write_data        (stage_data),
+        .address           (write_1 ? write_address[9:1] : request_address_0[9:1]),
+        .write_data        (write_data),
         .read_data         (sram_dout_1),
         .bist_enable       (bist_enable),
         .bist_mem_enable   (bist_sram_mem_enable),
@@ -505,32 +627,71 @@ module bank_controller #(
         .bist_write_data   (bist_sram_write_data)
     );
 
-    // Read data registers at the SRAM pins
-    // Nothing may sit between A_DOUT and these flops: the macro's clock-to-output leaves
-    // too little of the cycle.
-    always @(posedge clk) begin
-        dout_0 <= sram_dout_0;
-        dout_1 <= sram_dout_1;
-    end
+    // Two-cycle reads
+    // A read, from the framer or the self-test, is sampled by the macro at the end of its
+    // access cycle, and its bank sees no access in the wait cycle after it. The read
+    // registers load at the edge after the wait cycle, two periods after the macro's clock
+    // edge, and hold at every other edge. The constraints give this path two cycles.
+    assign bist_sram_read = bist_enable & bist_sram_mem_enable & bist_sram_read_enable;
+    assign read_access_0 = read_0 | bist_sram_read;
+    assign read_access_1 = read_1 | bist_sram_read;
 
-    // Read return, two cycles after the grant
-    // The framer registers the word again, so only a bank select follows the pin flops.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_pending_1 <= 1'b0;
-            read_bank_1 <= 1'b0;
-            read_pending_2 <= 1'b0;
-            read_bank_2 <= 1'b0;
+            read_wait_0 <= 1'b0;
+            read_wait_1 <= 1'b0;
+            read_capture_0 <= 1'b0;
+            read_capture_1 <= 1'b0;
         end else begin
-            read_pending_1 <= read_grant;
-            read_bank_1 <= read_address[0];
-            read_pending_2 <= read_pending_1;
-            read_bank_2 <= read_bank_1;
+            read_wait_0 <= read_access_0;
+            read_wait_1 <= read_access_1;
+            read_capture_0 <= read_wait_0;
+            read_capture_1 <= read_wait_1;
         end
     end
 
-    assign read_valid = read_pending_2;
-    assign read_data = read_bank_2 ? dout_1 : dout_0;
+    wire dout_clk_0;
+    wire dout_clk_1;
+
+    clock_gate u_dout_0_gate (
+        .clk         (clk),
+        .enable      (read_capture_0),
+        .test_enable (test_mode),
+        .gated_clk   (dout_clk_0)
+    );
+
+    clock_gate u_dout_1_gate (
+        .clk         (clk),
+        .enable      (read_capture_1),
+        .test_enable (test_mode),
+        .gated_clk   (dout_clk_1)
+    );
+
+    // Read registers at the SRAM pins
+    // Nothing may sit between A_DOUT and these flops, so that the two cycles cover the
+    // macro's clock-to-output and the wire alone.
+    always @(posedge dout_clk_0) begin
+        dout_0 <= sram_dout_0;
+    end
+
+    always @(posedge dout_clk_1) begin
+        dout_1 <= sram_dout_1;
+    end
+
+    // Read return, three cycles after the read starts
+    // The framer registers the word again, so only a bank select follows the read registers.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            return_valid <= 3'd0;
+            return_bank <= 3'd0;
+        end else begin
+            return_valid <= {return_valid[1:0], read_start};
+            return_bank <= {return_bank[1:0], head_bank};
+        end
+    end
+
+    assign read_valid = return_valid[2];
+    assign read_data = return_bank[2] ? dout_1 : dout_0;
 
     // Self-test slice
     bist_slice #(
@@ -578,6 +739,33 @@ module bank_controller #(
                 else $error("lane %0d write pointer passed the release pointer", LANE);
             assert (!(close_now && queue_count == 2'd2 && !close_grant))
                 else $error("lane %0d close queue overflow", LANE);
+            assert (!(read_request && request_valid == 2'b11 && !read_start))
+                else $error("lane %0d read queue overflow", LANE);
+            assert (!(read_start && write_valid && write_address == request_address_0))
+                else $error("lane %0d read of a word still in the write register", LANE);
+            assert (!(read_start && stage_valid && stage_address == request_address_0))
+                else $error("lane %0d read of a word still in the stage", LANE);
+        end
+    end
+
+    // Two-cycle read rule, on which the constraints' multicycle path rests: no access of
+    // either port reaches a bank in the wait cycle of its read.
+    wire bank_access_0;
+    wire bank_access_1;
+
+    assign bank_access_0 = ~test_mode & (bist_enable ? bist_sram_mem_enable : (write_0 | read_0));
+    assign bank_access_1 = ~test_mode & (bist_enable ? bist_sram_mem_enable : (write_1 | read_1));
+
+    always @(posedge clk) begin
+        if (rst_n && assertions_armed) begin
+            assert (!(read_wait_0 && bank_access_0))
+                else $error("lane %0d bank 0 accessed in the wait cycle of a read", LANE);
+            assert (!(read_wait_1 && bank_access_1))
+                else $error("lane %0d bank 1 accessed in the wait cycle of a read", LANE);
+            assert (!((write_0 && read_0) || (write_1 && read_1)))
+                else $error("lane %0d read enable on a write, which the macro writes through to A_DOUT", LANE);
+            assert (!((read_0 || read_1) && (bist_enable != bist_enable_last)))
+                else $error("lane %0d read sampled at the edge after A_BIST_EN changed", LANE);
         end
     end
 

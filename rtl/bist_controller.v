@@ -1,7 +1,8 @@
 // March C- self-test sequencer for the ten SRAMs, one bank pair or the frame table pair
 // at a time. A rising edge of the synchronized bist_start clears the slices and steps
 // through groups 0 to 4; each group gets idle cycles with its select high before the
-// first operation and after the last, then a cycle with every select low. The sequencer
+// first operation and after the last, then a cycle with every select low. Each read is
+// followed by a cycle with no access. The sequencer
 // state is held in three copies (bist_state_copy), each advanced from its own voter.
 module bist_controller (
     input  wire       clk,
@@ -42,6 +43,8 @@ module bist_controller (
     wire [2:0]               element;
     wire                     second;
     wire [8:0]               address;
+    wire [2:0]               wait_count;
+    wire                     read_wait;
     wire                     done_state;
     wire [4:0]               failing;
     wire                     read_operation;
@@ -84,6 +87,7 @@ module bist_controller (
                 assign element = voted[8:6];
                 assign second = voted[9];
                 assign address = voted[18:10];
+                assign wait_count = voted[21:19];
                 assign done_state = voted[23];
                 assign failing = voted[28:24];
             end
@@ -94,6 +98,7 @@ module bist_controller (
 
     // March C- operation: w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0
     assign read_operation = (element != 3'd0) && !second;
+    assign read_wait = (phase == PHASE_RUN) && (wait_count != 3'd0);
     assign operation_data = ((element == 3'd2) || (element == 3'd4)) ? read_operation
                                                                      : (!read_operation && element != 3'd0);
 
@@ -116,10 +121,10 @@ module bist_controller (
             end else begin
                 bist_select <= 5'd0;
             end
-            bist_mem_enable <= phase == PHASE_RUN;
-            bist_write <= phase == PHASE_RUN && !read_operation;
-            bist_read <= phase == PHASE_RUN && read_operation;
-            bist_check <= phase == PHASE_RUN && read_operation;
+            bist_mem_enable <= phase == PHASE_RUN && !read_wait;
+            bist_write <= phase == PHASE_RUN && !read_wait && !read_operation;
+            bist_read <= phase == PHASE_RUN && !read_wait && read_operation;
+            bist_check <= phase == PHASE_RUN && !read_wait && read_operation;
             bist_address <= address;
             bist_data <= operation_data;
             bist_expect <= operation_data;

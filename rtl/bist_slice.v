@@ -1,7 +1,7 @@
 // Drives one SRAM pair's BIST ports from the self-test bus and compares its reads locally.
-// The bus is registered once here, then the SRAM reads on the next edge and the bank
-// controller registers A_DOUT on the edge after, so check and expect are delayed by three
-// cycles and the compare lands on the fourth edge after the bus cycle of the read.
+// The bus is registered once here, then the SRAM reads on the next edge and the read
+// registers load A_DOUT two edges later, so check and expect are delayed by four cycles and
+// the compare lands on the fifth edge after the bus cycle of the read.
 module bist_slice #(
     parameter ADDR_WIDTH = 9,
     parameter DATA_WIDTH = 64
@@ -30,8 +30,8 @@ module bist_slice #(
 
     reg        write_bit;
     reg        clear;
-    reg  [2:0] check_delay;
-    reg  [2:0] expect_delay;
+    reg  [3:0] check_delay;
+    reg  [3:0] expect_delay;
     wire       mismatch;
 
     // Bus register
@@ -61,16 +61,16 @@ module bist_slice #(
     // Check alignment with the registered read data
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            check_delay <= 3'd0;
-            expect_delay <= 3'd0;
+            check_delay <= 4'd0;
+            expect_delay <= 4'd0;
         end else begin
-            check_delay <= {check_delay[1:0], bist_select & bist_check};
-            expect_delay <= {expect_delay[1:0], bist_expect};
+            check_delay <= {check_delay[2:0], bist_select & bist_check};
+            expect_delay <= {expect_delay[2:0], bist_expect};
         end
     end
 
-    assign mismatch = (read_data_0 != {DATA_WIDTH{expect_delay[2]}})
-                    | (read_data_1 != {DATA_WIDTH{expect_delay[2]}});
+    assign mismatch = (read_data_0 != {DATA_WIDTH{expect_delay[3]}})
+                    | (read_data_1 != {DATA_WIDTH{expect_delay[3]}});
 
     // Sticky result
     always @(posedge clk or negedge rst_n) begin
@@ -78,7 +78,7 @@ module bist_slice #(
             fail <= 1'b0;
         end else if (clear) begin
             fail <= 1'b0;
-        end else if (check_delay[2] && mismatch) begin
+        end else if (check_delay[3] && mismatch) begin
             fail <= 1'b1;
         end
     end

@@ -24,7 +24,7 @@ module bist_state_copy (
     // access on the edge after it changes as well as on the edge where it changes
     localparam [2:0] ENTER_LAST = 3'd1;
 
-    // Eight cycles cover the slice's four-edge compare and the fail input register
+    // Eight cycles cover the slice's five-edge compare and the fail input register
     localparam [2:0] DRAIN_LAST = 3'd7;
 
     localparam [2:0] LAST_GROUP = 3'd4;
@@ -92,15 +92,22 @@ module bist_state_copy (
                         element_now = 3'd0;
                         second_now = 1'b0;
                         address_now = 9'd0;
+                        wait_now = 3'd0;
                     end else begin
                         wait_now = wait_now + 3'd1;
                     end
                 end
 
+                // A read is followed by a wait cycle with no access, the wait count at 1,
+                // because the read registers load A_DOUT two edges after the read.
                 PHASE_RUN: begin
-                    if (!single && !second_now) begin
+                    if (element_now != 3'd0 && !second_now && wait_now == 3'd0) begin
+                        wait_now = 3'd1;
+                    end else if (!single && !second_now) begin
+                        wait_now = 3'd0;
                         second_now = 1'b1;
                     end else begin
+                        wait_now = 3'd0;
                         second_now = 1'b0;
                         if (!last_address) begin
                             address_now = down ? address_now - 9'd1 : address_now + 9'd1;

@@ -1,7 +1,8 @@
 // Frame pointers and region counts for 64 frames of four lanes, in two 256x32 SRAMs.
 // One access a cycle goes to both SRAMs at index {frame[5:0], lane[1:0]}: a lane's close
-// writes both words, a framer read returns both. Lanes take turns ahead of the framer.
-// The valid bits live in flops, so entries need no clearing after reset.
+// writes both words, a framer read returns both. Lanes take turns ahead of the framer, from
+// request flags registered here. A read takes two cycles, and no access follows it in the
+// second. The valid bits live in flops, so entries need no clearing after reset.
 module frame_table (
     input  wire        clk,
     input  wire        rst_n,
@@ -9,6 +10,7 @@ module frame_table (
 
     // Lane closes, four requesters
     input  wire [3:0]  close_request,
+    input  wire [3:0]  close_second,
     input  wire [31:0] close_frame,
     input  wire [95:0] close_pointer_word,
     input  wire [95:0] close_count_word,
@@ -43,15 +45,20 @@ module frame_table (
 );
 
     wire [255:0] entry_valid;
+    reg  [3:0]   request_flags;
+    reg  [3:0]   second_flags;
+    reg  [3:0]   granted_last;
+    wire [3:0]   eligible;
     reg  [1:0]   turn;
-    reg  [1:0]   grant_lane;
-    reg          grant_any;
-    reg  [1:0]   candidate;
-    integer      step;
+    reg  [3:0]   lane_grant;
+    wire [1:0]   grant_lane;
+    wire         grant_any;
+    integer      lane_a;
+    integer      lane_b;
 
     wire [7:0]   grant_frame;
-    wire [23:0]  grant_pointer_word;
-    wire [23:0]  grant_count_word;
+    wire [127:0] lane_pointer_code;
+    wire [127:0] lane_count_code;
     wire [7:0]   grant_index;
     wire [31:0]  pointer_code;
     wire [31:0]  count_code;
@@ -64,6 +71,14 @@ module frame_table (
     reg          read_stage_1;
     reg          read_stage_2;
     reg          read_stage_3;
+    reg          read_stage_4;
+    wire         table_read;
+    wire         bist_sram_read;
+    reg          bist_enable_last;
+    wire         bist_hold;
+    wire         table_enable;
+    reg          read_wait;
+    reg          read_capture;
 
     wire [31:0]  sram_pointer_dout;
     wire [31:0]  sram_count_dout;
@@ -83,36 +98,94 @@ module frame_table (
     wire [7:0]   bist_sram_address;
     wire [31:0]  bist_sram_write_data;
 
+    // Close request flags
+    // The lanes sit across the die, so their request flags are registered here first. The
+    // flags are one cycle old. A lane granted in the cycle before stays eligible only if it
+    // then held two entries, since the grant took the first. The close words come from the
+    // lanes' queue registers, which hold still while their request is pending.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_flags <= 4'd0;
+            second_flags <= 4'd0;
+            granted_last <= 4'd0;
+        end else begin
+            request_flags <= close_request;
+            second_flags <= close_second;
+            granted_last <= close_grant;
+        end
+    end
+
+    assign eligible = request_flags & ~(granted_last & ~second_flags);
+
     // Lane arbitration, rotating from the lane after the last one served
+    // A lane wins when no eligible lane comes before it counting from turn. The grant is kept
+    // one-hot, and the words, the index and the valid flags are selected by its bits. No
+    // access may follow a read's access cycle, so nothing is granted in the cycle after a
+    // read grant.
     always @(*) begin
-        grant_any = 1'b0;
-        grant_lane = turn;
-        for (step = 3; step >= 0; step = step - 1) begin
-            candidate = turn + step[1:0];
-            if (close_request[candidate]) begin
-                grant_any = 1'b1;
-                grant_lane = candidate;
+        for (lane_a = 0; lane_a < 4; lane_a = lane_a + 1) begin
+            lane_grant[lane_a] = eligible[lane_a] & ~read_stage_1;
+            for (lane_b = 0; lane_b < 4; lane_b = lane_b + 1) begin
+                if (eligible[lane_b] && ((lane_b[1:0] - turn) < (lane_a[1:0] - turn))) begin
+                    lane_grant[lane_a] = 1'b0;
+                end
             end
         end
     end
 
-    assign close_grant = grant_any ? (4'b0001 << grant_lane) : 4'b0000;
-    assign read_grant = read_request & ~grant_any;
+    assign grant_any = |lane_grant;
+    assign grant_lane = {lane_grant[3] | lane_grant[2], lane_grant[3] | lane_grant[1]};
+    assign close_grant = lane_grant;
+    assign read_grant = read_request & ~grant_any & ~read_stage_1 & ~bist_hold;
 
-    assign grant_frame = close_frame[8*grant_lane +: 8];
-    assign grant_pointer_word = close_pointer_word[24*grant_lane +: 24];
-    assign grant_count_word = close_count_word[24*grant_lane +: 24];
+    // Self-test interlock
+    // No functional access may be sampled at the edge where A_BIST_EN changes or at the edge
+    // after. Read grants are held from the cycle in which the controller's select rises until
+    // A_BIST_EN has been low at two edges, and over the same cycles the access register is
+    // kept off the pins. The interface asks for traffic to stop during the self-test, so only
+    // an access that meets a test in progress is dropped.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_enable_last <= 1'b0;
+        end else begin
+            bist_enable_last <= bist_enable;
+        end
+    end
+
+    assign bist_hold = bist_select | bist_enable | bist_enable_last;
+    assign table_enable = access_valid & ~bist_hold;
+
+    assign grant_frame = ({8{lane_grant[0]}} & close_frame[7:0])
+                       | ({8{lane_grant[1]}} & close_frame[15:8])
+                       | ({8{lane_grant[2]}} & close_frame[23:16])
+                       | ({8{lane_grant[3]}} & close_frame[31:24]);
+    assign pointer_code = ({32{lane_grant[0]}} & lane_pointer_code[31:0])
+                        | ({32{lane_grant[1]}} & lane_pointer_code[63:32])
+                        | ({32{lane_grant[2]}} & lane_pointer_code[95:64])
+                        | ({32{lane_grant[3]}} & lane_pointer_code[127:96]);
+    assign count_code = ({32{lane_grant[0]}} & lane_count_code[31:0])
+                      | ({32{lane_grant[1]}} & lane_count_code[63:32])
+                      | ({32{lane_grant[2]}} & lane_count_code[95:64])
+                      | ({32{lane_grant[3]}} & lane_count_code[127:96]);
     assign grant_index = {grant_frame[5:0], grant_lane};
 
-    secded_encode_30 u_pointer_encode (
-        .data (grant_pointer_word),
-        .word (pointer_code)
-    );
+    // Each lane's words are encoded before the grant selects one, which keeps the encoders
+    // off the arbitration's path.
+    genvar code_lane;
 
-    secded_encode_30 u_count_encode (
-        .data (grant_count_word),
-        .word (count_code)
-    );
+    generate
+        for (code_lane = 0; code_lane < 4; code_lane = code_lane + 1) begin : lane_codes
+            secded_encode_30 u_pointer_encode (
+                .data (close_pointer_word[24*code_lane +: 24]),
+                .word (lane_pointer_code[32*code_lane +: 32])
+            );
+
+            secded_encode_30 u_count_encode (
+                .data (close_count_word[24*code_lane +: 24]),
+                .word (lane_count_code[32*code_lane +: 32])
+            );
+        end
+    endgenerate
 
     // Access register in front of the SRAM pins
     wire code_clk;
@@ -176,7 +249,6 @@ module frame_table (
     generate
         for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1) begin : valid_lanes
             for (block_index = 0; block_index < 8; block_index = block_index + 1) begin : valid_blocks
-                localparam [1:0] LANE = lane_index;
                 localparam [2:0] BLOCK = block_index;
 
                 wire       valid_clk;
@@ -186,7 +258,7 @@ module frame_table (
                 integer    flag;
 
                 assign close_block = close_frame[8 * lane_index + 3 +: 3];
-                assign valid_enable = (close_request[lane_index] & (close_block == BLOCK))
+                assign valid_enable = (request_flags[lane_index] & (close_block == BLOCK))
                                     | (invalidate & (invalidate_frame[5:3] == BLOCK));
 
                 clock_gate u_valid_gate (
@@ -204,7 +276,7 @@ module frame_table (
                             if (invalidate && invalidate_frame == {BLOCK, flag[2:0]}) begin
                                 valid[flag] <= 1'b0;
                             end
-                            if (grant_any && grant_index == {BLOCK, flag[2:0], LANE}) begin
+                            if (lane_grant[lane_index] && close_frame[8 * lane_index +: 6] == {BLOCK, flag[2:0]}) begin
                                 valid[flag] <= 1'b1;
                             end
                         end
@@ -233,9 +305,9 @@ module frame_table (
     sram_256x32 u_pointer_table (
         .clk               (clk),
         .test_mode         (test_mode),
-        .mem_enable        (access_valid),
+        .mem_enable        (table_enable),
         .write_enable      (access_write),
-        .read_enable       (access_valid & ~access_write),
+        .read_enable       (table_enable & ~access_write),
         .address           (access_index),
         .write_data        (access_pointer_code),
         .read_data         (sram_pointer_dout),
@@ -250,9 +322,9 @@ module frame_table (
     sram_256x32 u_count_table (
         .clk               (clk),
         .test_mode         (test_mode),
-        .mem_enable        (access_valid),
+        .mem_enable        (table_enable),
         .write_enable      (access_write),
-        .read_enable       (access_valid & ~access_write),
+        .read_enable       (table_enable & ~access_write),
         .address           (access_index),
         .write_data        (access_count_code),
         .read_data         (sram_count_dout),
@@ -264,8 +336,33 @@ module frame_table (
         .bist_write_data   (bist_sram_write_data)
     );
 
-    // Read data registers at the SRAM pins
-    always @(posedge clk) begin
+    // Two-cycle reads
+    // As in the bank controllers, the read registers load at the edge after the wait cycle,
+    // two periods after the macro's clock edge, and hold at every other edge.
+    assign table_read = table_enable & ~access_write;
+    assign bist_sram_read = bist_enable & bist_sram_mem_enable & bist_sram_read_enable;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_wait <= 1'b0;
+            read_capture <= 1'b0;
+        end else begin
+            read_wait <= table_read | bist_sram_read;
+            read_capture <= read_wait;
+        end
+    end
+
+    wire dout_clk;
+
+    clock_gate u_dout_gate (
+        .clk         (clk),
+        .enable      (read_capture),
+        .test_enable (test_mode),
+        .gated_clk   (dout_clk)
+    );
+
+    // Read registers at the SRAM pins
+    always @(posedge dout_clk) begin
         pointer_dout <= sram_pointer_dout;
         count_dout <= sram_count_dout;
     end
@@ -286,16 +383,16 @@ module frame_table (
 
     // Outcome of the entry being decoded, for the error counters. An entry is corrected when
     // a word was and neither is uncorrectable.
-    assign decode_corrected = read_stage_3 & (pointer_corrected | count_corrected)
+    assign decode_corrected = read_stage_4 & (pointer_corrected | count_corrected)
                               & ~(pointer_uncorrectable | count_uncorrectable);
-    assign decode_uncorrectable = read_stage_3 & (pointer_uncorrectable | count_uncorrectable);
+    assign decode_uncorrectable = read_stage_4 & (pointer_uncorrectable | count_uncorrectable);
 
-    // Read return, four cycles after the grant
+    // Read return, five cycles after the grant
     wire return_clk;
 
     clock_gate u_return_gate (
         .clk         (clk),
-        .enable      (read_stage_3 | ~rst_n),
+        .enable      (read_stage_4 | ~rst_n),
         .test_enable (test_mode),
         .gated_clk   (return_clk)
     );
@@ -305,12 +402,14 @@ module frame_table (
             read_stage_1 <= 1'b0;
             read_stage_2 <= 1'b0;
             read_stage_3 <= 1'b0;
+            read_stage_4 <= 1'b0;
             read_valid <= 1'b0;
         end else begin
             read_stage_1 <= read_grant;
             read_stage_2 <= read_stage_1;
             read_stage_3 <= read_stage_2;
-            read_valid <= read_stage_3;
+            read_stage_4 <= read_stage_3;
+            read_valid <= read_stage_4;
         end
     end
 
@@ -319,7 +418,7 @@ module frame_table (
             read_pointer_word <= 24'd0;
             read_count_word <= 24'd0;
             read_error <= 1'b0;
-        end else if (read_stage_3) begin
+        end else if (read_stage_4) begin
             read_pointer_word <= pointer_decoded;
             read_count_word <= count_decoded;
             read_error <= pointer_uncorrectable | count_uncorrectable;
@@ -352,5 +451,30 @@ module frame_table (
         .sram_bist_write_data   (bist_sram_write_data),
         .fail                   (bist_fail)
     );
+
+    // Two-cycle read rule, on which the constraints' multicycle path rests: no access of
+    // either port reaches the table SRAMs in the wait cycle of a read. Synthesis leaves this
+    // block out.
+    reg  assertions_armed;
+    wire table_access;
+
+    assign table_access = ~test_mode & (bist_enable ? bist_sram_mem_enable : table_enable);
+
+    initial begin
+        assertions_armed = 1'b0;
+        @(posedge clk iff !rst_n);
+        assertions_armed = 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && assertions_armed) begin
+            assert (!(read_wait && table_access))
+                else $error("frame table accessed in the wait cycle of a read");
+            assert (!(grant_any && !close_request[grant_lane]))
+                else $error("frame table granted a lane with no close pending");
+            assert (!(table_enable && (bist_enable != bist_enable_last)))
+                else $error("frame table accessed at the edge after A_BIST_EN changed");
+        end
+    end
 
 endmodule

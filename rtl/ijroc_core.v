@@ -66,10 +66,10 @@ module ijroc_core (
     wire [3:0]   lane_past;
     wire [3:0]   lane_holding;
     wire [3:0]   word_read_request;
-    wire [3:0]   word_read_grant;
     wire [3:0]   word_read_valid;
     wire [255:0] word_read_data;
     wire [3:0]   close_request;
+    wire [3:0]   close_second;
     wire [31:0]  close_frame;
     wire [95:0]  close_pointer_word;
     wire [95:0]  close_count_word;
@@ -223,10 +223,10 @@ module ijroc_core (
                 .holding            (lane_holding[group]),
                 .read_request       (word_read_request[group]),
                 .read_address       (word_read_address),
-                .read_grant         (word_read_grant[group]),
                 .read_valid         (word_read_valid[group]),
                 .read_data          (word_read_data[64*group +: 64]),
                 .close_request      (close_request[group]),
+                .close_second       (close_second[group]),
                 .close_frame        (close_frame[8*group +: 8]),
                 .close_pointer_word (close_pointer_word[24*group +: 24]),
                 .close_count_word   (close_count_word[24*group +: 24]),
@@ -255,6 +255,7 @@ module ijroc_core (
         .rst_n              (core_reset_n),
         .test_mode          (test_mode),
         .close_request      (close_request),
+        .close_second       (close_second),
         .close_frame        (close_frame),
         .close_pointer_word (close_pointer_word),
         .close_count_word   (close_count_word),
@@ -300,7 +301,6 @@ module ijroc_core (
         .release_count      (release_count),
         .word_read_request  (word_read_request),
         .word_read_address  (word_read_address),
-        .word_read_grant    (word_read_grant),
         .word_read_valid    (word_read_valid),
         .word_read_data     (word_read_data),
         .table_present      (table_present),

@@ -22,7 +22,6 @@ module output_framer (
     output wire [43:0]  release_count,
     output wire [3:0]   word_read_request,
     output wire [9:0]   word_read_address,
-    input  wire [3:0]   word_read_grant,
     input  wire [3:0]   word_read_valid,
     input  wire [255:0] word_read_data,
 
@@ -341,7 +340,7 @@ module output_framer (
     assign read_issue = (state == DATA) & (issued != lane_words) & read_space;
     assign word_read_request = read_issue ? (4'b0001 << lane) : 4'b0000;
     assign word_read_address = lane_start + issued[9:0];
-    assign read_taken = read_issue & word_read_grant[lane];
+    assign read_taken = read_issue;
 
     // Returned words are registered before the decode. Only one lane has reads in flight,
     // so the four returns are merged without the lane select.
@@ -392,8 +391,7 @@ module output_framer (
     assign restart_drained = (outstanding == 2'd0) & ~table_outstanding;
 
     // Issued count
-    // A read is taken only with room for its word, so the gate opens on read_space rather
-    // than on the grant, which comes back from the bank controller.
+    // A read is issued only with room for its word, so the gate opens on read_space.
     wire issued_clk;
 
     clock_gate u_issued_gate (
