@@ -14,8 +14,10 @@ set functional [expr {$mode ne "shift"}]
 set shifting [expr {$mode ne "func"}]
 
 # core_clk
+# 135 MHz at the slow corner. The setup uncertainty stays at 3% of the 115 MHz period.
+set core_period 7.407
 if {$functional} {
-    create_clock -name core_clk -period 8.695 [get_ports core_clk]
+    create_clock -name core_clk -period $core_period [get_ports core_clk]
     set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
     set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 }
@@ -101,16 +103,29 @@ if {$mode eq "flow"} {
 # or a FIFO with Gray pointers, so the setup check is replaced by a bound of one core_clk
 # period on the wire between the two domains, and hold across them is meaningless.
 if {$functional} {
-    foreach {launch capture bound} {
-        core_clk link_clk 8.695
-        link_clk core_clk 8.695
-        core_clk spi_sclk 8.695
-        spi_sclk core_clk 8.695
+    foreach {launch capture} {
+        core_clk link_clk
+        link_clk core_clk
+        core_clk spi_sclk
+        spi_sclk core_clk
     } {
-        set_max_delay $bound -ignore_clock_latency \
+        set_max_delay $core_period -ignore_clock_latency \
             -from [get_clocks $launch] -to [get_clocks $capture]
         set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
     }
+}
+
+# SRAM reads
+# Every SRAM read takes two cycles. A read register loads A_DOUT only at the second edge
+# after the macro's clock edge, and no access reaches the macro in the cycle between, so
+# A_DOUT holds its value (assertions in the bank controllers and the frame table check this
+# in every simulation). Setup gets two periods, and hold stays at the launching edge. A
+# macro's only outputs are its A_DOUT pins, and each drives one read register and nothing
+# else, so the paths from the macros are exactly the reads.
+if {$functional} {
+    set sram_macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"]
+    set_multicycle_path -setup 2 -from $sram_macros
+    set_multicycle_path -hold 1 -from $sram_macros
 }
 
 # Sensor links
@@ -180,7 +195,7 @@ if {$mode eq "shift"} {
 # quarter of the shift period.
 set asynchronous_inputs [get_ports {core_rst_n link_rst_n bist_start}]
 if {$functional} {
-    set_max_delay 8.695 -ignore_clock_latency -from $asynchronous_inputs
+    set_max_delay $core_period -ignore_clock_latency -from $asynchronous_inputs
     set_false_path -hold -from $asynchronous_inputs
 }
 if {$mode eq "shift"} {

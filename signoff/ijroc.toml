@@ -7,6 +7,13 @@ synth = "build/flow/synth/ijroc.v"
 def = "build/flow/ijroc.def"
 gds = "build/flow/ijroc.gds"
 
+# Speed grade of release 3.0: the core clock at 135 MHz at the slow corner. The setup
+# uncertainty of the limits, 3% of the 115 MHz period, stays in force.
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 7.407
+
 # Release 2.0 power goal
 # The core's power at the functional worst workload, pads left out, is at most three
 # quarters of release 1.1's 53.1 mW. The classes beside it are recorded without a bound.
