@@ -20,9 +20,67 @@ set rounds $::env(ECO_HOLD_ROUNDS)
 set buffer_cell $::env(ECO_BUFFER_CELL)
 set electrical_corners [list $setup_corner $hold_corner]
 
+# Via resistances of the kit's technology LEF
+# The platform's technology gives each via a tenth of the kit's resistance, so an extraction
+# here read wire resistance at a fifth of sign-off's (release 2.3: 0.17 times the total R of
+# a net, and hold at the SRAM data pins 12 to 25 ps better than sign-off's). The cuts take
+# the kit's values before every extraction.
+proc kit_cut_resistances {} {
+    set lef [open $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef]
+    set layer ""
+    set cut 0
+    set values {}
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            dict set values $layer $ohms
+        }
+    }
+    close $lef
+    return $values
+}
+
+set cut_resistances [kit_cut_resistances]
+if {[dict size $cut_resistances] < 7} {
+    error "eco: the kit's technology LEF gave cut resistances for [dict keys $cut_resistances] only"
+}
+
+# Capacitance of each corner
+# The kit's extraction rules are nominal. Sign-off takes maximum RC at the slow corner and
+# minimum RC at the fast one as the nominal capacitance times 1.12 and 0.88, so the repair
+# judges hold on the same terms. Read at nominal, hold at the SRAM data pins was 12 to 25 ps
+# better here than at sign-off (release 2.3).
+set corner_capacitance [dict create slow 1.12 fast 0.88]
+
+proc scale_spef {from to factor} {
+    set in [open $from]
+    set out [open $to w]
+    set section ""
+    while {[gets $in line] >= 0} {
+        if {[string match {\*D_NET *} $line]} {
+            lassign $line keyword net total
+            set line "$keyword $net [expr {$total * $factor}]"
+        } elseif {[string match {\*CAP*} $line]} {
+            set section cap
+        } elseif {[string match {\**} $line]} {
+            set section ""
+        } elseif {$section eq "cap" && [llength $line] >= 3} {
+            set value [lindex $line end]
+            set line "[lrange $line 0 end-1] [expr {$value * $factor}]"
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+}
+
 # Parasitics
 # ECO_SPEF gives sign-off's extraction as corner=file pairs. Without it the routed wires are
-# extracted here, which read hold about 12 ps better than sign-off on this design.
+# extracted here with the kit's via resistances, and each corner reads its own capacitance.
 proc read_parasitics {name} {
     if {[info exists ::env(ECO_SPEF)] && [string trim $::env(ECO_SPEF)] ne ""} {
         foreach pair $::env(ECO_SPEF) {
@@ -31,10 +89,16 @@ proc read_parasitics {name} {
         }
         return
     }
+    dict for {layer ohms} $::cut_resistances {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(OBJECTS_DIR)/$name.spef
-    read_spef $::env(OBJECTS_DIR)/$name.spef
+    dict for {corner factor} $::corner_capacitance {
+        scale_spef $::env(OBJECTS_DIR)/$name.spef $::env(OBJECTS_DIR)/${name}_$corner.spef $factor
+        read_spef -corner $corner $::env(OBJECTS_DIR)/${name}_$corner.spef
+    }
 }
 
 # Timing queries

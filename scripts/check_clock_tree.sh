@@ -38,7 +38,7 @@ for mode in func shift; do
         status=$?
         summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
         echo "== $mode, $corner corner"
-        grep -E "^(ok|FAIL|note:|parasitics|[a-z_0-9]+: [0-9]+ register)" "$log"
+        grep -E "^(ok|FAIL|note:|parasitics|[a-z_0-9]+: [0-9]+ (register|clock pins)|      without the SRAMs)" "$log"
         if [ $status -eq 0 ] && [ -n "$summary" ]; then
             passed=$((passed + 1))
         else

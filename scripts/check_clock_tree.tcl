@@ -95,14 +95,14 @@ set bounded_clocks {core_clk test_clk shift_clk0 shift_clk1 shift_clk2 shift_clk
 # source latency a second time, so its totals are not used.
 # Insertion delay is the latest latency with the derate of the constraints. Skew is the
 # spread of latencies with the derate taken off, so that it measures the tree alone.
-proc pin_latencies {name} {
+proc pin_latencies {name {extra {}}} {
     set clock [get_clocks $name]
     set edge [sta::time_sta_ui [$clock time rise]]
     set least 1e9
     set most -1e9
     set least_pin ""
     set most_pin ""
-    foreach pin [all_registers -rise_clock $name -clock_pins] {
+    foreach pin [concat [all_registers -rise_clock $name -clock_pins] $extra] {
         set clocks [get_property $pin clocks]
         if {[llength $clocks] != 1} {
             return [list error "[get_full_name $pin] takes [llength $clocks] clocks"]
@@ -128,6 +128,26 @@ proc pin_latencies {name} {
     return [list $least $most $least_pin $most_pin]
 }
 
+# SRAM clock pins
+# The ten SRAMs are core_clk sinks too. Their clock pins are counted with the registers, and
+# the figures without them are printed beside.
+proc sram_clock_pins {name} {
+    set pins {}
+    foreach inst [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"] {
+        foreach pin [get_pins -of_objects $inst] {
+            if {[get_property $pin lib_pin_name] ne "A_CLK"} {
+                continue
+            }
+            foreach clock [get_property $pin clocks] {
+                if {[get_name $clock] eq $name} {
+                    lappend pins $pin
+                }
+            }
+        }
+    }
+    return $pins
+}
+
 set derated {}
 foreach name [dict get $expected $mode] {
     set clock [get_clocks -quiet $name]
@@ -146,19 +166,24 @@ foreach name [dict get $expected $mode] {
     if {[llength $falling]} {
         judge 0 "$name: [llength $falling] register clock pins take its falling edge, such as [get_full_name [lindex $falling 0]]"
     }
-    set latency [pin_latencies $name]
+    set srams [sram_clock_pins $name]
+    if {$name eq "core_clk" && [llength $srams] != 10} {
+        judge 0 "$name: [llength $srams] SRAM clock pins carry it, 10 expected"
+    }
+    set latency [pin_latencies $name $srams]
     if {[lindex $latency 0] eq "error"} {
         judge 0 "$name: no latency read, [lindex $latency 1]"
         continue
     }
-    dict set derated $name [concat $pins $latency]
+    dict set derated $name [concat [expr {$pins + [llength $srams]}] [llength $srams] $latency]
 }
 
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 dict for {name figures} $derated {
-    lassign $figures pins least most least_pin most_pin
-    set latency [pin_latencies $name]
+    lassign $figures pins sram_count least most least_pin most_pin
+    set srams [sram_clock_pins $name]
+    set latency [pin_latencies $name $srams]
     if {[lindex $latency 0] eq "error"} {
         judge 0 "$name: no latency read without derate, [lindex $latency 1]"
         continue
@@ -166,8 +191,13 @@ dict for {name figures} $derated {
     lassign $latency plain_least plain_most
     set skew [expr {$plain_most - $plain_least}]
 
-    puts [format "%s: %d register clock pins, latency %.3f to %.3f ns (derated), %.3f to %.3f ns (not derated)" \
-        $name $pins $least $most $plain_least $plain_most]
+    puts [format "%s: %d clock pins (%d of SRAMs), latency %.3f to %.3f ns (derated), %.3f to %.3f ns (not derated)" \
+        $name $pins $sram_count $least $most $plain_least $plain_most]
+    if {$sram_count > 0} {
+        lassign [pin_latencies $name] alone_least alone_most
+        puts [format "      without the SRAMs: latency %.3f to %.3f ns (not derated), skew %.3f ns" \
+            $alone_least $alone_most [expr {$alone_most - $alone_least}]]
+    }
     puts "      earliest $least_pin"
     puts "      latest   $most_pin"
     if {$name in $bounded_clocks} {
