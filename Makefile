@@ -75,7 +75,7 @@ include mk/unit.mk
 # Landing checks
 include tools/ci.mk
 
-# Equivalence with release 1.1
+# Equivalence of the admission window with release 2.3's
 include tools/equivalence.mk
 
 # Whole sign-off, outside CI
