@@ -5,6 +5,10 @@ This document says what is seen at the pads and in the registers of ``ijroc``. I
 written so that a testbench can be built from it alone. Timing figures and the reasons
 behind the numbers are in the specification.
 
+The chip comes in two speed grades that differ only in the core clock. Release 2.3 runs
+``core_clk`` at 115 MHz (8.695 ns) and release 3.0 at 135 MHz (7.407 ns). A figure that
+depends on the core clock is given in core cycles, with its time in each release.
+
 Pads
 ----
 
@@ -40,7 +44,7 @@ start of the edge.
    * - ``core_clk``
      - in
      -
-     - 115 MHz core clock
+     - core clock, 115 MHz in release 2.3 and 135 MHz in release 3.0
    * - ``link_clk``
      - in
      -
@@ -288,7 +292,8 @@ Frame S is sent once every enabled lane has closed it, by its trailer or as miss
 through a mismatched trailer. The timeout of S starts once S has become the next frame (at
 the release of S - 1, or after ``core_rst_n``) and some enabled lane has closed S or a
 later frame, or has written a table entry of a frame not yet sent. It expires after
-``TIMEOUT`` x 16 core cycles, compared with the register's current value, so lowering
+``TIMEOUT`` x 16 core cycles (at the reset value 570 us in release 2.3 and 485 us in
+release 3.0), compared with the register's current value, so lowering
 ``TIMEOUT`` while it runs may end it at once. S is then sent with the lanes that have not
 closed it marked missing, even if that is every lane. With no lane enabled, no frame is
 sent.
@@ -352,13 +357,13 @@ are cleared while ``spi_cs_n`` is high.
      - {1, address[6:0]}, dummy, dummy, dummy
      - don't care, don't care, data[15:8] from edge 17, data[7:0]
 
-A write takes effect in the core within eight core cycles after the 24th rising edge,
-and each write frame writes its register exactly once. A read while ``core_rst_n`` is low
-returns 0, and so does a read whose frame ``core_rst_n`` cuts, even when ``spi_sclk``
-stops across the reset. A write while it is low has no effect. Writes to read-only addresses and to
-unused addresses are ignored, and reads of unused addresses return 0. There must be at
-least 1 us between the end of one frame and the start of the next, and between the release
-of ``core_rst_n`` and the first frame.
+A write takes effect in the core within eight core cycles after the 24th rising edge (70 ns
+in release 2.3, 59 ns in release 3.0), and each write frame writes its register exactly
+once. A read while ``core_rst_n`` is low returns 0, and so does a read whose frame
+``core_rst_n`` cuts, even when ``spi_sclk`` stops across the reset. A write while it is low
+has no effect. Writes to read-only addresses and to unused addresses are ignored, and reads
+of unused addresses return 0. There must be at least 1 us between the end of one frame and
+the start of the next, and between the release of ``core_rst_n`` and the first frame.
 
 Registers
 ---------
@@ -472,7 +477,8 @@ When requests meet on one register in one core cycle, the outcome is fixed:
    * - write of ``ECC_INJECT`` and the injection being used
      - the written value stands
    * - a lane's word write and the framer's read of the same bank
-     - the write goes first and the read is retried in the next cycle
+     - the write goes first, and the read is retried in the next cycle (release 2.3) or
+       starts once no write to that bank is pending (release 3.0)
    * - a word error and a frame table error of the same kind (release 2.3)
      - cannot occur in one cycle (section Table error counts); the two would count once
    * - closing writes of several lanes to the frame table
@@ -540,9 +546,10 @@ S and E follow the rules of the section Frame buffer:
   the bit set throughout.
 
 A read takes the whole register at one core clock edge, so S and its sending bit always
-belong together. That edge comes 25 to 45 ns after the 8th rising edge of ``spi_sclk`` in
-the read frame. Where S, the sending bit or E changes at that same edge, the read returns
-the value from before the change.
+belong together. That edge is the fourth or fifth core clock edge after the 8th rising edge
+of ``spi_sclk`` in the read frame, which puts it 25 to 45 ns after that edge in release 2.3
+and 20 to 40 ns after it in release 3.0. Where S, the sending bit or E changes at that same
+edge, the read returns the value from before the change.
 
 The values change at these times:
 
@@ -551,22 +558,34 @@ The values change at these times:
 
    * - From
      - To
-     - Time
+     - Cycles
+     - Release 2.3 (115 MHz)
+     - Release 3.0 (135 MHz)
    * - the ``link_clk`` edge that samples a trailer byte on ``sensorK_data``
      - ``EXPECTED_k`` taking T + 1
-     - 150 to 520 ns, the later end when a region record comes right before the trailer
+     - 3 link and 11 to 13 core cycles, and up to 2 link and 55 core cycles when a region
+       record comes right before the trailer
+     - 150 to 520 ns
+     - 140 to 450 ns
    * - the ``link_clk`` edge of the last beat of frame S on ``out_data``
      - S becoming S + 1 and the sending bit clearing, at one core clock edge
+     - 1 link and 3 to 5 core cycles
      - 40 to 70 ns
+     - 40 to 60 ns
    * - the sending bit being set
      - the header of S on ``out_data``
-     - 100 ns or more, and at most 250 ns unless other lanes' closes are queued
+     - at least 6 core and 3 link cycles
+     - 100 to 250 ns
+     - 100 to 250 ns
+
+The header comes later than 250 ns only while other lanes' closes are queued.
 
 Resets
 ------
 
 ``core_rst_n`` and ``link_rst_n`` are asserted asynchronously and released
-synchronously in their own domains. Each must be held low for at least 200 ns.
+synchronously in their own domains. Each must be held low for at least 200 ns, in both
+releases.
 
 .. list-table::
    :header-rows: 1
@@ -591,6 +610,8 @@ Memory self-test
 A rising edge on ``bist_start`` (or ``bist_start`` already high when ``core_rst_n``
 is released) runs March C- on all ten memories through their BIST
 ports, one bank pair or the frame table pair at a time. ``bist_done`` goes high when it
-ends and ``bist_fail`` shows the result. Functional traffic must be stopped during the
+ends and ``bist_fail`` shows the result. From the rising edge of ``bist_start`` to
+``bist_done`` the test takes 23,102 core cycles in release 2.3 (201 us) and 34,624 in
+release 3.0 (256 us), to within one cycle. Functional traffic must be stopped during the
 test, and the memory contents are lost. While ``test_mode`` is high the SRAMs are not
 accessed.

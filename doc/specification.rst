@@ -285,7 +285,7 @@ A link reset clears the notice on both sides, and the framer takes a notice only
 waits for one, so an old notice cannot release a frame whose resend is under way (D6). While
 the beat FIFO's write side is in reset it accepts no beat and the framer stalls. The framer
 restarts from the header when it sees the synchronized reset, which the minimum reset length
-of 200 ns (23 core cycles) lets it do before the FIFO takes beats again (D7). A link reset
+of 200 ns (27 core cycles at 135 MHz) lets it do before the FIFO takes beats again (D7). A link reset
 that comes within 4 link cycles after the last beat of S can clear the notice before it
 arrives, so S is sent a second time and counted once. The receiving end takes a repeated
 frame number as a repeat.
@@ -696,14 +696,14 @@ ns   Step
 2    pad and reset tree
 60   a two-flop synchronizer in the link domain takes the new level, which can arrive
      just after an edge (three link_clk edges)
-26   the core side takes the cleared link-side state through its synchronizer (three
-     core_clk edges)
+22   the core side takes the cleared link-side state through its synchronizer (three
+     core_clk edges at 135 MHz, 26 ns at 115 MHz)
 60   the link side takes the core's answer through its synchronizer (three link_clk
      edges)
-148  total
+144  total (148 at 115 MHz)
 ==== ================================================================================
 
-The remaining 52 ns (2.6 link cycles) are margin. The testbench applies both resets at
+The remaining 56 ns (2.8 link cycles) are margin. The testbench applies both resets at
 200 ns.
 
 First access after a reset

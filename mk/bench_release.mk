@@ -45,6 +45,9 @@ bench-release-2.2-source:
 	mkdir -p $(BENCH_2_2_SOURCE)
 	git -C $(PROJECT_DIR) archive $(BENCH_2_2_COMMIT) tb model design.json | tar -x -C $(BENCH_2_2_SOURCE)
 
+# Core clock period of this tree's design.json, as sign-off runs the bench
+BENCH_CORE_PERIOD := $(shell python3 -c "import json; print(next(c['period_ns'] for c in json.load(open('$(PROJECT_DIR)/design.json'))['clocks'] if c['port'] == 'core_clk'))")
+
 # Each run of the list in $(1) by the command $(2), with logs in $(3), for the run numbers
 # in $(4); a summary line for each run and a count at the end
 define bench_2_2_runs
@@ -54,7 +57,7 @@ define bench_2_2_runs
 		case " $(4) " in *" $$number "*) ;; *) continue ;; esac; \
 		log=$(3)/run_$$number.log; \
 		start=$$(date +%s); \
-		$(2) $$plusargs +period_ns=8.695 < /dev/null > $$log 2>&1; \
+		$(2) $$plusargs +period_ns=$(BENCH_CORE_PERIOD) < /dev/null > $$log 2>&1; \
 		code=$$?; \
 		seconds=$$(( $$(date +%s) - start )); \
 		last=$$(grep -v '^- ' $$log | grep -v '^$$' | grep -v '^SIGNOFF' | tail -n 1); \

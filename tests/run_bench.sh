@@ -15,6 +15,11 @@ seed=${1:-1}
 shift || true
 runs=${*:-"workload mixed encoding framing+trailer_storm_first full_buffer missing+frame_status_first ecc+status_sweep_first spi+test_mode_first bist resets+reset_cases_first link_offsets resend"}
 kit=${PDK_ROOT:?PDK_ROOT must point to the process kits}/ihp-sg13g2/libs.ref
+# Core clock period of design.json, as sign-off runs the bench
+period=$(python3 -c "import json, sys; print(next(c['period_ns'] for c in json.load(open(sys.argv[1]))['clocks'] if c['port'] == 'core_clk'))" "$root/design.json") || {
+    echo "FAIL  no core_clk period in design.json"
+    exit 1
+}
 mkdir -p "$build"
 
 passed=0
@@ -81,7 +86,7 @@ total=0
 for run in $runs; do
     log=$build/verilator_$run.log
     start=$(date +%s.%N)
-    "$build/obj/bench" $(plusargs "$run") "+seed=$seed" "+period_ns=8.695" > "$log" 2>&1
+    "$build/obj/bench" $(plusargs "$run") "+seed=$seed" "+period_ns=$period" > "$log" 2>&1
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     total=$(echo "$total + $seconds" | bc)
     record "verilator $run" "$log" "$(printf '%.2f' "$seconds")"
@@ -93,7 +98,7 @@ if [ -n "${SIMULATE:-}" ]; then
     for run in $runs; do
         log=$build/four_state_$run.log
         start=$(date +%s.%N)
-        $SIMULATE -f "$list" --top ijroc_tb --seed "$seed" $(plusargs "$run") "+period_ns=8.695" > "$log" 2>&1
+        $SIMULATE -f "$list" --top ijroc_tb --seed "$seed" $(plusargs "$run") "+period_ns=$period" > "$log" 2>&1
         seconds=$(echo "$(date +%s.%N) - $start" | bc)
         record "four-state $run" "$log" "$(printf '%.2f' "$seconds")"
     done
@@ -106,7 +111,7 @@ if [ -n "${SIMULATE_RANDOM:-}" ]; then
         log=$build/random_start${start:+_core}.log
         start_time=$(date +%s.%N)
         $SIMULATE_RANDOM ijroc -f "$list" --top ijroc_tb --seed "$seed" "+test=reset_cases" $start \
-            "+period_ns=8.695" > "$log" 2>&1
+            "+period_ns=$period" > "$log" 2>&1
         status=$?
         seconds=$(echo "$(date +%s.%N) - $start_time" | bc)
         if [ $status -ne 0 ]; then

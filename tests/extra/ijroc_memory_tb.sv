@@ -154,7 +154,7 @@ module ijroc_memory_tb;
     wire        bist_done;
     wire        bist_fail;
 
-    real        core_half = 4.3475;
+    real        core_half = 3.7035;
     real        period_ns;
     integer     shift_edge = 0;
 

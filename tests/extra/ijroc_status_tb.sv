@@ -46,7 +46,7 @@ module ijroc_status_tb;
     wire        bist_done;
     wire        bist_fail;
 
-    real        core_half = 4.3475;
+    real        core_half = 3.7035;
     real        period_ns;
     string      start_mode;
     integer     failures = 0;

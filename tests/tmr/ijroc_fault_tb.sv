@@ -121,7 +121,7 @@ module ijroc_fault_tb;
     // Clocks
     initial begin
         forever begin
-            #4.3475;
+            #3.7035;
             core_clk = ~core_clk;
         end
     end

@@ -15,7 +15,7 @@ module buffer_assembly_tb;
     wire  core_fifo_rst_n = core_fifo_release[1];
     wire  link_rst_n = link_release[1];
 
-    always #4.3475 core_clk = ~core_clk;
+    always #3.7035 core_clk = ~core_clk;
     always #10 link_clk = ~link_clk;
 
     always @(posedge core_clk or negedge core_rst_pad) begin
@@ -66,10 +66,10 @@ module buffer_assembly_tb;
     wire [3:0]   close_pending;
     wire [3:0]   word_read_request;
     wire [9:0]   word_read_address;
-    wire [3:0]   word_read_grant;
     wire [3:0]   word_read_valid;
     wire [255:0] word_read_data;
     wire [3:0]   close_request;
+    wire [3:0]   close_second;
     wire [31:0]  close_frame;
     wire [95:0]  close_pointer_word;
     wire [95:0]  close_count_word;
@@ -127,10 +127,10 @@ module buffer_assembly_tb;
                 .holding            (lane_holding[k]),
                 .read_request       (word_read_request[k]),
                 .read_address       (word_read_address),
-                .read_grant         (word_read_grant[k]),
                 .read_valid         (word_read_valid[k]),
                 .read_data          (word_read_data[64*k +: 64]),
                 .close_request      (close_request[k]),
+                .close_second       (close_second[k]),
                 .close_frame        (close_frame[8*k +: 8]),
                 .close_pointer_word (close_pointer_word[24*k +: 24]),
                 .close_count_word   (close_count_word[24*k +: 24]),
@@ -158,6 +158,7 @@ module buffer_assembly_tb;
         .rst_n              (core_rst_n),
         .test_mode          (1'b0),
         .close_request      (close_request),
+        .close_second       (close_second),
         .close_frame        (close_frame),
         .close_pointer_word (close_pointer_word),
         .close_count_word   (close_count_word),
@@ -202,7 +203,6 @@ module buffer_assembly_tb;
         .release_count      (release_count),
         .word_read_request  (word_read_request),
         .word_read_address  (word_read_address),
-        .word_read_grant    (word_read_grant),
         .word_read_valid    (word_read_valid),
         .word_read_data     (word_read_data),
         .table_present      (table_present),

@@ -21,7 +21,7 @@ module buffer_serializer_tb;
     logic        out_valid;
     logic [15:0] out_data;
 
-    always #4.3475 core_clk = ~core_clk;
+    always #3.7035 core_clk = ~core_clk;
     always #10 link_clk = ~link_clk;
 
     beat_serializer u_serializer (

@@ -1,7 +1,7 @@
 // March C- self-test on a bank pair and the frame table pair of kit SRAM models
 module ctrl_bist_tb;
 
-    localparam real CORE_HALF = 4.3475;
+    localparam real CORE_HALF = 3.7035;
 
     reg        clk = 1'b0;
     reg        rst_n = 1'b1;

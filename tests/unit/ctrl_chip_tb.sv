@@ -1,7 +1,7 @@
 // Chip-level smoke run through the pads: reset, SPI access and the memory self-test
 module ctrl_chip_tb;
 
-    localparam real CORE_HALF = 4.3475;
+    localparam real CORE_HALF = 3.7035;
     localparam real LINK_HALF = 10.0;
     localparam real SCLK_HALF = 50.0;
 

@@ -1,7 +1,7 @@
 // Group clocks, shift phases, reset synchronizers and their test-mode bypass
 module ctrl_clock_reset_tb;
 
-    localparam real CORE_HALF = 4.3475;
+    localparam real CORE_HALF = 3.7035;
     localparam real LINK_HALF = 10.0;
     localparam real TEST_HALF = 6.25;
 

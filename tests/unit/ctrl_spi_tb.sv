@@ -1,7 +1,7 @@
 // SPI slave and register file against the register map of the interface description
 module ctrl_spi_tb;
 
-    localparam real CORE_HALF = 4.3475;
+    localparam real CORE_HALF = 3.7035;
     localparam real SCLK_HALF = 50.0;
 
     reg         core_clk = 1'b0;

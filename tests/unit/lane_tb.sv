@@ -16,7 +16,7 @@ module lane_tb #(
 
     // The stress run slows the core clock (+core_period=NS) until the lane falls behind
     // the link, so that regions wait for the trailers ahead of them.
-    real core_half_period = 4.3475;
+    real core_half_period = 3.7035;
     bit  stress = 1'b0;
 
     always #10.0 link_clk = ~link_clk;

@@ -17,7 +17,7 @@ failed=0
 secded_files="rtl/secded_decode_64.v rtl/secded_encode_30.v rtl/secded_decode_30.v"
 link_files="tests/unit/sg13g2_slgcp_1.v rtl/clock_gate.v rtl/synchronizer.v rtl/async_fifo.v rtl/beat_serializer.v rtl/output_link.v"
 sram_files="$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v rtl/sram_512x64.v rtl/sram_256x32.v"
-buffer_files="rtl/tmr_voter.v rtl/bist_slice.v rtl/bank_controller.v rtl/frame_table.v rtl/framer_sequence_copy.v rtl/output_framer.v"
+buffer_files="rtl/tmr_voter.v rtl/bist_slice.v rtl/admission_window.v rtl/bank_controller.v rtl/frame_table.v rtl/framer_sequence_copy.v rtl/output_framer.v"
 
 write_list() {
     local list=$1
