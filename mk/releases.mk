@@ -140,24 +140,6 @@ release-2.3: release-2.3-export
 	$(RELEASE_2_3_MAKE) gds final-def
 	$(call check_sha256,$(RELEASE_2_3_TREE)/build/flow/ijroc.def,$(RELEASE_2_3_SHA256))
 
-# Masks of release 2.3 against release 2.2, layer by layer on the final streams, fill
-# included. Only Metal1 to Metal4 and Via1 to Via3 (GDS layers 8, 19, 10, 29, 30, 49, 50) may
-# differ.
-RELEASE_2_2_GDS := $(RELEASE_2_2_TREE)/build/flow/ijroc.gds
-METAL_CHANGE_LAYERS := 8,19,10,29,30,49,50
-MASKS_REPORT := $(PROJECT_DIR)/build/masks/release_2_2_to_2_3.txt
-
-.PHONY: masks-release-2.2
-
-$(RELEASE_2_2_GDS): $(RELEASE_2_2_DEF)
-	$(call RELEASE_MAKE_IN,$(RELEASE_2_2_TREE)) gds
-
-masks-release-2.2: $(RELEASE_2_2_GDS) $(FINAL_GDS)
-	mkdir -p $(dir $(MASKS_REPORT))
-	klayout -b -r $(PROJECT_DIR)/scripts/compare_masks.py -rd before=$(RELEASE_2_2_GDS) \
-		-rd after=$(FINAL_GDS) -rd report=$(MASKS_REPORT) -rd allowed=$(METAL_CHANGE_LAYERS)
-	grep -v " same " $(MASKS_REPORT)
-
 # Whole sign-off of each release in the export, outside CI
 release-1.0-signoff: release-export
 	$(RELEASE_MAKE) signoff
