@@ -59,6 +59,21 @@ extra-drc: $(EXTRA_DRC_GDS)
 	tail -5 $(EXTRA_DRC)/run_drc.log; \
 	exit $$status
 
+# Markers of that run by rule and by the cell that they lie in, top-level markers placed in
+# the cell under them on the final DEF
+SRAM_LEF_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+.PHONY: extra-drc-markers
+extra-drc-markers:
+	python3 scripts/drc_markers.py $(EXTRA_DRC) --def $(FINAL_DEF) \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+		--lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+		--lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+		--lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef > $(EXTRA_DRC)/markers.txt; \
+	status=$$?; \
+	cat $(EXTRA_DRC)/markers.txt; \
+	exit $$status
+
 # The same rules on a window of the final GDS, flat, for a quick look at one area
 # EXTRA_DRC_WINDOW gives the window in um as x1,y1,x2,y2.
 EXTRA_DRC_WINDOW ?= 400,800,1600,1600
