@@ -8,4 +8,5 @@ unit:
 	LANE_BUILD=$(UNIT_BUILD)/lane sh $(PROJECT_DIR)/tests/unit/run_lane.sh || status=1; \
 	BUFFER_BUILD_DIR=$(UNIT_BUILD)/buffer bash $(PROJECT_DIR)/tests/unit/run_buffer.sh || status=1; \
 	BUILD_DIR=$(UNIT_BUILD)/ctrl bash $(PROJECT_DIR)/tests/unit/run_ctrl.sh || status=1; \
+	MEMORY_BUILD=$(UNIT_BUILD)/memory bash $(PROJECT_DIR)/tests/unit/run_memory.sh || status=1; \
 	exit $$status

@@ -64,6 +64,16 @@ top = "ijroc_order_tb"
 files = ["tests/extra/ijroc_order_tb.sv"]
 timescale = "1ns/1ps"
 
+# Two-cycle SRAM reads: link resets with bank reads in flight, the self-test started in a
+# frame's data, and a stuck bit in each self-test group, with the read rules watched at
+# every SRAM's pins
+
+[[extra_bench]]
+top = "ijroc_memory_cases_tb"
+files = ["tests/extra/ijroc_memory_cases_tb.sv"]
+plusargs = ["+case=link_reset", "+case=self_test", "+case=stuck_bits"]
+timescale = "1ns/1ps"
+
 # Frame table SRAMs: the project's model, through which the testbench upsets stored table words
 
 [[macro]]
