@@ -57,7 +57,8 @@ ci-triplication: $(PLACED_DEF)
 	SYNTH_NETLIST=$(SYNTH_NETLIST) LAYOUT_DEF=$(PLACED_DEF) OWN_TESTS_BUILD_DIR=$(CI_BUILD)/own-tests \
 		bash $(PROJECT_DIR)/tests/own_checks/run_independence_bad.sh
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the placed netlist with the RTL, and of the admission window with release
+# 2.3's expression
 # eqcheck refuses a path through a link and inputs in its own folder, so it runs in the
 # real folder with its inputs one folder below. It would compare the pad cells at their pins
 # alone, which keeps the held test pins out of the core, so both designs take the pads'
@@ -84,6 +85,7 @@ ci-equivalence: $(RESULTS)/3_place.odb
 		status=$$?; \
 		grep "Verdict" eqcheck.out | cut -c1-300; \
 		exit $$status
+	$(MAKE) --no-print-directory equivalence-admission
 
 # Unit benches
 ci-unit:
