@@ -470,7 +470,9 @@ module frame_table (
         if (rst_n && assertions_armed) begin
             assert (!(read_wait && table_access))
                 else $error("frame table accessed in the wait cycle of a read");
-            assert (!(grant_any && !close_request[grant_lane]))
+            // In test mode the lanes' queues and these flags run on shift phases a quarter
+            // period apart, so a flag can be older than one cycle there.
+            assert (test_mode || !(grant_any && !close_request[grant_lane]))
                 else $error("frame table granted a lane with no close pending");
             assert (!(table_enable && (bist_enable != bist_enable_last)))
                 else $error("frame table accessed at the edge after A_BIST_EN changed");
