@@ -64,14 +64,14 @@ top = "ijroc_order_tb"
 files = ["tests/extra/ijroc_order_tb.sv"]
 timescale = "1ns/1ps"
 
-# Two-cycle SRAM reads: link resets with bank reads in flight, the self-test started in a
-# frame's data, and a stuck bit in each self-test group, with the read rules watched at
-# every SRAM's pins
+# Two-cycle SRAM reads: link resets with bank reads in flight and the self-test started in a
+# frame's data, with the read rules watched at every SRAM's pins. The stuck bits of each
+# self-test group need the RTL's hierarchy and run in the unit benches.
 
 [[extra_bench]]
 top = "ijroc_memory_cases_tb"
 files = ["tests/extra/ijroc_memory_cases_tb.sv"]
-plusargs = ["+case=link_reset", "+case=self_test", "+case=stuck_bits"]
+plusargs = ["+case=link_reset", "+case=self_test"]
 timescale = "1ns/1ps"
 
 # Frame table SRAMs: the project's model, through which the testbench upsets stored table words

@@ -503,6 +503,10 @@ module ijroc_memory_cases_tb;
     endtask
 
     // A bit of one SRAM's A_DOUT stuck in each group in turn, then clean memories again
+    // The stuck bits and the assertions' check reach into the RTL's hierarchy, which the
+    // synthesized models of gate and mutant runs do not keep, so they build only with
+    // RTL_HIERARCHY defined (the unit runner's build); sign-off runs the other cases.
+`ifdef RTL_HIERARCHY
     task automatic plant(input int group, input bit stuck);
         case (group)
             0: begin
@@ -547,6 +551,7 @@ module ijroc_memory_cases_tb;
         expect_register(ADDRESS_BIST_STATUS, 16'h0001, "BIST_STATUS on clean memories");
         expect_register(ADDRESS_VOTE_STATUS, 16'h0000, "VOTE_STATUS after the self-tests");
     endtask
+`endif
 
     initial begin
         if (!$value$plusargs("case=%s", test_case)) begin
@@ -561,18 +566,24 @@ module ijroc_memory_cases_tb;
         read_cycle_watch::armed = 1'b1;
 
         // The design's assertions arm at a clock edge that sees the reset
+`ifdef RTL_HIERARCHY
         if (dut.u_core.g_lane[0].u_bank_controller.assertions_armed !== 1'b1
                 || dut.u_core.g_lane[3].u_bank_controller.assertions_armed !== 1'b1
                 || dut.u_core.u_frame_table.assertions_armed !== 1'b1) begin
             fail("the bank controller and frame table assertions are not armed after the reset");
         end
+`endif
 
         if (test_case == "link_reset") begin
             link_reset_case();
         end else if (test_case == "self_test") begin
             self_test_case();
         end else if (test_case == "stuck_bits") begin
+`ifdef RTL_HIERARCHY
             stuck_bits_case();
+`else
+            fail("case stuck_bits needs the RTL's hierarchy (RTL_HIERARCHY)");
+`endif
         end else begin
             fail($sformatf("unknown case %s", test_case));
         end

@@ -66,5 +66,46 @@ for bench in $benches; do
     fi
 done
 
+# A stuck bit in each self-test group, at chip level on the RTL's hierarchy
+kit=${PDK_ROOT:?PDK_ROOT must point to the process kits}/ihp-sg13g2/libs.ref
+list=$build/ijroc_memory_cases_tb.f
+{
+    echo "+define+FUNCTIONAL"
+    echo "+define+RTL_HIERARCHY"
+    echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+    echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    echo "$kit/sg13g2_io/verilog/sg13g2_io.v"
+    echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+    echo "$root/model/table_sram_model.sv"
+    ls "$root"/rtl/*.v
+    echo "$root/tests/extra/ijroc_memory_cases_tb.sv"
+} > "$list"
+chip_judge() {
+    grep -q "^BENCH PASS" "$1" && ! grep -q "BENCH FAIL\|%Error" "$1"
+}
+obj=$build/verilator_ijroc_memory_cases_tb
+if verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN --timescale 1ns/1ps \
+        --top-module ijroc_memory_cases_tb -Mdir "$obj" -f "$list" > "$build/ijroc_memory_cases_tb.build.log" 2>&1 \
+    && "$obj/Vijroc_memory_cases_tb" +case=stuck_bits > "$build/stuck_bits.verilator.log" 2>&1 \
+    && chip_judge "$build/stuck_bits.verilator.log"; then
+    passed=$((passed + 1))
+    echo "PASS ijroc_memory_cases_tb +case=stuck_bits (Verilator)"
+else
+    failed=$((failed + 1))
+    echo "FAIL ijroc_memory_cases_tb +case=stuck_bits (Verilator), see $build/stuck_bits.verilator.log"
+fi
+if [ -z "${SIMULATE:-}" ]; then
+    failed=$((failed + 1))
+    echo "FAIL ijroc_memory_cases_tb +case=stuck_bits (simulator): SIMULATE is not set"
+elif (cd "$build" && $SIMULATE -f "$list" --top ijroc_memory_cases_tb --seed "$seed" +case=stuck_bits) \
+        > "$build/stuck_bits.sim.log" 2>&1 && chip_judge "$build/stuck_bits.sim.log"; then
+    passed=$((passed + 1))
+    echo "PASS ijroc_memory_cases_tb +case=stuck_bits (simulator)"
+else
+    failed=$((failed + 1))
+    echo "FAIL ijroc_memory_cases_tb +case=stuck_bits (simulator), see $build/stuck_bits.sim.log"
+fi
+
 echo "run_memory: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
