@@ -84,3 +84,6 @@ include mk/signoff.mk
 # Earlier releases from their own commit
 include mk/releases.mk
 include mk/bench_release.mk
+
+# Proofs of surviving mutants, outside CI
+include mk/proofs.mk
