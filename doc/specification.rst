@@ -1414,6 +1414,23 @@ and 0.88 times it at the fast one. The ECO now sets the kit's via resistances be
 extracts and reads each corner at its own capacitance, so its 50 ps margin is the one that
 sign-off sees.
 
+Tests of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench and model of release 2.3 run unchanged at 7.407 ns. The two-cycle reads have
+benches of their own, each seen failing on broken RTL. ``buffer_bank_read_tb`` holds one bank
+controller to a cycle model of the read rule, over back-to-back and alternating reads, reads in
+lane bursts and a full and an empty buffer, with an SRAM model that shows a wrong word until
+the second edge. ``buffer_close_arbiter_tb`` runs four lanes' close queues against the frame
+table with table reads between them, R60's case at every alignment and random traffic.
+``buffer_self_test_hold_tb`` aims reads at every group's select edge. ``ijroc_memory_cases_tb``
+runs link resets over bank reads in flight and a self-test started in a frame's data, with
+the pin rules watched at every SRAM, and a stuck bit in each self-test group on the RTL. The
+assertions of the two-cycle read rule are armed in every simulation. ``make proofs`` holds the
+proofs of two mutants that no legal stimulus shows (the link reset pulse and the framer's entry
+register), and ``lane_queue_tb`` bounds the assembler's queue below the depth at which a third
+would decide.
+
 Verification
 ------------
 
