@@ -172,11 +172,13 @@ Inside the ring, TopMetal1 and TopMetal2 straps 4 um wide at a 75.6 um pitch fee
 rails, and Metal5 straps cross the SRAMs' supply pins. The pad ring takes its own supplies by
 abutment from the IOVDD and IOVSS pads.
 
-In release 2.0 (sign-off run S12 on layout R7) the functional workload draws 44.9 mW, 27.2 mW
-of it in the core, against 70.8 mW and 53.1 mW in releases 1.0 and 1.1, since three quarters
-of the registers sit behind clock gates. The static drop at that power is 0.25% on VDD and
-0.21% on VSS. At 1.25 times each mode's power the project's IR check reads 0.31% and 0.26% in
-func and 0.37% and 0.33% in shift (40.9 mW of core power), against 2%. The shift workload's
+In release 3.0 at 135 MHz (sign-off run S23 on layout R11) the functional workload draws
+45.2 mW, 27.4 mW of it in the core, about as much as release 2.3 at 115 MHz, since the SRAM
+read registers now load only on reads; releases 1.0 and 1.1 drew 70.8 mW and 53.1 mW before
+three quarters of the registers went behind clock gates in release 2.0. The static drop at
+that power is 0.23% on VDD and 0.20% on VSS. At 1.25 times each mode's power the project's IR
+check reads 0.28% and 0.25% in func and 0.39% and 0.35% in shift (43.1 mW of core power),
+against 2%. The shift workload's
 power is not lowered by the gates, since test mode opens all of them. The SRAMs' share of the power
 rests on the kit's abstract models and is an estimate.
 
@@ -194,8 +196,8 @@ Clocks
      - Sinks
    * - ``core_clk``
      - south, first from the west
-     - 115 MHz
-     - 8.695
+     - 135 MHz (release 2.3: 115 MHz)
+     - 7.407 (8.695)
      - func
      - lanes, bank controllers, frame table, framer, registers, BIST
    * - ``link_clk``
@@ -314,8 +316,9 @@ The procedure is:
    because the test takes over the memories and leaves their contents undefined.
 #. Raise ``bist_start``. Take it low again before the core reset of the last step, because a
    high level at the release of ``core_rst_n`` starts the test again.
-#. Wait for ``bist_done``. The test runs 23,040 memory operations, about 0.2 ms at 115 MHz
-   (the testbench's ``bist`` run measures 200 us).
+#. Wait for ``bist_done``. The test takes 34,624 core cycles in release 3.0, about 0.26 ms
+   at 135 MHz (the testbench's ``bist`` run measures 256 us), and 23,102 in release 2.3,
+   0.2 ms at 115 MHz.
 #. Read ``bist_fail``. ``BIST_STATUS`` gives the same result and the failing memory group.
 #. Pulse ``core_rst_n`` before functional use. The reset clears ``bist_done``, ``bist_fail``
    and ``BIST_STATUS``.
@@ -501,7 +504,8 @@ cells and nets, an x8 buffer driving every input and 8 pF on every output.
      - ``test_mode`` and ``scan_en`` at 0
      - ``test_mode`` and ``scan_en`` at 1
    * - crossings
-     - 8.695 ns maximum delay between the functional clocks, no hold check
+     - one core_clk period (7.407 ns) maximum delay between the functional clocks, no hold
+       check
      - none
    * - sensor pins
      - 11 ns maximum and 2 ns minimum input delay on ``link_clk``
@@ -513,7 +517,7 @@ cells and nets, an x8 buffer driving every input and 8 pF on every output.
      - 40 ns input and output delay on ``spi_sclk``
      - 12.5 ns in and 37.5 ns out on ``shift_clk3``
    * - ``core_rst_n``, ``link_rst_n``, ``bist_start``
-     - 8.695 ns maximum delay, no hold check
+     - 7.407 ns maximum delay, no hold check
      - 12.5 ns maximum delay, no hold check
    * - ``bist_done``, ``bist_fail``
      - 0 ns output delay on ``core_clk``, four cycles for setup
@@ -576,9 +580,10 @@ the release's final DEF, and takes its cells from the cluster nearest the logic 
 Open items
 ----------
 
-The chip is not signed off. The whole sign-off run S16 of release 2.1 ends open with one
+The chip is not signed off. The whole sign-off run S23 of release 3.0 ends open with one
 check under the pending list, a fault of the sign-off command that the pad ring meets: it
 counts the signal ports on the bond pads' TopMetal2 as routing above Metal5, and the
 project's own check finds no routed signal or clock wire above Metal5. Every other check of
-the command, and every check of the project, passes on R8. Releases 1.0 and 1.1 ended open
+the command, and every check of the project, passes on R11. Release 2.3 (S21) and release 2.1
+(S16) ended the same way. Releases 1.0 and 1.1 ended open
 with the same row alone, and release 2.0 with it and the mutant bar.

@@ -353,3 +353,46 @@ own count after detailed routing. Area is the standard-cell area.
      - 0
      - 1.11
      - ``release_2_3.rst``
+   * - T9 release 2.3's RTL at 7.407 ns
+     - working tree on ``c714b91``
+     - detailed placement
+     - -1.43 (placement, ideal clocks)
+     - -430
+     - -0.52 (no tree)
+     - -
+     - -
+     - 1.07
+     - ``release_3_0.rst``
+   * - T10a to T10d two-cycle reads, read queue, registered close flags, then the exception,
+       the one-hot grant and the review's fixes
+     - working trees on ``6f3d75a``
+     - detailed placement
+     - -0.75, -3.09, met, met (placement, ideal clocks)
+     - -176.6, -569.9, 0, 0
+     - -0.49 to -0.51 (no tree)
+     - -
+     - -
+     - 1.11 (T10d)
+     - ``release_3_0.rst``
+   * - T11 the first full layout at 7.407 ns (T10c's RTL), then its ECO with the corner
+       capacitance and the kit's via resistance (T11b)
+     - working tree on ``6f3d75a``
+     - final DEF
+     - +0.535 (sign-off's extraction)
+     - 0
+     - +0.046, then +0.059
+     - -
+     - 0
+     - -
+     - ``release_3_0.rst``
+   * - R11 release 3.0 (S22 in the working tree, then the release run S23 from a clean
+       checkout: the same DEF)
+     - ``50eac7d``, ``cf773a6``
+     - GDS and views
+     - +0.962
+     - 0
+     - +0.055
+     - 1,319 tracks on 798 edges
+     - 0
+     - 1.16
+     - ``release_3_0.rst``

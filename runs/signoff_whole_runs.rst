@@ -280,3 +280,26 @@ after the start of sign-off, against 1,539, 1,529 and 3,210 s in S20. The own
 steps passed as in S20: the scan check (16 chains of 627), the shift simulation of all 16
 chains in both simulators and the 12 own checks; the spare list equals
 ``doc/spare_cells.rst`` but for its source line.
+
+S22 is the first whole run of release 3.0, ``make signoff`` in the working tree on layout R11
+(commit ``50eac7d`` for the layout, 53 minutes). 26 checks passed, and three did not:
+``record`` failed on the figures that the speed grade moves (period 7.407 against 8.695 ns,
+cell area, exceptions, the self-test's time), ``routing`` is the pending tool row, and
+``coverage`` stopped on a frame table assertion in the memory bench's test-mode episode, where
+the table's request flags and the lanes' close queues run on shift phases a quarter period
+apart. The assertion now leaves test mode out (``6dbefdc``; synthesis gives the same netlist
+byte for byte), and coverage then passed alone. The own steps all passed: the scan check (16
+chains of 654 and 655), the shift simulation of all 16 chains in both simulators and the 12 own
+checks.
+
+S23 is the release run of release 3.0: ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
+of ``cf773a6``, followed by ``make views``, 63 minutes in all. It built R11's final DEF again
+(sha256 ``de12a049...``, the same as S22's) and streamed its GDS (sha256 ``8a9804b2...``). It
+ended in SIGNOFF OPEN with 27 checks passing and only the routing check's ``tool:`` row open;
+lock, frozen, rebuilt, levels, faults and record had nothing to judge (``--record`` wrote the
+new figures to ``runs/signoff.csv``). Figures: period 7.407 ns, core power 27.44 mW, hold
++0.055 ns, 49,821 synthesized cells, lines 98.7% and branches 97.9% by the main bench alone,
+mutants 29 of 30 with the extra benches and 25 of 30 by the main bench alone, control 18 of 20.
+The bench check ended 372 s, coverage 654 s and mutants 1,555 s after the start of sign-off.
+The own steps passed as in S22, and the spare list of the views equals ``doc/spare_cells.rst``
+but for its source line.
