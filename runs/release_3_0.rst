@@ -366,10 +366,19 @@ none in the standard cells, their wiring, the gates or the fill::
     Pad.fR_M2 ... TM2     956   recommended exit length of metal where each bond pad meets its
                                 I/O cell
 
-The extra-rules deck (``sg13g2_maximal``, deep mode, on about one core) was still running after
-3 h 24 min when this record was written; in releases 1.1 and 2.0 it took 3.0 and 3.2 hours and
-found 576 ``Pad.kR`` and 4 ``Pad.d1R`` markers, all in the kit's pad cells. Its outcome on R11
-is not yet known, so the extra rules stay unchecked for release 3.0 until it ends.
+The extra-rules deck (``sg13g2_maximal``, deep mode, on about one core and up to 13 GB) ended
+at 16:37 after 12,542 s, and the whole run after 12,548 s. It added exactly the markers of
+releases 1.1 and 2.0, all inside the kit's bond pad cells::
+
+    Pad.kR                576   TopVia2 under the opening of the kit's bond pad cell (144 in
+                                each of its four orientations)
+    Pad.d1R                 4   I/O cell and filler Activ within 11.2 um of a pad opening, one
+                                in each orientation of bondpad_70x70
+
+In all 10,752 markers, every one in the kit's SRAM, I/O or bond pad cells or where a bond pad
+meets its I/O cell, and none in the standard cells, their wiring, the gates or the fill. All
+but the off-grid SRAM pins are recommended rules, and the pad ring is release 1.0's. The kit's
+script ends with an error whenever it finds a marker, so ``make extra-drc`` ends with one here.
 
 Landing checks
 --------------
