@@ -3,10 +3,11 @@
 // the memory into an output register ahead of the read, so read_data and empty come
 // straight from flops. Each pointer crosses to the other clock in Gray code through a
 // synchronizer, so full and empty are pessimistic by the synchronizer delay and never
-// wrong.
+// wrong. WRITE_POINTER_STAGES sets the depth of the write pointer's synchronizer.
 module async_fifo #(
     parameter WIDTH = 10,
-    parameter DEPTH_LOG2 = 4
+    parameter DEPTH_LOG2 = 4,
+    parameter WRITE_POINTER_STAGES = 2
 ) (
     input  wire             test_mode,
     input  wire             write_clk,
@@ -145,7 +146,7 @@ module async_fifo #(
 
     synchronizer #(
         .WIDTH (DEPTH_LOG2 + 1),
-        .STAGES (2),
+        .STAGES (WRITE_POINTER_STAGES),
         .RESET_VALUE (0)
     ) u_write_pointer_sync (
         .clk   (read_clk),

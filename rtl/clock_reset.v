@@ -1,8 +1,10 @@
 // Group clock muxes, shift phases, reset synchronizers and the bist_start synchronizer.
 // Each of the four shift groups gets its own core_clk and link_clk mux, which selects
-// that group's shift phase in test mode. Resets are asserted asynchronously and released
-// through a synchronizer in their domain, except in test mode, where the pads drive them
-// directly. The synchronizers and the SPI clock belong to shift group COMMON_GROUP.
+// that group's shift phase in test mode. A reset is asserted asynchronously in every domain
+// that it clears whole and released through a synchronizer there. link_rst_n reaches the
+// core side of the FIFOs, whose readers it does not clear, only through a synchronizer, so
+// it asserts and releases there in step with core_clk. In test mode the pads drive every
+// reset directly. The synchronizers and the SPI clock belong to shift group COMMON_GROUP.
 module clock_reset #(
     parameter COMMON_GROUP = 3
 ) (
@@ -87,7 +89,12 @@ module clock_reset #(
         .rst_n              (core_reset_n)
     );
 
-    // Either reset clears both sides of every FIFO
+    // Core side of the FIFOs
+    // The region assemblers and the framer read these FIFOs and keep their state over a link
+    // reset, so a clear straight from the link pad could reach their registers at any point
+    // in a cycle. The pad is sampled here instead, and the FIFOs' core side clears just
+    // after a core_clk edge. The lane FIFOs pass their write pointer through two more stages
+    // to match, which keeps the records that a link reset cuts the same.
     assign either_rst_n = core_rst_n & link_rst_n;
 
     synchronizer #(
@@ -96,8 +103,8 @@ module clock_reset #(
         .RESET_VALUE (0)
     ) u_core_fifo_reset_sync (
         .clk   (group_core_clk[COMMON_GROUP]),
-        .rst_n (either_rst_n),
-        .d     (1'b1),
+        .rst_n (core_rst_n),
+        .d     (link_rst_n),
         .q     (core_fifo_release)
     );
 
@@ -133,20 +140,12 @@ module clock_reset #(
     assign spi_reset_n = core_rst_n;
 
     // Link reset pulse into the core domain
-    synchronizer #(
-        .WIDTH       (1),
-        .STAGES      (2),
-        .RESET_VALUE (1)
-    ) u_link_running_sync (
-        .clk   (group_core_clk[COMMON_GROUP]),
-        .rst_n (core_reset_n),
-        .d     (link_rst_n),
-        .q     (link_running)
-    );
+    // It follows the FIFOs' synchronized clear, one cycle after the last byte read.
+    assign link_running = core_fifo_release;
 
     always @(posedge group_core_clk[COMMON_GROUP] or negedge core_reset_n) begin
         if (!core_reset_n) begin
-            link_running_last <= 1'b1;
+            link_running_last <= 1'b0;
             link_reset_pulse <= 1'b0;
         end else begin
             link_running_last <= link_running;

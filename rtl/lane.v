@@ -45,9 +45,13 @@ module lane #(
     wire [9:0] fifo_read_data;
     wire       fifo_empty;
 
+    // The core side clears two cycles after link_rst_n falls, through its synchronizer, so
+    // the write pointer takes two cycles more to match. A byte is then read before a link
+    // reset exactly when it would have been with the clear straight from the pad.
     async_fifo #(
-        .WIDTH      (10),
-        .DEPTH_LOG2 (4)
+        .WIDTH                (10),
+        .DEPTH_LOG2           (4),
+        .WRITE_POINTER_STAGES (4)
     ) u_fifo (
         .test_mode    (test_mode),
         .write_clk    (link_clk),

@@ -198,14 +198,25 @@ module ctrl_clock_reset_tb;
         #100;
         check("no link reset pulse for a core reset", pulses == 0, 1'b1);
 
-        // Link reset alone
+        // Link reset alone: at once on the link side, on the second core edge on the core side,
+        // and the pulse in the cycle after
         @(posedge link_clk);
-        #7.3;
+        @(negedge core_clk);
         link_rst_n = 1'b0;
         #0.1;
         check("link reset asserted at once", link_reset_n, 1'b0);
-        check("core fifo reset asserted by link reset", core_fifo_reset_n, 1'b0);
+        check("core fifo reset not asserted at once by link reset", core_fifo_reset_n, 1'b1);
         check("core reset kept by link reset", core_reset_n, 1'b1);
+        @(posedge core_clk);
+        #0.1;
+        check("core fifo reset kept after one edge", core_fifo_reset_n, 1'b1);
+        @(posedge core_clk);
+        #0.1;
+        check("core fifo reset asserted on the second edge", core_fifo_reset_n, 1'b0);
+        check("no pulse yet", link_reset_pulse, 1'b0);
+        @(posedge core_clk);
+        #0.1;
+        check("link reset pulse in the cycle after", link_reset_pulse, 1'b1);
         #200;
         link_rst_n = 1'b1;
         #0.1;
