@@ -187,6 +187,15 @@ if {$mode eq "shift"} {
     set_output_delay -clock shift_clk$common_group -min 37.5 [get_ports spi_miso]
 }
 
+# spi_cs_n into core_clk
+# The core takes spi_cs_n through a synchronizer, so that a frame cut by a core reset stays
+# cut until spi_cs_n has been high. The bound starts after the port's 40 ns input delay and
+# gives the wire one core_clk period, as at the other crossings.
+if {$functional} {
+    set_max_delay [expr {40.0 + $core_period}] -ignore_clock_latency \
+        -from [get_ports spi_cs_n] -to [get_clocks core_clk]
+}
+
 # Resets and self-test start
 # The reset pads and bist_start are asynchronous, and each is released or taken through a
 # synchronizer. Their paths are bounded by one core_clk period, to keep the release inside

@@ -16,6 +16,7 @@ module clock_reset #(
     input  wire       link_rst_n,
     input  wire       test_mode,
     input  wire       bist_start,
+    input  wire       spi_cs_n,
     output wire [3:0] group_core_clk,
     output wire [3:0] group_link_clk,
     output wire       spi_clk,
@@ -23,6 +24,7 @@ module clock_reset #(
     output wire       core_fifo_reset_n,
     output wire       link_reset_n,
     output wire       spi_reset_n,
+    output wire       spi_frame_enable,
     output reg        link_reset_pulse,
     output wire       bist_start_sync
 );
@@ -34,6 +36,8 @@ module clock_reset #(
     wire       link_release;
     wire       link_running;
     reg        link_running_last;
+    wire       spi_idle;
+    reg        spi_frame_allowed;
 
     // Shift phases, held clear outside test mode
     shift_phase_generator u_shift_phase_generator (
@@ -133,11 +137,38 @@ module clock_reset #(
         .rst_n              (link_reset_n)
     );
 
-    // The SPI toggle and held registers take core_rst_n straight from the pad. spi_sclk
-    // is stopped for the 1 us after the release that the interface requires, so the
-    // release cannot meet a clock edge, and a synchronizer would need sclk edges of
-    // the first frame to let go.
+    // SPI resets
+    // The SPI toggle and held registers take core_rst_n straight from the pad. A frame
+    // that the reset cuts may go on after the release, even at once, so its bit counter and
+    // shift registers stay cleared from the reset until spi_cs_n has been seen high. Until
+    // then nothing reaches the toggle, which keeps its reset value over the release.
     assign spi_reset_n = core_rst_n;
+
+    synchronizer #(
+        .WIDTH       (1),
+        .STAGES      (2),
+        .RESET_VALUE (0)
+    ) u_spi_idle_sync (
+        .clk   (group_core_clk[COMMON_GROUP]),
+        .rst_n (core_reset_n),
+        .d     (spi_cs_n),
+        .q     (spi_idle)
+    );
+
+    always @(posedge group_core_clk[COMMON_GROUP] or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            spi_frame_allowed <= 1'b0;
+        end else if (spi_idle) begin
+            spi_frame_allowed <= 1'b1;
+        end
+    end
+
+    reset_bypass u_spi_frame_bypass (
+        .synchronized_rst_n (spi_frame_allowed),
+        .pad_rst_n          (core_rst_n),
+        .test_mode          (test_mode),
+        .rst_n              (spi_frame_enable)
+    );
 
     // Link reset pulse into the core domain
     // It follows the FIFOs' synchronized clear, one cycle after the last byte read.

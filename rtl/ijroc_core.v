@@ -48,6 +48,7 @@ module ijroc_core (
     wire         core_fifo_reset_n;
     wire         link_reset_n;
     wire         spi_reset_n;
+    wire         spi_frame_enable;
     wire         link_reset_pulse;
     wire         bist_start_sync;
 
@@ -150,6 +151,7 @@ module ijroc_core (
         .link_rst_n        (link_rst_n),
         .test_mode         (test_mode),
         .bist_start        (bist_start),
+        .spi_cs_n          (spi_cs_n),
         .group_core_clk    (group_core_clk),
         .group_link_clk    (group_link_clk),
         .spi_clk           (spi_clk),
@@ -157,6 +159,7 @@ module ijroc_core (
         .core_fifo_reset_n (core_fifo_reset_n),
         .link_reset_n      (link_reset_n),
         .spi_reset_n       (spi_reset_n),
+        .spi_frame_enable  (spi_frame_enable),
         .link_reset_pulse  (link_reset_pulse),
         .bist_start_sync   (bist_start_sync)
     );
@@ -354,6 +357,7 @@ module ijroc_core (
     spi_slave u_spi_slave (
         .clk             (spi_clk),
         .rst_n           (spi_reset_n),
+        .frame_enable    (spi_frame_enable),
         .cs_n            (spi_cs_n),
         .mosi            (spi_mosi),
         .miso            (spi_miso),

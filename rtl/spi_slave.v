@@ -2,11 +2,13 @@
 // A write frame is a command byte and two data bytes; the 24th rising edge loads the held
 // address and data and flips the request toggle. A read frame flips the toggle after the
 // command byte, and the core answers with held data that is shifted out from edge 17, one
-// bit per rising edge. The toggle and held registers are cleared only by the core reset,
-// and spi_cs_n high clears only the bit counter and shift registers.
+// bit per rising edge. The toggle and held registers are cleared only by the core reset.
+// The bit counter and shift registers are cleared while spi_cs_n is high, and from a core
+// reset until spi_cs_n has been high after it, which frame_enable gives.
 module spi_slave (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        frame_enable,
     input  wire        cs_n,
     input  wire        mosi,
     output wire        miso,
@@ -23,7 +25,7 @@ module spi_slave (
     reg  [22:0] receive_shift;
     reg  [15:0] transmit_shift;
 
-    assign frame_rst_n = ~cs_n;
+    assign frame_rst_n = ~cs_n & frame_enable;
 
     // Held read data, stable for several edges before edge 17
     synchronizer #(

@@ -176,14 +176,35 @@ to = ["u_core.g_lane[*].u_enable_sync.stage"]
 reason = "lane enable bits change only by an SPI write, at most once a frame of 2.4 us, and stay for thousands of link cycles; the voter's output passes a two-flop synchronizer into the link domain"
 
 [[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["spi_cs_n"]
+to = ["u_core.u_clock_reset.u_spi_idle_sync.stage"]
+reason = "spi_cs_n is asynchronous to core_clk; the core sees it high before it lets the SPI frame registers out of the clear that a core reset starts"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_core.u_clock_reset.spi_frame_allowed"]
+to = ["u_core.u_spi_slave.*"]
+reason = "the flag clears the SPI bit counter and shift registers asynchronously with the core reset, and sets only while spi_cs_n is high and holds them clear itself, so its rise never meets an spi_sclk edge"
+
+[[crossing]]
 scheme = "other"
 modes = ["func"]
 from = ["core_rst_n"]
 to = ["u_core.u_spi_slave.*"]
-reason = "the SPI toggle and its held registers take core_rst_n from the pad; spi_sclk must stay stopped for 1 us after the release, so the release never meets a clock edge"
+reason = "the SPI toggle and its held registers take core_rst_n from the pad; their inputs keep the reset values until the frame registers leave their clear, which waits for spi_cs_n high after the release, so an spi_sclk edge at the release changes nothing"
+
+# Reset assertion: core_rst_n clears every register of every domain but the SPI frame
+# registers, which it clears through the flag above, so it is asserted asynchronously
+# everywhere. link_rst_n clears the link domain whole and is asserted there asynchronously;
+# the region assemblers and the framer read the FIFOs' core side and keep their state, so
+# link_rst_n reaches that side only through a two-flop synchronizer and clears it at a
+# core_clk edge. Each reset is released through a two-flop synchronizer in each domain.
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "link_rst_n"]
-reason = "each reset pad is asserted asynchronously and released through a two-flop synchronizer in every domain that it clears"
+reason = "core_rst_n is asserted asynchronously in every domain, which it clears whole; link_rst_n is asserted asynchronously only in the link domain and through a two-flop synchronizer on the FIFOs' core side, whose readers it leaves alone; both are released through two-flop synchronizers"

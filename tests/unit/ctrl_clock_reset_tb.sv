@@ -13,6 +13,7 @@ module ctrl_clock_reset_tb;
     reg        link_rst_n = 1'b1;
     reg        test_mode = 1'b1;
     reg        bist_start = 1'b0;
+    reg        spi_cs_n = 1'b1;
     reg        test_clock_on = 1'b0;
     wire [3:0] group_core_clk;
     wire [3:0] group_link_clk;
@@ -21,6 +22,7 @@ module ctrl_clock_reset_tb;
     wire       core_fifo_reset_n;
     wire       link_reset_n;
     wire       spi_reset_n;
+    wire       spi_frame_enable;
     wire       link_reset_pulse;
     wire       bist_start_sync;
 
@@ -41,6 +43,7 @@ module ctrl_clock_reset_tb;
         .link_rst_n        (link_rst_n),
         .test_mode         (test_mode),
         .bist_start        (bist_start),
+        .spi_cs_n          (spi_cs_n),
         .group_core_clk    (group_core_clk),
         .group_link_clk    (group_link_clk),
         .spi_clk           (spi_clk),
@@ -48,6 +51,7 @@ module ctrl_clock_reset_tb;
         .core_fifo_reset_n (core_fifo_reset_n),
         .link_reset_n      (link_reset_n),
         .spi_reset_n       (spi_reset_n),
+        .spi_frame_enable  (spi_frame_enable),
         .link_reset_pulse  (link_reset_pulse),
         .bist_start_sync   (bist_start_sync)
     );
@@ -132,11 +136,13 @@ module ctrl_clock_reset_tb;
         #0.1;
         check("bypass core reset asserted", core_reset_n, 1'b0);
         check("bypass spi reset asserted", spi_reset_n, 1'b0);
+        check("bypass spi frame enable follows the core reset pad", spi_frame_enable, 1'b0);
         check("bypass link side asserted by core reset", link_reset_n, 1'b0);
         core_rst_n = 1'b1;
         #0.1;
         check("bypass core reset released", core_reset_n, 1'b1);
         check("bypass core fifo reset released", core_fifo_reset_n, 1'b1);
+        check("bypass spi frame enable released", spi_frame_enable, 1'b1);
         link_rst_n = 1'b0;
         #0.1;
         check("bypass link reset asserted", link_reset_n, 1'b0);
@@ -185,6 +191,8 @@ module ctrl_clock_reset_tb;
         check("core reset asserted at once", core_reset_n, 1'b0);
         check("core fifo reset asserted at once", core_fifo_reset_n, 1'b0);
         check("link side asserted by core reset", link_reset_n, 1'b0);
+        check("spi frame enable cleared at once", spi_frame_enable, 1'b0);
+        spi_cs_n = 1'b0;
         #200;
         core_edges_low = 0;
         link_edges_low = 0;
@@ -197,6 +205,22 @@ module ctrl_clock_reset_tb;
         check("link side released on the second link edge", link_edges_low == 2, 1'b1);
         #100;
         check("no link reset pulse for a core reset", pulses == 0, 1'b1);
+
+        // SPI frame enable waits for spi_cs_n high after the reset
+        check("spi frame enable held while spi_cs_n stays low", spi_frame_enable, 1'b0);
+        @(negedge core_clk);
+        spi_cs_n = 1'b1;
+        @(posedge core_clk);
+        @(posedge core_clk);
+        #0.1;
+        check("spi frame enable not yet set after two edges", spi_frame_enable, 1'b0);
+        @(posedge core_clk);
+        #0.1;
+        check("spi frame enable set on the third edge", spi_frame_enable, 1'b1);
+        spi_cs_n = 1'b0;
+        #50;
+        check("spi frame enable kept while spi_cs_n is low", spi_frame_enable, 1'b1);
+        spi_cs_n = 1'b1;
 
         // Link reset alone: at once on the link side, on the second core edge on the core side,
         // and the pulse in the cycle after
@@ -217,6 +241,7 @@ module ctrl_clock_reset_tb;
         @(posedge core_clk);
         #0.1;
         check("link reset pulse in the cycle after", link_reset_pulse, 1'b1);
+        check("spi frame enable kept by link reset", spi_frame_enable, 1'b1);
         #200;
         link_rst_n = 1'b1;
         #0.1;

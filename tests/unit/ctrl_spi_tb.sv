@@ -35,6 +35,7 @@ module ctrl_spi_tb;
     wire        core_fifo_reset_n;
     wire        link_reset_n;
     wire        spi_reset_n;
+    wire        spi_frame_enable;
     wire        link_reset_pulse;
     wire        bist_start_sync;
     wire [15:0] read_data;
@@ -59,6 +60,7 @@ module ctrl_spi_tb;
         .link_rst_n        (1'b1),
         .test_mode         (1'b0),
         .bist_start        (1'b0),
+        .spi_cs_n          (cs_n),
         .group_core_clk    (group_core_clk),
         .group_link_clk    (group_link_clk),
         .spi_clk           (spi_clk),
@@ -66,6 +68,7 @@ module ctrl_spi_tb;
         .core_fifo_reset_n (core_fifo_reset_n),
         .link_reset_n      (link_reset_n),
         .spi_reset_n       (spi_reset_n),
+        .spi_frame_enable  (spi_frame_enable),
         .link_reset_pulse  (link_reset_pulse),
         .bist_start_sync   (bist_start_sync)
     );
@@ -73,6 +76,7 @@ module ctrl_spi_tb;
     spi_slave u_spi_slave (
         .clk             (spi_clk),
         .rst_n           (spi_reset_n),
+        .frame_enable    (spi_frame_enable),
         .cs_n            (cs_n),
         .mosi            (mosi),
         .miso            (miso),

@@ -43,6 +43,7 @@ module link_reset_pulse_miter #(
         .link_rst_n        (link_rst_n),
         .test_mode         (1'b0),
         .bist_start        (1'b0),
+        .spi_cs_n          (1'b1),
         .group_core_clk    (design_core_clk),
         .group_link_clk    (design_link_clk),
         .spi_clk           (design_spi_clk),
@@ -50,6 +51,7 @@ module link_reset_pulse_miter #(
         .core_fifo_reset_n (design_fifo_reset_n),
         .link_reset_n      (design_link_reset_n),
         .spi_reset_n       (design_spi_reset_n),
+        .spi_frame_enable  (),
         .link_reset_pulse  (design_pulse),
         .bist_start_sync   (design_bist_start)
     );
@@ -63,6 +65,7 @@ module link_reset_pulse_miter #(
         .link_rst_n        (link_rst_n),
         .test_mode         (1'b0),
         .bist_start        (1'b0),
+        .spi_cs_n          (1'b1),
         .group_core_clk    (mutant_core_clk),
         .group_link_clk    (mutant_link_clk),
         .spi_clk           (mutant_spi_clk),
@@ -70,6 +73,7 @@ module link_reset_pulse_miter #(
         .core_fifo_reset_n (mutant_fifo_reset_n),
         .link_reset_n      (mutant_link_reset_n),
         .spi_reset_n       (mutant_spi_reset_n),
+        .spi_frame_enable  (),
         .link_reset_pulse  (mutant_pulse),
         .bist_start_sync   (mutant_bist_start)
     );
