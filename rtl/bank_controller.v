@@ -46,6 +46,7 @@ module bank_controller #(
 
     // Error injection
     input  wire [15:0] ecc_inject,
+    input  wire        ecc_inject_new,
     output reg         ecc_inject_done,
 
     // Self-test
@@ -186,7 +187,8 @@ module bank_controller #(
     // Lane word into the write stage
     // The stage is a plain input register. The word is written from it at write_pointer,
     // which then moves on.
-    assign inject_armed = ecc_inject[15] & (ecc_inject[14:13] == LANE) & ~inject_used;
+    // A newly written value arms the lane again, even in the cycle after a use of the old one
+    assign inject_armed = ecc_inject[15] & (ecc_inject[14:13] == LANE) & (~inject_used | ecc_inject_new);
     assign inject_mask = (64'd1 << ecc_inject[5:0]) | ({63'd0, ecc_inject[12]} << ecc_inject[11:6]);
 
     always @(posedge clk or negedge rst_n) begin
@@ -201,7 +203,7 @@ module bank_controller #(
             ecc_inject_done <= word_valid & inject_armed;
             if (word_valid && inject_armed) begin
                 inject_used <= 1'b1;
-            end else if (!ecc_inject[15]) begin
+            end else if (!ecc_inject[15] || ecc_inject_new) begin
                 inject_used <= 1'b0;
             end
         end

@@ -9,6 +9,7 @@ module config_copy (
     input  wire [6:0]  command_address,
     input  wire [15:0] command_data,
     input  wire        ecc_inject_done,
+    input  wire        ecc_inject_new,
     input  wire [14:0] control_copies,
     input  wire [47:0] timeout_copies,
     input  wire [47:0] ecc_inject_copies,
@@ -101,10 +102,11 @@ module config_copy (
                 timeout <= timeout_voted;
             end
 
-            // The arm bit clears once the lane has used the injection
+            // The arm bit clears once the lane has used the injection, unless the use
+            // was of the value before a write that has just taken effect
             if (ecc_inject_write) begin
                 ecc_inject <= command_data;
-            end else if (ecc_inject_done) begin
+            end else if (ecc_inject_done && !ecc_inject_new) begin
                 ecc_inject <= {1'b0, ecc_inject_voted[14:0]};
             end else begin
                 ecc_inject <= ecc_inject_voted;

@@ -29,6 +29,7 @@ module config_registers (
     input  wire        send_busy,
     input  wire [31:0] expected_frame,
     input  wire        ecc_inject_done,
+    output reg         ecc_inject_new,
     output wire [3:0]  lane_enable,
     output wire [15:0] timeout,
     output wire [15:0] ecc_inject,
@@ -135,6 +136,17 @@ module config_registers (
     assign write_strobe = request_valid & command_write;
     assign read_strobe = request_valid & ~command_write;
 
+    // First cycle of a written ECC_INJECT
+    // A use of the old injection that meets the write finishes a cycle later. This flag
+    // tells the copies to drop that use's clear and the lanes to arm again for the new value.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ecc_inject_new <= 1'b0;
+        end else begin
+            ecc_inject_new <= write_strobe & (command_address == ADDRESS_ECC_INJECT);
+        end
+    end
+
     // Triplicated configuration
     genvar copy;
     generate
@@ -151,6 +163,7 @@ module config_registers (
                 .command_address     (command_address),
                 .command_data        (command_data),
                 .ecc_inject_done     (ecc_inject_done),
+                .ecc_inject_new      (ecc_inject_new),
                 .control_copies      (control_copies),
                 .timeout_copies      (timeout_copies),
                 .ecc_inject_copies   (ecc_inject_copies),

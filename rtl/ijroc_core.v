@@ -120,6 +120,7 @@ module ijroc_core (
     wire [3:0]   lane_enable;
     wire [15:0]  timeout;
     wire [15:0]  ecc_inject;
+    wire         ecc_inject_new;
 
     // Self-test
     wire [4:0]   bist_select;
@@ -237,6 +238,7 @@ module ijroc_core (
                 .close_pending      (close_pending[group]),
                 .expected_frame     (expected_frame[8*group +: 8]),
                 .ecc_inject         (ecc_inject),
+                .ecc_inject_new     (ecc_inject_new),
                 .ecc_inject_done    (lane_inject_done[group]),
                 .bist_select        (bist_select[group]),
                 .bist_mem_enable    (bist_mem_enable),
@@ -393,6 +395,7 @@ module ijroc_core (
         .send_busy            (send_busy),
         .expected_frame       (expected_frame),
         .ecc_inject_done      (|lane_inject_done),
+        .ecc_inject_new       (ecc_inject_new),
         .table_count          (table_count),
         .lane_enable          (lane_enable),
         .timeout              (timeout),

@@ -138,6 +138,7 @@ module buffer_assembly_tb;
                 .close_pending      (close_pending[k]),
                 .expected_frame     (lane_expected_frame[8*k +: 8]),
                 .ecc_inject         (ecc_inject),
+                .ecc_inject_new     (1'b0),
                 .ecc_inject_done    (ecc_inject_done[k]),
                 .bist_select        (1'b0),
                 .bist_mem_enable    (1'b0),

@@ -93,6 +93,7 @@ module buffer_bank_read_tb;
         .close_pending      (close_pending),
         .expected_frame     (expected_frame),
         .ecc_inject         (16'd0),
+        .ecc_inject_new     (1'b0),
         .ecc_inject_done    (ecc_inject_done),
         .bist_select        (bist_select),
         .bist_mem_enable    (bist_mem_enable),

@@ -91,6 +91,7 @@ module buffer_close_arbiter_tb;
                 .close_pending      (close_pending[lane_index]),
                 .expected_frame     (expected_unused),
                 .ecc_inject         (16'd0),
+                .ecc_inject_new     (1'b0),
                 .ecc_inject_done    (inject_unused),
                 .bist_select        (1'b0),
                 .bist_mem_enable    (1'b0),

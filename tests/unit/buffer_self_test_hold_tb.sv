@@ -100,6 +100,7 @@ module buffer_self_test_hold_tb;
                 .close_pending      (pending_unused),
                 .expected_frame     (expected_unused),
                 .ecc_inject         (16'd0),
+                .ecc_inject_new     (1'b0),
                 .ecc_inject_done    (inject_unused),
                 .bist_select        (bist_select[lane_index]),
                 .bist_mem_enable    (bist_mem_enable),
