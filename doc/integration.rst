@@ -316,8 +316,8 @@ The procedure is:
    because the test takes over the memories and leaves their contents undefined.
 #. Raise ``bist_start``. Take it low again before the core reset of the last step, because a
    high level at the release of ``core_rst_n`` starts the test again.
-#. Wait for ``bist_done``. The test takes 34,624 core cycles in release 3.0, about 0.26 ms
-   at 135 MHz (the testbench's ``bist`` run measures 256 us), and 23,102 in release 2.3,
+#. Wait for ``bist_done``. The test takes 34,620 core cycles in release 3.0, about 0.26 ms
+   at 135 MHz (the testbench's ``bist`` run measures 256 us), and 23,100 in release 2.3,
    0.2 ms at 115 MHz.
 #. Read ``bist_fail``. ``BIST_STATUS`` gives the same result and the failing memory group.
 #. Pulse ``core_rst_n`` before functional use. The reset clears ``bist_done``, ``bist_fail``

@@ -611,7 +611,7 @@ A rising edge on ``bist_start`` (or ``bist_start`` already high when ``core_rst_
 is released) runs March C- on all ten memories through their BIST
 ports, one bank pair or the frame table pair at a time. ``bist_done`` goes high when it
 ends and ``bist_fail`` shows the result. From the rising edge of ``bist_start`` to
-``bist_done`` the test takes 23,102 core cycles in release 2.3 (201 us) and 34,624 in
+``bist_done`` the test takes 23,100 core cycles in release 2.3 (201 us) and 34,620 in
 release 3.0 (256 us), to within one cycle. Functional traffic must be stopped during the
 test, and the memory contents are lost. While ``test_mode`` is high the SRAMs are not
 accessed.

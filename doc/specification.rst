@@ -963,8 +963,12 @@ bit. An idle cycle surrounds each change of A_BIST_EN, as the macro's datasheet 
 one group at a time keeps the supply current near that of normal operation.
 
 A read is followed by a cycle with no access (section Release 3.0 speed grade), so an address
-takes 15 cycles and a full run 4 x 7,680 + 3,840 = 34,560 cycles, about 0.26 ms at 135 MHz
-(0.30 ms at 115 MHz). The test runs
+takes 15 cycles and the march 4 x 7,680 + 3,840 = 34,560 cycles. Each group adds 11 cycles (two
+to enter, eight to drain and one to leave), and the clear cycle, the start detection, the
+two-flop synchronizer of ``bist_start`` and the done register add five more, so ``bist_done``
+rises 34,620 cycles after ``bist_start``, less up to one cycle for the asynchronous edge. That
+is about 0.26 ms at 135 MHz (0.30 ms at 115 MHz). Release 2.3 takes 10 cycles an address and
+23,100 in all. The test runs
 in func mode with functional traffic stopped, and leaves the memory contents undefined. It
 must pass on the final netlist. That run uses the macros' behavioural models, so it checks the
 controller, the slices and their wiring rather than the memory cells.
