@@ -137,9 +137,14 @@ Sustained rate
 ~~~~~~~~~~~~~~
 
 Shared by four lanes, the output link gives each lane 0.20 bit/ns. A dense region then needs
-272 / 0.20 = 1,360 ns, which is 68 link cycles. Four lanes of dense regions can be sustained
-at one region a lane every 68 link cycles or more. A longer dense run at the full rate fills
-the banks and then drops about half its regions, each one whole and counted.
+272 / 0.20 = 1,360 ns, which is 68 link cycles, but those carry the region's 272 bits alone and
+keep the link busy in every cycle. Each frame also takes 11 beats of headers, trailer and error
+counts, up to 4 beats of padding in each lane's last word, and a gap of about 9 link cycles
+before the next frame's header at 135 MHz, 36 link cycles in all. With R dense regions a lane
+a frame, four lanes can therefore be sustained at one region a lane every 68 + 36 / R link
+cycles or more, for example 69.2 in frames of 30 regions a lane and 104 in frames of one. A
+longer dense run at the full rate fills the banks and then drops about half its regions, each
+one whole and counted.
 
 Single frame
 ~~~~~~~~~~~~
