@@ -299,7 +299,8 @@ so the supply current stays near that of normal operation.
      - Use
    * - ``bist_start``
      - in
-     - asynchronous, synchronized into ``core_clk``
+     - asynchronous, through a two-flop synchronizer into ``core_clk``. High for at least two
+       core cycles, and low for at least two before it rises again
      - a rising edge starts the test, as does a high level when ``core_rst_n`` is released
    * - ``bist_done``
      - out

@@ -6,8 +6,9 @@ written so that a testbench can be built from it alone. Timing figures and the r
 behind the numbers are in the specification.
 
 The chip comes in two speed grades that differ only in the core clock. Release 2.3 runs
-``core_clk`` at 115 MHz (8.695 ns) and release 3.0 at 135 MHz (7.407 ns). A figure that
-depends on the core clock is given in core cycles, with its time in each release.
+``core_clk`` at 115 MHz (8.695 ns) and release 3.0 at 135 MHz (7.407 ns). Release 3.0 runs at
+any core clock from 115 MHz to 135 MHz, with every figure in core cycles unchanged. A figure
+that depends on the core clock is given in core cycles, with its time in each release.
 
 Pads
 ----
@@ -143,7 +144,9 @@ A record is a run of consecutive bytes with ``sensorK_frame`` high.
 
 A lane whose enable bit is clear ignores its link. A region record cut by disabling its
 lane is dropped when the next record arrives, and after the lane is enabled again the
-receiver waits for the strobe to be low for one cycle.
+receiver waits for the strobe to be low for one cycle. A cut region that is counted, by a
+link reset or by disabling its lane, counts in ``DROPPED_k`` and marks its frame as a dropped
+region does.
 
 Each lane takes every stream that this format allows, in any mix: region records back to
 back, trailers one low cycle apart for as long as the link sends them, and a region record
@@ -239,7 +242,8 @@ table keeps, for frame F and lane k, at index ``{F[5:0], k[1:0]}``:
    * - pointer table
      - valid[23], frame[7:6] at [22:21], word count[20:10], start pointer[9:0]
    * - count table
-     - lost[19], truncated[18], dropped regions[17:9] (saturating), regions[8:0]
+     - lost[19], truncated[18], dropped regions[17:9] (saturating), regions[8:0] (saturating at
+       511)
 
 S is the next frame the output link will send, and the send order of frame G is
 ``(G - S) mod 256``. Frame G is writable for lane k when all of these hold:
@@ -312,7 +316,7 @@ lie outside the window, so they are dropped and counted.
      - 0xFA in bits 15:8, frame number in bits 7:0
    * - lane header, lanes 0 to 3 in order
      - lane[15:14], status[13:12], 0 in bit 11, word count[10:0]; then a second beat of
-       dropped regions[15:9] (saturating at 127) and regions[8:0]
+       dropped regions[15:9] (saturating at 127) and regions[8:0] (saturating at 511)
    * - lane data
      - the lane's corrected 56-bit data words as a bit stream, most significant bit first,
        16 bits a beat; an odd word count pads the last beat's low 8 bits with zeros
@@ -321,7 +325,8 @@ lie outside the window, so they are dropped and counted.
        uncorrectable[7:0] errors in this frame (saturating)
 
 Lane status is 0 complete, 1 truncated (regions dropped), 2 missing or lost (no data),
-3 disabled. A lane with status 2 or 3 has a word count of 0. Its second header beat holds
+3 disabled. A lane's status follows its enable bit as the framer reaches that lane's header.
+A lane with status 2 or 3 has a word count of 0. Its second header beat holds
 the counts of the lane's table entry if the lane wrote one (a frame closed with the lost
 mark, or a lane disabled after it closed the frame), and 0 if it wrote none. After an
 uncorrectable table entry the second beat is undefined. Lane data follows its lane header,
@@ -362,8 +367,8 @@ in release 2.3, 59 ns in release 3.0), and each write frame writes its register 
 once. A read while ``core_rst_n`` is low returns 0, and so does a read whose frame
 ``core_rst_n`` cuts, even when ``spi_sclk`` stops across the reset. A write while it is low
 has no effect. Writes to read-only addresses and to unused addresses are ignored, and reads
-of unused addresses return 0. There must be at least 1 us between the end of one frame and
-the start of the next, and between the release of ``core_rst_n`` and the first frame.
+of unused addresses return 0. There must be at least 1 us from ``spi_cs_n`` rising, or the
+release of ``core_rst_n``, to the next ``spi_cs_n`` falling.
 
 Registers
 ---------
@@ -399,7 +404,7 @@ Registers
      - bit 15 arm, bits 14:13 lane, bit 12 double error, bits 11:6 second bit, bits 5:0
        first bit of the 64-bit codeword. Those bits are inverted in the first word the
        lane writes after the write takes effect, then bit 15 clears and bits 14:0 keep
-       their value.
+       their value. If both bit numbers are equal, that bit alone is inverted.
    * - 0x04
      - ``VOTE_STATUS``
      - RW1C
@@ -462,7 +467,9 @@ Registers
      - frames sent
 
 Counters are 16 bits and saturate. RC counters are cleared by a write of any value.
-Bits that the table does not name read 0.
+Bits that the table does not name read 0. In ``ECC_CORRECTED`` and ``ECC_UNCORRECTABLE`` each
+read of a word counts, so the words of a frame sent again after a link reset, or sent twice,
+count again. The frame trailer counts that sending alone.
 When requests meet on one register in one core cycle, the outcome is fixed:
 
 .. list-table::
