@@ -268,7 +268,10 @@ The lanes keep these rules:
 * A trailer whose number T differs from E discards the words of the open frame, and closes
   frames E to T for this lane as missing, whatever the distance from E to T. Missing frames
   write no table entry, so closing many at once takes no extra time. The expected frame
-  becomes T + 1.
+  becomes T + 1. For the send rule and the timeout the lane counts as having closed the
+  frames from S to T, if E to T includes S. So a repeated trailer (T = E - 1) closes a whole
+  turn only when E was S, and otherwise the lane's later frames wait for its own trailers or
+  time out as usual.
 * A frame marked lost goes out with status 2 and no data, even when its trailer finds it
   writable.
 * After ``core_rst_n`` the expected frame is 0, S is 0 and no frame table entry is valid

@@ -257,9 +257,13 @@ T + 1 and counts the mismatch. The missing frames get no table entry, since the 
 from the flag described under Timeout that the lane has closed them. A framing error alone
 does not change E.
 
-A repeated trailer (T = E - 1) closes a whole turn of 256 frames as missing. D3 keeps this
-safe, but the lane loses those frames. Treating ``(T - E) mod 256 >= 128`` as a stale trailer
-would avoid that and is open.
+For the send rule and the timeout, a mismatched trailer whose range E to T includes S counts
+as closing only the frames from S to T (the flag of section Timeout). A repeated trailer
+(T = E - 1) from a lane that had closed S therefore counts only for frames that the lane had
+closed already, usually S alone, and its later frames wait for its own trailers or time out
+as usual. Only when E was S does it count for a whole turn of 256 frames, which then go out
+without waiting for that lane. D3 keeps this safe. Treating ``(T - E) mod 256 >= 128`` as a
+stale trailer would avoid that case and is open.
 
 Timeout
 ~~~~~~~
