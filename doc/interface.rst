@@ -573,8 +573,9 @@ The values change at these times:
      - Release 3.0 (135 MHz)
    * - the ``link_clk`` edge that samples a trailer byte on ``sensorK_data``
      - ``EXPECTED_k`` taking T + 1
-     - 3 link and 11 to 13 core cycles, and up to 2 link and 55 core cycles when a region
-       record comes right before the trailer
+     - 3 link and 11 to 13 core cycles, and up to 2 link and 55 core cycles when the last
+       byte of a region record was sampled at most 14 link cycles before the trailer byte at
+       135 MHz, or 17 at 115 MHz
      - 150 to 520 ns
      - 140 to 450 ns
    * - the ``link_clk`` edge of the last beat of frame S on ``out_data``
