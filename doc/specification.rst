@@ -162,20 +162,20 @@ Bursts of short frames
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With short frames the output link drains earlier frames while later ones arrive, and a dense
-burst at the full rate lasts longer before its first drop. The figures below follow from the
-admission and window rules, with all four lanes sending dense regions back to back, a trailer
-after each frame and one idle link cycle after the trailer. They leave out the few cycles of
-latency in the framer and the synchronizers.
+burst at the full rate lasts longer before its first drop. The table gives the least number of
+regions that a lane takes before its first drop at 135 MHz, with all four lanes sending dense
+regions back to back, a trailer after each frame and one idle link cycle after the trailer.
+The figures count the latency of the framer and the synchronizers.
 
-====================== =============================== ========================
-Regions a lane a frame Regions a lane before 1st drop  Limit reached
-====================== =============================== ========================
-1                      about 109                       64-frame window
-4                      about 372                       buffer
-8                      about 385                       buffer
-16                     about 369                       buffer
-210 or more            210                             buffer, within one frame
-====================== =============================== ========================
+====================== ================================ ========================
+Regions a lane a frame Regions a lane before first drop Limit reached
+====================== ================================ ========================
+1                      102                              64-frame window
+4                      361                              buffer
+8                      378                              buffer
+16                     370                              buffer
+210 or more            210                              buffer, within one frame
+====================== ================================ ========================
 
 The workload run measures the region rate on a dense burst that stays below these figures.
 
