@@ -27,8 +27,8 @@ FUNC_SCOPE ?= ijroc_tb/dut
 
 PYTHON_EXE ?= python3
 OWN_BUILD := $(PROJECT_DIR)/build/own-checks
-OWN_CHECKS := own-reset own-clock own-utilization own-ir own-topmetal2 own-cells own-signal-layers own-pad-order \
-	own-spares own-independence own-separation own-fault
+OWN_CHECKS := own-reset own-reset-domains own-clock own-utilization own-ir own-topmetal2 own-cells own-signal-layers \
+	own-pad-order own-spares own-independence own-separation own-fault
 
 .PHONY: own-checks own-checks-test $(OWN_CHECKS)
 
@@ -49,6 +49,13 @@ own-checks:
 # Four-state reset
 own-reset:
 	bash $(PROJECT_DIR)/scripts/check_reset.sh $(RESET_NETLIST)
+
+# Reset-domain crossings of the RTL in functional mode
+RESET_DOMAINS_RTL ?= $(PROJECT_DIR)/rtl
+
+own-reset-domains:
+	python3 $(PROJECT_DIR)/scripts/check_reset_domains.py --rtl $(RESET_DOMAINS_RTL) \
+		--allowed $(PROJECT_DIR)/tests/reset_domains/allowed.txt --build $(PROJECT_DIR)/build/own-reset-domains
 
 # Insertion delay, skew and clock slew
 own-clock:
