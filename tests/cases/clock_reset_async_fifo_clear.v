@@ -1,0 +1,170 @@
+// Reset-domain bad input: clock_reset.v of commit a340e9a, whose core_fifo_reset_n passes link_rst_n's assertion at once
+// Group clock muxes, shift phases, reset synchronizers and the bist_start synchronizer.
+// Each of the four shift groups gets its own core_clk and link_clk mux, which selects
+// that group's shift phase in test mode. Resets are asserted asynchronously and released
+// through a synchronizer in their domain, except in test mode, where the pads drive them
+// directly. The synchronizers and the SPI clock belong to shift group COMMON_GROUP.
+module clock_reset #(
+    parameter COMMON_GROUP = 3
+) (
+    input  wire       core_clk,
+    input  wire       link_clk,
+    input  wire       spi_sclk,
+    input  wire       test_clk,
+    input  wire       core_rst_n,
+    input  wire       link_rst_n,
+    input  wire       test_mode,
+    input  wire       bist_start,
+    output wire [3:0] group_core_clk,
+    output wire [3:0] group_link_clk,
+    output wire       spi_clk,
+    output wire       core_reset_n,
+    output wire       core_fifo_reset_n,
+    output wire       link_reset_n,
+    output wire       spi_reset_n,
+    output reg        link_reset_pulse,
+    output wire       bist_start_sync
+);
+
+    wire [3:0] shift_clk;
+    wire       either_rst_n;
+    wire       core_release;
+    wire       core_fifo_release;
+    wire       link_release;
+    wire       link_running;
+    reg        link_running_last;
+
+    // Shift phases, held clear outside test mode
+    shift_phase_generator u_shift_phase_generator (
+        .test_clk  (test_clk),
+        .rst_n     (test_mode),
+        .shift_clk (shift_clk)
+    );
+
+    // Group clock muxes
+    genvar group;
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : g_group
+            clock_mux u_core_clk_mux (
+                .clk_0   (core_clk),
+                .clk_1   (shift_clk[group]),
+                .select  (test_mode),
+                .clk_out (group_core_clk[group])
+            );
+
+            clock_mux u_link_clk_mux (
+                .clk_0   (link_clk),
+                .clk_1   (shift_clk[group]),
+                .select  (test_mode),
+                .clk_out (group_link_clk[group])
+            );
+        end
+    endgenerate
+
+    clock_mux u_spi_clk_mux (
+        .clk_0   (spi_sclk),
+        .clk_1   (shift_clk[COMMON_GROUP]),
+        .select  (test_mode),
+        .clk_out (spi_clk)
+    );
+
+    // Core reset
+    synchronizer #(
+        .WIDTH       (1),
+        .STAGES      (2),
+        .RESET_VALUE (0)
+    ) u_core_reset_sync (
+        .clk   (group_core_clk[COMMON_GROUP]),
+        .rst_n (core_rst_n),
+        .d     (1'b1),
+        .q     (core_release)
+    );
+
+    // test_mode is static, so the bypass muxes never switch under a live reset
+    reset_bypass u_core_reset_bypass (
+        .synchronized_rst_n (core_release),
+        .pad_rst_n          (core_rst_n),
+        .test_mode          (test_mode),
+        .rst_n              (core_reset_n)
+    );
+
+    // Either reset clears both sides of every FIFO
+    assign either_rst_n = core_rst_n & link_rst_n;
+
+    synchronizer #(
+        .WIDTH       (1),
+        .STAGES      (2),
+        .RESET_VALUE (0)
+    ) u_core_fifo_reset_sync (
+        .clk   (group_core_clk[COMMON_GROUP]),
+        .rst_n (either_rst_n),
+        .d     (1'b1),
+        .q     (core_fifo_release)
+    );
+
+    reset_bypass u_core_fifo_reset_bypass (
+        .synchronized_rst_n (core_fifo_release),
+        .pad_rst_n          (either_rst_n),
+        .test_mode          (test_mode),
+        .rst_n              (core_fifo_reset_n)
+    );
+
+    synchronizer #(
+        .WIDTH       (1),
+        .STAGES      (2),
+        .RESET_VALUE (0)
+    ) u_link_reset_sync (
+        .clk   (group_link_clk[COMMON_GROUP]),
+        .rst_n (either_rst_n),
+        .d     (1'b1),
+        .q     (link_release)
+    );
+
+    reset_bypass u_link_reset_bypass (
+        .synchronized_rst_n (link_release),
+        .pad_rst_n          (either_rst_n),
+        .test_mode          (test_mode),
+        .rst_n              (link_reset_n)
+    );
+
+    // The SPI toggle and held registers take core_rst_n straight from the pad. spi_sclk
+    // is stopped for the 1 us after the release that the interface requires, so the
+    // release cannot meet a clock edge, and a synchronizer would need sclk edges of
+    // the first frame to let go.
+    assign spi_reset_n = core_rst_n;
+
+    // Link reset pulse into the core domain
+    synchronizer #(
+        .WIDTH       (1),
+        .STAGES      (2),
+        .RESET_VALUE (1)
+    ) u_link_running_sync (
+        .clk   (group_core_clk[COMMON_GROUP]),
+        .rst_n (core_reset_n),
+        .d     (link_rst_n),
+        .q     (link_running)
+    );
+
+    always @(posedge group_core_clk[COMMON_GROUP] or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            link_running_last <= 1'b1;
+            link_reset_pulse <= 1'b0;
+        end else begin
+            link_running_last <= link_running;
+            link_reset_pulse <= link_running_last & ~link_running;
+        end
+    end
+
+    // Self-test start
+    synchronizer #(
+        .WIDTH       (1),
+        .STAGES      (2),
+        .RESET_VALUE (0)
+    ) u_bist_start_sync (
+        .clk   (group_core_clk[COMMON_GROUP]),
+        .rst_n (core_reset_n),
+        .d     (bist_start),
+        .q     (bist_start_sync)
+    );
+
+endmodule
