@@ -1,9 +1,11 @@
-// Reset-domain bad input: clock_reset.v of commit a340e9a, whose core_fifo_reset_n passes link_rst_n's assertion at once
+// Reset-domain bad input: clock_reset.v with the FIFOs' core-side clear of commit a340e9a, which passes link_rst_n's assertion at once
 // Group clock muxes, shift phases, reset synchronizers and the bist_start synchronizer.
 // Each of the four shift groups gets its own core_clk and link_clk mux, which selects
-// that group's shift phase in test mode. Resets are asserted asynchronously and released
-// through a synchronizer in their domain, except in test mode, where the pads drive them
-// directly. The synchronizers and the SPI clock belong to shift group COMMON_GROUP.
+// that group's shift phase in test mode. A reset is asserted asynchronously in every domain
+// that it clears whole and released through a synchronizer there. link_rst_n reaches the
+// core side of the FIFOs, whose readers it does not clear, only through a synchronizer, so
+// it asserts and releases there in step with core_clk. In test mode the pads drive every
+// reset directly. The synchronizers and the SPI clock belong to shift group COMMON_GROUP.
 module clock_reset #(
     parameter COMMON_GROUP = 3
 ) (
@@ -15,6 +17,7 @@ module clock_reset #(
     input  wire       link_rst_n,
     input  wire       test_mode,
     input  wire       bist_start,
+    input  wire       spi_cs_n,
     output wire [3:0] group_core_clk,
     output wire [3:0] group_link_clk,
     output wire       spi_clk,
@@ -22,6 +25,7 @@ module clock_reset #(
     output wire       core_fifo_reset_n,
     output wire       link_reset_n,
     output wire       spi_reset_n,
+    output wire       spi_frame_enable,
     output reg        link_reset_pulse,
     output wire       bist_start_sync
 );
@@ -33,6 +37,8 @@ module clock_reset #(
     wire       link_release;
     wire       link_running;
     reg        link_running_last;
+    wire       spi_idle;
+    reg        spi_frame_allowed;
 
     // Shift phases, held clear outside test mode
     shift_phase_generator u_shift_phase_generator (
@@ -88,7 +94,12 @@ module clock_reset #(
         .rst_n              (core_reset_n)
     );
 
-    // Either reset clears both sides of every FIFO
+    // Core side of the FIFOs
+    // The region assemblers and the framer read these FIFOs and keep their state over a link
+    // reset, so a clear straight from the link pad could reach their registers at any point
+    // in a cycle. The pad is sampled here instead, and the FIFOs' core side clears just
+    // after a core_clk edge. The lane FIFOs pass their write pointer through two more stages
+    // to match, which keeps the records that a link reset cuts the same.
     assign either_rst_n = core_rst_n & link_rst_n;
 
     synchronizer #(
@@ -127,27 +138,46 @@ module clock_reset #(
         .rst_n              (link_reset_n)
     );
 
-    // The SPI toggle and held registers take core_rst_n straight from the pad. spi_sclk
-    // is stopped for the 1 us after the release that the interface requires, so the
-    // release cannot meet a clock edge, and a synchronizer would need sclk edges of
-    // the first frame to let go.
+    // SPI resets
+    // The SPI toggle and held registers take core_rst_n straight from the pad. A frame
+    // that the reset cuts may go on after the release, even at once, so its bit counter and
+    // shift registers stay cleared from the reset until spi_cs_n has been seen high. Until
+    // then nothing reaches the toggle, which keeps its reset value over the release.
     assign spi_reset_n = core_rst_n;
 
-    // Link reset pulse into the core domain
     synchronizer #(
         .WIDTH       (1),
         .STAGES      (2),
-        .RESET_VALUE (1)
-    ) u_link_running_sync (
+        .RESET_VALUE (0)
+    ) u_spi_idle_sync (
         .clk   (group_core_clk[COMMON_GROUP]),
         .rst_n (core_reset_n),
-        .d     (link_rst_n),
-        .q     (link_running)
+        .d     (spi_cs_n),
+        .q     (spi_idle)
     );
 
     always @(posedge group_core_clk[COMMON_GROUP] or negedge core_reset_n) begin
         if (!core_reset_n) begin
-            link_running_last <= 1'b1;
+            spi_frame_allowed <= 1'b0;
+        end else if (spi_idle) begin
+            spi_frame_allowed <= 1'b1;
+        end
+    end
+
+    reset_bypass u_spi_frame_bypass (
+        .synchronized_rst_n (spi_frame_allowed),
+        .pad_rst_n          (core_rst_n),
+        .test_mode          (test_mode),
+        .rst_n              (spi_frame_enable)
+    );
+
+    // Link reset pulse into the core domain
+    // It follows the FIFOs' synchronized clear, one cycle after the last byte read.
+    assign link_running = core_fifo_release;
+
+    always @(posedge group_core_clk[COMMON_GROUP] or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            link_running_last <= 1'b0;
             link_reset_pulse <= 1'b0;
         end else begin
             link_running_last <= link_running;
