@@ -87,10 +87,11 @@ ci-equivalence: $(RESULTS)/3_place.odb
 		exit $$status
 	$(MAKE) --no-print-directory equivalence-admission
 
-# Unit benches
+# Unit benches and the reset-domain check of the RTL
 ci-unit:
 	$(MAKE) --no-print-directory unit > $(CI_LOGS)/unit.log 2>&1 || (tail -30 $(CI_LOGS)/unit.log; exit 1)
 	tail -n 25 $(CI_LOGS)/unit.log
+	$(MAKE) --no-print-directory own-reset-domains
 
 # Sign-off's early check on the placed DEF
 ci-early: $(PLACED_DEF)
