@@ -74,6 +74,14 @@ files = ["tests/extra/ijroc_memory_cases_tb.sv"]
 plusargs = ["+case=link_reset", "+case=self_test"]
 timescale = "1ns/1ps"
 
+# SPI frames cut by core_rst_n: a read sends 0 from the reset on and a write writes nothing,
+# with spi_sclk running through the reset or stopped across it
+
+[[extra_bench]]
+top = "ijroc_spi_reset_tb"
+files = ["tests/extra/ijroc_spi_reset_tb.sv"]
+timescale = "1ns/1ps"
+
 # Frame table SRAMs: the project's model, through which the testbench upsets stored table words
 
 [[macro]]
