@@ -82,6 +82,14 @@ top = "ijroc_spi_reset_tb"
 files = ["tests/extra/ijroc_spi_reset_tb.sv"]
 timescale = "1ns/1ps"
 
+# ECC_INJECT written in the core cycles around lane 0's use of the armed injection, swept in
+# 1 ns steps with the clocks restarted at each point: the written value stands either way
+
+[[extra_bench]]
+top = "ijroc_ecc_inject_tb"
+files = ["tests/extra/ijroc_ecc_inject_tb.sv"]
+timescale = "1ns/1ps"
+
 # Frame table SRAMs: the project's model, through which the testbench upsets stored table words
 
 [[macro]]
