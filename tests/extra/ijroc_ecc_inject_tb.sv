@@ -312,8 +312,8 @@ module ijroc_ecc_inject_tb;
             @(posedge link_clk);
         end
         if (beats.size() < first + total) begin
-            fail($sformatf("%s: %0d beats of frame %0d on out_data, expected %0d", what, beats.size() - first,
-                           frame_number, total));
+            fail($sformatf("%s: %0d beats of frame %0d on out_data, expected %0d", what,
+                           (beats.size() > first) ? beats.size() - first : 0, frame_number, total));
             return;
         end
         if (beats[first] !== {8'hFA, 8'(frame_number)}
