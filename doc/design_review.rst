@@ -20,7 +20,8 @@ every build, and its fixes went into the layout that the release run signs off. 
 R68 are the findings of a review of the plan of release 3.0, the 135 MHz speed grade, read
 against the plan, release 2.3's RTL, the kit's SRAM model and Liberty views and the interface.
 It came after the first placement trials of the draft RTL and a first full layout of it (T9 to
-T11), and before that RTL was committed.
+T11), and before that RTL was committed. Rows R69 to R71 are faults of release 3.0 found after
+its release run, which release 2.3 has too. Their fixes went into release 3.0's layout R12.
 
 .. list-table::
    :header-rows: 1
@@ -606,3 +607,33 @@ T11), and before that RTL was committed.
      - The target is dropped from the main line; release 2.0's commit keeps it for that
        release.
      - none needed
+   * - R69
+     - A link reset cleared the FIFOs' core side straight from the pad, while the region
+       assemblers and the framer that read them keep their state. A clear between the setup
+       times of the assembler flops that take a region's last byte counted the region as
+       filled without its totals, and the lane stopped until a core reset. No crossing row
+       covered reset assertion.
+     - serious
+     - The core side takes ``link_rst_n`` through a two-flop synchronizer and clears at a
+       core_clk edge; the lane FIFOs' write pointer passes four flip-flops, which keeps the
+       records that a link reset cuts. The crossing configuration has rows for reset
+       assertion.
+     - ``make own-reset-domains`` (fails on the RTL of release 3.0's first layout),
+       ``ctrl_clock_reset_tb``, ``resets``, ``reset_cases``
+   * - R70
+     - The SPI bit counter and shift registers were cleared only by ``spi_cs_n``, so a frame
+       that ``core_rst_n`` cut went on after the release: reads returned data and writes
+       wrote.
+     - moderate
+     - A flag on core_clk, cleared by the reset and set once ``spi_cs_n`` has been high,
+       holds those registers clear.
+     - ``ijroc_spi_reset_tb``, ``ctrl_clock_reset_tb``, ``make own-reset-domains``
+   * - R71
+     - An ``ECC_INJECT`` write taking effect at the edge of a use of the armed injection was
+       disarmed by that use's clear, and one taking effect an edge later stayed armed while
+       the lane took it as used, so the lane's injections were dead until bit 15 was written
+       low.
+     - minor
+     - A flag in the first cycle of a written value drops the old use's clear and arms the
+       lanes again.
+     - ``ijroc_ecc_inject_tb``

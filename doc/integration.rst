@@ -255,7 +255,8 @@ Resets
      - the whole core, the configuration, counters, BIST status and the link side of every
        FIFO
    * - ``link_rst_n``
-     - asynchronously
+     - asynchronously, but on the FIFOs' core side at the second ``core_clk`` edge after the
+       pad falls (release 3.0)
      - through a two-flop synchronizer in each domain it clears
      - 200 ns
      - the receivers, the output link and the core side of every FIFO
@@ -263,7 +264,8 @@ Resets
      - asynchronously
      - with ``spi_cs_n`` low
      -
-     - the SPI bit counter and shift register
+     - the SPI bit counter and shift register, which ``core_rst_n`` also holds clear until
+       ``spi_cs_n`` has been high after it (release 3.0)
 
 Both resets may be held and released together or one at a time. The 200 ns cover a request
 and its answer crossing between the core and link domains while the reset is held. After a

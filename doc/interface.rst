@@ -5,10 +5,14 @@ This document says what is seen at the pads and in the registers of ``ijroc``. I
 written so that a testbench can be built from it alone. Timing figures and the reasons
 behind the numbers are in the specification.
 
-The chip comes in two speed grades that differ only in the core clock. Release 2.3 runs
-``core_clk`` at 115 MHz (8.695 ns) and release 3.0 at 135 MHz (7.407 ns). Release 3.0 runs at
-any core clock from 115 MHz to 135 MHz, with every figure in core cycles unchanged. A figure
-that depends on the core clock is given in core cycles, with its time in each release.
+The chip comes in two speed grades. Release 2.3 runs ``core_clk`` at 115 MHz (8.695 ns) and
+release 3.0 at 135 MHz (7.407 ns). Release 3.0 runs at any core clock from 115 MHz to 135 MHz,
+with every figure in core cycles unchanged. A figure that depends on the core clock is given
+in core cycles, with its time in each release. Release 3.0 also mends three faults that
+release 2.3 keeps. In release 2.3 a link reset can, rarely, stop a lane until a core reset
+(the rule of section Sensor link then fails), the rest of an SPI frame that ``core_rst_n``
+cuts can still read or write (section SPI), and an ``ECC_INJECT`` write that takes effect at
+the edge of a use of the armed injection, or one edge later, never acts (section Registers).
 
 Pads
 ----
@@ -350,7 +354,8 @@ The SPI port is a mode 0 slave. ``spi_mosi`` is sampled on the rising edge of
 mode 0 slave, so the host samples read bit b on rising edge 33 - b of the frame (edges
 counted from 1). A read frame therefore has 33 rising edges and a write frame 24, and
 further edges before ``spi_cs_n`` rises are ignored. The bit counter and shift register
-are cleared while ``spi_cs_n`` is high.
+are cleared while ``spi_cs_n`` is high, and from a core reset until ``spi_cs_n`` has been high
+after it.
 
 .. list-table:: SPI frames
    :header-rows: 1
@@ -367,9 +372,9 @@ are cleared while ``spi_cs_n`` is high.
 
 A write takes effect in the core within eight core cycles after the 24th rising edge (70 ns
 in release 2.3, 59 ns in release 3.0), and each write frame writes its register exactly
-once. A read while ``core_rst_n`` is low returns 0, and so does a read whose frame
-``core_rst_n`` cuts, even when ``spi_sclk`` stops across the reset. A write while it is low
-has no effect. Writes to read-only addresses and to unused addresses are ignored, and reads
+once. A frame that ``core_rst_n`` cuts has no effect: a write writes nothing, and a read
+sends 0 from the reset on (all 16 bits when the reset comes before edge 17). So does a frame
+that starts while ``core_rst_n`` is low. Writes to read-only addresses and to unused addresses are ignored, and reads
 of unused addresses return 0. There must be at least 1 us from ``spi_cs_n`` rising, or the
 release of ``core_rst_n``, to the next ``spi_cs_n`` falling.
 
@@ -485,7 +490,7 @@ When requests meet on one register in one core cycle, the outcome is fixed:
    * - write-one-to-clear of ``VOTE_STATUS`` and a new disagreement
      - the flag stays set
    * - write of ``ECC_INJECT`` and the injection being used
-     - the written value stands
+     - the written value stands and is used by the lane's next word
    * - a lane's word write and the framer's read of the same bank
      - the write goes first, and the read is retried in the next cycle (release 2.3) or
        starts once no write to that bank is pending (release 3.0)
@@ -575,9 +580,9 @@ The values change at these times:
      - ``EXPECTED_k`` taking T + 1
      - 3 link and 11 to 13 core cycles, and up to 2 link and 55 core cycles when the last
        byte of a region record was sampled at most 14 link cycles before the trailer byte at
-       135 MHz, or 17 at 115 MHz
+       135 MHz, or 17 at 115 MHz. Release 3.0 takes two core cycles more in each case.
      - 150 to 520 ns
-     - 140 to 450 ns
+     - 155 to 465 ns
    * - the ``link_clk`` edge of the last beat of frame S on ``out_data``
      - S becoming S + 1 and the sending bit clearing, at one core clock edge
      - 1 link and 3 to 5 core cycles
@@ -595,8 +600,9 @@ Resets
 ------
 
 ``core_rst_n`` and ``link_rst_n`` are asserted asynchronously and released
-synchronously in their own domains. Each must be held low for at least 200 ns, in both
-releases.
+synchronously in their own domains, except that the core side of the FIFOs takes
+``link_rst_n`` through a synchronizer in release 3.0 and clears two core cycles after the pad
+falls. Each must be held low for at least 200 ns, in both releases.
 
 .. list-table::
    :header-rows: 1
@@ -613,7 +619,10 @@ releases.
        frames, the frame table, counters and configuration are kept. The records and
        frames it cuts are treated as the sections Sensor link and Output link say.
    * - ``spi_cs_n`` high
-     - clears the SPI bit counter and shift register
+     - clears the SPI bit counter and shift register, which ``core_rst_n`` also clears until
+       ``spi_cs_n`` has been high after it. A frame that ``core_rst_n`` cuts has no effect: a
+       write writes nothing, and a read sends 0 from the reset on (all 16 bits when the reset
+       comes before edge 17).
 
 Memory self-test
 ----------------

@@ -468,7 +468,8 @@ crossing of a Gray-coded FIFO.
 ================ ================ ============================================================
 Crossing         Direction        Method
 ================ ================ ============================================================
-lane FIFOs (4)   link to core     16 entries of 10 bits, Gray pointers
+lane FIFOs (4)   link to core     16 entries of 10 bits, Gray pointers, the write pointer
+                                  through four flip-flops
 beat FIFO        core to link     8 entries, Gray pointers, and a toggle back to the core when
                                   the last beat of a frame has left
 SPI write        spi_sclk to core toggle with held address and data
@@ -476,8 +477,11 @@ SPI read         both ways        request toggle after the address byte and held
                                   the dummy byte giving the core 800 ns (92 core cycles)
 lane enables     core to link     two-flop synchronizer, quasi-static
 ``bist_start``   pad to core      two-flop synchronizer, rising edge detected
-resets           pad to domains   asserted asynchronously, released through a two-flop
-                                  synchronizer
+``spi_cs_n``     pad to core      two-flop synchronizer, lets the SPI frame registers out of
+                                  the clear that a core reset starts
+resets           pad to domains   released through a two-flop synchronizer, asserted
+                                  asynchronously, but ``link_rst_n`` on the FIFOs' core side
+                                  through its synchronizer
 ================ ================ ============================================================
 
 The write toggle and its held registers are reset by ``core_rst_n``, and the core side
@@ -654,12 +658,30 @@ skew limit like any functional path.
 Resets
 ------
 
-``core_rst_n`` and ``link_rst_n`` are each asserted asynchronously and released through a
-two-flop synchronizer in their own domain. Where a reset acts in the other domain, it is also
-asserted there asynchronously, straight from its pad, and released through that domain's
-synchronizer. This matters for the lane FIFOs. A read side that kept running for a few cycles
-after its write side had cleared would see the Gray pointers differ and read stale bytes into
-the assembler.
+``core_rst_n`` clears every domain whole, so it is asserted asynchronously everywhere and
+released through a two-flop synchronizer in each domain. ``link_rst_n`` clears the link
+domain whole and is asserted there asynchronously in the same way. On the core side of the
+FIFOs it is taken through a two-flop synchronizer on core_clk instead, for assertion and
+release alike. The region assemblers and the framer read those FIFOs and keep their state over
+a link reset, so a clear straight from the pad could reach their registers at any point in a
+cycle. The head register of a lane FIFO feeds a dozen assembler flops by paths of different
+length, and a clear that lands between their setup times leaves a region counted as filled
+whose totals never come, which stops the lane until a core reset.
+
+The synchronized clear comes at the second core_clk edge after the pad falls, and it comes
+before the cleared link side can show on the core side. The link side's pointers and
+frame-left toggle clear only after the pad has passed the link reset tree and a register's
+clear, so the core's synchronizers take their new values no earlier than the pad, and by then
+the core side is in reset. To keep the records that a link reset cuts what they were with a
+clear straight from the pad, each lane FIFO passes its write pointer through four flip-flops
+rather than two. A byte reaches the assembler two core cycles later, and it is read before the
+reset exactly when it would have been read before an immediate clear.
+
+``spi_cs_n`` high clears the SPI bit counter and shift register. They are also cleared from a
+core reset until the core has seen ``spi_cs_n`` high after it, through a two-flop synchronizer
+and a flag on core_clk. The rest of a frame that the reset cut, which may follow the release
+at once, therefore does nothing, and the SPI toggle keeps its reset value over the release
+whatever ``spi_sclk`` does.
 
 A reset of one domain alone does the following:
 
@@ -678,18 +700,20 @@ Reset              Effect
                    again. Configuration, counters, buffered frames, the frame
                    table and each lane's E are kept. Trailers lost during the reset show up
                    later as trailer mismatches or timeouts.
-``spi_cs_n`` high  Clears the SPI bit counter and shift register.
+``spi_cs_n`` high  Clears the SPI bit counter and shift register. A core reset clears them too, and
+                   they stay clear until ``spi_cs_n`` has been high after it.
 ================== ==========================================================================
 
-The lanes see a link reset as a pulse of one core cycle, made from ``link_rst_n`` through a
-two-flop synchronizer on core_clk when the pad falls. The pulse cuts the region being filled.
-The core side of the lane FIFOs is held in reset straight from the pad, so nothing more
-reaches the assemblers until the reset ends.
+The lanes see a link reset as a pulse of one core cycle, in the cycle after the synchronized
+clear of the FIFOs' core side. The pulse cuts the region being filled. The lane FIFOs' core
+side stays in reset until the synchronizer releases it, so nothing more reaches the
+assemblers until the reset ends.
 
 No port accepts a transfer while the logic behind it is in reset. The receivers ignore the
 sensor links during either reset, ``out_valid`` is low during either reset, and an SPI frame
-during ``core_rst_n`` has no effect (a read returns 0). core_clk and link_clk must run while a
-reset is held and for 3 cycles after it. spi_sclk need not run.
+that ``core_rst_n`` cuts or that starts while it is low has no effect (a read sends 0 from the
+reset on). core_clk and link_clk must run while a reset is held and for 3 cycles after it.
+spi_sclk need not run.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -1535,8 +1559,9 @@ of the protocol decisions. The table code is checked with every single and doubl
 ``buffer_secded_tb``, and the beat order and last-beat notice in ``buffer_serializer_tb``.
 The SPI bench (``ctrl_spi_tb``) counts exactly one core write strobe for each SPI write.
 
-Three more benches of the chip run in sign-off's mutant and coverage checks beside the
-top-level testbench, though not in a release run's count. The main bench now covers the status
+Six more benches of the chip run in sign-off's mutant and coverage checks beside the
+top-level testbench, though not in a release run's count (``tests/extra/run_extra.sh`` runs
+them alone). The main bench now covers the status
 bench. ``ijroc_status_tb`` reads ``BIST_STATUS`` and ``VOTE_STATUS`` after a
 clean self-test, and ``VOTE_STATUS`` again after a frame with one region on every lane has
 left the output link. In that frame the framer waits in its entry state for each lane's
@@ -1560,6 +1585,16 @@ decodes every output frame and checks the lane headers and data bits, so B must 
 frame 10 and the cut only as a dropped region of frame 9. At the design clock the queue is
 empty long before a region is selected (see Trailer rate), so the rule never decides alone
 there.
+
+``ijroc_spi_reset_tb`` cuts SPI frames with ``core_rst_n``: reads of ``ID``
+and of ``TIMEOUT`` and writes of ``TIMEOUT``, with edges inside the reset or ``spi_sclk``
+stopped across it, and frames that start in the reset, the rest of each coming 1.5 us after
+the release. Every bit sampled after the reset must be 0, and a cut write must leave the
+register at its reset value. Each case first runs the same frame without the reset.
+``ijroc_ecc_inject_tb`` writes ``ECC_INJECT`` = 0x9A03 with its 24th edge swept in 1 ns steps
+across lane 0's use of an armed 0x8038, with the clocks restarted at each point, and checks
+the frame bit by bit, its trailer counts, the register and a later injection. Both fail on
+the RTL of release 3.0's first layout (design review R70 and R71).
 
 Assertions in the RTL hold the commit latency, that a lane's write pointer never passes its
 release pointer, that no lane FIFO or close queue overflows, and that the framer gets a
@@ -1585,6 +1620,10 @@ TopMetal2 spacing             5 um between wide TopMetal2 lines that run side by
                               over 50 um
 protocol models               the Murphi models of the frame buffer, run by ``make model``
                               outside CI
+reset-domain check (CI)       in functional mode, every register that a reset asserts
+                              asynchronously reaches, outside a synchronizer's input, only
+                              registers that the same reset asserts; registers without a
+                              reset are counted, not judged (``make own-reset-domains``)
 ============================= ==============================================================
 
 Reset cases
@@ -1606,6 +1645,10 @@ each in mid-traffic                        ``resets`` (regions cut and output fr
                                            24 clock phases), ``link_offsets``, ``resend``
 first record after each reset ends         ``resets`` (first link edge), ``reset_cases`` (edges 1 to
                                            7, taken from edge 6)
+SPI frame cut by ``core_rst_n``            ``ijroc_spi_reset_tb``, ``reset_cases`` (a read cut in its
+                                           crossing)
+reset assertion into registers it does     ``make own-reset-domains``, in CI
+not clear
 first SPI access after each reset ends     ``resets`` (a read 1 us after ``core_rst_n``, at once
                                            after ``link_rst_n``), ``reset_cases`` (read, write and
                                            read back)
