@@ -985,11 +985,43 @@ module buffer_assembly_tb;
         if (resends == 0) begin
             fail("the core reset cut no frame");
         end
+        checks++;
+        if (words_held_most != 2) begin
+            fail($sformatf("the framer held at most %0d words read or in flight, expected 2 while the link is the limit", words_held_most));
+        end
+        checks++;
+        if (words_short_longest > 2) begin
+            fail($sformatf("the framer held fewer than two words for %0d cycles with words left to read", words_short_longest));
+        end
+        $display("framer: at most %0d words held, fewer than two for at most %0d cycles with words left", words_held_most, words_short_longest);
         $display("%0d passed, %0d failed", checks - errors, errors);
         if (errors != 0) begin
             $error("assembly checks failed");
         end
         $finish;
+    end
+
+    // Words that the framer holds besides the serializer's, read or in flight: up to two, and
+    // while a lane has words left to read, both again within a cycle of each pop. The start of
+    // a lane's data takes two cycles to reach two.
+    int words_held_most = 0;
+    int words_short_run = 0;
+    int words_short_longest = 0;
+
+    always @(posedge core_clk) begin
+        int held;
+        held = int'(u_framer.outstanding) + int'(u_framer.word_fifo_count);
+        if (held > words_held_most) begin
+            words_held_most = held;
+        end
+        if (u_framer.state == 4'd6 && u_framer.issued != u_framer.lane_words && held < 2) begin
+            words_short_run = words_short_run + 1;
+        end else begin
+            words_short_run = 0;
+        end
+        if (words_short_run > words_short_longest) begin
+            words_short_longest = words_short_run;
+        end
     end
 
     initial begin
