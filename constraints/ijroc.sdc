@@ -98,6 +98,13 @@ if {$mode eq "flow"} {
         -group [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
 }
 
+# The scan outputs reach out_data through its test-mode mux only, so with test_mode free the
+# flow would see core_clk paths into the link output that no sign-off mode has, and its
+# repair would buffer them in vain. In func mode out_data comes from the link clock alone.
+if {$mode eq "flow"} {
+    set_false_path -from [get_clocks core_clk] -to [get_ports {out_valid out_data[*]}]
+}
+
 # Crossings between the functional clocks
 # The three functional clocks are asynchronous. Every crossing goes through a synchronizer
 # or a FIFO with Gray pointers, so the setup check is replaced by a bound of one core_clk
