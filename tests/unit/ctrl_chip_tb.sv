@@ -130,6 +130,14 @@ module ctrl_chip_tb;
         link_rst_n = 1'b1;
         #1000;
 
+        // From a random start the SPI frame clear can be low from time 0, and a simulation
+        // clears its registers only at an edge. One spi_sclk pulse with spi_cs_n high does
+        // what the level-sensitive clear does in the chip.
+        spi_sclk = 1'b1;
+        #(SCLK_HALF);
+        spi_sclk = 1'b0;
+        #(SCLK_HALF);
+
         // Control outputs are known after reset
         check("bist_done known", {15'd0, bist_done}, 16'd0);
         check("bist_fail known", {15'd0, bist_fail}, 16'd0);
