@@ -668,11 +668,11 @@ cycle. The head register of a lane FIFO feeds a dozen assembler flops by paths o
 length, and a clear that lands between their setup times leaves a region counted as filled
 whose totals never come, which stops the lane until a core reset.
 
-The synchronized clear comes at the second core_clk edge after the pad falls, and it comes
-before the cleared link side can show on the core side. The link side's pointers and
-frame-left toggle clear only after the pad has passed the link reset tree and a register's
-clear, so the core's synchronizers take their new values no earlier than the pad, and by then
-the core side is in reset. To keep the records that a link reset cuts what they were with a
+The synchronized clear comes at the second core_clk edge after the pad falls (the third
+when the pad meets the first edge's setup window), before the cleared link side can show on
+the core side. The link side's pointers and frame-left toggle clear only after the pad has
+passed the link reset tree and a register's clear, so the core's synchronizers take their new
+values no earlier than the pad, and by then the core side is in reset. To keep the records that a link reset cuts what they were with a
 clear straight from the pad, each lane FIFO passes its write pointer through four flip-flops
 rather than two. A byte reaches the assembler two core cycles later, and it is read before the
 reset exactly when it would have been read before an immediate clear.
