@@ -2,23 +2,23 @@ name,figure,value
 ijroc,bench_bist_ns,256000
 ijroc,bench_burst_end_ns,133478
 ijroc,bench_burst_start_ns,1217.6
-ijroc,bench_output_end_ns,294883
+ijroc,bench_output_end_ns,294903
 ijroc,bench_region_cycles,33
-ijroc,cell_area_um2,1.16298e+06
+ijroc,cell_area_um2,1.16364e+06
 ijroc,core_area_um2,4.44168e+06
-ijroc,core_power_mw,27.4371
+ijroc,core_power_mw,28.1656
 ijroc,die_area_um2,8.2369e+06
-ijroc,excepted_endpoints,14570
-ijroc,exceptions,14
-ijroc,hold_slack_ns,0.055051
-ijroc,max_delays_ns,19.907
+ijroc,excepted_endpoints,14873
+ijroc,exceptions,15
+ijroc,hold_slack_ns,0.058866
+ijroc,max_delays_ns,67.314
 ijroc,multicycles,10
 ijroc,period_ns,7.407
-ijroc,power_mw,45.1671
+ijroc,power_mw,45.8863
 ijroc,setup_slack_ns,0
-ijroc,synth_cells,49821
-ijroc,timed_endpoints,56571
-ijroc,wire_length_um,4.06821e+06
+ijroc,synth_cells,49817
+ijroc,timed_endpoints,56826
+ijroc,wire_length_um,4.07768e+06
 ijroc_eco,bench_bist_ns,200000
 ijroc_eco,bench_burst_end_ns,133478
 ijroc_eco,bench_burst_start_ns,1217.6
