@@ -5,8 +5,10 @@ Release 3.0 is release 2.3's chip at a core clock of 135 MHz (7.407 ns) at the s
 built as a full mask set from the RTL on the same die, pad ring, pad order and grid, with the
 floorplan, copy regions and 612 spare cells of release 2.2. Release 2.3 stays the 115 MHz
 grade. The plan is in the specification, section Release 3.0 speed grade, and its review in
-the design review, rows R60 to R68. The trials are T9 to T11, the layout is R11, S22 was the
-first whole sign-off on it in the working tree and S23 is the release run.
+the design review, rows R60 to R68. The trials are T9 to T11, the first layout was R11, S22
+was the first whole sign-off on it in the working tree and S23 its release run. Three faults
+found after S23 are mended in layout R12 (section Fixes after the release run), whose release
+run is S25.
 
 What limits the period
 ----------------------
@@ -380,6 +382,168 @@ meets its I/O cell, and none in the standard cells, their wiring, the gates or t
 but the off-grid SRAM pins are recommended rules, and the pad ring is release 1.0's. The kit's
 script ends with an error whenever it finds a marker, so ``make extra-drc`` ends with one here.
 
+Fixes after the release run
+---------------------------
+
+Three faults of the RTL of R11, which release 2.3 has too, were mended in one change and laid
+out once as a new run, R12 (design review R69 to R71). Each has a test that fails on the RTL
+of ``a340e9a`` and passes on the mended one.
+
+*A link reset could stop a lane until a core reset* (``1032d39``). The core side of every FIFO
+was cleared straight from the link reset pad, and the lane FIFO's ``head_valid`` and
+``head_data`` feed about a dozen region assembler registers by paths of different length,
+while the assembler and the encoding selector are reset by ``core_rst_n`` alone. A clear that
+lands between those registers' setup times in the cycle that takes a region's last bitmap byte
+marks the buffer busy and counts the region as filled without its totals, so the selector
+never reads it out or drops it, the lane's trailers queue behind it until ``queue_hold`` stops
+the FIFO, and every later frame times out with the lane missing. The beat FIFO's core side fed
+the framer in the same way. The core FIFO reset synchronizer now samples ``link_rst_n`` on its
+data input and is cleared by ``core_rst_n`` alone, so a link reset clears the core side just
+after the second core_clk edge after the pad falls, and the lanes' link reset pulse follows
+from the same synchronizer a cycle later. The link side still clears from the pad, and its
+pointers and toggle change only after the pad has passed the link reset tree and a register's
+clear, so the core's synchronizers see them no earlier than the pad, and by then the core side
+is in reset. The lane FIFOs' write pointer passes four flip-flops instead of two: a byte is
+read before the reset if its first synchronizer edge plus four cycles is at or before the
+clear's first synchronizer edge, which is exactly the old condition that its assembler read
+came before the pad. So the records that a link reset keeps, cuts or counts are those of the
+interface's windows at any core clock, and every lane byte reaches the assembler two core
+cycles later (``EXPECTED_k`` takes T + 1 two cycles later, 155 to 465 ns after the trailer's
+sampling edge at 135 MHz).
+
+The test is the reset-domain check of the RTL (``make own-reset-domains``, about 20 s, in
+CI's unit piece). Yosys elaborates ``ijroc_core`` with test_mode tied low and the synchronizer,
+clock gate, clock mux, reset bypass and SRAM wrappers kept as modelled cells; each flip-flop
+gets the set of inputs that assert it asynchronously, through the reset tree and the
+clear-to-output arc of reset synchronizers, and every register reached from a flip-flop of
+reset P, by data, enable or a clock gate's enable, must be asserted by P too, a
+synchronizer's input excepted. Registers without a reset (4,299) and the SRAMs are counted and
+not judged. On ``a340e9a`` it fails with 83 crossings: ``link_rst_n`` into 19 assembler
+registers of each lane and into the framer's serializer and sequencer state, and ``core_rst_n``
+into the SPI transmit shift register. On the mended RTL all three resets pass, with the four
+SPI request registers allowed for ``spi_cs_n`` (``spi_sclk`` is idle while ``spi_cs_n``
+changes). Its bad input, today's clock and reset block with the old FIFO clear put back, is
+rejected in ``make own-checks-test``. The locked testbench's resets, reset cases, link offsets
+and resend runs pass at 7.407 ns and, in Verilator, at 8.695 ns.
+
+*SPI frames cut by core_rst_n still acted* (``d88b5d3``). The bit counter and shift registers
+were cleared only while ``spi_cs_n`` was high, so a frame cut by the reset went on after the
+release where it stood. ``clock_reset`` now takes ``spi_cs_n`` through a two-flop synchronizer
+on core_clk and keeps a flag, cleared by the core reset and set once ``spi_cs_n`` has been
+seen high, that clears those registers with ``spi_cs_n``. The test is ``ijroc_spi_reset_tb``
+(extra bench): 18 cut frames (reads of ``ID`` and ``TIMEOUT`` and writes of ``TIMEOUT`` with
+edges inside the reset or ``spi_sclk`` stopped across it, and frames started in the reset),
+each after the same frame without the reset. All 18 fail on ``a340e9a`` in both simulators,
+and all pass now (4 s in Verilator).
+
+*An ECC_INJECT write that met the use of the armed injection never acted* (``54c947f``). The
+copies cleared bit 15 of whatever value they held when the use's registered done arrived, and
+the bank controller's used flag cleared only once bit 15 was low. The register file now raises
+a flag in the first cycle of a written value, which drops the old use's clear and arms the
+lanes again. The test is ``ijroc_ecc_inject_tb`` (extra bench), which sweeps the 24th edge of
+the second write in 1 ns steps over 91 points across lane 0's first word, with the clocks
+restarted at each point: on ``a340e9a`` 15 points fail (7 lose the write, 8 leave it armed and
+dead), and all pass now (31 s in Verilator).
+
+The fix that reads ``spi_cs_n`` in the core adds a bound from ``spi_cs_n`` into core_clk
+(one core period after its 40 ns input delay) and crossing rows for its synchronizer and the
+flag; the reset rows of the crossing configuration say how each reset is asserted. Synthesis
+gives 49,844 cells and 10,522 registers (42 more: 40 pointer stages, the flag and its
+synchronizer, the write flag, less the old link reset synchronizer).
+
+The first layout of the mended RTL, T12, placed 62,714 standard cells against the ceiling of
+62,000, 1,087 more than R11. R11, rebuilt from ``a340e9a`` byte for byte (sha256
+``de12a049...``), and T12 match stage by stage up to the clock tree (60,921 and 61,052 cells);
+the difference comes in the global-route stage, whose setup repair chased the 14 ends that
+the flow's own mode shows at -6.3 ns, the scan chains' last flip-flops into ``out_data``
+through its test-mode mux, a path that no sign-off mode has. T12's repair inserted 1,061
+buffers there, R11's none. The flow's mode now leaves core_clk paths into the link outputs out
+(``c371a1f``), and R12's global-route stage ends at 61,674 cells.
+
+R12 is ``make gds final-def`` of ``c371a1f`` at eight threads: 61,682 standard cells, global
+routing with 858 tracks over on 557 edges (R11: 1,319 on 798), every one with free tracks left,
+detailed routing with no violation, and the ECO's four delay cells before two SPI request
+inputs and SRAM inputs of lanes 2 and 3. Scan: 10,516 flip-flops in 16 chains of 657 and 658.
+Final DEF sha256 ``6755f866...``.
+
+S24, ``make signoff`` in the working tree on T12, passed 28 checks; ``record`` failed on the
+figures that the fix moves (core power 28.10 against 27.44 mW, 15 exceptions against 14, the
+new 47.4 ns bound in the sum of maximum delays) and ``routing`` is the pending tool row. Its
+mutant check drew the new RTL again, and the own steps up to the utilization check passed; the
+cell count, taken from T12's DEF, would have failed, and the rest of the own steps were stopped
+for the fix.
+
+S25 is the release run of R12: ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+``c371a1f``, followed by ``make views``, 79 minutes in all. It built the final DEF (sha256
+``6755f866...``) and its GDS (sha256 ``63ceadbd...``) and ended in SIGNOFF OPEN with 27 checks
+passing and only the routing check's ``tool:`` row open; lock, frozen, rebuilt, levels, faults
+and record had nothing to judge (``--record`` wrote the new figures to ``runs/signoff.csv``).
+Timing, with the six lockup latches left out of setup as before (they borrow time and show
+0 ns), in ns:
+
+====== ================= ================= ================= ===================
+Mode   Setup, slow       Hold, slow        Hold, typical     Hold, fast
+====== ================= ================= ================= ===================
+func   +0.649            +0.178            +0.116            +0.059
+shift  +1.732            +0.291            +0.163            +0.091
+====== ================= ================= ================= ===================
+
+The worst func setup end is lane 2's expected frame into its bank controller's close
+queue, the worst func hold an SRAM self-test address input of lane 3 (the aim of +0.05 ns met),
+and the worst shift setup end is ``out_data[8]`` (S23: +0.962 and +3.367). Core power at the
+workload is 28.17 mW (S23: 27.44), with 42 more registers, 40 of them pointer stages on the
+ungated core clock. The
+whole chip takes 45.89 mW. The own clock check gives core_clk 2.59 ns of insertion and
+0.278 ns of skew at the slow corner with the SRAM clock pins counted, link_clk 0.217 ns,
+spi_sclk 0.039 ns, and the shift clocks 3.10 to 3.22 ns and 0.242 to 0.293 ns. Static IR drop
+is 0.29% and 0.27% in func and 0.39% and 0.36% in shift at 1.25 times the workload. Placed
+cells 61,682, utilization 55.46%, scan 10,516 flip-flops in 16 chains of 657 and 658 with the
+shift simulation 16 of 16 in both simulators, gate simulation 24 of 24, DRC 3 of 3, LVS 21 of
+21, coverage 98.7% of lines and 97.9% of branches by the main bench alone, and mutants 27 of 30
+with the extra benches and 24 of 30 by the main bench alone, control 18 of 20 (below). The
+independence, separation (52.92 and 50.40 um), fault injection, reset, reset-domain, IR,
+TopMetal2, cell count, signal layer and pad order checks passed.
+
+The spare check failed: the shift phase generator's ``phase_0`` flip-flop lies 451 um from
+its nearest cluster along the axes, 1 um over the 450 um that the spare plan holds every logic
+cell to, while 99.9% of the logic lies within 318 um. The clusters are placed after global
+placement from the logic's spread, so the reach moves with each layout (R11 and release 2.2:
+within the limit). The change was not laid out again for it; it stays open. Because that check
+ends in an error, ``make signoff`` and ``make views`` ended with exit 2, after every view had
+been written.
+
+The mutant check drew the changed RTL again (the draw is seeded by the RTL, so its mutants are
+not the same as S23's). The main bench alone catches 24 of 30, where a release needs 26; it
+misses 4, 6, 7, 21, 26 and 31, and the extra benches catch 6, 7 and 21:
+
+* 4 (``outstanding[0]`` stuck at 1 in the framer's read-space sum) reads ahead only when the
+  word FIFO is empty. The memory bench's read-ahead count still sees the three words that the
+  specification asks for: the design gives 3 to 5 over core periods from 7.0 to 8.7 ns, the
+  mutant 3 at 7.407 ns. ``buffer_assembly_tb`` now holds the framer to its two words, which
+  the mutant leaves short for 13 cycles, and fails as it must; sign-off does not run unit
+  benches, so it still counts 4 as a survivor.
+* 26 (``link_running_last`` inverted) cuts a region one core cycle later, with the FIFOs'
+  core side in reset meanwhile. ``make proof-link-reset-pulse`` proves it again on the
+  new clock and reset block (529 s; the run before it, beside S24, was stopped after 53 min
+  without an answer).
+* 31 (the SPI read data synchronizer without its reset) is equivalent now: the frame
+  registers are held clear from a core reset until ``spi_cs_n`` has been high, so no frame
+  can load the synchronizer's value before it holds the core's answer to its own request.
+  That is an argument, not a proof.
+
+The control draw misses 105 and 108. ``make proof-framer-entry`` proves 105 as before
+(812 s), and 108 (the assembler's error-tag condition inverted, 107 in S23's draw) decides
+only with 14 entries queued, which ``lane_queue_tb`` keeps out of reach (peak 8 of 14 at
+7.407 ns, 9 at 8.695 ns, and 14 at 17 ns, where it fails as it must).
+
+A probe from random two-state starts of the locked testbench's reset cases passed from seeds 1
+to 3 and failed from seed 4: the SPI frame registers' clear can be low from time 0 there, the
+simulator clears them only at a clock edge, and the first write then starts from a random bit
+count. The chip's clear is level-sensitive, so this is a property of the simulation; the same
+start passes on R11's RTL, where the clear followed ``spi_cs_n`` alone. ``ctrl_chip_tb`` gives
+one ``spi_sclk`` pulse with ``spi_cs_n`` high after its reset for that reason (``c347653``),
+and the runs of ``tests/run_bench.sh`` and sign-off's gate simulations pass from their seeds.
+
 Landing checks
 --------------
 
@@ -393,6 +557,8 @@ clean run, of ``6dbefdc``, stopped at the mutant build of the new chip-level ben
 Not done
 --------
 
-* The main bench alone catches 25 of the 30 mutants of the new draw, one short of a release's
-  26 (section Tests). The bench is locked for this release.
+* The main bench alone catches 24 of the 30 mutants of R12's draw, two short of a release's
+  26 (section Fixes after the release run; R11's draw: 25). The bench is locked for this
+  release.
+* The spare check of R12 misses by 1 um (section Fixes after the release run).
 * ``make bench-release-2.2`` was not run on release 3.0.

@@ -396,3 +396,24 @@ own count after detailed routing. Area is the standard-cell area.
      - 0
      - 1.16
      - ``release_3_0.rst``
+   * - T12 the first layout of the three fixes after S23 (S24 in the working tree); 62,714
+       cells, over the ceiling, from the flow's repair of test-mode paths
+     - ``54c947f``
+     - GDS
+     - +0.450 (a lockup latch borrows time at 0)
+     - 0
+     - +0.070
+     - 1,105 tracks on 702 edges
+     - 0
+     - 1.17
+     - ``release_3_0.rst``
+   * - R12 release 3.0 with the three fixes (release run S25 in a clean checkout)
+     - ``c371a1f``
+     - GDS and views
+     - +0.649
+     - 0
+     - +0.059
+     - 858 tracks on 557 edges
+     - 0
+     - 1.16
+     - ``release_3_0.rst``

@@ -303,3 +303,28 @@ mutants 29 of 30 with the extra benches and 25 of 30 by the main bench alone, co
 The bench check ended 372 s, coverage 654 s and mutants 1,555 s after the start of sign-off.
 The own steps passed as in S22, and the spare list of the views equals ``doc/spare_cells.rst``
 but for its source line.
+
+S24 is the first whole run after the three fixes of release 3.0, ``make signoff`` in the
+working tree on layout T12 (the RTL of ``54c947f``, 46 minutes for the sign-off command). 28
+checks passed, the lock among them; ``record`` failed on the figures that the fixes move (core
+power 28.10 against 27.44 mW, 15 exceptions against 14 and 14,873 excepted ends against 14,570,
+the new 47.4 ns bound of ``spi_cs_n`` in the sum of maximum delays) and ``routing`` is the
+pending tool row. The crossings check took the new rows (12 of 12). Its mutant check drew the
+changed RTL: 24 of 30 by the main bench alone, 27 of 30 with the extra benches, control 18 of
+20. The own steps passed up to the utilization check; T12's DEF held 62,714 standard cells,
+over the ceiling of 62,000, and the rest of the own steps were stopped for the fix in the
+flow's constraints (``c371a1f``).
+
+S25 is the release run of release 3.0 on layout R12: ``make signoff SIGNOFF_FLAGS=--record`` in
+a clean clone of ``c371a1f``, followed by ``make views``, 79 minutes in all. It built the final
+DEF (sha256 ``6755f866...``) and its GDS (sha256 ``63ceadbd...``). It ended in SIGNOFF OPEN with
+27 checks passing and only the routing check's ``tool:`` row open; lock, frozen, rebuilt,
+levels, faults and record had nothing to judge (``--record`` wrote the new figures to
+``runs/signoff.csv``). Figures: period 7.407 ns, core power 28.17 mW, hold +0.059 ns, 49,817
+synthesized cells, lines 98.7% and branches 97.9% by the main bench alone, mutants 27 of 30
+with the extra benches and 24 of 30 by the main bench alone, control 18 of 20. The bench check
+ended 300 s, coverage 1,358 s and mutants 2,499 s after the start of sign-off. Of the own steps
+the scan check (16 chains of 657 and 658), the shift simulation of all 16 chains in both
+simulators and 12 of the 13 own checks passed; the spare check failed, one logic cell 451 um
+from its nearest cluster against 450 um, so ``make signoff`` and ``make views`` ended with exit 2
+after writing every view.
