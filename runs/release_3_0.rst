@@ -226,7 +226,7 @@ from two random starts (``tests/run_bench.sh``, 27 of 27), and all 24 gate-simul
 the synthesized and the final netlist in S23. The first bench runs of the new RTL, given in
 the RTL commit's message as 7.407 ns, ran at 8.695 ns: the bench runner passed a fixed period,
 which it now takes from design.json as sign-off does. Sign-off's runs always took design.json's.
-The self-test passes on the final netlist at 7.407 ns and takes 256 us (34,624 cycles; release
+The self-test passes on the final netlist at 7.407 ns and takes 256 us (34,620 cycles; release
 2.3 200 us). The unit, fault-injection and extra benches now run at 7.407 ns too.
 
 New tests of the two-cycle reads, each seen failing on a hand-broken copy of the RTL:
@@ -547,7 +547,18 @@ and the runs of ``tests/run_bench.sh`` and sign-off's gate simulations pass from
 Landing checks
 --------------
 
-``.ci/run`` with an empty home folder, in a clean clone of ``3990cac``, passed all 9 pieces in
+After the fixes, ``make own-checks-test`` with R12's final DEF in S25's clone rejected every bad
+input as it must (16 of 16, the reset-domain case among them, and 5 of 5 of the triplication
+checks); with the placed DEF, its default, the clock gate case does not fail in the way it is
+written for, since the placed design has no tree. Then ``.ci/run`` with an empty home folder, in a clean clone of
+``d571231`` on an otherwise idle machine, passed all 9 pieces in 1,637 s (27 min 17 s),
+over the 20-minute aim: sign-off's lock, design, bench, coverage and mutants took 839 s (518 s
+before the fixes), the unit benches with the reset-domain check 580 s (325 s), the rest as
+before. The two new extra benches run in the coverage and mutant checks, the ECC_INJECT bench
+for 31 s a run. A run beside S25's own steps and the bad-input tests, in a clean clone of
+``9137911``, had passed 9 of 9 in 1,488 s.
+
+Before the fixes, ``.ci/run`` with an empty home folder, in a clean clone of ``3990cac``, passed all 9 pieces in
 980 s with eight threads: sign-off's lock, design, bench, coverage and mutants (518 s), the
 flow to placement with its checks (33 s), the triplication checks (33 s), equivalence of the
 placed netlist with the RTL and of the admission window (7 s), the early sign-off (45 s), the
@@ -561,4 +572,5 @@ Not done
   26 (section Fixes after the release run; R11's draw: 25). The bench is locked for this
   release.
 * The spare check of R12 misses by 1 um (section Fixes after the release run).
+* CI takes 27 minutes against its 20-minute aim since the fixes (section Landing checks).
 * ``make bench-release-2.2`` was not run on release 3.0.
