@@ -27,7 +27,7 @@ FUNC_SCOPE ?= ijroc_tb/dut
 
 PYTHON_EXE ?= python3
 OWN_BUILD := $(PROJECT_DIR)/build/own-checks
-OWN_CHECKS := own-reset own-reset-domains own-clock own-utilization own-ir own-topmetal2 own-cells own-signal-layers \
+OWN_CHECKS := own-reset own-reset-domains own-clear-timing own-clock own-utilization own-ir own-topmetal2 own-cells own-signal-layers \
 	own-pad-order own-spares own-independence own-separation own-fault
 
 .PHONY: own-checks own-checks-test $(OWN_CHECKS)
@@ -56,6 +56,12 @@ RESET_DOMAINS_RTL ?= $(PROJECT_DIR)/rtl
 own-reset-domains:
 	python3 $(PROJECT_DIR)/scripts/check_reset_domains.py --rtl $(RESET_DOMAINS_RTL) \
 		--allowed $(PROJECT_DIR)/tests/reset_domains/allowed.txt --build $(PROJECT_DIR)/build/own-reset-domains
+
+# Clears that a clock edge asserts, timed into the registers that they do not clear, at
+# the slow corner with the timer's clear-to-output arcs on
+own-clear-timing:
+	CLEAR_BUILD_DIR=$(PROJECT_DIR)/build/own-clear-timing \
+		bash $(PROJECT_DIR)/scripts/check_clear_timing.sh $(LAYOUT_DEF) $(LAYOUT_SPEF_SLOW)
 
 # Insertion delay, skew and clock slew
 own-clock:

@@ -111,6 +111,13 @@ expect reset_domains "^FAIL  link_rst_n -> g_lane\[0\]\.u_lane\.u_assembler\.buf
     python3 "$root/scripts/check_reset_domains.py" --rtl "$build/reset_domains_rtl" \
     --allowed "$root/tests/reset_domains/allowed.txt" --build "$build/reset_domains"
 
+# A synchronized clear whose clear-to-output path misses the clock into a register that
+# it does not clear
+expect clear_timing "^FAIL  u_sync_1/Q: worst slack -[0-9.]* ns at u_reader/D" \
+    env CLEAR_BUILD_DIR="$build/clear_timing" CLEAR_NETLIST="$cases/clear_timing_late.v" \
+    CLEAR_TOP=clear_timing_late CLEAR_SDC="$cases/clear_timing_late.sdc" \
+    bash "$root/scripts/check_clear_timing.sh"
+
 # Sign-off run without timing tables
 expect timing_excerpt "^FAIL  no timing table" \
     python3 "$root/scripts/timing_excerpt.py" "$cases"
