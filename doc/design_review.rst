@@ -637,3 +637,16 @@ its release run, which release 2.3 has too. Their fixes went into release 3.0's 
      - A flag in the first cycle of a written value drops the old use's clear and arms the
        lanes again.
      - ``ijroc_ecc_inject_tb``
+   * - R72
+     - R69's synchronized clear still drove the clear pins of the FIFOs' core-side
+       registers, and the region assemblers and the framer saw it only through those
+       registers' clear-to-output arcs, which static timing leaves out; only recovery at
+       the clear pins was timed. In layout R12 the clear reached lane 3's assembler up to
+       a nanosecond after its setup time, so R69's split could still happen.
+     - serious
+     - The synchronizer's output is a synchronous clear on no register's clear pin: the
+       FIFOs show empty or full from the cycle in which it falls and clear at the next
+       edge, all by timed paths. The pointer and frame-left synchronizers of the cleared
+       sides are reset by ``core_rst_n`` alone.
+     - ``make own-clear-timing`` (fails on layout R12), ``make own-reset-domains``,
+       ``resets``, ``reset_cases``, ``link_offsets``, ``make proof-link-reset-pulse``

@@ -255,7 +255,7 @@ Resets
      - the whole core, the configuration, counters, BIST status and the link side of every
        FIFO
    * - ``link_rst_n``
-     - asynchronously, but on the FIFOs' core side at the second or third ``core_clk`` edge
+     - asynchronously, but on the FIFOs' core side from the second or third ``core_clk`` edge
        after the pad falls (release 3.0)
      - through a two-flop synchronizer in each domain it clears
      - 200 ns

@@ -601,7 +601,7 @@ Resets
 
 ``core_rst_n`` and ``link_rst_n`` are asserted asynchronously and released
 synchronously in their own domains, except that the core side of the FIFOs takes
-``link_rst_n`` through a synchronizer in release 3.0 and clears at the second or third core
+``link_rst_n`` through a synchronizer in release 3.0 and acts from the second or third core
 clock edge after the pad falls. Each must be held low for at least 200 ns, in both releases.
 
 .. list-table::

@@ -481,7 +481,7 @@ lane enables     core to link     two-flop synchronizer, quasi-static
                                   the clear that a core reset starts
 resets           pad to domains   released through a two-flop synchronizer, asserted
                                   asynchronously, but ``link_rst_n`` on the FIFOs' core side
-                                  through its synchronizer
+                                  through its synchronizer, as a synchronous clear
 ================ ================ ============================================================
 
 The write toggle and its held registers are reset by ``core_rst_n``, and the core side
@@ -668,14 +668,29 @@ cycle. The head register of a lane FIFO feeds a dozen assembler flops by paths o
 length, and a clear that lands between their setup times leaves a region counted as filled
 whose totals never come, which stops the lane until a core reset.
 
-The synchronized clear comes at the second core_clk edge after the pad falls (the third
-when the pad meets the first edge's setup window), before the cleared link side can show on
-the core side. The link side's pointers and frame-left toggle clear only after the pad has
-passed the link reset tree and a register's clear, so the core's synchronizers take their new
-values no earlier than the pad, and by then the core side is in reset. To keep the records that a link reset cuts what they were with a
-clear straight from the pad, each lane FIFO passes its write pointer through four flip-flops
-rather than two. A byte reaches the assembler two core cycles later, and it is read before the
-reset exactly when it would have been read before an immediate clear.
+The synchronizer's output is a synchronous clear, not a reset: no register takes it on its
+clear pin, and test mode does not bypass it to the pad. It falls just after the second
+core_clk edge after the pad falls (the third when the pad meets the first edge's setup
+window). From that cycle on the lane FIFOs show empty to the region assemblers, and the output
+link gives the framer neither ready nor a frame-left pulse; at the next edge the FIFOs'
+pointers and head flags take their reset values, and they hold them until the clear rises
+again. Every path from the synchronizer into the FIFOs and their readers is an ordinary timed
+path inside core_clk, so the timer and its repair see them all. A clear asserted on a
+register's clear pin would reach the readers only through that register's clear-to-output arc,
+which static timing leaves out. The clear timing check (section Verification) times every
+clear that a clock edge can assert into the registers that it does not clear, on the final
+layout with those arcs on; the only such clear left is the SPI frame registers', which
+``spi_cs_n`` asserts, timed against ``spi_sclk`` from the port's input delay.
+
+The pointer synchronizers on the cleared side and the frame-left synchronizer are reset by
+``core_rst_n`` alone and follow the link side through a link reset, whose 200 ns are far
+longer than they take. The link side's pointers and frame-left toggle clear only after the pad
+has passed the link reset tree and a register's clear, so the core's synchronizers take their
+new values no earlier than the pad, and by then the core side shows empty and holds its
+clear. To keep the records that a link reset cuts what they were with a clear straight from
+the pad, each lane FIFO passes its write pointer through four flip-flops rather than two. A
+byte reaches the assembler two core cycles later, and it is read before the reset exactly when
+it would have been read before an immediate clear.
 
 ``spi_cs_n`` high clears the SPI bit counter and shift register. They are also cleared from a
 core reset until the core has seen ``spi_cs_n`` high after it, through a two-flop synchronizer
@@ -705,8 +720,8 @@ Reset              Effect
 ================== ==========================================================================
 
 The lanes see a link reset as a pulse of one core cycle, in the cycle after the synchronized
-clear of the FIFOs' core side. The pulse cuts the region being filled. The lane FIFOs' core
-side stays in reset until the synchronizer releases it, so nothing more reaches the
+clear of the FIFOs' core side falls. The pulse cuts the region being filled. The lane FIFOs'
+core side stays clear until the synchronizer releases it, so nothing more reaches the
 assemblers until the reset ends.
 
 No port accepts a transfer while the logic behind it is in reset. The receivers ignore the
@@ -1624,6 +1639,14 @@ reset-domain check (CI)       in functional mode, every register that a reset as
                               asynchronously reaches, outside a synchronizer's input, only
                               registers that the same reset asserts; registers without a
                               reset are counted, not judged (``make own-reset-domains``)
+clear timing check            on the layout at the slow corner in functional mode, with the
+                              timer's clear-to-output arcs on: every register clear pin is
+                              traced to its sources, and each clear that a clock edge can
+                              assert (a source register other than a reset synchronizer
+                              that edges only release, or a port with an input delay) is
+                              timed through its clear pins into every register and port
+                              that it does not clear; negative slack fails
+                              (``make own-clear-timing``)
 ============================= ==============================================================
 
 Reset cases
@@ -1647,8 +1670,8 @@ first record after each reset ends         ``resets`` (first link edge), ``reset
                                            7, taken from edge 6)
 SPI frame cut by ``core_rst_n``            ``ijroc_spi_reset_tb``, ``reset_cases`` (a read cut in its
                                            crossing)
-reset assertion into registers it does     ``make own-reset-domains``, in CI
-not clear
+reset assertion into registers it does     ``make own-reset-domains``, in CI, and on the layout
+not clear                                  ``make own-clear-timing``
 first SPI access after each reset ends     ``resets`` (a read 1 us after ``core_rst_n``, at once
                                            after ``link_rst_n``), ``reset_cases`` (read, write and
                                            read back)

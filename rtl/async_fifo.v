@@ -1,9 +1,19 @@
 // Asynchronous FIFO with Gray-coded pointers. The read side shows the oldest entry on
 // read_data while empty is low, and read_enable takes it. The oldest entry is moved from
-// the memory into an output register ahead of the read, so read_data and empty come
-// straight from flops. Each pointer crosses to the other clock in Gray code through a
-// synchronizer, so full and empty are pessimistic by the synchronizer delay and never
-// wrong. WRITE_POINTER_STAGES sets the depth of the write pointer's synchronizer.
+// the memory into an output register ahead of the read. Each pointer crosses to the other
+// clock in Gray code through a synchronizer, so full and empty are pessimistic by the
+// synchronizer delay and never wrong. WRITE_POINTER_STAGES sets the depth of the write
+// pointer's synchronizer.
+//
+// Each side has an asynchronous reset (write_rst_n, read_rst_n) and a synchronous clear
+// (write_clear_n, read_clear_n, tied high where unused). A clear sets the side's pointers,
+// and on the read side head_valid, to their reset values at the first clock edge that sees
+// it low. The read side shows empty from the cycle in which its clear falls, so that its
+// reader sees the clear within the cycle by timed paths; a write while the write side's
+// clear is low is dropped, and the writer holds its own writes then. The pointer
+// synchronizer of a cleared side keeps following the other side: a clear must come with
+// the other side's reset and last longer than that synchronizer, so that the two sides
+// meet at zero.
 module async_fifo #(
     parameter WIDTH = 10,
     parameter DEPTH_LOG2 = 4,
@@ -12,11 +22,13 @@ module async_fifo #(
     input  wire             test_mode,
     input  wire             write_clk,
     input  wire             write_rst_n,
+    input  wire             write_clear_n,
     input  wire             write_enable,
     input  wire [WIDTH-1:0] write_data,
     output wire             full,
     input  wire             read_clk,
     input  wire             read_rst_n,
+    input  wire             read_clear_n,
     input  wire             read_enable,
     output wire [WIDTH-1:0] read_data,
     output wire             empty
@@ -48,6 +60,9 @@ module async_fifo #(
 
     always @(posedge write_clk or negedge write_rst_n) begin
         if (!write_rst_n) begin
+            write_binary <= {(DEPTH_LOG2 + 1){1'b0}};
+            write_gray <= {(DEPTH_LOG2 + 1){1'b0}};
+        end else if (!write_clear_n) begin
             write_binary <= {(DEPTH_LOG2 + 1){1'b0}};
             write_gray <= {(DEPTH_LOG2 + 1){1'b0}};
         end else if (write_take) begin
@@ -106,6 +121,9 @@ module async_fifo #(
         if (!read_rst_n) begin
             read_binary <= {(DEPTH_LOG2 + 1){1'b0}};
             read_gray <= {(DEPTH_LOG2 + 1){1'b0}};
+        end else if (!read_clear_n) begin
+            read_binary <= {(DEPTH_LOG2 + 1){1'b0}};
+            read_gray <= {(DEPTH_LOG2 + 1){1'b0}};
         end else if (refill) begin
             read_binary <= read_binary_next;
             read_gray <= read_gray_next;
@@ -116,6 +134,8 @@ module async_fifo #(
     always @(posedge read_clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
             head_valid <= 1'b0;
+        end else if (!read_clear_n) begin
+            head_valid <= 1'b0;
         end else if (refill) begin
             head_valid <= 1'b1;
         end else if (read_enable) begin
@@ -124,7 +144,8 @@ module async_fifo #(
     end
 
     // The head's gate opens while the memory holds an entry, without the read, so the
-    // enable stays a pointer compare.
+    // enable stays a pointer compare. The clear leaves head_data alone, since nothing reads
+    // it while head_valid is low.
     wire head_clk;
 
     // Gates in front of reset flops also open while read_rst_n is low. A simulation that starts
@@ -155,7 +176,7 @@ module async_fifo #(
         .q     (write_gray_synced)
     );
 
-    assign empty = ~head_valid;
+    assign empty = ~head_valid | ~read_clear_n;
     assign read_data = head_data;
 
 endmodule

@@ -2,9 +2,9 @@
 // Each of the four shift groups gets its own core_clk and link_clk mux, which selects
 // that group's shift phase in test mode. A reset is asserted asynchronously in every domain
 // that it clears whole and released through a synchronizer there. link_rst_n reaches the
-// core side of the FIFOs, whose readers it does not clear, only through a synchronizer, so
-// it asserts and releases there in step with core_clk. In test mode the pads drive every
-// reset directly. The synchronizers and the SPI clock belong to shift group COMMON_GROUP.
+// core side of the FIFOs, whose readers it does not clear, only through a synchronizer, as
+// a synchronous clear. In test mode the pads drive every reset directly. The synchronizers
+// and the SPI clock belong to shift group COMMON_GROUP.
 module clock_reset #(
     parameter COMMON_GROUP = 3
 ) (
@@ -21,7 +21,7 @@ module clock_reset #(
     output wire [3:0] group_link_clk,
     output wire       spi_clk,
     output wire       core_reset_n,
-    output wire       core_fifo_reset_n,
+    output wire       core_fifo_clear_n,
     output wire       link_reset_n,
     output wire       spi_reset_n,
     output wire       spi_frame_enable,
@@ -96,11 +96,11 @@ module clock_reset #(
     // Core side of the FIFOs
     // The region assemblers and the framer read these FIFOs and keep their state over a link
     // reset, so a clear straight from the link pad could reach their registers at any point
-    // in a cycle. The pad is sampled here instead, and the FIFOs' core side clears just
-    // after a core_clk edge. The lane FIFOs pass their write pointer through two more stages
-    // to match, which keeps the records that a link reset cuts the same.
-    assign either_rst_n = core_rst_n & link_rst_n;
-
+    // in a cycle. The pad is sampled here instead, and core_fifo_clear_n is a synchronous
+    // clear, which reaches the FIFOs' core side and their readers only by timed paths. The
+    // FIFOs show empty, or hold their writer, from the cycle in which it falls and clear at
+    // the next edge. The lane FIFOs pass their write pointer through two more stages to
+    // match, which keeps the records that a link reset cuts the same.
     synchronizer #(
         .WIDTH       (1),
         .STAGES      (2),
@@ -112,12 +112,12 @@ module clock_reset #(
         .q     (core_fifo_release)
     );
 
-    reset_bypass u_core_fifo_reset_bypass (
-        .synchronized_rst_n (core_fifo_release),
-        .pad_rst_n          (either_rst_n),
-        .test_mode          (test_mode),
-        .rst_n              (core_fifo_reset_n)
-    );
+    // Being a synchronous clear, it needs no test-mode bypass: its registers shift with the
+    // scan chains like any other, and no flop takes it on a clear pin.
+    assign core_fifo_clear_n = core_fifo_release;
+
+    // Link side
+    assign either_rst_n = core_rst_n & link_rst_n;
 
     synchronizer #(
         .WIDTH       (1),

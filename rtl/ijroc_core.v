@@ -45,7 +45,7 @@ module ijroc_core (
     wire [3:0]   group_link_clk;
     wire         spi_clk;
     wire         core_reset_n;
-    wire         core_fifo_reset_n;
+    wire         core_fifo_clear_n;
     wire         link_reset_n;
     wire         spi_reset_n;
     wire         spi_frame_enable;
@@ -157,7 +157,7 @@ module ijroc_core (
         .group_link_clk    (group_link_clk),
         .spi_clk           (spi_clk),
         .core_reset_n      (core_reset_n),
-        .core_fifo_reset_n (core_fifo_reset_n),
+        .core_fifo_clear_n (core_fifo_clear_n),
         .link_reset_n      (link_reset_n),
         .spi_reset_n       (spi_reset_n),
         .spi_frame_enable  (spi_frame_enable),
@@ -190,7 +190,7 @@ module ijroc_core (
                 .link_rst_n       (link_reset_n),
                 .core_clk         (group_core_clk[group]),
                 .core_rst_n       (core_reset_n),
-                .fifo_read_rst_n  (core_fifo_reset_n),
+                .fifo_read_clear_n (core_fifo_clear_n),
                 .link_reset_pulse (link_reset_pulse),
                 .test_mode        (test_mode),
                 .lane_enable_link (lane_enable_link[group]),
@@ -338,7 +338,7 @@ module ijroc_core (
         .core_clk         (group_core_clk[LINK_GROUP]),
         .core_rst_n       (core_reset_n),
         .test_mode        (test_mode),
-        .fifo_write_rst_n (core_fifo_reset_n),
+        .fifo_write_clear_n (core_fifo_clear_n),
         .beat_valid       (beat_valid),
         .beat_data        (beat_data),
         .beat_last        (beat_last),

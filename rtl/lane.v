@@ -9,7 +9,7 @@ module lane #(
     input  wire        link_rst_n,
     input  wire        core_clk,
     input  wire        core_rst_n,
-    input  wire        fifo_read_rst_n,
+    input  wire        fifo_read_clear_n,
     input  wire        link_reset_pulse,
     input  wire        test_mode,
     input  wire        lane_enable_link,
@@ -45,9 +45,10 @@ module lane #(
     wire [9:0] fifo_read_data;
     wire       fifo_empty;
 
-    // The core side clears two cycles after link_rst_n falls, through its synchronizer, so
-    // the write pointer takes two cycles more to match. A byte is then read before a link
-    // reset exactly when it would have been with the clear straight from the pad.
+    // The core side clears at a core_clk edge two cycles after link_rst_n falls, through its
+    // synchronizer, and shows empty from the cycle before, so the write pointer takes two
+    // cycles more to match. A byte is then read before a link reset exactly when it would
+    // have been with the clear straight from the pad.
     async_fifo #(
         .WIDTH                (10),
         .DEPTH_LOG2           (4),
@@ -56,11 +57,13 @@ module lane #(
         .test_mode    (test_mode),
         .write_clk    (link_clk),
         .write_rst_n  (link_rst_n),
+        .write_clear_n (1'b1),
         .write_enable (fifo_write),
         .write_data   (fifo_write_data),
         .full         (fifo_full),
         .read_clk     (core_clk),
-        .read_rst_n   (fifo_read_rst_n),
+        .read_rst_n   (core_rst_n),
+        .read_clear_n (fifo_read_clear_n),
         .read_enable  (fifo_read),
         .read_data    (fifo_read_data),
         .empty        (fifo_empty)

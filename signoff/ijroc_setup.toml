@@ -200,11 +200,12 @@ reason = "the SPI toggle and its held registers take core_rst_n from the pad; th
 # registers, which it clears through the flag above, so it is asserted asynchronously
 # everywhere. link_rst_n clears the link domain whole and is asserted there asynchronously;
 # the region assemblers and the framer read the FIFOs' core side and keep their state, so
-# link_rst_n reaches that side only through a two-flop synchronizer and clears it at a
-# core_clk edge. Each reset is released through a two-flop synchronizer in each domain.
+# link_rst_n reaches that side only through a two-flop synchronizer, whose output is a
+# synchronous clear on no register's clear pin. Each reset is released through a two-flop
+# synchronizer in each domain.
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "link_rst_n"]
-reason = "core_rst_n is asserted asynchronously in every domain, which it clears whole; link_rst_n is asserted asynchronously only in the link domain and through a two-flop synchronizer on the FIFOs' core side, whose readers it leaves alone; both are released through two-flop synchronizers"
+reason = "core_rst_n is asserted asynchronously in every domain, which it clears whole; link_rst_n is asserted asynchronously only in the link domain, and reaches the FIFOs' core side, whose readers it leaves alone, through a two-flop synchronizer as a synchronous clear; both are released through two-flop synchronizers"

@@ -106,7 +106,7 @@ expect enable_sync "BENCH FAIL .*status 1 (header: 1 regions, 1 dropped)" \
 # Lane FIFO read side cleared at once by link_rst_n, on a copy of the RTL
 rm -rf "$build/reset_domains_rtl"
 cp -r "$root/rtl" "$build/reset_domains_rtl"
-cp "$cases/clock_reset_async_fifo_clear.v" "$build/reset_domains_rtl/clock_reset.v"
+patch -s -p1 -d "$build/reset_domains_rtl" < "$cases/lane_fifo_async_clear.patch"
 expect reset_domains "^FAIL  link_rst_n -> g_lane\[0\]\.u_lane\.u_assembler\.buffer_busy, from g_lane\[0\]\.u_lane\.u_fifo\." \
     python3 "$root/scripts/check_reset_domains.py" --rtl "$build/reset_domains_rtl" \
     --allowed "$root/tests/reset_domains/allowed.txt" --build "$build/reset_domains"

@@ -12,7 +12,7 @@ module buffer_assembly_tb;
     logic [1:0] core_fifo_release = 2'b00;
     logic [1:0] link_release = 2'b00;
     wire  core_rst_n = core_release[1];
-    wire  core_fifo_rst_n = core_fifo_release[1];
+    wire  core_fifo_clear_n = core_fifo_release[1];
     wire  link_rst_n = link_release[1];
 
     always #3.7035 core_clk = ~core_clk;
@@ -235,7 +235,7 @@ module buffer_assembly_tb;
         .test_mode        (1'b0),
         .core_clk         (core_clk),
         .core_rst_n       (core_rst_n),
-        .fifo_write_rst_n (core_fifo_rst_n),
+        .fifo_write_clear_n (core_fifo_clear_n),
         .beat_valid       (beat_valid),
         .beat_data        (beat_data),
         .beat_last        (beat_last),

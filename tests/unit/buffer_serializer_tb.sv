@@ -45,7 +45,7 @@ module buffer_serializer_tb;
         .test_mode        (1'b0),
         .core_clk         (core_clk),
         .core_rst_n       (rst_n),
-        .fifo_write_rst_n (rst_n),
+        .fifo_write_clear_n (rst_n),
         .beat_valid       (beat_valid),
         .beat_data        (beat_data),
         .beat_last        (beat_last),

@@ -1,4 +1,5 @@
-// Group clocks, shift phases, reset synchronizers and their test-mode bypass
+// Group clocks, shift phases, reset synchronizers and their test-mode bypass, and the
+// synchronized clear of the FIFOs' core side
 module ctrl_clock_reset_tb;
 
     localparam real CORE_HALF = 3.7035;
@@ -19,7 +20,7 @@ module ctrl_clock_reset_tb;
     wire [3:0] group_link_clk;
     wire       spi_clk;
     wire       core_reset_n;
-    wire       core_fifo_reset_n;
+    wire       core_fifo_clear_n;
     wire       link_reset_n;
     wire       spi_reset_n;
     wire       spi_frame_enable;
@@ -48,7 +49,7 @@ module ctrl_clock_reset_tb;
         .group_link_clk    (group_link_clk),
         .spi_clk           (spi_clk),
         .core_reset_n      (core_reset_n),
-        .core_fifo_reset_n (core_fifo_reset_n),
+        .core_fifo_clear_n (core_fifo_clear_n),
         .link_reset_n      (link_reset_n),
         .spi_reset_n       (spi_reset_n),
         .spi_frame_enable  (spi_frame_enable),
@@ -138,15 +139,15 @@ module ctrl_clock_reset_tb;
         check("bypass spi reset asserted", spi_reset_n, 1'b0);
         check("bypass spi frame enable follows the core reset pad", spi_frame_enable, 1'b0);
         check("bypass link side asserted by core reset", link_reset_n, 1'b0);
+        check("core fifo clear asserted by the core reset", core_fifo_clear_n, 1'b0);
         core_rst_n = 1'b1;
         #0.1;
         check("bypass core reset released", core_reset_n, 1'b1);
-        check("bypass core fifo reset released", core_fifo_reset_n, 1'b1);
+        check("core fifo clear kept without a clock edge", core_fifo_clear_n, 1'b0);
         check("bypass spi frame enable released", spi_frame_enable, 1'b1);
         link_rst_n = 1'b0;
         #0.1;
         check("bypass link reset asserted", link_reset_n, 1'b0);
-        check("bypass core fifo reset asserted by link reset", core_fifo_reset_n, 1'b0);
         check("bypass core reset kept by link reset", core_reset_n, 1'b1);
         link_rst_n = 1'b1;
         #0.1;
@@ -167,6 +168,7 @@ module ctrl_clock_reset_tb;
             check_time("link mux follows shift phase", link_rise[index], core_rise[index]);
         end
         check_time("spi mux follows the shift phase of group 3", spi_rise, core_rise[3]);
+        check("core fifo clear released through its synchronizer by the shift clock", core_fifo_clear_n, 1'b1);
         test_clock_on = 1'b0;
 
         // Functional clocks
@@ -189,7 +191,7 @@ module ctrl_clock_reset_tb;
         core_rst_n = 1'b0;
         #0.1;
         check("core reset asserted at once", core_reset_n, 1'b0);
-        check("core fifo reset asserted at once", core_fifo_reset_n, 1'b0);
+        check("core fifo clear asserted at once", core_fifo_clear_n, 1'b0);
         check("link side asserted by core reset", link_reset_n, 1'b0);
         check("spi frame enable cleared at once", spi_frame_enable, 1'b0);
         spi_cs_n = 1'b0;
@@ -229,14 +231,14 @@ module ctrl_clock_reset_tb;
         link_rst_n = 1'b0;
         #0.1;
         check("link reset asserted at once", link_reset_n, 1'b0);
-        check("core fifo reset not asserted at once by link reset", core_fifo_reset_n, 1'b1);
+        check("core fifo clear not asserted at once by link reset", core_fifo_clear_n, 1'b1);
         check("core reset kept by link reset", core_reset_n, 1'b1);
         @(posedge core_clk);
         #0.1;
-        check("core fifo reset kept after one edge", core_fifo_reset_n, 1'b1);
+        check("core fifo clear kept after one edge", core_fifo_clear_n, 1'b1);
         @(posedge core_clk);
         #0.1;
-        check("core fifo reset asserted on the second edge", core_fifo_reset_n, 1'b0);
+        check("core fifo clear asserted on the second edge", core_fifo_clear_n, 1'b0);
         check("no pulse yet", link_reset_pulse, 1'b0);
         @(posedge core_clk);
         #0.1;
@@ -248,7 +250,7 @@ module ctrl_clock_reset_tb;
         check("link reset held after release", link_reset_n, 1'b0);
         #100;
         check("link reset released", link_reset_n, 1'b1);
-        check("core fifo reset released", core_fifo_reset_n, 1'b1);
+        check("core fifo clear released", core_fifo_clear_n, 1'b1);
         check("one link reset pulse", pulses == 1, 1'b1);
 
         // Self-test start after two core edges

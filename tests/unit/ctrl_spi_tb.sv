@@ -32,7 +32,7 @@ module ctrl_spi_tb;
     wire [3:0]  group_link_clk;
     wire        spi_clk;
     wire        core_reset_n;
-    wire        core_fifo_reset_n;
+    wire        core_fifo_clear_n;
     wire        link_reset_n;
     wire        spi_reset_n;
     wire        spi_frame_enable;
@@ -65,7 +65,7 @@ module ctrl_spi_tb;
         .group_link_clk    (group_link_clk),
         .spi_clk           (spi_clk),
         .core_reset_n      (core_reset_n),
-        .core_fifo_reset_n (core_fifo_reset_n),
+        .core_fifo_clear_n (core_fifo_clear_n),
         .link_reset_n      (link_reset_n),
         .spi_reset_n       (spi_reset_n),
         .spi_frame_enable  (spi_frame_enable),

@@ -10,7 +10,7 @@ module lane_queue_tb;
     logic core_clk = 1'b0;
     logic link_rst_n = 1'b0;
     logic core_rst_n = 1'b0;
-    logic fifo_read_rst_n;
+    logic fifo_read_clear_n;
     logic link_reset_pulse;
     logic [1:0] link_reset_seen;
 
@@ -29,9 +29,9 @@ module lane_queue_tb;
 
     always @(posedge core_clk or negedge core_rst_n or negedge link_rst_n) begin
         if (!core_rst_n || !link_rst_n) begin
-            fifo_read_rst_n <= 1'b0;
+            fifo_read_clear_n <= 1'b0;
         end else begin
-            fifo_read_rst_n <= 1'b1;
+            fifo_read_clear_n <= 1'b1;
         end
     end
 
@@ -65,7 +65,7 @@ module lane_queue_tb;
         .link_rst_n       (link_rst_n),
         .core_clk         (core_clk),
         .core_rst_n       (core_rst_n),
-        .fifo_read_rst_n  (fifo_read_rst_n),
+        .fifo_read_clear_n (fifo_read_clear_n),
         .link_reset_pulse (link_reset_pulse),
         .test_mode        (1'b0),
         .lane_enable_link (1'b1),

@@ -23,8 +23,8 @@ module link_reset_pulse_miter #(
     wire       mutant_spi_clk;
     wire       design_core_reset_n;
     wire       mutant_core_reset_n;
-    wire       design_fifo_reset_n;
-    wire       mutant_fifo_reset_n;
+    wire       design_fifo_clear_n;
+    wire       mutant_fifo_clear_n;
     wire       design_link_reset_n;
     wire       mutant_link_reset_n;
     wire       design_spi_reset_n;
@@ -48,7 +48,7 @@ module link_reset_pulse_miter #(
         .group_link_clk    (design_link_clk),
         .spi_clk           (design_spi_clk),
         .core_reset_n      (design_core_reset_n),
-        .core_fifo_reset_n (design_fifo_reset_n),
+        .core_fifo_clear_n (design_fifo_clear_n),
         .link_reset_n      (design_link_reset_n),
         .spi_reset_n       (design_spi_reset_n),
         .spi_frame_enable  (),
@@ -70,7 +70,7 @@ module link_reset_pulse_miter #(
         .group_link_clk    (mutant_link_clk),
         .spi_clk           (mutant_spi_clk),
         .core_reset_n      (mutant_core_reset_n),
-        .core_fifo_reset_n (mutant_fifo_reset_n),
+        .core_fifo_clear_n (mutant_fifo_clear_n),
         .link_reset_n      (mutant_link_reset_n),
         .spi_reset_n       (mutant_spi_reset_n),
         .spi_frame_enable  (),
@@ -94,11 +94,13 @@ module link_reset_pulse_miter #(
         .test_mode    (1'b0),
         .write_clk    (core_clk),
         .write_rst_n  (write_rst_n),
+        .write_clear_n (1'b1),
         .write_enable (write_enable),
         .write_data   (write_data),
         .full         (fifo_full),
         .read_clk     (design_core_clk[3]),
-        .read_rst_n   (design_fifo_reset_n),
+        .read_rst_n   (design_core_reset_n),
+        .read_clear_n (design_fifo_clear_n),
         .read_enable  (design_fifo_read),
         .read_data    (fifo_data),
         .empty        (fifo_empty)
