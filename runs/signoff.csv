@@ -4,21 +4,21 @@ ijroc,bench_burst_end_ns,133478
 ijroc,bench_burst_start_ns,1217.6
 ijroc,bench_output_end_ns,294903
 ijroc,bench_region_cycles,33
-ijroc,cell_area_um2,1.16364e+06
+ijroc,cell_area_um2,1.16241e+06
 ijroc,core_area_um2,4.44168e+06
-ijroc,core_power_mw,28.1656
+ijroc,core_power_mw,27.8403
 ijroc,die_area_um2,8.2369e+06
-ijroc,excepted_endpoints,14873
+ijroc,excepted_endpoints,14863
 ijroc,exceptions,15
-ijroc,hold_slack_ns,0.058866
+ijroc,hold_slack_ns,0.051696
 ijroc,max_delays_ns,67.314
 ijroc,multicycles,10
 ijroc,period_ns,7.407
-ijroc,power_mw,45.8863
+ijroc,power_mw,45.5659
 ijroc,setup_slack_ns,0
-ijroc,synth_cells,49817
-ijroc,timed_endpoints,56826
-ijroc,wire_length_um,4.07768e+06
+ijroc,synth_cells,49909
+ijroc,timed_endpoints,56829
+ijroc,wire_length_um,4.09266e+06
 ijroc_eco,bench_bist_ns,200000
 ijroc_eco,bench_burst_end_ns,133478
 ijroc_eco,bench_burst_start_ns,1217.6
