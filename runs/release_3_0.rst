@@ -8,7 +8,8 @@ grade. The plan is in the specification, section Release 3.0 speed grade, and it
 the design review, rows R60 to R68. The trials are T9 to T11, the first layout was R11, S22
 was the first whole sign-off on it in the working tree and S23 its release run. Three faults
 found after S23 are mended in layout R12 (section Fixes after the release run), whose release
-run is S25.
+run is S25. The link reset fix was not complete in R12; layout R13 makes the FIFOs' clear
+synchronous (section Synchronous FIFO clear), and its release run is S26.
 
 What limits the period
 ----------------------
@@ -544,8 +545,96 @@ start passes on R11's RTL, where the clear followed ``spi_cs_n`` alone. ``ctrl_c
 one ``spi_sclk`` pulse with ``spi_cs_n`` high after its reset for that reason (``c347653``),
 and the runs of ``tests/run_bench.sh`` and sign-off's gate simulations pass from their seeds.
 
+Synchronous FIFO clear
+----------------------
+
+The repair of the link reset fault in R12 synchronized the clear of the FIFOs' core side, but
+the synchronizer's output still drove the clear pins of the lane FIFOs' read side and the beat
+FIFO's write side. The region assemblers and the framer saw it only through those registers'
+clear-to-output arcs, which the timer leaves out unless asked, so these paths were timed
+nowhere; only recovery at the clear pins was checked (design review R72).
+
+The test is the clear timing check (``make own-clear-timing``, ``182b37e``): every clear and
+preset pin of the layout is traced to its source registers and ports; a clear is asserted at a
+clock edge unless its source is a chain that edges only release or a port without an input
+delay, and each such clear is timed at the slow corner, with the clear-to-output arcs on,
+through its clear pins into every register and port that it does not hold. On R12, rebuilt
+from ``43145a2`` byte for byte (sha256 ``6755f866...``) and extracted with the platform's rules
+at nominal RC, under the constraints' derates, it fails: the FIFO clear's synchronizer reaches
+517 endpoints that it does not clear, 65 of them with negative slack, the worst -1.152 ns at lane
+3's ``count_last`` (60 endpoints in lane 3, 5 in lane 2 down to -0.134 ns). With sign-off's slow
+parasitics from an earlier sign-off run of the working tree the worst is -0.970 ns (26
+endpoints). The other clears of R12 are the pads' (asynchronous), the core and link reset
+synchronizers' (released at edges, asserted by their own clear) and the SPI frame clear, which
+``spi_cs_n`` asserts at an ``spi_sclk`` edge, +9.52 ns. Its bad input, a 25-cell netlist, fails
+at -0.541 ns in ``make own-checks-test``.
+
+The mend (``efa1c81``): each FIFO side has a synchronous clear beside its asynchronous reset.
+The read side shows empty from the cycle in which its clear falls and clears its pointers and
+``head_valid`` at the next edge; the write side clears its pointers, and the output link holds
+the framer (``beat_ready``, the restart flag's input and ``frame_left`` masked with the clear).
+The pointer and frame-left synchronizers of the cleared sides follow the link side through the
+reset and are reset by ``core_rst_n`` alone, as are the cleared sides themselves. The clear has
+no test-mode bypass, since no flop takes it on a clear pin. The cycles at which the FIFOs stop,
+clear and restart are those of R12, so the interface's windows and figures stay.
+
+The trials were three. T13a cleared ``head_data`` too and showed the write side full while
+cleared: 62,422 placed cells, 745 more than R12, of which 640 came from synthesis. T13b left
+``head_data`` alone (nothing reads it while ``head_valid`` is low) and the write side's full
+flag unmasked (the output link already holds the framer): 62,008. Synthesis still gave 413
+cells more than R12, mostly in the region assemblers (204) and the lane FIFOs, whose logic was
+mapped anew around the clear's path, which then ran through the test-mode bypass mux and, in
+the flow's own mode, from the reset pads. Without the bypass synthesis gives 49,936 cells (R12
+49,844) and T13c 61,892 placed cells, the same DEF as R13.
+
+R13 is ``make gds final-def`` of ``efa1c81`` at eight threads: 61,892 standard cells, global
+routing with 1,359 tracks over on 856 edges, every one with free tracks left, detailed routing
+with no violation, and the ECO's two delay cells before one SRAM data input of lane 0 in both
+its banks. Scan: 10,516 flip-flops in 16 chains of 657 and 658. Final DEF sha256
+``16d413da...``. The clear timing check passes on it: the only clear that a clock edge asserts
+is the SPI frame clear (+9.33 ns), and the FIFO clear's own paths are ordinary setup paths with
++1.92 ns at the slow corner (the beat serializer; lane 1's ``count_last`` +2.00 ns).
+
+S26 is the release run of R13: ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+``efa1c81``, then ``make views``, 78 minutes in all. Final DEF sha256 ``16d413da...``, GDS
+sha256 ``60e34368...``. SIGNOFF OPEN with 28 checks passing and only the routing check's
+``tool:`` row open. Timing in ns, the lockup latches left out of setup as before:
+
+====== ================= ================= ================= ===================
+Mode   Setup, slow       Hold, slow        Hold, typical     Hold, fast
+====== ================= ================= ================= ===================
+func   +0.946            +0.175            +0.119            +0.052
+shift  +1.614            +0.270            +0.156            +0.090
+====== ================= ================= ================= ===================
+
+The worst func setup end is lane 2's ``admit`` in its bank controller, the worst func hold an
+SRAM address input of lane 0, the worst shift setup ``out_data[3]``. Core power at the workload
+is 27.84 mW (S25: 28.17), the whole chip 45.57 mW. The own clock check gives core_clk 2.65 ns of
+insertion and 0.354 ns of skew at the slow corner with the SRAM clock pins counted, link_clk
+0.187 ns, spi_sclk 0.050 ns, the shift clocks 3.14 to 3.31 ns and 0.245 to 0.323 ns. Static IR
+drop is 0.29% and 0.26% in func and 0.40% and 0.36% in shift at 1.25 times the workload.
+Utilization 55.43%, gate simulation 24 of 24, DRC 3 of 3, LVS 21 of 21, coverage 98.9% of
+lines and 98.2% of branches, shift simulation 16 of 16 in both simulators. All 14 own checks
+passed, the spare check among them (every logic cell within 418 um of a cluster, 99.9% within
+327 um), and the separation stays 52.92 and 50.40 um.
+
+The mutant check drew the changed RTL again. 27 of 30 are caught with the extra benches and 24
+of 30 by the main bench alone, two short of the release bar; the main bench misses 4, 6, 7,
+21, 27 and 31, and the extra benches catch 6, 7 and 21. 4 and 31 are the same changes as in
+S25 (above). 27 inverts ``link_running_last``, S25's 26: ``make proof-link-reset-pulse`` proves
+it again on the new FIFO (3,655 s, beside S26). The control draw misses 105 and 108, as in S25.
+
+Before landing, the locked testbench passed 27 of 27 at 7.407 ns (Verilator, four-state and
+random starts), the extra benches 16 of 16, ``make unit`` and ``make own-reset-domains``
+passed, and ``make own-checks-test`` with R13's final DEF rejected every bad input (17 of 17,
+the clear timing case among them, and 5 of 5).
+
 Landing checks
 --------------
+
+After the synchronous FIFO clear, ``.ci/run`` with an empty home folder, in a clean clone of
+``efa1c81`` on a machine otherwise idle, passed all 9 pieces in 1,728 s (28 min 48 s), over
+the 20-minute aim; the clear timing check runs on layouts only and is not in CI.
 
 After the fixes, ``make own-checks-test`` with R12's final DEF in S25's clone rejected every bad
 input as it must (16 of 16, the reset-domain case among them, and 5 of 5 of the triplication
@@ -568,9 +657,8 @@ clean run, of ``6dbefdc``, stopped at the mutant build of the new chip-level ben
 Not done
 --------
 
-* The main bench alone catches 24 of the 30 mutants of R12's draw, two short of a release's
-  26 (section Fixes after the release run; R11's draw: 25). The bench is locked for this
+* The main bench alone catches 24 of the 30 mutants of R13's draw, two short of a release's
+  26 (section Synchronous FIFO clear; R12's draw: 24, R11's: 25). The bench is locked for this
   release.
-* The spare check of R12 misses by 1 um (section Fixes after the release run).
-* CI takes 27 minutes against its 20-minute aim since the fixes (section Landing checks).
+* CI takes 29 minutes against its 20-minute aim (section Landing checks).
 * ``make bench-release-2.2`` was not run on release 3.0.

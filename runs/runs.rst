@@ -417,3 +417,26 @@ own count after detailed routing. Area is the standard-cell area.
      - 0
      - 1.16
      - ``release_3_0.rst``
+   * - T13a to T13c the synchronous FIFO clear: T13a with the write side shown full and
+       ``head_data`` cleared, 62,422 cells; T13b without both, 62,008 cells; T13c also without
+       the clear's test-mode bypass, 61,892 cells (the ceiling is 62,000)
+     - working trees on ``182b37e``
+     - final DEF
+     - T13c: +0.946 (sign-off's extraction)
+     - 0
+     - T13c: +0.052
+     - T13c: 1,359 tracks on 856 edges
+     - 0
+     - 1.16
+     - ``release_3_0.rst``
+   * - R13 release 3.0 with the synchronous FIFO clear (release run S26 in a clean checkout;
+       the same DEF as T13c)
+     - ``efa1c81``
+     - GDS and views
+     - +0.946
+     - 0
+     - +0.052
+     - 1,359 tracks on 856 edges
+     - 0
+     - 1.16
+     - ``release_3_0.rst``

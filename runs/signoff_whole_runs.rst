@@ -328,3 +328,16 @@ the scan check (16 chains of 657 and 658), the shift simulation of all 16 chains
 simulators and 12 of the 13 own checks passed; the spare check failed, one logic cell 451 um
 from its nearest cluster against 450 um, so ``make signoff`` and ``make views`` ended with exit 2
 after writing every view.
+
+S26 is the release run of release 3.0 on layout R13: ``make signoff SIGNOFF_FLAGS=--record`` in
+a clean clone of ``efa1c81``, followed by ``make views``, 78 minutes in all. It built the final
+DEF (sha256 ``16d413da...``, the same as the working tree's trial T13c) and its GDS (sha256
+``60e34368...``). It ended in SIGNOFF OPEN with 28 checks passing and only the routing check's
+``tool:`` row open; frozen, rebuilt, levels, faults and record had nothing to judge
+(``--record`` wrote the new figures to ``runs/signoff.csv``). Figures: period 7.407 ns, core
+power 27.84 mW, hold +0.052 ns, 49,909 synthesized cells (sign-off's count), 61,892 placed,
+lines 98.9% and branches 98.2%, mutants 27 of 30 with the extra benches and 24 of 30 by the
+main bench alone, control 18 of 20. The bench check ended 679 s, coverage 782 s and mutants
+2,310 s after the start of sign-off. Of the own steps the scan check (16 chains of 657 and
+658), the shift simulation of all 16 chains in both simulators and all 14 own checks passed,
+the new clear timing check among them.
